@@ -1,0 +1,356 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, formats, registers and ordering of dmx_top
+.. ============================================================================
+
+=====================================================
+Receive Channel Demultiplexer: Interface Specification
+=====================================================
+
+1 Overview
+==========
+
+The receive channel demultiplexer (``dmx_top``) takes the M2S flit payload of
+one x8 CXL 3 port from the link layer, four 16-byte slots a cycle, and hands
+each header to one of four address slices (``dmx_slice``), one for each DRAM
+channel. Requests and write (RwD) headers leave each slice on valid/ready
+streams to its memory controller. The slices share one 512-bit write-data
+bus. BIRsp and BIConflict messages go to the coherence engine (CE), whose
+snoop, write-done and register packets arrive on the same edge.
+
+The block has one clock ``clk`` and one synchronous active-low reset
+``rst_n``. Every port is sampled and driven on the rising edge of ``clk``.
+This document states what is seen at the ports and registers. It is the
+source for the testbench and the reference model.
+
+2 Top-Level Ports
+=================
+
+The ports of ``dmx_top`` are given in the following table. A "pulse" is high
+for one cycle per event. Widths of the scan ports follow from the chain count
+in section 9.
+
+============================ ===== ====== =============================================
+Port                         Dir   Width  Description
+============================ ===== ====== =============================================
+``clk``                      in    1      Clock, 889 ps
+``rst_n``                    in    1      Synchronous reset, active low
+``link_slot_data``           in    512    Four slots, slot k in bits 128k+127:128k
+``link_slot_valid``          in    4      Slot k holds a slot
+``link_credit_req``          out   3      Request credits returned this cycle (0 to 4)
+``link_credit_rwd``          out   3      RwD credits returned this cycle (0 to 4)
+``link_credit_birsp``        out   3      BIRsp credits returned this cycle (0 to 4)
+``link_credit_conflict``     out   3      BIConflict credits returned this cycle (0 to 4)
+``mcN_req_valid``            out   1      Request header valid, N = 0 to 3
+``mcN_req_ready``            in    1      Memory controller N takes the request
+``mcN_req_header``           out   128    Request header (section 3)
+``mcN_rwd_valid``            out   1      RwD header and its line valid
+``mcN_rwd_ready``            in    1      Memory controller N takes the write
+``mcN_rwd_header``           out   128    RwD header with write-entry index
+``mc_wdata``                 out   512    Line of the write offered on ``mcN_rwd_valid``
+``mc_wdata_slice``           out   2      Slice whose ``mcN_rwd_valid`` is high
+``ce_birsp_valid``           out   1      BIRsp valid
+``ce_birsp_ready``           in    1      CE takes the BIRsp
+``ce_birsp_data``            out   46     BIRsp (section 3)
+``ce_conflict_valid``        out   1      BIConflict valid
+``ce_conflict_ready``        in    1      CE takes the BIConflict
+``ce_conflict_addr``         out   46     Line address of the BIConflict
+``ce_conflict_tag``          out   16     Host tag of the BIConflict
+``ce_snoop_valid``           in    1      Snoop request valid
+``ce_snoop_ready``           out   1      Pulse: the snoop's table entry is allocated
+``ce_snoop_addr``            in    46     Snooped line address
+``ce_snoop_tag``             in    12     BITag, bits 1:0 name the slice
+``ce_wdone_valid``           in    1      Pulse: a write is done in memory
+``ce_wdone_slice``           in    2      Slice of the done write
+``ce_wdone_index``           in    6      Write-entry index of the done write
+``ce_cfg_req_valid``         in    1      Register request valid
+``ce_cfg_req_ready``         out   1      Register request taken
+``ce_cfg_req_write``         in    1      1 for a write, 0 for a read
+``ce_cfg_req_addr``          in    12     Byte address, bits 1:0 ignored
+``ce_cfg_req_wdata``         in    32     Write data
+``ce_cfg_rsp_valid``         out   1      Register response valid
+``ce_cfg_rsp_ready``         in    1      CE takes the response
+``ce_cfg_rsp_data``          out   32     Read data, 0 for a write
+``ce_cfg_rsp_error``         out   1      Address is not mapped
+``scan_en``                  in    1      Scan shift enable, 0 in functional mode
+``scan_in``                  in    C      Scan chain inputs
+``scan_out``                 out   C      Scan chain outputs
+============================ ===== ====== =============================================
+
+Every valid/ready pair transfers on an edge at which both are high. A valid
+output is never withdrawn and its data never changes until it is taken.
+``ce_snoop_ready`` and ``ce_cfg_req_ready`` follow the same rule from the
+other side: the CE holds valid and data until ready.
+
+3 Formats
+=========
+
+3.1 Slots
+---------
+
+A slot that holds a header carries its type in bits 3:0. The slot types are
+given in the following table.
+
+===== ============ =================================================
+Code  Type         Destination
+===== ============ =================================================
+1     Request      Request ingress, then the slice of its line
+2     RwD header   RwD ingress, then the slice of its line
+3     BIConflict   BIConflict ingress, then ``ce_conflict_*``
+4     BIRsp        BIRsp ingress, then the slice named by its BITag
+other unknown      dropped and counted (error bit 0)
+===== ============ =================================================
+
+An RwD header is followed by exactly four data slots, in order, which carry
+bytes 0 to 15, 16 to 31, 32 to 47 and 48 to 63 of the line. They may start
+in the same cycle as the header or later, and cycles with no valid slot, or
+other headers, never fall between them: the next four valid slots after an
+RwD header are its data. Data slots have no type field. Invalid slots are
+ignored. A cycle therefore holds at most one RwD header.
+
+3.2 Request and RwD headers
+---------------------------
+
+Request and RwD headers have one 128-bit layout, given in the following
+table. Bits that the table marks as passed are copied unchanged from the slot
+to ``mcN_req_header`` or ``mcN_rwd_header``.
+
+=========== ================= ================================================
+Bits        Field             Use
+=========== ================= ================================================
+3:0         type              1 or 2, passed
+7:4         opcode            passed
+15:8        block field       ignored on input; 0 on ``mcN_req_header``;
+                              write-entry index in 13:8 and 0 in 15:14 on
+                              ``mcN_rwd_header``
+61:16       line address      address bits 51:6, passed
+17:16       slice             line address bits 1:0 select the slice
+127:62      host fields       passed
+=========== ================= ================================================
+
+3.3 BIConflict
+--------------
+
+A BIConflict slot carries the line address in bits 61:16 and the host tag in
+bits 77:62. They appear on ``ce_conflict_addr`` and ``ce_conflict_tag``.
+
+3.4 BIRsp
+---------
+
+A BIRsp slot carries the 46-bit BIRsp in bits 49:4. The BIRsp holds the
+BITag in bits 11:0, its opcode in 15:12, and other fields in 45:16, all
+passed unchanged to ``ce_birsp_data``. BITag bits 1:0 name the slice.
+
+3.5 Snoop and write-done
+------------------------
+
+A snoop names its line on ``ce_snoop_addr`` and its BITag on
+``ce_snoop_tag``. Address bits 1:0 and tag bits 1:0 must name the same
+slice. The CE must not reuse a BITag while its snoop is outstanding. A
+write-done names the slice and the write-entry index that the write carried
+in bits 13:8 of its header.
+
+4 Flow Control
+==============
+
+4.1 Link credits
+----------------
+
+The link cannot be stalled. Each of the four channels has an ingress buffer,
+and the link holds one credit for each entry. The depths are given in the
+following table.
+
+============== ===== ========================
+Channel        Depth Credit port
+============== ===== ========================
+Request        32    ``link_credit_req``
+RwD            8     ``link_credit_rwd``
+BIRsp          8     ``link_credit_birsp``
+BIConflict     8     ``link_credit_conflict``
+============== ===== ========================
+
+The host starts with no credits. In the cycles after the control register's
+enable bit is set, the block returns each channel's full depth, at most four
+credits a cycle per channel. From then on a credit is returned when a header
+leaves its ingress buffer. Data slots need no credit, because the write-data
+pool always holds a free line for each RwD credit. The link layer must be
+able to use a returned credit for a slot within two cycles of the cycle in
+which the credit port shows it.
+
+A header that arrives at a full ingress buffer is a protocol error. It is
+dropped and counted, and never overwrites an entry. After such a framing
+error the host's credit count is not trusted, so recovery is by reset.
+
+4.2 Memory-controller ports
+---------------------------
+
+Each slice offers one request header and one RwD header at a time. A write
+is taken when ``mcN_rwd_valid`` and ``mcN_rwd_ready`` are both high, and
+``mc_wdata`` then carries its line. At most one ``mcN_rwd_valid`` is high in
+any cycle, and ``mc_wdata_slice`` names it. Writes of one slice leave in the
+order in which their headers entered the block. A memory controller that
+holds ready low stalls the writes of every slice that follow its own on the
+write-data bus, and separates no header from its line.
+
+4.3 CE ports
+------------
+
+BIRsp and BIConflict leave on valid/ready streams. A snoop is held on
+``ce_snoop_valid`` until ``ce_snoop_ready``, which is high for one cycle
+when the slice has allocated the snoop's table entry. The CE's issue port
+therefore stalls while a snoop is held. One snoop is handled at a time.
+Write-dones cannot be stalled, and at most one arrives a cycle.
+
+Register requests are taken one at a time: after a request is taken,
+``ce_cfg_req_ready`` stays low until its response has been taken.
+
+5 Ordering and Conflicts
+========================
+
+5.1 Conflict table
+------------------
+
+Each slice keeps a conflict table of ``CT_ENTRIES`` entries. A snoop entry
+is allocated when a snoop is accepted and released when its BIRsp reaches
+the slice. A write entry is allocated when an RwD header enters the slice
+and released by its write-done. The entry index of a write is carried in
+bits 13:8 of its header on ``mcN_rwd_header``. Four entries are reserved
+for snoops: write entries plus RwD credits that the slice has granted to the
+top never exceed ``CT_ENTRIES`` less four, so snoops always progress.
+
+5.2 Outcomes
+------------
+
+The outcome wherever two transfers meet on one line is given in the
+following table. "Older" is by link order (slot order within a cycle). Lines
+in different slices never interact.
+
+==== ============================================== ====================================================
+Case Transfers on one line                          Outcome
+==== ============================================== ====================================================
+O1   RwD, then a younger request                    Request leaves after the RwD's write-done
+O2   Request, then a younger RwD                    Order free: either may reach the memory controller
+                                                    first. The host waits for a read's completion before
+                                                    it writes the same line.
+O3   RwD, then a younger RwD                        Second leaves after the first one's write-done
+O4   Request, then a younger request                Link order, as for any two requests of one slice
+O5   Pending write (entry allocated), then a snoop  Snoop held until the write-done
+O6   Outstanding snoop, then a snoop                Second snoop held until the first one's BIRsp
+                                                    reaches the slice
+O7   Outstanding snoop, then a request or RwD       Header waits until the snoop's BIRsp reaches the
+                                                    slice
+O8   RwD and snoop in the same cycle of the slice   RwD first: the snoop is held as in O5
+O9   Request and snoop in the same cycle            Snoop first: the request waits as in O7
+O10  Snoop, RwD (write-back), then BIRsp            BIRsp leaves toward the CE only after every write
+                                                    to its line that was received before the BIRsp is
+                                                    done
+O11  BIRsp that matches no outstanding snoop        Passed to the CE and counted (error bit 7)
+O12  Write-done that matches no write entry         Dropped and counted (error bit 6)
+O13  Snoop whose tag and address name different     Taken (ready pulses), counted (error bit 5), enters
+     slices                                         no table and gets no BIRsp matching
+O14  BIConflict                                     Never held by the table. Leaves on
+                                                    ``ce_conflict_*`` in link order among BIConflicts.
+==== ============================================== ====================================================
+
+Headers of one kind and one slice leave in link order: a request that waits
+holds every later request of its slice, and likewise for RwD headers.
+Requests and RwD headers of one slice are otherwise independent. BIRsps of
+one slice leave in link order; the CE port merges the slices round-robin.
+
+6 Registers
+===========
+
+Registers are 32 bits wide at word addresses. A read of an address that is
+not mapped returns 0 with ``ce_cfg_rsp_error`` set. Writes to read-only
+registers and to unmapped addresses are ignored; the latter also set
+``ce_cfg_rsp_error``. The top's registers are given in the following table.
+
+====== ============== ===== ======================================================
+Offset Name           Type  Fields
+====== ============== ===== ======================================================
+0x000  CTRL           RW    0: enable. Once set, only reset clears it.
+0x004  STATUS         RO    5:0 request ingress entries; 11:8 RwD; 19:16 BIRsp;
+                            27:24 BIConflict; 31: enabled
+0x008  ERROR          W1C   sticky bits, below
+0x00C  ERROR_COUNT    RO    15:0 protocol errors, saturating
+0x010  POOL           RO    7:0 free pool lines (0 to 128)
+0x020  SLICE_LINES    RO    byte N: pool lines held by slice N (0 to 30)
+====== ============== ===== ======================================================
+
+The bits of the error register are given in the following table. Each
+protocol error sets its bit and adds one to ERROR_COUNT.
+
+=== ==========================================================
+Bit Error
+=== ==========================================================
+0   unknown slot type
+1   request ingress overflow
+2   RwD ingress overflow
+3   BIRsp ingress overflow
+4   BIConflict ingress overflow
+5   snoop tag and address name different slices
+6   write-done that matches no write entry (any slice)
+7   BIRsp that matches no snoop entry (any slice)
+=== ==========================================================
+
+Each slice N has read-only status registers at 0x100 + 0x40 N, given in the
+following table. Counters are 16 bits and wrap.
+
+====== ============== ==========================================================
+Offset Name           Fields
+====== ============== ==========================================================
+0x00   REQ_COUNT      15:0 requests received
+0x04   RWD_COUNT      15:0 RwD headers received
+0x08   SNOOP_COUNT    15:0 snoops accepted
+0x0C   BIRSP_COUNT    15:0 BIRsps received
+0x10   WAIT_COUNT     15:0 headers that had to wait on a table entry
+0x14   TABLE          5:0 valid entries; 13:8 snoop entries
+0x18   ERRORS         15:0 unmatched write-dones; 31:16 unmatched BIRsps
+0x1C   QUEUES         6:0 request queue entries; 22:16 RwD queue entries
+====== ============== ==========================================================
+
+7 Reset and Enable
+==================
+
+``rst_n`` is synchronous. It passes two register stages before it reaches
+any other flop, so the block is in reset from the second edge after
+``rst_n`` is sampled low until the second edge after it is sampled high.
+While in reset every valid, ready and credit output is low, and a reset in
+mid-traffic drops every transfer in flight.
+
+Let edge R be the first edge at which ``rst_n`` is sampled high. The first
+edge at which each port can transfer is given in the following table.
+
+=========================== =====================================================
+Port                        First transfer
+=========================== =====================================================
+``ce_cfg_req``              R+3
+``link_slot_*``             none before credits are returned
+``link_credit_*``           the cycle after the enable write is taken, or later
+``ce_snoop``                only after enable; ready pulses no earlier than R+6
+``ce_wdone``                only after enable; earlier write-dones are discarded
+``mcN_*``, ``ce_birsp``,    only after traffic has entered
+``ce_conflict``
+=========================== =====================================================
+
+Slots that arrive before enable are discarded without an error. Work that
+the memory controllers, the CE or the link still hold from before a reset
+must be drained or discarded by them before enable is set, because write-entry
+indices and BITags are reused after reset.
+
+8 Throughput and Latency
+========================
+
+With addresses spread over the slices and no backpressure the block takes
+four slots a cycle in any mix of headers and data. Each slice accepts one
+request and one RwD header a cycle. Without contention a header leaves on
+its memory-controller port at most 12 cycles after the cycle in which it was
+on ``link_slot_data``, and a write's line leaves in the same cycle as its
+header.
+
+9 Test
+======
+
+``scan_en`` high shifts every chain. Chains have at most 1,000 flops. The
+chain count C covers the top's own chains and each slice's chains, which the
+top brings out to its ports.
