@@ -201,6 +201,12 @@ when the slice has allocated the snoop's table entry. The CE's issue port
 therefore stalls while a snoop is held. One snoop is handled at a time.
 Write-dones cannot be stalled, and at most one arrives a cycle.
 
+The block releases the requests that wait on a snoop when the snoop's BIRsp
+reaches the slice, which can be before the BIRsp reaches the CE. The CE and
+the memory controller must therefore hold a host read of a snooped line from
+the snoop's acceptance until the device's own access to that line has ended.
+Holding it only from the snoop's presentation deadlocks.
+
 Register requests are taken one at a time: after a request is taken,
 ``ce_cfg_req_ready`` stays low until its response has been taken.
 
@@ -216,7 +222,18 @@ the slice. A write entry is allocated when an RwD header enters the slice
 and released by its write-done. The entry index of a write is carried in
 bits 13:8 of its header on ``mcN_rwd_header``. Four entries are reserved
 for snoops: write entries plus RwD credits that the slice has granted to the
-top never exceed ``CT_ENTRIES`` less four, so snoops always progress.
+top never exceed ``CT_ENTRIES`` less four, so snoops always progress. An RwD
+credit is also granted only while the free entries exceed the credits
+already granted, so that a credited RwD header always finds an entry while
+more than four snoops are outstanding. A snoop is accepted only while the
+free entries exceed the granted RwD credits.
+
+An entry that is released while headers still wait on it stays in use, for
+reuse and for the credit count, until the last of them has left. A lookup
+treats an entry that is released in the same cycle as a miss. An RwD header
+and a BIRsp of one line that reach the slice in the same cycle are taken in
+the order RwD first. The top never sends a BIRsp to a slice ahead of an
+older RwD header that still waits in ingress for that slice.
 
 5.2 Outcomes
 ------------
