@@ -57,7 +57,7 @@ Port                         Dir   Width  Description
 ``ce_conflict_addr``         out   46     Line address of the BIConflict
 ``ce_conflict_tag``          out   16     Host tag of the BIConflict
 ``ce_snoop_valid``           in    1      Snoop request valid
-``ce_snoop_ready``           out   1      Pulse: the snoop's table entry is allocated
+``ce_snoop_ready``           out   1      Pulse: the snoop is taken (section 4.3)
 ``ce_snoop_addr``            in    46     Snooped line address
 ``ce_snoop_tag``             in    12     BITag, bits 1:0 name the slice
 ``ce_wdone_valid``           in    1      Pulse: a write is done in memory
@@ -178,7 +178,8 @@ able to use a returned credit for a slot within two cycles of the cycle in
 which the credit port shows it.
 
 A header that arrives at a full ingress buffer is a protocol error. It is
-dropped and counted, and never overwrites an entry. After such a framing
+dropped and counted, and never overwrites an entry. The four data slots that
+follow a dropped RwD header are skipped. After such a framing
 error the host's credit count is not trusted, so recovery is by reset.
 
 4.2 Memory-controller ports
@@ -197,7 +198,8 @@ write-data bus, and separates no header from its line.
 
 BIRsp and BIConflict leave on valid/ready streams. A snoop is held on
 ``ce_snoop_valid`` until ``ce_snoop_ready``, which is high for one cycle
-when the slice has allocated the snoop's table entry. The CE's issue port
+when the slice has allocated the snoop's table entry, or when a snoop whose
+tag and address disagree is dropped (O13). The CE's issue port
 therefore stalls while a snoop is held. One snoop is handled at a time.
 Write-dones cannot be stalled, and at most one arrives a cycle.
 
@@ -259,8 +261,7 @@ O7   Outstanding snoop, then a request or RwD       Header waits until the snoop
 O8   RwD and snoop in the same cycle of the slice   RwD first: the snoop is held as in O5
 O9   Request and snoop in the same cycle            Snoop first: the request waits as in O7
 O10  Snoop, RwD (write-back), then BIRsp            BIRsp leaves toward the CE only after every write
-                                                    to its line that was received before the BIRsp is
-                                                    done
+                                                    to its line that is older by link order is done
 O11  BIRsp that matches no outstanding snoop        Passed to the CE and counted (error bit 7)
 O12  Write-done that matches no write entry         Dropped and counted (error bit 6)
 O13  Snoop whose tag and address name different     Taken (ready pulses), counted (error bit 5), enters
@@ -369,5 +370,6 @@ header.
 ======
 
 ``scan_en`` high shifts every chain. Chains have at most 1,000 flops. The
-chain count C covers the top's own chains and each slice's chains, which the
-top brings out to its ports.
+chain count C is 40: 16 chains of the top's own flops on bits 15:0, and six
+chains of each slice N on bits 16 + 6N to 21 + 6N, which the top brings out
+to its ports.

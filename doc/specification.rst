@@ -1,0 +1,614 @@
+.. ============================================================================
+.. specification.rst
+.. Design, floorplan and clocking of dmx_top
+.. ============================================================================
+
+=============================================
+Receive Channel Demultiplexer: Specification
+=============================================
+
+1 Design
+========
+
+The receive channel demultiplexer takes the M2S flit payload of one x8 CXL 3
+port from the link layer, four 16-byte slots a cycle, and hands each header
+to one of four address slices, one for each DRAM channel. Requests and write
+(RwD) headers leave each slice on valid/ready streams to its memory
+controller, and the four slices share one 512-bit write-data bus driven from
+a write-data pool at the top. BIRsp and BIConflict messages go to the
+coherence engine (CE), whose snoops, write-dones and register packets arrive
+on the same edge. The expander contains two of these blocks, one for each
+x8 port.
+
+The block is built in ASAP7 at 1.125 GHz (889 ps). It has one clock
+``clk``, one synchronous active-low reset ``rst_n`` and two modes, ``func``
+and ``shift``. What is seen at the ports and registers is given in the
+Interface Specification, which this document does not repeat.
+
+2 Block Diagram
+===============
+
+The main units and the path of each message are shown in the following
+figure. West is on the left, and the slices are stacked north to south on
+the right.
+
+.. code-block:: text
+
+   link_slot_*   ---> link      ---> slot     +--> request ingress (32) ---+
+                      receiver       decoder  +--> RwD ingress (8) --------+--> crossbar --+
+   link_credit_* <--- credits                 +--> BIRsp ingress (8) ------+               |
+                                              +--> BIConflict ingress (8) -----+           v
+                                              +--> write-data pool             |      u_slice0 ---> mc0_req_*, mc0_rwd_header
+                                                   (128 lines)                 |      u_slice1 ---> mc1_req_*, mc1_rwd_header
+                                                        |                      |      u_slice2 ---> mc2_req_*, mc2_rwd_header
+                                                        v                      |      u_slice3 ---> mc3_req_*, mc3_rwd_header
+                                                   arbiter and    <--- wbus_req, wbus_taken ---+
+                                                   write-bus FIFO (4) ---------------------------> mc_wdata, mcN_rwd_valid
+                                                                               v
+                                                   CE port and    <--- snoops, write-dones, BIRsps, registers (slices)
+                                                   registers      <--------------------------------> ce_*
+
+3 Levels and Names
+==================
+
+The design has two levels, given in the following table. The partition is
+hardened once and placed four times, and the top sees it as a hard macro.
+
+============= ============== ============================================== ============================
+Level         Instances      Contains                                       Macros
+============= ============== ============================================== ============================
+``dmx_top``   one            link receiver, slot decoder, four ingress      8 x ``fakeregfile_128x64``
+                             buffers, crossbar, write-data pool, write-bus
+                             stage, CE port, registers
+``dmx_slice`` ``u_slice0``   input registers, conflict table, request, RwD  4 x ``fakeregfile_64x64``,
+              to             and BIRsp queues, output stages, status        1 x ``fakeregfile_32x46``
+              ``u_slice3``   counters
+============= ============== ============================================== ============================
+
+Slice N serves the lines whose address bits 1:0 equal N. Its memory
+controller is the one on ports ``mcN_*``.
+
+4 Data Flow and Pipeline
+========================
+
+4.1 Headers
+-----------
+
+The link receiver registers the slots at the port. In the next cycle the
+slot decoder walks the four slots in order and sends each header to the
+ingress buffer of its type. An RwD header opens a line, and the next four
+valid slots are its data, which may fall in later cycles. The decoder
+allocates a pool line for the header in the same cycle and writes data slot
+k into pool banks 2k and 2k+1, so each bank pair takes at most one slot a
+cycle. A line's complete bit is set by its fourth data slot and cleared when
+the line is freed.
+
+The crossbar sends each slice at most one request, one RwD header and one
+BIRsp a cycle, each into a top-side register that drives the slice's input
+pins. Every slice input and output is registered at the slice edge, and the
+register on the other side of each crossing sits at the top, so every
+boundary path is a short register-to-register path. The two exceptions are
+``mc_req_ready`` and ``wbus_taken``, which enable the slice's east output
+stages directly, because a registered ready would take a header twice or
+halve the rate.
+
+In the slice, the conflict lookup reads the slice input registers and writes
+its result into the queue head register, or into the SRAM behind it when the
+queue is not empty. Each queue is an SRAM FIFO with a prefetched head
+register, so an idle header reaches its output stage without an SRAM round
+trip.
+
+4.2 Writes
+----------
+
+The top owns the write handshake. When the head of the slice's RwD queue
+leaves, the header enters the slice's two-entry RwD output stage, which
+drives ``mc_rwd_header``, and the slice pulses ``wbus_req`` with the pool
+line. The top queues these requests per slice. A round-robin arbiter grants
+one slice a cycle whose oldest request has a complete line and for which the
+four-line write-bus FIFO has room, counting reads in flight, and the eight
+banks are read at that line. ``mcN_rwd_valid`` is high while the line at the
+FIFO head belongs to slice N, and ``mc_wdata`` and ``mc_wdata_slice`` come
+from the same head. When that write is taken, the top pops the FIFO, frees
+the pool line and pulses the slice's ``wbus_taken``, which pops its header
+stage in the same cycle. Headers and lines therefore pair by order, and a
+memory controller that holds ready low holds every later write in order
+without separating a header from its line.
+
+4.3 Pipeline
+------------
+
+The pipeline without contention is given in the following table. Cycle 0 is
+the cycle in which the header is on ``link_slot_data`` in slot 0, with the
+RwD header's data in slots 1 to 3 and in slot 0 of cycle 1. Each row names
+the register that holds the header in that cycle and the work done on it.
+
+===== ================================================ ====================================================
+Cycle Request header                                   RwD header and line
+===== ================================================ ====================================================
+0     on ``link_slot_data``                            on ``link_slot_data`` with data slots 0 to 2
+1     link receiver, decoded, written to the request   link receiver, decoded, pool line allocated, written
+      ingress                                          to the RwD ingress, data slots to the pool write
+                                                       registers
+2     request ingress, oldest for its slice, steered   RwD ingress, steered to the top-side slice register,
+      to the top-side slice register                   data slots 0 to 2 written to the pool
+3     top-side register, on the slice pins, into the   top-side register, into the slice input register,
+      slice input register                             data slot 3 written, line complete
+4     slice input register, conflict lookup, into the  slice input register, conflict lookup, write entry
+      queue head register                              allocated, into the output stage and ``wbus_req``
+5     queue head register, into the output stage       ``wbus_req`` into the top's request queue
+6     on ``mcN_req_header`` with ``mcN_req_valid``     arbiter grant, pool read address
+7                                                      pool read data into the write-bus FIFO
+8                                                      on ``mcN_rwd_header`` with ``mcN_rwd_valid``, line on
+                                                       ``mc_wdata``
+===== ================================================ ====================================================
+
+A request therefore leaves after 6 cycles and a write after 8, against the
+limit of 12 cycles. The margin is kept for stages found to be needed at
+layout. These figures follow from the micro-architecture and will be
+confirmed by the testbench's idle-latency run, which prints
+``FIGURE idle_latency_cycles``. A data slot that arrives late holds its
+write at the arbiter until the line is complete, and an assertion checks
+that no line is read before it is complete.
+
+5 Flow Control and Buffer Sizes
+===============================
+
+5.1 Credits
+-----------
+
+The link cannot be stalled, so every channel has its own ingress buffer and
+the host holds one credit for each entry. A credit is returned when a header
+leaves its ingress buffer. The credit loop is six cycles: one to register
+the credit, two for the link layer to use it, and one each on the port, in
+the link receiver and in the decoder before the entry is filled again.
+Between the top and each slice, flow control is by credits too, as given in
+the following table.
+
+=============== ============================= =============================================
+Credit          Held at reset                 Returned when
+=============== ============================= =============================================
+Request         64 per slice, at the top      a request leaves the slice's request queue
+RwD             none, granted by the slice    the slice can take one more write (section 6.3)
+BIRsp to slice  32 per slice, at the top      a BIRsp leaves the slice's BIRsp queue
+BIRsp to top    4 per slice, at the slice     an entry of the top's per-slice BIRsp buffer
+                                              empties
+=============== ============================= =============================================
+
+The top also admits no more than 30 writes holding pool lines into any one
+slice, counted from steering until the write is taken.
+
+5.2 Buffer Sizes
+----------------
+
+Each depth and its derivation is given in the following table. The peak
+rates are four slots a cycle from the link and one header of each kind a
+cycle into each slice.
+
+========================== ========== =================================================================
+Buffer                     Depth      Derivation
+========================== ========== =================================================================
+Request ingress            32         Four headers a cycle over the six-cycle loop need 24 entries. Two
+                                      cycles of reserve, for a register added at layout or a slower
+                                      link turnaround, give 8 cycles and 32 entries.
+RwD ingress                8          A cycle holds at most one RwD header (a header and its data fill
+                                      five slots), so one a cycle over the 8-cycle loop.
+BIRsp ingress              8          BIRsps follow snoops, which are accepted one at a time, so their
+                                      rate is far below one a cycle. Eight entries cover one a cycle
+                                      over the loop.
+BIConflict ingress         8          One BIConflict is sent for each host request that crosses an
+                                      outstanding snoop. It has its own credits, so requests held
+                                      behind a snoop never use up its room, and the CE drains it
+                                      without waiting on this block.
+Write-data pool            128 lines  Eight lines for the headers in the RwD ingress and 30 for each of
+                                      the four slices (8 + 4 x 30). An RwD header therefore always
+                                      finds a free line, so data slots need no credit.
+Write-bus FIFO             4 lines    An entry is reserved at the grant and used through the read and
+                                      the cycle on the bus, so three entries carry one line a cycle.
+                                      The fourth is margin for a stage added at layout.
+Slice request queue        64 x 128   Two 64x64 macros. At one request a cycle it absorbs 64 cycles of
+                                      memory-controller backpressure before the crossbar stops.
+Slice RwD queue            64 x 128   As the request queue.
+Slice BIRsp queue          32 x 46    One 32x46 macro. It absorbs CE backpressure and the BIRsps held
+                                      behind writes to their line.
+Top BIRsp buffer per slice 4          Covers the credit loop between the slice and the top.
+Write-bus request queue    2          One for each entry of the slice's RwD output stage, so it never
+per slice                             overflows.
+Slice output stages        2          Refill is decided from the registered occupancy, one cycle behind
+                                      ready, so two entries carry one header a cycle with ready high.
+========================== ========== =================================================================
+
+A header that arrives at a full ingress buffer is dropped and counted, and
+never overwrites an entry.
+
+6 Conflict Table and Ordering
+=============================
+
+6.1 Entries
+-----------
+
+Each slice holds a conflict table of ``CT_ENTRIES`` entries. A snoop entry is
+allocated when a snoop is accepted and released when its BIRsp reaches the
+slice. A write entry is allocated when an RwD header enters the slice and
+released by its write-done. The fields of an entry are given in the
+following table.
+
+=========== ==== ===========================================================================
+Field       Bits Use
+=========== ==== ===========================================================================
+valid       1    The entry is allocated
+kind        1    Snoop or write
+line        44   Line address less the two slice bits
+tag         12   BITag of a snoop
+pool        7    Pool line of a write
+youngest    1    The youngest valid entry of its line
+waiters     8    Headers and BIRsps that wait on the entry, at most 64 + 64 + 32
+last write  7    For a snoop, the index and valid bit of the youngest write entry of its
+                 line allocated after it
+=========== ==== ===========================================================================
+
+An entry can be reused only when it is not valid and its waiter count is 0.
+A header that waits carries the index of its entry through its queue, with
+the value 63 meaning no wait. The queues keep this index and the write-entry
+index in the header's block and type fields, which are ignored or known at
+that point, so a queue entry stays 128 bits wide.
+
+6.2 Lookup
+----------
+
+Each slice has three lookup ports, for the request, the RwD header and the
+snoop of one cycle. Each compares its line with every valid entry in one
+cycle, and the three arrivals are also compared with each other. A table
+write lands at the end of the lookup cycle, so the next cycle's lookup sees
+it without a bypass. The rules are as follows.
+
+* A request that hits waits behind the youngest entry of its line and adds
+  one to its waiter count. A request allocates no entry.
+* An RwD header always allocates a write entry, which becomes the youngest of
+  its line. If the line had a valid entry, the header waits behind the
+  previous youngest. If the line has a valid snoop entry, that entry's last
+  write is set to the new write entry.
+* A queue head that carries a wait index is held until its entry is no
+  longer valid, and subtracts one from the waiter count when it leaves.
+  Every later header of that queue waits behind it.
+* A request and an RwD header to one line in the same cycle are ordered by
+  ``hdr_req_older``. If the RwD header is older, the request waits on its
+  new write entry. If the request is older, neither waits on the other,
+  because that order is free.
+* An RwD header and a snoop to one line in the same cycle take the RwD
+  header first, and the snoop is held.
+* A request and a snoop to one line in the same cycle take the snoop first,
+  and the request waits on the new snoop entry.
+
+In one cycle the table can take two allocations, one release from a
+write-done, one from a BIRsp, and three waiter decrements from the queue
+heads.
+
+6.3 Snoops and the Snoop Reserve
+--------------------------------
+
+A snoop waits in the slice's pending register and is looked up every cycle
+until it can allocate an entry. Only then does the slice pulse
+``snoop_accept``, and the top raises ``ce_snoop_ready``. A snoop is held
+while its line has a valid write or snoop entry, while an RwD header to its
+line is looked up in the same cycle, and while the free entries do not
+exceed the RwD credits that the slice has granted.
+
+The slice grants an RwD credit, at most one a cycle, only while all of the
+following hold:
+
+* a free RwD queue entry is not yet promised,
+* a free table entry is set aside for it, so the free entries exceed the
+  granted credits,
+* busy write entries plus granted credits are fewer than
+  ``CT_ENTRIES`` less 4.
+
+A busy entry is one that is valid or still waited on. The last rule reserves
+four entries for snoops, so snoops always progress. Writes and their credits
+can never hold more than ``CT_ENTRIES`` less 4 entries, so the free entries
+less the granted credits are at least 4 less the busy snoop entries. A snoop
+that does not hit its line is therefore accepted whenever fewer than four
+snoop entries are busy, and a snoop entry becomes free once its BIRsp has
+arrived and the headers that wait on it have left. Note that a slice holds at most ``CT_ENTRIES`` less 4 writes between its
+input and their write-dones (28 at 32 entries), which bounds its write rate
+by the write-done round trip.
+
+6.4 BIRsp and Write-Done
+------------------------
+
+An arriving BIRsp is matched by its BITag against the valid snoop entries in
+one cycle. On a match the snoop entry is released at once. If its last write
+is valid, the BIRsp waits behind that write entry, so it is passed to the CE
+only after every write to its line that reached the slice before it is done
+in memory. A BIRsp that matches no entry enters the queue with no wait and is
+counted. When a write entry is released, every last write that points at it
+is cleared.
+
+A write-done releases the write entry that it names if that entry is valid
+and of kind write. Any other write-done is dropped and counted. Write-dones
+are discarded at the top until the control register's enable bit is set,
+because write-entry indices are reused after a reset.
+
+6.5 Ingress Order
+-----------------
+
+Each ingress buffer serves its destinations, and each destination takes its
+own oldest entry, so a header for one slice never waits behind a header for
+another. The order of occupied entries is kept in age matrices, with one bit
+for each pair of entries of one destination that says which arrived first,
+set on arrival in slot order. The request ingress also keeps, for each
+request, the RwD ingress entries that were present or arrived in an earlier
+slot of the same cycle. A request for slice N is not sent while one of those RwD headers for
+slice N is still in the RwD ingress, except in the same cycle as that
+header, when ``hdr_req_older`` is 0. The BIRsp ingress keeps the same record
+and sends a BIRsp to slice N only in a cycle after every older RwD header for
+slice N has been sent, so a write-back always reaches the slice ahead of its
+BIRsp. BIConflicts leave their ingress in order.
+
+Link-order stamps are not used. A header can wait in an ingress buffer
+without bound (an RwD header held by its slice's credits or pool cap while
+other slices keep running), so a stamp counter of any width can wrap, and
+compared stamps would then reverse a write and a later read. An age matrix
+compares only entries that are present and cannot wrap.
+
+7 Registers, Reset and Errors
+=============================
+
+The top holds the control, status and error registers, and each slice holds
+its status counters behind a registered register bus (``reg_req_*`` and
+``reg_rsp_*``). Register requests are handled one at a time, and the top
+waits for a slice's response before it answers. The register map is given in
+the Interface Specification, section 6.
+
+``rst_n`` passes through two register stages before it reaches any other
+flop. The first stage is at the top. The second is copied at the top and in
+each slice, and the slices take the first stage's output on their ``rst_n``
+pins, so every flop of both levels enters and leaves reset on the same edge.
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous one. Data registers whose contents are qualified by a reset
+valid bit have no reset.
+
+The block has one clock domain, so ``rst_n`` resets all of it. A reset in
+mid-traffic drops every header, line, snoop and BIRsp in flight, and the
+neighbours must drain or discard their own work before the enable bit is set
+again. The first edge at which each port can transfer after reset is given
+in the Interface Specification, section 7. The register port is first
+(``ce_cfg_req_ready`` is registered high one edge after the second stage
+leaves reset), and no other port moves before the enable bit is set.
+
+Protocol errors set a sticky bit and are counted. After a framing error (an
+overflowed ingress buffer, or a slot that looks like a header in the place of
+data) the host's credit count is not trusted, so recovery is by reset.
+
+8 Memories
+==========
+
+Every SRAM is a two-port register file of the ASAP7 platform, instantiated
+through the wrapper ``dmx_sram_2p``, with read data one cycle after the read
+address. The platform's simulation models of these macros have the wrong
+ports, so the project keeps its own. A read of an address written on the
+same edge is never relied on. The macros are given in the following table.
+
+=================== ======================== ============ ======== ===== === ========
+Use                 Macro                    Size (um)    Words    Slice Top IR power
+=================== ======================== ============ ======== ===== === ========
+Request, RwD queues ``fakeregfile_64x64``    8.36 x 28.0  64 x 64  4         1.5 mW
+BIRsp queue         ``fakeregfile_32x46``    6.08 x 16.8  32 x 46  1         1.0 mW
+Write-data pool     ``fakeregfile_128x64``   8.36 x 33.6  128 x 64       8   2.5 mW
+=================== ======================== ============ ======== ===== === ========
+
+The block holds 28 macros as placed. Their Liberty is typical only, so their
+delays are derated by 10% in every corner, and every timing, power and IR
+figure that rests on them is an estimate.
+
+9 Clocks, Modes and Test
+========================
+
+The modes are given in the following table. Setup is timed at SS (0.63 V,
+100 C) with 5% OCV, and hold at SS and FF.
+
+====== ======= ============ ================ ==============
+Mode   Period  ``scan_en``  Uncertainty      Use
+====== ======= ============ ================ ==============
+func   889 ps  0            27 ps setup,     functional
+                            8 ps hold
+shift  10 ns   1            27 ps setup,     scan shift
+                            8 ps hold
+====== ======= ============ ================ ==============
+
+Clock gates are ICGx1 cells behind the wrapper ``dmx_clock_gate``, on every
+register bank with a load enable of eight bits or more, with ``scan_en`` as
+their test enable. A control flop with a reset is either left ungated or has
+the reset in its gate's enable, so that the reset always acts.
+
+Full scan uses SDFH flops, swapped in by the project's own script and
+stitched by location, at most 1,000 flops a chain. The top has 16 chains and
+each slice has 6, so ``scan_in`` and ``scan_out`` are 40 bits wide. Slice k
+uses bits 16 + 6k to 21 + 6k, and its chains begin and end on its own scan
+pins.
+
+10 Floorplan
+============
+
+10.1 Regions
+------------
+
+The die is a rectangle about 1.5 times as tall as wide. The four partitions
+stand in one column along the east edge, slice 0 at the north, with 12 um
+channels between them, so that each slice's memory-controller ports leave
+straight from its east side. The top logic is a column on the west side. The
+planned regions are given in the following table. They are estimates and
+will be replaced by the figures of the trial synthesis.
+
+============ ====================== ===========================================================
+Region       Size (um, estimate)    Contents
+============ ====================== ===========================================================
+Die          210 x 315              Four partitions, three channels, west column, east strip
+Partition    145 x 70 each          22,000 cells and 5 macros at 54%
+Channel      145 x 12 each          write-data bus, CE wires, repeaters
+West column  55 x 315               link receiver, decoder, ingress, crossbar, pool, CE logic
+East strip   6 x 315                port buffers, taken-strobe gates, wires to the pins
+============ ====================== ===========================================================
+
+The height is 4 x 70 + 3 x 12 = 316 um and the width 55 + 145 + 6 = 206 um.
+A partition has 10,150 um2, of which 1,038 um2 are macros. At 54%, 4,443
+um2 is left for 22,000 cells, which assumes an average cell of 0.20 um2.
+Utilization is the area of standard cells (taps, ties, clock and hold buffers
+included, fill and decap not) and macros over the core area, on the routed
+database, and each partition must reach 54% within one point.
+
+10.2 Pins and Macros
+--------------------
+
+The pin edges are given in the following table.
+
+================================ ==============================================================
+Edge                             Pins
+================================ ==============================================================
+West, middle                     ``clk``, ``rst_n``, ``link_*``, ``scan_*``
+East, in front of slice N        ``mcN_*``, slice 0 at the north
+East, between the slice groups   ``mc_wdata``, ``mc_wdata_slice``
+East, middle                     ``ce_*``, at the channel between slices 1 and 2
+North, south                     none
+================================ ==============================================================
+
+Within a partition, data flows from west to east. The input registers and the clock
+pin sit at its west edge, the conflict table in the middle, and the queue
+macros and output registers toward the east edge, where ``mc_req_*``,
+``mc_rwd_header`` and ``wbus_taken`` have their pins. In the west column the
+decoder sits behind the link pins, the pool banks stand in two stacks of four
+with their pins facing the decoder, and the crossbar's output registers face
+each partition's west edge. Every macro has its pins on its west edge on M4,
+so a macro whose logic lies to its west is placed unflipped (R0), and one
+whose logic lies to its east is mirrored (MY).
+
+Partitions route on M1 to M6 and the top on M1 to M7, so top-level wires
+cross a partition only north to south on M7. M8 and M9 carry power at the
+top.
+
+11 Clock Distribution and Hold
+==============================
+
+``clk`` enters at the middle of the west edge. A top-level trunk of placed
+buffers drives taps in the west column at the height of each partition, and
+each partition's clock pin sits at the middle of its west edge. Each
+partition builds its own tree, in which SRAM clock pins are ordinary sinks
+balanced with the flops. The top tree delivers each partition's pin early by
+that partition's latency, so that all sinks of both levels arrive together.
+Every boundary crossing is a short register-to-register path, so hold is
+repaired at FF with the skew known.
+
+The clock targets are given in the following table.
+
+========================================================== ======================
+Target                                                     Limit
+========================================================== ======================
+Insertion delay from ``clk`` to any sink                   600 ps at most
+Skew over every flop and SRAM clock pin of both levels     100 ps at most
+Spread of the four partition clock pin arrivals            25 ps at most
+Hold-repair cells, each level and in total                 under 10% of cell area
+SLVT cells, each level and in total                        28% at most
+========================================================== ======================
+
+The partition's latency from its clock pin is given in the following table,
+stated separately for flops and SRAM clock pins. It goes into the
+partition's budget and Liberty.
+
+=================== ================ ================ ==========
+Sinks               Minimum (ps)     Maximum (ps)     Corner
+=================== ================ ================ ==========
+Flops               to be measured   to be measured   SS
+Flops               to be measured   to be measured   FF
+SRAM clock pins     to be measured   to be measured   SS
+SRAM clock pins     to be measured   to be measured   FF
+=================== ================ ================ ==========
+
+12 Power and IR Drop
+====================
+
+The static IR drop may be at most 3% per rail. The partition's drop is
+measured from its own M6 power pins and the top's from the chip grid to those
+pins, so the two add. The limit is divided as 2.0% for the top, fed at M9
+from the chip grid on a 50 um pitch for each rail, and 1.0% for the
+partition. For IR, each 64x64 macro is taken at 1.5 mW, each 128x64 at
+2.5 mW and each 32x46 at 1.0 mW, which gives 7.0 mW of macro power in each
+partition and 48 mW in the block.
+
+13 Timing Budgets
+=================
+
+A port budget is the share of the cycle that this block may use between the
+port and its first or last register. The constraints set an external delay
+of the period less the budget, counted from the mean clock arrival, and a
+minimum external delay of 0 ps. Shift mode keeps the same shares of its
+10 ns period. The budgets are given in the following table.
+
+================================= ====== ============ ==============
+Ports                             Edge   Budget (ps)  External (ps)
+================================= ====== ============ ==============
+``link_*``                        west   310          579
+``ce_*``                          east   400          489
+``mcN_*``, ``mc_wdata*``          east   445          444
+``rst_n``, ``scan_*``             west   445          444
+================================= ====== ============ ==============
+
+The partition's port budgets are derived from the crossings and written per
+port in the partition constraints, and they are held in flat timing. Their
+table will be added here from those constraints. ``mc_req_ready`` and
+``wbus_taken`` get what remains of the 445 ps after the top's wires and
+gate, because their first register is in the partition.
+
+14 Sizing
+=========
+
+The sizing parameter is ``CT_ENTRIES``, the conflict-table entries of each
+slice. It is set once, at the first synthesis, to the value between 24 and 48
+that brings the partition nearest 22,000 cells. The lookup of 48 entries on
+three ports is the slice's critical path. The figures are given in the
+following table.
+
+===================== =========================== ================
+``CT_ENTRIES``        Partition cells, synthesis  Chosen
+===================== =========================== ================
+24                    to be measured
+32                    to be measured
+48                    to be measured
+===================== =========================== ================
+
+The planned and measured sizes of the levels are given in the following
+table.
+
+===================== ================ ============ ================= ================
+Level                 Cells, planned   Macros       Cells, synthesis  Cells, placed
+===================== ================ ============ ================= ================
+``dmx_slice``         22,000 each      5 each       to be measured    to be measured
+``dmx_top`` own logic 16,000           8            to be measured    to be measured
+Total as placed       104,000          28           to be measured    to be measured
+===================== ================ ============ ================= ================
+
+15 Protocol Models
+==================
+
+The table's ordering rules are model-checked in Murphi (rumur) at the
+smallest size at which requests collide, and ``make model`` runs both models
+outside CI. The models are given in the following table.
+
+========================== ==================================================================
+Model                      Checks
+========================== ==================================================================
+``dmx_messages.m``         Host, CE, memory controller and one slice as seen at its ports,
+                           with one or two lines. A message that a state does not expect is
+                           an error. It covers the crossing read with BIConflict, the host
+                           write-back, the early BIRsp and the snoop against the last
+                           credited entry, and checks ownership, data, order and deadlock.
+``dmx_slice_pipeline.m``   The slice pipeline cycle by cycle, with its input registers, the
+                           three lookup ports and same-cycle compare, a small table with
+                           waiter counts, youngest flags and last-write pointers, and the
+                           three queues, with only the stalls and bypasses stated here. It
+                           checks the outcomes of the Interface Specification, section 5.2,
+                           entry reuse and deadlock.
+========================== ==================================================================
+
+The state counts and run times, what each model leaves out, and the
+decisions that the models forced will be entered in this section when both
+models have run. Each counterexample becomes a testbench case.
