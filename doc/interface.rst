@@ -103,9 +103,9 @@ other unknown      dropped and counted (error bit 0)
 
 An RwD header is followed by exactly four data slots, in order, which carry
 bytes 0 to 15, 16 to 31, 32 to 47 and 48 to 63 of the line. They may start
-in the same cycle as the header or later, and cycles with no valid slot, or
-other headers, never fall between them: the next four valid slots after an
-RwD header are its data. Data slots have no type field. Invalid slots are
+in the same cycle as the header or later. Idle cycles and invalid slots may
+fall between them, but no other header does: the next four valid slots after
+an RwD header are its data. Data slots have no type field. Invalid slots are
 ignored. A cycle therefore holds at most one RwD header.
 
 3.2 Request and RwD headers
@@ -271,7 +271,9 @@ O14  BIConflict                                     Never held by the table. Lea
 ==== ============================================== ====================================================
 
 Headers of one kind and one slice leave in link order: a request that waits
-holds every later request of its slice, and likewise for RwD headers.
+holds every later request of its slice, and likewise for RwD headers. A
+request also waits in ingress behind every older RwD header for its slice,
+whatever its line, so a stalled write path stops that slice's requests too.
 Requests and RwD headers of one slice are otherwise independent. BIRsps of
 one slice leave in link order; the CE port merges the slices round-robin.
 
@@ -312,7 +314,9 @@ Bit Error
 === ==========================================================
 
 Each slice N has read-only status registers at 0x100 + 0x40 N, given in the
-following table. Counters are 16 bits and wrap.
+following table. Counters are 16 bits and wrap. SNOOP_COUNT leaves out
+snoops whose tag and address disagree, BIRSP_COUNT includes unmatched
+BIRsps, and WAIT_COUNT counts headers that hit a table entry.
 
 ====== ============== ==========================================================
 Offset Name           Fields
@@ -334,7 +338,9 @@ Offset Name           Fields
 any other flop, so the block is in reset from the second edge after
 ``rst_n`` is sampled low until the second edge after it is sampled high.
 While in reset every valid, ready and credit output is low, and a reset in
-mid-traffic drops every transfer in flight.
+mid-traffic drops every transfer in flight. A transfer offered in the two
+cycles between ``rst_n`` sampled low and the block entering reset may or may
+not be taken.
 
 Let edge R be the first edge at which ``rst_n`` is sampled high. The first
 edge at which each port can transfer is given in the following table.
