@@ -6,7 +6,7 @@
 package dmx_pkg;
 
   // Sizes
-  localparam int CT_ENTRIES        = 32;
+  localparam int CT_ENTRIES        = 24;
   localparam int CT_INDEX_WIDTH    = 6;
   localparam int CT_SNOOP_RESERVE  = 4;
   localparam int SLICES            = 4;

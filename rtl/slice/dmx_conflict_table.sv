@@ -1,0 +1,561 @@
+// ============================================================================
+// dmx_conflict_table.sv
+// Conflict table with request, RwD and snoop lookup
+// ============================================================================
+
+module dmx_conflict_table
+  import dmx_pkg::*;
+#(
+  parameter int ENTRIES = CT_ENTRIES
+) (
+  input  logic                                clk,
+  input  logic                                reset_n,
+  input  logic                                scan_en,
+
+  // Request lookup
+  input  logic                                req_valid,
+  input  logic [SLICE_ADDR_WIDTH-1:0]         req_line,
+  input  logic                                req_older,
+  output logic                                req_wait,
+  output logic [CT_INDEX_WIDTH-1:0]           req_wait_index,
+
+  // RwD lookup and write entry
+  input  logic                                rwd_valid,
+  input  logic [SLICE_ADDR_WIDTH-1:0]         rwd_line,
+  input  logic [POOL_INDEX_WIDTH-1:0]         rwd_pool,
+  output logic                                rwd_wait,
+  output logic [CT_INDEX_WIDTH-1:0]           rwd_wait_index,
+  output logic [CT_INDEX_WIDTH-1:0]           rwd_entry,
+
+  // Snoop lookup and snoop entry
+  input  logic                                snoop_valid,
+  input  logic [SLICE_ADDR_WIDTH-1:0]         snoop_line,
+  input  logic [BITAG_WIDTH-1:0]              snoop_tag,
+  output logic                                snoop_allocate,
+
+  // BIRsp tag match
+  input  logic                                birsp_valid,
+  input  logic [BITAG_WIDTH-1:0]              birsp_tag,
+  output logic                                birsp_matched,
+  output logic [CT_INDEX_WIDTH-1:0]           birsp_wait_index,
+
+  // Write-done
+  input  logic                                wdone_valid,
+  input  logic [CT_INDEX_WIDTH-1:0]           wdone_index,
+  output logic                                wdone_matched,
+
+  // Queue heads
+  input  logic [2:0]                          leave_valid,
+  input  logic [2:0][CT_INDEX_WIDTH-1:0]      leave_index,
+  output logic [2**CT_INDEX_WIDTH-1:0]        entry_valid,
+  input  logic [CT_INDEX_WIDTH-1:0]           pool_entry,
+  output logic [POOL_INDEX_WIDTH-1:0]         pool_line,
+
+  // RwD credits
+  input  logic [$clog2(RWD_QUEUE_DEPTH+1)-1:0] rwd_queue_count,
+  output logic                                rwd_credit,
+
+  // Status
+  output logic [CT_INDEX_WIDTH-1:0]           valid_count,
+  output logic [CT_INDEX_WIDTH-1:0]           snoop_count
+);
+
+  localparam int INDEX_SPACE = 2**CT_INDEX_WIDTH;
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+  localparam int QUEUE_WIDTH = $clog2(RWD_QUEUE_DEPTH + 1);
+  localparam int WAIT_WIDTH  = 8;
+
+  localparam logic [CT_INDEX_WIDTH-1:0] NO_WAIT = '1;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  // Lowest set bit, through a log-depth prefix OR
+  function automatic logic [ENTRIES-1:0] lowest_set(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] seen;
+    seen = bits;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    return bits & ~(seen << 1);
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] reversed(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] result;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = bits[ENTRIES-1-i];
+    end
+    return result;
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [CT_INDEX_WIDTH-1:0] encoded(input logic [ENTRIES-1:0] one_hot);
+    logic [CT_INDEX_WIDTH-1:0] index;
+    index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      index = index | ({CT_INDEX_WIDTH{one_hot[i]}} & CT_INDEX_WIDTH'(i));
+    end
+    return index;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] decoded(input logic                      enable,
+                                                 input logic [CT_INDEX_WIDTH-1:0] index);
+    logic [ENTRIES-1:0] one_hot;
+    for (int i = 0; i < ENTRIES; i++) begin
+      one_hot[i] = enable & (index == CT_INDEX_WIDTH'(i));
+    end
+    return one_hot;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Entry state
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0]                valid;
+  logic [ENTRIES-1:0]                snoop_kind;
+  logic [ENTRIES-1:0]                youngest;
+  logic [ENTRIES-1:0]                last_write_valid;
+  logic [CT_INDEX_WIDTH-1:0]         last_write [ENTRIES];
+  logic [WAIT_WIDTH-1:0]             waiters    [ENTRIES];
+  logic [SLICE_ADDR_WIDTH-1:0]       line       [ENTRIES];
+  logic [BITAG_WIDTH-1:0]            payload    [ENTRIES];
+
+  // Waiter increments of the last lookup and decrements of the last queue
+  // departures, both applied one cycle late
+  logic [2:0]                        leave_valid_q;
+  logic [2:0][CT_INDEX_WIDTH-1:0]    leave_index_q;
+  logic                              req_increment_valid;
+  logic [CT_INDEX_WIDTH-1:0]         req_increment_index;
+  logic                              rwd_increment_valid;
+  logic [CT_INDEX_WIDTH-1:0]         rwd_increment_index;
+  logic                              birsp_increment_valid;
+  logic [CT_INDEX_WIDTH-1:0]         birsp_increment_index;
+
+  logic [ENTRIES-1:0]                increment_pending;
+  logic [ENTRIES-1:0]                waited_on;
+  logic [ENTRIES-1:0]                free;
+
+  assign increment_pending = decoded(req_increment_valid,   req_increment_index)
+                           | decoded(rwd_increment_valid,   rwd_increment_index)
+                           | decoded(birsp_increment_valid, birsp_increment_index);
+
+  // An entry is reused only when no header waits on it, counting the
+  // increments still in flight from the last lookup. A late decrement only
+  // delays reuse by a cycle.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      waited_on[i] = (waiters[i] != '0) | increment_pending[i];
+    end
+  end
+
+  assign free = ~valid & ~waited_on;
+
+  // ---------------------------------------------------------------------------
+  // Line and tag compares
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] req_equal;
+  logic [ENTRIES-1:0] rwd_equal;
+  logic [ENTRIES-1:0] snoop_equal;
+  logic [ENTRIES-1:0] tag_equal;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      req_equal[i]   = (line[i] == req_line);
+      rwd_equal[i]   = (line[i] == rwd_line);
+      snoop_equal[i] = (line[i] == snoop_line);
+      tag_equal[i]   = (payload[i] == birsp_tag);
+    end
+  end
+
+  logic req_rwd_same;
+  logic req_snoop_same;
+  logic rwd_snoop_same;
+
+  assign req_rwd_same   = (req_line == rwd_line);
+  assign req_snoop_same = (req_line == snoop_line);
+  assign rwd_snoop_same = (rwd_line == snoop_line);
+
+  logic [ENTRIES-1:0] req_hit;
+  logic [ENTRIES-1:0] rwd_hit;
+  logic [ENTRIES-1:0] rwd_snoop_hit;
+  logic [ENTRIES-1:0] snoop_hit;
+  logic [ENTRIES-1:0] birsp_hit;
+
+  assign req_hit       = valid & youngest & req_equal;
+  assign rwd_hit       = valid & youngest & rwd_equal;
+  assign rwd_snoop_hit = valid & snoop_kind & rwd_equal;
+  assign snoop_hit     = valid & snoop_equal;
+  assign birsp_hit     = valid & snoop_kind & tag_equal;
+
+  // ---------------------------------------------------------------------------
+  // Free entry picks
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0]        rwd_pick;
+  logic [ENTRIES-1:0]        snoop_pick;
+  logic [CT_INDEX_WIDTH-1:0] snoop_entry;
+
+  // Writes take the lowest free entry and snoops the highest, so both can
+  // allocate in one cycle
+  assign rwd_pick    = lowest_set(free);
+  assign snoop_pick  = reversed(lowest_set(reversed(free)));
+  assign rwd_entry   = encoded(rwd_pick);
+  assign snoop_entry = encoded(snoop_pick);
+
+  // ---------------------------------------------------------------------------
+  // RwD credits and snoop room
+  // ---------------------------------------------------------------------------
+
+  // The counts describe the table of two cycles before. Allocations since
+  // then are taken off the free count and added to the busy count, and
+  // releases are ignored, so both estimates err toward fewer credits and
+  // fewer snoops. The credit on the port (rwd_credit) is promised already
+  // but is counted in outstanding only from the next cycle. Every
+  // correction known a cycle ahead is folded into the count registers.
+  localparam int MARGIN_WIDTH = QUEUE_WIDTH + 1;
+
+  logic [1:0]              allocations;
+  logic [1:0]              previous_allocations;
+  logic                    previous_snoop_allocate;
+  logic                    previous_rwd;
+  logic [QUEUE_WIDTH-1:0]  outstanding;
+  logic [QUEUE_WIDTH-1:0]  queue_estimate;
+  logic [MARGIN_WIDTH-1:0] free_offset;
+  logic [MARGIN_WIDTH-1:0] free_margin;
+  logic [MARGIN_WIDTH-1:0] busy_offset;
+  logic [MARGIN_WIDTH-1:0] busy_estimate;
+  logic [COUNT_WIDTH-1:0]  valid_total;
+  logic [COUNT_WIDTH-1:0]  snoop_total;
+  logic                    grant;
+
+  assign allocations = {1'b0, rwd_valid} + {1'b0, snoop_allocate};
+
+  // free_margin = free entries - outstanding - rwd_credit - RwD of last cycle
+  assign free_offset = '0 - MARGIN_WIDTH'(outstanding) - MARGIN_WIDTH'(rwd_credit)
+                     - MARGIN_WIDTH'(previous_allocations);
+
+  // busy_estimate = busy write entries + outstanding, rwd_credit excluded
+  assign busy_offset = MARGIN_WIDTH'(outstanding) + MARGIN_WIDTH'(rwd_credit)
+                     + MARGIN_WIDTH'(previous_rwd);
+
+  dmx_ones_count #(
+    .WIDTH       (ENTRIES),
+    .TOTAL_WIDTH (MARGIN_WIDTH)
+  ) u_free_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .bits    (free),
+    .offset  (free_offset),
+    .total   (free_margin)
+  );
+
+  dmx_ones_count #(
+    .WIDTH       (ENTRIES),
+    .TOTAL_WIDTH (MARGIN_WIDTH)
+  ) u_write_busy_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .bits    (~free & ~snoop_kind),
+    .offset  (busy_offset),
+    .total   (busy_estimate)
+  );
+
+  dmx_ones_count #(.WIDTH(ENTRIES)) u_valid_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .bits    (valid),
+    .offset  ('0),
+    .total   (valid_total)
+  );
+
+  dmx_ones_count #(.WIDTH(ENTRIES)) u_snoop_count (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .bits    (valid & snoop_kind),
+    .offset  ('0),
+    .total   (snoop_total)
+  );
+
+  assign valid_count = CT_INDEX_WIDTH'(valid_total);
+  assign snoop_count = CT_INDEX_WIDTH'(snoop_total);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      previous_allocations    <= '0;
+      previous_snoop_allocate <= 1'b0;
+      previous_rwd            <= 1'b0;
+      queue_estimate          <= '0;
+    end else begin
+      previous_allocations    <= allocations;
+      previous_snoop_allocate <= snoop_allocate;
+      previous_rwd            <= rwd_valid;
+      queue_estimate          <= QUEUE_WIDTH'(rwd_queue_count) + outstanding + QUEUE_WIDTH'(rwd_credit);
+    end
+  end
+
+  // A snoop needs a free entry beyond the promised ones. A credit needs a
+  // queue entry, the snoop reserve and such a free entry, leaving one more
+  // for a pending snoop.
+  logic                    snoop_room;
+  logic                    queue_ok;
+  logic                    reserve_ok;
+  logic                    free_ok;
+  logic [MARGIN_WIDTH-1:0] snoop_need;
+  logic [MARGIN_WIDTH-1:0] credit_need;
+
+  assign snoop_need  = MARGIN_WIDTH'(previous_snoop_allocate) + MARGIN_WIDTH'(rwd_credit);
+  assign credit_need = snoop_need + MARGIN_WIDTH'(snoop_valid);
+  assign snoop_room  = ($signed(free_margin) > $signed(snoop_need));
+  assign free_ok     = ($signed(free_margin) > $signed(credit_need));
+  assign reserve_ok  = (busy_estimate + MARGIN_WIDTH'(rwd_credit) < MARGIN_WIDTH'(ENTRIES - CT_SNOOP_RESERVE));
+  assign queue_ok    = (queue_estimate + QUEUE_WIDTH'(rwd_credit) < QUEUE_WIDTH'(RWD_QUEUE_DEPTH));
+  assign grant       = queue_ok & reserve_ok & free_ok;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding <= '0;
+      rwd_credit  <= 1'b0;
+    end else begin
+      outstanding <= outstanding + QUEUE_WIDTH'(rwd_credit) - QUEUE_WIDTH'(rwd_valid);
+      rwd_credit  <= grant;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup outcomes
+  // ---------------------------------------------------------------------------
+
+  logic req_behind_rwd;
+  logic req_behind_snoop;
+
+  // A same-cycle snoop goes first, an RwD goes first when older
+  assign snoop_allocate   = snoop_valid & ~(|snoop_hit) & ~(rwd_valid & rwd_snoop_same) & snoop_room;
+  assign req_behind_rwd   = rwd_valid & req_rwd_same & ~req_older;
+  assign req_behind_snoop = snoop_allocate & req_snoop_same;
+
+  // The snoop decision settles last, so it picks between the snoop entry
+  // and an index prepared without it. The index is ignored without req_wait.
+  logic [CT_INDEX_WIDTH-1:0] req_early_index;
+
+  assign req_early_index = req_behind_rwd ? rwd_entry : ((|req_hit) ? encoded(req_hit) : NO_WAIT);
+  assign req_wait        = req_valid & (req_behind_rwd | req_behind_snoop | (|req_hit));
+  assign req_wait_index  = req_behind_snoop ? snoop_entry : req_early_index;
+
+  assign rwd_wait       = rwd_valid & (|rwd_hit);
+  assign rwd_wait_index = rwd_wait ? encoded(rwd_hit) : NO_WAIT;
+
+  // A BIRsp waits on the youngest write to its line received after the
+  // snoop, including an RwD of the same cycle
+  logic                      birsp_behind_rwd;
+  logic                      birsp_last_valid;
+  logic [CT_INDEX_WIDTH-1:0] birsp_last_index;
+  logic                      birsp_wait;
+
+  always_comb begin
+    birsp_last_valid = 1'b0;
+    birsp_last_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      birsp_last_valid = birsp_last_valid | (birsp_hit[i] & last_write_valid[i]);
+      birsp_last_index = birsp_last_index | ({CT_INDEX_WIDTH{birsp_hit[i]}} & last_write[i]);
+    end
+  end
+
+  assign birsp_matched    = birsp_valid & (|birsp_hit);
+  assign birsp_behind_rwd = rwd_valid & (|(birsp_hit & rwd_snoop_hit));
+  assign birsp_wait       = birsp_matched & (birsp_behind_rwd | birsp_last_valid);
+
+  always_comb begin
+    birsp_wait_index = NO_WAIT;
+    if (birsp_wait) begin
+      birsp_wait_index = birsp_behind_rwd ? rwd_entry : birsp_last_index;
+    end
+  end
+
+  // Write-done of a valid write entry
+  logic [INDEX_SPACE-1:0] valid_padded;
+  logic [INDEX_SPACE-1:0] snoop_kind_padded;
+  logic [ENTRIES-1:0]     wdone_release;
+
+  assign valid_padded      = INDEX_SPACE'(valid);
+  assign snoop_kind_padded = INDEX_SPACE'(snoop_kind);
+  assign wdone_matched     = wdone_valid & valid_padded[wdone_index] & ~snoop_kind_padded[wdone_index];
+  assign wdone_release     = decoded(wdone_matched, wdone_index);
+  assign entry_valid       = valid_padded;
+
+  // Pool line of a write entry
+  logic [BITAG_WIDTH-1:0] payload_padded [INDEX_SPACE];
+
+  for (genvar i = 0; i < INDEX_SPACE; i++) begin : g_payload
+    if (i < ENTRIES) begin : g_used
+      assign payload_padded[i] = payload[i];
+    end else begin : g_unused
+      assign payload_padded[i] = '0;
+    end
+  end
+
+  assign pool_line = payload_padded[pool_entry][POOL_INDEX_WIDTH-1:0];
+
+  // ---------------------------------------------------------------------------
+  // Entry updates
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] rwd_allocate;
+  logic [ENTRIES-1:0] snoop_allocate_vector;
+  logic [ENTRIES-1:0] release_vector;
+  logic [ENTRIES-1:0] increment_0;
+  logic [ENTRIES-1:0] increment_1;
+  logic [ENTRIES-1:0] increment_2;
+  logic [ENTRIES-1:0] decrement_0;
+  logic [ENTRIES-1:0] decrement_1;
+  logic [ENTRIES-1:0] decrement_2;
+
+  assign rwd_allocate          = rwd_valid ? rwd_pick : '0;
+  assign snoop_allocate_vector = snoop_allocate ? snoop_pick : '0;
+  assign release_vector        = wdone_release | (birsp_valid ? birsp_hit : '0);
+
+  assign increment_0 = decoded(req_increment_valid,   req_increment_index);
+  assign increment_1 = decoded(rwd_increment_valid,   rwd_increment_index);
+  assign increment_2 = decoded(birsp_increment_valid, birsp_increment_index);
+  assign decrement_0 = decoded(leave_valid_q[0], leave_index_q[0]);
+  assign decrement_1 = decoded(leave_valid_q[1], leave_index_q[1]);
+  assign decrement_2 = decoded(leave_valid_q[2], leave_index_q[2]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      req_increment_valid   <= 1'b0;
+      rwd_increment_valid   <= 1'b0;
+      birsp_increment_valid <= 1'b0;
+      leave_valid_q         <= '0;
+    end else begin
+      leave_valid_q         <= leave_valid;
+      req_increment_valid   <= req_wait;
+      rwd_increment_valid   <= rwd_wait;
+      birsp_increment_valid <= birsp_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_increment_index   <= req_wait_index;
+    rwd_increment_index   <= rwd_wait_index;
+    birsp_increment_index <= birsp_wait_index;
+    leave_index_q         <= leave_index;
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                        allocate;
+    logic                        entry_clock;
+    logic                        valid_q;
+    logic                        snoop_kind_q;
+    logic                        youngest_q;
+    logic                        last_write_valid_q;
+    logic [SLICE_ADDR_WIDTH-1:0] line_q;
+    logic [BITAG_WIDTH-1:0]      payload_q;
+    logic [CT_INDEX_WIDTH-1:0]   last_write_q;
+    logic [WAIT_WIDTH-1:0]       waiters_q;
+    logic [1:0]                  up;
+    logic [1:0]                  down;
+
+    assign allocate = rwd_allocate[i] | snoop_allocate_vector[i];
+
+    // Control bits
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        valid_q            <= 1'b0;
+        snoop_kind_q       <= 1'b0;
+        youngest_q         <= 1'b0;
+        last_write_valid_q <= 1'b0;
+      end else begin
+        valid_q <= allocate | (valid_q & ~release_vector[i]);
+        if (allocate) begin
+          snoop_kind_q       <= snoop_allocate_vector[i];
+          youngest_q         <= 1'b1;
+          last_write_valid_q <= 1'b0;
+        end else begin
+          if (rwd_valid & rwd_hit[i]) begin
+            youngest_q <= 1'b0;
+          end
+          if (rwd_valid & rwd_snoop_hit[i]) begin
+            last_write_valid_q <= 1'b1;
+          end else if (wdone_matched & (last_write_q == wdone_index)) begin
+            last_write_valid_q <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rwd_valid & rwd_snoop_hit[i]) begin
+        last_write_q <= rwd_entry;
+      end
+    end
+
+    // Waiter count
+    assign up   = {1'b0, increment_0[i]} + {1'b0, increment_1[i]} + {1'b0, increment_2[i]};
+    assign down = {1'b0, decrement_0[i]} + {1'b0, decrement_1[i]} + {1'b0, decrement_2[i]};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        waiters_q <= '0;
+      end else begin
+        waiters_q <= waiters_q + WAIT_WIDTH'(up) - WAIT_WIDTH'(down);
+      end
+    end
+
+    // Line and tag or pool line, loaded on allocation
+    dmx_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (rwd_allocate[i]) begin
+        line_q    <= rwd_line;
+        payload_q <= BITAG_WIDTH'(rwd_pool);
+      end else begin
+        line_q    <= snoop_line;
+        payload_q <= snoop_tag;
+      end
+    end
+
+    assign valid[i]            = valid_q;
+    assign snoop_kind[i]       = snoop_kind_q;
+    assign youngest[i]         = youngest_q;
+    assign last_write_valid[i] = last_write_valid_q;
+    assign line[i]             = line_q;
+    assign payload[i]          = payload_q;
+    assign last_write[i]       = last_write_q;
+    assign waiters[i]          = waiters_q;
+
+    // Checks
+    always @(posedge clk) begin
+      if (reset_n) begin
+        assert (!((waiters_q == '0) && (down > up)))
+          else $error("dmx_conflict_table: waiter count underflow on entry %0d", i);
+        assert (!((waiters_q == '1) && (up > down)))
+          else $error("dmx_conflict_table: waiter count overflow on entry %0d", i);
+        assert (!(allocate && !free[i]))
+          else $error("dmx_conflict_table: allocation of busy entry %0d", i);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(rwd_valid && (free == '0)))
+        else $error("dmx_conflict_table: RwD header without a free entry");
+      assert (!(rwd_valid && snoop_allocate && (rwd_pick == snoop_pick)))
+        else $error("dmx_conflict_table: RwD and snoop picked one entry");
+      assert (!(rwd_valid && (outstanding == '0)))
+        else $error("dmx_conflict_table: RwD header without a credit");
+    end
+  end
+
+endmodule
