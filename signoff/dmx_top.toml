@@ -1,0 +1,74 @@
+# ============================================================================
+# dmx_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/dmx_top.limits.toml"
+design   = "designs/dmx_top.json"
+patience = 3
+
+[files]
+synth = "build/dmx_top/1_synth.v"
+odb   = "build/dmx_top/6_final.odb"
+gds   = "build/dmx_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dmx_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dmx_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "dmx_slice"
+lef   = "build/dmx_slice/dmx_slice.lef"
+gds   = "build/dmx_slice/6_final.gds"
+lib   = { slow = "build/dmx_slice/dmx_slice_SS.lib", typical = "build/dmx_slice/dmx_slice_TT.lib", fast = "build/dmx_slice/dmx_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, in the top and in each partition"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
