@@ -1,0 +1,157 @@
+// ============================================================================
+// dmx_crossbar.sv
+// Header steering, slice credits and top-to-slice registers
+// ============================================================================
+
+module dmx_crossbar
+  import dmx_pkg::*;
+#(
+  parameter int REQ_WIDTH  = 114,
+  parameter int RWD_WIDTH  = 121,
+  parameter int BIRSP_KEPT = 44
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // Request ingress heads
+  input  logic [SLICES-1:0]                     req_head_valid,
+  input  logic [SLICES-1:0]                     req_head_blocked,
+  input  logic [SLICES-1:0]                     req_head_behind_rwd,
+  input  logic [SLICES*REQ_WIDTH-1:0]           req_head_data,
+  output logic [SLICES-1:0]                     req_send,
+
+  // RwD ingress heads
+  input  logic [SLICES-1:0]                     rwd_head_valid,
+  input  logic [SLICES*RWD_WIDTH-1:0]           rwd_head_data,
+  output logic [SLICES-1:0]                     rwd_send,
+
+  // BIRsp ingress heads
+  input  logic [SLICES-1:0]                     birsp_head_valid,
+  input  logic [SLICES-1:0]                     birsp_head_blocked,
+  input  logic [SLICES*BIRSP_KEPT-1:0]  birsp_head_data,
+  output logic [SLICES-1:0]                     birsp_send,
+
+  // Credits and pool lines
+  input  logic [SLICES-1:0]                     hdr_req_credit,
+  input  logic [SLICES-1:0]                     hdr_rwd_credit,
+  input  logic [SLICES-1:0]                     birsp_in_credit,
+  input  logic [SLICES-1:0]                     write_taken,
+  output logic [SLICES*5-1:0]                   slice_lines,
+
+  // Top-to-slice registers
+  output logic [SLICES-1:0]                     hdr_req_valid,
+  output logic [SLICES*HEADER_WIDTH-1:0]        hdr_req_header,
+  output logic [SLICES-1:0]                     hdr_req_older,
+  output logic [SLICES-1:0]                     hdr_rwd_valid,
+  output logic [SLICES*HEADER_WIDTH-1:0]        hdr_rwd_header,
+  output logic [SLICES*POOL_INDEX_WIDTH-1:0]    hdr_rwd_pool,
+  output logic [SLICES-1:0]                     birsp_in_valid,
+  output logic [SLICES*BIRSP_WIDTH-1:0]         birsp_in_data
+);
+
+  localparam logic [6:0] REQ_CREDITS   = 7'd64;
+  localparam logic [5:0] BIRSP_CREDITS = 6'd32;
+
+  for (genvar target = 0; target < SLICES; target++) begin : g_slice
+    logic [6:0]                  req_credits;
+    logic [6:0]                  rwd_credits;
+    logic [5:0]                  birsp_credits;
+    logic [4:0]                  lines;
+    logic [REQ_WIDTH-1:0]        req_fields;
+    logic [RWD_WIDTH-1:0]        rwd_fields;
+    logic [BIRSP_KEPT-1:0]       birsp_fields;
+
+    logic [HEADER_WIDTH-1:0]                  req_header;
+    logic [POOL_INDEX_WIDTH+HEADER_WIDTH-1:0] rwd_header;
+    logic [BIRSP_WIDTH-1:0]                   birsp_data;
+
+    assign req_fields   = req_head_data[target*REQ_WIDTH +: REQ_WIDTH];
+    assign rwd_fields   = rwd_head_data[target*RWD_WIDTH +: RWD_WIDTH];
+    assign birsp_fields = birsp_head_data[target*BIRSP_KEPT +: BIRSP_KEPT];
+
+    // Steering decisions
+    assign rwd_send[target]   = rwd_head_valid[target] & (rwd_credits != 7'd0) & (lines < 5'(POOL_SLICE_LIMIT));
+    assign req_send[target]   = req_head_valid[target] & ~req_head_blocked[target] & (req_credits != 7'd0);
+    assign birsp_send[target] = birsp_head_valid[target] & ~birsp_head_blocked[target] & (birsp_credits != 6'd0);
+
+    // Credit and pool-line counters
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        req_credits   <= REQ_CREDITS;
+        rwd_credits   <= 7'd0;
+        birsp_credits <= BIRSP_CREDITS;
+        lines         <= 5'd0;
+      end else begin
+        req_credits   <= req_credits + {6'd0, hdr_req_credit[target]} - {6'd0, req_send[target]};
+        rwd_credits   <= rwd_credits + {6'd0, hdr_rwd_credit[target]} - {6'd0, rwd_send[target]};
+        birsp_credits <= birsp_credits + {5'd0, birsp_in_credit[target]} - {5'd0, birsp_send[target]};
+        lines         <= lines + {4'd0, rwd_send[target]} - {4'd0, write_taken[target]};
+      end
+    end
+
+    assign slice_lines[target*5 +: 5] = lines;
+
+    // Valid registers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hdr_req_valid[target]  <= 1'b0;
+        hdr_req_older[target]  <= 1'b0;
+        hdr_rwd_valid[target]  <= 1'b0;
+        birsp_in_valid[target] <= 1'b0;
+      end else begin
+        hdr_req_valid[target]  <= req_send[target];
+        hdr_req_older[target]  <= req_send[target] & rwd_send[target] & ~req_head_behind_rwd[target];
+        hdr_rwd_valid[target]  <= rwd_send[target];
+        birsp_in_valid[target] <= birsp_send[target];
+      end
+    end
+
+    // Header registers; the type code and block field are rebuilt here
+    assign req_header = {req_fields[REQ_WIDTH-1:4], 2'(target), 8'd0, req_fields[3:0], SLOT_REQ};
+    assign rwd_header = {rwd_fields[RWD_WIDTH-1 -: POOL_INDEX_WIDTH],
+                         rwd_fields[RWD_WIDTH-POOL_INDEX_WIDTH-1:4], 2'(target), 8'd0, rwd_fields[3:0], SLOT_RWD};
+    assign birsp_data = {birsp_fields, 2'(target)};
+
+    dmx_gated_reg #(
+      .WIDTH (HEADER_WIDTH)
+    ) u_req (
+      .clk     (clk),
+      .enable  (req_send[target]),
+      .scan_en (scan_en),
+      .d       (req_header),
+      .q       (hdr_req_header[target*HEADER_WIDTH +: HEADER_WIDTH])
+    );
+
+    dmx_gated_reg #(
+      .WIDTH (HEADER_WIDTH + POOL_INDEX_WIDTH)
+    ) u_rwd (
+      .clk     (clk),
+      .enable  (rwd_send[target]),
+      .scan_en (scan_en),
+      .d       (rwd_header),
+      .q       ({hdr_rwd_pool[target*POOL_INDEX_WIDTH +: POOL_INDEX_WIDTH],
+                 hdr_rwd_header[target*HEADER_WIDTH +: HEADER_WIDTH]})
+    );
+
+    dmx_gated_reg #(
+      .WIDTH (BIRSP_WIDTH)
+    ) u_birsp (
+      .clk     (clk),
+      .enable  (birsp_send[target]),
+      .scan_en (scan_en),
+      .d       (birsp_data),
+      .q       (birsp_in_data[target*BIRSP_WIDTH +: BIRSP_WIDTH])
+    );
+
+    // Checks
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(hdr_req_credit[target] && req_credits == REQ_CREDITS)) else $error("request credit beyond the slice queue");
+        assert (!(write_taken[target] && lines == 5'd0)) else $error("write taken with no pool line held");
+        assert (!(birsp_in_credit[target] && birsp_credits == BIRSP_CREDITS)) else $error("BIRsp credit beyond the slice queue");
+      end
+    end
+  end
+
+endmodule
