@@ -58,7 +58,8 @@
       "+test=stress +profile=mixed",
       "+test=cases +list=tests/cases/review.list",
       "+test=cases +list=tests/cases/ordering.list",
-      "+test=cases +list=tests/cases/errors.list"
+      "+test=cases +list=tests/cases/errors.list",
+      "+test=cases +list=tests/cases/model.list"
     ]
   },
   "spec": "doc/specification.rst",

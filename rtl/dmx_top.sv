@@ -208,7 +208,6 @@ module dmx_top
   logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_valid;
   logic [RWD_INGRESS_DEPTH*2-1:0] rwd_entry_slice;
   logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_new;
-  logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_head;
   logic [1:0]                     rwd_new_slice;
   logic [SLICES-1:0]              rwd_head_valid;
   logic [SLICES*RWD_KEPT-1:0]     rwd_head_data;
@@ -230,7 +229,6 @@ module dmx_top
     .entry_valid  (rwd_entry_valid),
     .entry_slice  (rwd_entry_slice),
     .entry_new    (rwd_entry_new),
-    .entry_head   (rwd_entry_head),
     .head_valid   (rwd_head_valid),
     .head_data    (rwd_head_data),
     .send         (rwd_send),
@@ -239,7 +237,6 @@ module dmx_top
 
   logic [SLICES-1:0]          req_head_valid;
   logic [SLICES-1:0]          req_head_blocked;
-  logic [SLICES-1:0]          req_head_behind_rwd;
   logic [SLICES*REQ_KEPT-1:0] req_head_data;
   logic [SLICES-1:0]          req_send;
   logic [5:0]                 req_count;
@@ -260,11 +257,8 @@ module dmx_top
     .rwd_new         (rwd_entry_new),
     .rwd_new_slot    (rwd_arrive),
     .rwd_new_slice   (rwd_new_slice),
-    .rwd_head        (rwd_entry_head),
-    .rwd_send        (rwd_send),
     .head_valid      (req_head_valid),
     .head_blocked    (req_head_blocked),
-    .head_behind_rwd (req_head_behind_rwd),
     .head_data       (req_head_data),
     .send            (req_send),
     .count           (req_count),
@@ -274,8 +268,6 @@ module dmx_top
   // BIRsps wait one cycle behind an older write to their slice
   logic [SLICES-1:0]            birsp_head_valid;
   logic [SLICES-1:0]            birsp_head_blocked;
-  logic [SLICES-1:0]            birsp_head_behind_rwd;
-  logic                         unused_birsp;
   logic [SLICES*BIRSP_KEPT-1:0] birsp_head_data;
   logic [SLICES-1:0]            birsp_send;
   logic [3:0]                   birsp_count;
@@ -296,19 +288,13 @@ module dmx_top
     .rwd_new         (rwd_entry_new),
     .rwd_new_slot    (rwd_arrive),
     .rwd_new_slice   (rwd_new_slice),
-    .rwd_head        (rwd_entry_head),
-    .rwd_send        ('0),
     .head_valid      (birsp_head_valid),
     .head_blocked    (birsp_head_blocked),
-    .head_behind_rwd (birsp_head_behind_rwd),
     .head_data       (birsp_head_data),
     .send            (birsp_send),
     .count           (birsp_count),
     .overflow        (birsp_overflow)
   );
-
-  // Without a same-cycle exception, blocked and behind are the same here
-  assign unused_birsp = &{1'b0, birsp_head_behind_rwd};
 
   logic       conflict_leave;
   logic [3:0] conflict_count;
@@ -345,7 +331,6 @@ module dmx_top
     .scan_en             (scan_en),
     .req_head_valid      (req_head_valid),
     .req_head_blocked    (req_head_blocked),
-    .req_head_behind_rwd (req_head_behind_rwd),
     .req_head_data       (req_head_data),
     .req_send            (req_send),
     .rwd_head_valid      (rwd_head_valid),

@@ -482,6 +482,7 @@ package dmx_ref_pkg;
         return;
       end
       id = birsp_queue[slice][0];
+      records[id].t_valid = t;
       if (data !== records[id].slot[49:4])
         fail($sformatf("ce_birsp: %h, expected %h (BIRsp %0d, link order per slice)",
                        data, records[id].slot[49:4], id));
@@ -511,6 +512,7 @@ package dmx_ref_pkg;
         return;
       end
       id = conflict_queue[0];
+      records[id].t_valid = t;
       if (addr !== records[id].slot[61:16] || tag !== records[id].slot[77:62])
         fail($sformatf("ce_conflict: %h/%h, expected %h/%h (BIConflict %0d, link order)",
                        addr, tag, records[id].slot[61:16], records[id].slot[77:62], id));
@@ -539,6 +541,37 @@ package dmx_ref_pkg;
       if (kind == KIND_CONFLICT)
         n = conflict_queue.size();
       return n;
+    endfunction
+
+    // Outstanding headers of one kind not yet shown on their port
+    function int unshown(int kind);
+      int n = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (kind == KIND_REQ)
+          foreach (req_queue[s][i])
+            n += (records[req_queue[s][i]].t_valid < 0);
+        if (kind == KIND_RWD)
+          foreach (rwd_queue[s][i])
+            n += (records[rwd_queue[s][i]].t_valid < 0);
+        if (kind == KIND_BIRSP)
+          foreach (birsp_queue[s][i])
+            n += (records[birsp_queue[s][i]].t_valid < 0);
+      end
+      if (kind == KIND_CONFLICT)
+        foreach (conflict_queue[i])
+          n += (records[conflict_queue[i]].t_valid < 0);
+      return n;
+    endfunction
+
+    // Write-entry index of a write to the line taken by the memory
+    // controller and not yet done, or -1
+    function int write_index(int slice, logic [45:0] line);
+      for (int i = 0; i < 64; i++) begin
+        int id = index_owner[slice][i];
+        if (id >= 0 && records[id].line == line)
+          return i;
+      end
+      return -1;
     endfunction
 
     function int outstanding_all();

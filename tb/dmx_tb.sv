@@ -1187,11 +1187,15 @@ module dmx_tb;
       model.fail($sformatf("POOL %h above %0d lines", data, POOL_LINES));
     reg_read(REG_SLICE_LINES, data);
     for (int s = 0; s < SLICES; s++)
-      if (data[8*s +: 8] > POOL_SLICE_LIMIT)
-        model.fail($sformatf("SLICE_LINES slice %0d holds %0d lines", s, data[8*s +: 8]));
+      if (data[8*s +: 8] > named_count("slice_lines"))
+        model.fail($sformatf("SLICE_LINES slice %0d holds %0d lines, above %0d",
+                             s, data[8*s +: 8], named_count("slice_lines")));
+
+    // Write entries never take the snoop reserve
     for (int s = 0; s < SLICES; s++) begin
       reg_read(REG_SLICE_BASE + 12'(s) * REG_SLICE_STEP + SLICE_TABLE, data);
-      if (data[5:0] > CT_ENTRIES || data[13:8] > data[5:0])
+      if (data[5:0] > CT_ENTRIES || data[13:8] > data[5:0]
+          || data[5:0] - data[13:8] > CT_ENTRIES - CT_SNOOP_RESERVE)
         model.fail($sformatf("slice %0d TABLE %h out of range", s, data));
     end
   endtask
@@ -1508,6 +1512,24 @@ module dmx_tb;
     answers.push_back(a);
   endtask
 
+  // Write-done of one write, found by its line, on the next cycle
+  task automatic release_line(int slice, logic [45:0] line);
+    int index = model.write_index(slice, line);
+    bit found = 0;
+    if (index < 0) begin
+      model.fail($sformatf("release: no write to line %h at memory controller %0d", line, slice));
+      return;
+    end
+    foreach (wdone_pending[i])
+      if (!found && int'(wdone_pending[i].slice) == slice && int'(wdone_pending[i].index) == index) begin
+        wdone_pending[i].held = 0;
+        wdone_pending[i].due  = cycle;
+        found = 1;
+      end
+    if (!found)
+      model.fail($sformatf("release: write-done of line %h not pending", line));
+  endtask
+
   task automatic release_done(int slice);
     for (int s = 0; s < SLICES; s++)
       if (slice < 0 || slice == s)
@@ -1525,12 +1547,16 @@ module dmx_tb;
 
   // A case file holds one command a line, with hexadecimal line addresses,
   // tags and register values, and decimal counts. '#' starts a comment.
+  // A count may name a size (table_entries, snoop_reserve, table_writes,
+  // slice_lines, pool_lines, rwd_ingress, req_ingress) and join terms with
+  // +, - and * (table_writes-1, pool_lines-4*slice_lines).
   //
   //   req A, rwd A, rwdh A      request, RwD with its data, RwD header alone
   //   data N, gap               data slots of the open write, invalid slot
   //   conflict A T, birsp T     BIConflict with host tag T, BIRsp with BITag T
   //   unknown C, unknowns N     slot of type code C, N slots of unknown type
   //   reqn N S, rwdn N S        N headers to slice S (or all, in turn)
+  //   reqs N A [B C D]          N cycles, each with a request to every line given
   //   send, force               close the cycle; force sends headers without credit
   //   idle N, sync N, wait N    N empty link cycles, wait for the link queue, wait
   //   fill K S                  send kind K to slice S until the channel is full
@@ -1541,11 +1567,13 @@ module dmx_tb;
   //   wdone S I, stale          write-done pulse, write-dones from before reset
   //   ready K S M [P]           ready of port K: 0, 1, toggle or random P%
   //   done S L H, hold S        write-done delay, hold write-dones back
-  //   release S                 send the held write-dones
+  //   release S [A]             send the held write-dones, or only that of the write to A
   //   reset N [noenable], enable
   //   drain N, deliver K N      wait for every header, or every header of kind K
+  //   shown K N                 every header of kind K shown on its port within N cycles
   //   outstanding K N           exactly N headers of kind K not yet delivered
   //   expect R V [M], within R M L H, write R V [error], unmapped R
+  //   table S V N               TABLE of slice S holds V valid and N snoop entries
   //   regs, bounds              every register against the model, range checks
   //   latency N, rate R         idle latency at most N, link rate at least R/1000
 
@@ -1573,6 +1601,16 @@ module dmx_tb;
     building_slots = 0;
   endtask
 
+  // Slots still queued are not yet known to the model, so checks that wait
+  // for deliveries send them first
+  task automatic flush_link(int limit);
+    longint start = cycle;
+    close_cycle(0);
+    while (link_queue.size() > 0 && cycle - start <= limit)
+      step(1);
+    step(1);
+  endtask
+
   task automatic queue_header(int kind, logic [45:0] line, int data_slots);
     add_slot(kind, make_header(kind, line));
     if (kind == KIND_RWD) begin
@@ -1591,8 +1629,55 @@ module dmx_tb;
     if (hex)
       void'($sscanf(text, "%h", value));
     else
-      void'($sscanf(text, "%d", value));
+      value = parse_count(text);
     return value;
+  endfunction
+
+  // Sizes that case files name instead of numbers, so that they follow the package
+  function automatic int named_count(string name);
+    int table_writes = CT_ENTRIES - CT_SNOOP_RESERVE;
+    case (name)
+      "table_entries": return CT_ENTRIES;
+      "snoop_reserve": return CT_SNOOP_RESERVE;
+      "table_writes":  return table_writes;
+      "slice_lines":   return (POOL_SLICE_LIMIT < table_writes) ? POOL_SLICE_LIMIT : table_writes;
+      "pool_lines":    return POOL_LINES;
+      "rwd_ingress":   return RWD_INGRESS_DEPTH;
+      "req_ingress":   return REQ_INGRESS_DEPTH;
+      default: begin
+        model.fail({"case file: unknown count ", name});
+        return 0;
+      end
+    endcase
+  endfunction
+
+  // Decimal count: numbers and names joined by +, - and *
+  function automatic int parse_count(string text);
+    int    sum   = 0;
+    int    term  = 1;
+    int    sign  = 1;
+    int    value;
+    string token = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      byte c = (i < text.len()) ? text[i] : "+";
+      if (c == "+" || c == "-" || c == "*") begin
+        if (token == "")
+          value = 0;
+        else if (token[0] >= "0" && token[0] <= "9")
+          value = token.atoi();
+        else
+          value = named_count(token);
+        term = term * value;
+        if (c != "*") begin
+          sum  = sum + sign * term;
+          term = 1;
+          sign = (c == "-") ? -1 : 1;
+        end
+        token = "";
+      end else
+        token = {token, string'(c)};
+    end
+    return sum;
   endfunction
 
   function automatic logic [45:0] parse_line(string text);
@@ -1754,6 +1839,14 @@ module dmx_tb;
                       repeat (parse_number(word[1], 0))
                         link_queue.push_back(empty_cycle());
                     end
+        "reqs":     begin
+                      for (int i = 0; i < parse_number(word[1], 0); i++) begin
+                        for (int k = 2; k < 6; k++)
+                          if (word[k] != "")
+                            queue_header(KIND_REQ, parse_line(word[k]), 0);
+                        close_cycle(0);
+                      end
+                    end
         "reqn", "rwdn": begin
                       int n = parse_number(word[1], 0);
                       for (int i = 0; i < n; i++) begin
@@ -1860,7 +1953,10 @@ module dmx_tb;
         "hold":     for (int s = 0; s < SLICES; s++)
                       if (word[1] == "all" || parse_number(word[1], 0) == s)
                         done_hold[s] = 1;
-        "release":  release_done(word[1] == "all" ? -1 : parse_number(word[1], 0));
+        "release":  if (word[2] != "")
+                      release_line(parse_number(word[1], 0), parse_line(word[2]));
+                    else
+                      release_done(word[1] == "all" ? -1 : parse_number(word[1], 0));
         "reset":    begin
                       close_cycle(0);
                       do_reset(parse_number(word[1], 0), word[2] != "noenable");
@@ -1887,17 +1983,31 @@ module dmx_tb;
         "deliver":  begin
                       int kind = (word[1] == "req") ? KIND_REQ : (word[1] == "rwd") ? KIND_RWD :
                                  (word[1] == "birsp") ? KIND_BIRSP : KIND_CONFLICT;
-                      close_cycle(0);
                       start = cycle;
+                      flush_link(parse_number(word[2], 0));
                       while (model.outstanding(kind) > 0 && cycle - start <= parse_number(word[2], 0))
                         step(1);
                       if (model.outstanding(kind) > 0)
                         model.fail($sformatf("%s:%0d: %0d %s headers not delivered within %s cycles",
                                              file, line_number, model.outstanding(kind), word[1], word[2]));
                     end
+        "shown":    begin
+                      int kind = (word[1] == "req") ? KIND_REQ : (word[1] == "rwd") ? KIND_RWD :
+                                 (word[1] == "birsp") ? KIND_BIRSP : KIND_CONFLICT;
+                      start = cycle;
+                      flush_link(parse_number(word[2], 0));
+                      while (model.unshown(kind) > 0 && cycle - start <= parse_number(word[2], 0))
+                        step(1);
+                      if (model.unshown(kind) > 0)
+                        model.fail($sformatf("%s:%0d: %0d %s headers not shown on their port within %s cycles",
+                                             file, line_number, model.unshown(kind), word[1], word[2]));
+                    end
         "outstanding": begin
                       int kind = (word[1] == "req") ? KIND_REQ : (word[1] == "rwd") ? KIND_RWD :
                                  (word[1] == "birsp") ? KIND_BIRSP : KIND_CONFLICT;
+                      if (link_queue.size() > 0 || building_slots > 0)
+                        model.fail($sformatf("%s:%0d: outstanding counted with slots not yet sent",
+                                             file, line_number));
                       if (model.outstanding(kind) != parse_number(word[2], 0))
                         model.fail($sformatf("%s:%0d: %0d %s headers outstanding, expected %s",
                                              file, line_number, model.outstanding(kind), word[1], word[2]));
@@ -1907,6 +2017,9 @@ module dmx_tb;
         "write":    reg_write(12'(parse_number(word[1], 1)), 32'(parse_number(word[2], 1)),
                               word[3] == "error");
         "unmapped": reg_unmapped(12'(parse_number(word[1], 1)));
+        "table":    reg_expect(REG_SLICE_BASE + 12'(parse_number(word[1], 0)) * REG_SLICE_STEP + SLICE_TABLE,
+                               {18'h0, 6'(parse_number(word[3], 0)), 2'b00, 6'(parse_number(word[2], 0))},
+                               32'hFFFF_FFFF);
         "regs":     check_registers();
         "bounds":   check_register_bounds();
         "latency":  begin

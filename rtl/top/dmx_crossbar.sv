@@ -17,7 +17,6 @@ module dmx_crossbar
   // Request ingress heads
   input  logic [SLICES-1:0]                     req_head_valid,
   input  logic [SLICES-1:0]                     req_head_blocked,
-  input  logic [SLICES-1:0]                     req_head_behind_rwd,
   input  logic [SLICES*REQ_WIDTH-1:0]           req_head_data,
   output logic [SLICES-1:0]                     req_send,
 
@@ -101,7 +100,7 @@ module dmx_crossbar
         birsp_in_valid[target] <= 1'b0;
       end else begin
         hdr_req_valid[target]  <= req_send[target];
-        hdr_req_older[target]  <= req_send[target] & rwd_send[target] & ~req_head_behind_rwd[target];
+        hdr_req_older[target]  <= req_send[target] & rwd_send[target];
         hdr_rwd_valid[target]  <= rwd_send[target];
         birsp_in_valid[target] <= birsp_send[target];
       end

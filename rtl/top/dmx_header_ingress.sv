@@ -28,13 +28,10 @@ module dmx_header_ingress
   input  logic [RWD_INGRESS_DEPTH-1:0]   rwd_new,
   input  logic [SLOTS-1:0]               rwd_new_slot,
   input  logic [1:0]                     rwd_new_slice,
-  input  logic [RWD_INGRESS_DEPTH-1:0]   rwd_head,
-  input  logic [SLICES-1:0]              rwd_send,
 
   // Oldest entry per slice
   output logic [SLICES-1:0]              head_valid,
   output logic [SLICES-1:0]              head_blocked,
-  output logic [SLICES-1:0]              head_behind_rwd,
   output logic [SLICES*WIDTH-1:0]        head_data,
   input  logic [SLICES-1:0]              send,
 
@@ -175,6 +172,7 @@ module dmx_header_ingress
 
   logic [DEPTH-1:0]     leave;
   logic [2:0]           leave_count;
+  logic [2:0]           left_count;
   logic [DEPTH-1:0]     older_next [DEPTH];
   logic [RWD_DEPTH-1:0] older_rwd_next [DEPTH];
   logic [1:0]           slice_next [DEPTH];
@@ -222,11 +220,13 @@ module dmx_header_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= '0;
-      count <= '0;
+      valid      <= '0;
+      count      <= '0;
+      left_count <= '0;
     end else begin
-      valid <= (valid & ~leave) | write;
-      count <= count + COUNT_WIDTH'(accept_count) - COUNT_WIDTH'(leave_count);
+      valid      <= (valid & ~leave) | write;
+      count      <= count + COUNT_WIDTH'(accept_count) - COUNT_WIDTH'(left_count);
+      left_count <= leave_count;
     end
   end
 
@@ -235,18 +235,16 @@ module dmx_header_ingress
   // ==========================================================================
 
   logic [DEPTH-1:0] head;
-  logic [DEPTH-1:0] rwd_behind_head;
-  logic [DEPTH-1:0] rwd_behind_other;
+  logic [DEPTH-1:0] behind_rwd;
   logic [DEPTH-1:0] head_of [SLICES];
 
-  // An entry waits on the oldest RwD of its slice only if that RwD is not
-  // sent in the same cycle. Both terms come from registers, so the RwD
-  // send decision enters the request path at its last gate.
+  // An entry waits while any older RwD of its slice is still in the RwD
+  // ingress, even one sent in the same cycle. The wait then rests on
+  // registers alone and keeps the RwD send decision off this path.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head[entry]             = valid[entry] & ~|(older[entry] & valid);
-      rwd_behind_head[entry]  = |(older_rwd[entry] & rwd_valid & rwd_head);
-      rwd_behind_other[entry] = |(older_rwd[entry] & rwd_valid & ~rwd_head);
+      head[entry]       = valid[entry] & ~|(older[entry] & valid);
+      behind_rwd[entry] = |(older_rwd[entry] & rwd_valid);
     end
     for (int target = 0; target < SLICES; target++) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
@@ -268,9 +266,8 @@ module dmx_header_ingress
 
     assign head_data[target*WIDTH +: WIDTH] = selected;
 
-    assign head_valid[target]      = |head_of[target];
-    assign head_behind_rwd[target] = |(head_of[target] & rwd_behind_head);
-    assign head_blocked[target]    = (|(head_of[target] & rwd_behind_other)) | (head_behind_rwd[target] & ~rwd_send[target]);
+    assign head_valid[target]   = |head_of[target];
+    assign head_blocked[target] = |(head_of[target] & behind_rwd);
   end
 
   always_comb begin

@@ -24,7 +24,6 @@ module dmx_rwd_ingress
   output logic [DEPTH-1:0]        entry_valid,
   output logic [DEPTH*2-1:0]      entry_slice,
   output logic [DEPTH-1:0]        entry_new,
-  output logic [DEPTH-1:0]        entry_head,
 
   // Oldest entry per slice
   output logic [SLICES-1:0]       head_valid,
@@ -161,13 +160,6 @@ module dmx_rwd_ingress
     assign head_data[target*WIDTH +: WIDTH] = selected;
 
     assign head_valid[target] = |head_of[target];
-  end
-
-  always_comb begin
-    entry_head = '0;
-    for (int target = 0; target < SLICES; target++) begin
-      entry_head = entry_head | head_of[target];
-    end
   end
 
   always_comb begin
