@@ -208,7 +208,6 @@ module dmx_top
   logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_valid;
   logic [RWD_INGRESS_DEPTH*2-1:0] rwd_entry_slice;
   logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_new;
-  logic [1:0]                     rwd_new_slice;
   logic [SLICES-1:0]              rwd_head_valid;
   logic [SLICES*RWD_KEPT-1:0]     rwd_head_data;
   logic [SLICES-1:0]              rwd_send;
@@ -225,7 +224,6 @@ module dmx_top
     .arrive_data  (rwd_fields),
     .arrive_slice (header_slice),
     .full         (rwd_full),
-    .new_slice    (rwd_new_slice),
     .entry_valid  (rwd_entry_valid),
     .entry_slice  (rwd_entry_slice),
     .entry_new    (rwd_entry_new),
@@ -256,7 +254,7 @@ module dmx_top
     .rwd_slice       (rwd_entry_slice),
     .rwd_new         (rwd_entry_new),
     .rwd_new_slot    (rwd_arrive),
-    .rwd_new_slice   (rwd_new_slice),
+    .rwd_slot_slice  (header_slice),
     .head_valid      (req_head_valid),
     .head_blocked    (req_head_blocked),
     .head_data       (req_head_data),
@@ -287,7 +285,7 @@ module dmx_top
     .rwd_slice       (rwd_entry_slice),
     .rwd_new         (rwd_entry_new),
     .rwd_new_slot    (rwd_arrive),
-    .rwd_new_slice   (rwd_new_slice),
+    .rwd_slot_slice  (header_slice),
     .head_valid      (birsp_head_valid),
     .head_blocked    (birsp_head_blocked),
     .head_data       (birsp_head_data),

@@ -27,7 +27,7 @@ module dmx_header_ingress
   input  logic [RWD_INGRESS_DEPTH*2-1:0] rwd_slice,
   input  logic [RWD_INGRESS_DEPTH-1:0]   rwd_new,
   input  logic [SLOTS-1:0]               rwd_new_slot,
-  input  logic [1:0]                     rwd_new_slice,
+  input  logic [SLOTS*2-1:0]             rwd_slot_slice,
 
   // Oldest entry per slice
   output logic [SLICES-1:0]              head_valid,
@@ -142,8 +142,21 @@ module dmx_header_ingress
   // Age rows of the arrivals
   // ==========================================================================
 
+  // An RwD header of the same cycle always takes the RwD ingress's first
+  // free entry. That entry follows from registers, and only the one-bit
+  // test for an earlier RwD slot of the same slice waits for the decoder.
+  logic [RWD_DEPTH-1:0] rwd_candidate;
+
+  dmx_find_first #(
+    .WIDTH (RWD_DEPTH)
+  ) u_rwd_candidate (
+    .bits  (~rwd_valid),
+    .first (rwd_candidate)
+  );
+
   logic [DEPTH-1:0]     arrive_row [SLOTS];
   logic [RWD_DEPTH-1:0] arrive_rwd_row [SLOTS];
+  logic [SLOTS-1:0]     rwd_before;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -160,8 +173,14 @@ module dmx_header_ingress
       for (int entry = 0; entry < RWD_DEPTH; entry++) begin
         arrive_rwd_row[slot][entry] = rwd_valid[entry] & (rwd_slice[entry*2 +: 2] == own);
       end
-      if ((|(rwd_new_slot & SLOTS'((1 << slot) - 1))) && (rwd_new_slice == own)) begin
-        arrive_rwd_row[slot] = arrive_rwd_row[slot] | rwd_new;
+      rwd_before[slot] = 1'b0;
+      for (int earlier = 0; earlier < SLOTS; earlier++) begin
+        if ((earlier < slot) && (rwd_slot_slice[earlier*2 +: 2] == own)) begin
+          rwd_before[slot] = rwd_before[slot] | rwd_new_slot[earlier];
+        end
+      end
+      if (rwd_before[slot]) begin
+        arrive_rwd_row[slot] = arrive_rwd_row[slot] | rwd_candidate;
       end
     end
   end

@@ -18,7 +18,6 @@ module dmx_rwd_ingress
   input  logic [SLOTS*WIDTH-1:0]  arrive_data,
   input  logic [SLOTS*2-1:0]      arrive_slice,
   output logic                    full,
-  output logic [1:0]              new_slice,
 
   // Entry state for the other ingress buffers
   output logic [DEPTH-1:0]        entry_valid,
@@ -44,6 +43,7 @@ module dmx_rwd_ingress
 
   logic [DEPTH-1:0] place;
   logic [WIDTH-1:0] new_data;
+  logic [1:0]       new_slice;
   logic             any_arrive;
 
   logic [DEPTH-1:0] first_free;
