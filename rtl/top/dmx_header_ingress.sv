@@ -18,6 +18,7 @@ module dmx_header_ingress
   input  logic                           scan_en,
 
   // Arrivals, in slot order
+  input  logic                           any_slot,
   input  logic [SLOTS-1:0]               arrive,
   input  logic [SLOTS*WIDTH-1:0]         arrive_data,
   input  logic [SLOTS*2-1:0]             arrive_slice,
@@ -225,12 +226,13 @@ module dmx_header_ingress
       .q       ({slice[entry], data[entry]})
     );
 
-    // Age rows change only when something arrives
+    // Age rows change only in a cycle with a slot on the link. The decoded
+    // arrivals would be an exact enable but reach the clock gate too late.
     dmx_gated_reg #(
       .WIDTH (DEPTH + RWD_DEPTH)
     ) u_age (
       .clk     (clk),
-      .enable  ((|write) | (|rwd_new)),
+      .enable  (any_slot),
       .scan_en (scan_en),
       .d       ({older_next[entry], older_rwd_next[entry]}),
       .q       ({older[entry], older_rwd[entry]})
