@@ -39,6 +39,16 @@ early: $(SLICE_OUT)/5_place.odb $(TOP_OUT)/1_synth.v
 place: slice-place slice-abstract top-place slice-image top-image
 
 # ------------------------------------------------------------------------------
+# Pictures for the documents, made from the placed pictures of each level
+# ------------------------------------------------------------------------------
+.PHONY: images
+images: doc/images/dmx_slice_place.png doc/images/dmx_top_place.png
+
+doc/images/%_place.png: build/%/5_place.png
+	@mkdir -p doc/images
+	convert $< -resize 900x900 -colors 64 $@
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 .PHONY: ci
@@ -52,4 +62,5 @@ help:
 	@echo "make mutants    mutant check of the testbench"
 	@echo "make place      both levels through placement, with pictures"
 	@echo "make early      early sign-off of both levels"
+	@echo "make images     document pictures from the placed levels"
 	@echo "make ci         the checks run on every landing"

@@ -3,9 +3,9 @@
 .. Ports, formats, registers and ordering of dmx_top
 .. ============================================================================
 
-=====================================================
+======================================================
 Receive Channel Demultiplexer: Interface Specification
-=====================================================
+======================================================
 
 1 Overview
 ==========
@@ -231,7 +231,9 @@ more than four snoops are outstanding. A snoop is accepted only while the
 free entries exceed the granted RwD credits.
 
 An entry that is released while headers still wait on it stays in use, for
-reuse and for the credit count, until the last of them has left. A lookup
+reuse and for the credit count, until the last of them has left the slice's
+queue. When writes are waiting, a slice fills to exactly ``CT_ENTRIES``
+less four write entries. A lookup
 treats an entry that is released in the same cycle as a miss. An RwD header
 and a BIRsp of one line that reach the slice in the same cycle are taken in
 the order RwD first. The top never sends a BIRsp to a slice ahead of an
@@ -294,7 +296,8 @@ Offset Name           Type  Fields
 0x008  ERROR          W1C   sticky bits, below
 0x00C  ERROR_COUNT    RO    15:0 protocol errors, saturating
 0x010  POOL           RO    7:0 free pool lines (0 to 128)
-0x020  SLICE_LINES    RO    byte N: pool lines held by slice N (0 to 30)
+0x020  SLICE_LINES    RO    byte N: pool lines of writes admitted to slice N
+                            and not yet taken (0 to 30)
 ====== ============== ===== ======================================================
 
 The bits of the error register are given in the following table. Each

@@ -338,9 +338,11 @@ another. The order of occupied entries is kept in age matrices, with one bit
 for each pair of entries of one destination that says which arrived first,
 set on arrival in slot order. The request ingress also keeps, for each
 request, the RwD ingress entries that were present or arrived in an earlier
-slot of the same cycle. A request for slice N is not sent while one of those RwD headers for
-slice N is still in the RwD ingress, except in the same cycle as that
-header, when ``hdr_req_older`` is 0. The BIRsp ingress keeps the same record
+slot of the same cycle. A request for slice N is not sent while one of those
+RwD headers for slice N is still in the RwD ingress, even in the cycle in
+which that header is sent, so that the wait rests on registers alone. A
+request and an RwD header sent to one slice in the same cycle therefore
+always carry ``hdr_req_older`` set. The BIRsp ingress keeps the same record
 and sends a BIRsp to slice N only in a cycle after every older RwD header for
 slice N has been sent, so a write-back always reaches the slice ahead of its
 BIRsp. BIConflicts leave their ingress in order.
@@ -517,10 +519,10 @@ partition's budget and Liberty.
 =================== ================ ================ ==========
 Sinks               Minimum (ps)     Maximum (ps)     Corner
 =================== ================ ================ ==========
-Flops               to be measured   to be measured   SS
-Flops               to be measured   to be measured   FF
-SRAM clock pins     to be measured   to be measured   SS
-SRAM clock pins     to be measured   to be measured   FF
+Flops               not built yet    not built yet    SS
+Flops               not built yet    not built yet    FF
+SRAM clock pins     not built yet    not built yet    SS
+SRAM clock pins     not built yet    not built yet    FF
 =================== ================ ================ ==========
 
 12 Power and IR Drop
@@ -553,10 +555,27 @@ Ports                             Edge   Budget (ps)  External (ps)
 ================================= ====== ============ ==============
 
 The partition's port budgets are derived from the crossings and written per
-port in the partition constraints, and they are held in flat timing. Their
-table will be added here from those constraints. ``mc_req_ready`` and
-``wbus_taken`` get what remains of the 445 ps after the top's wires and
-gate, because their first register is in the partition.
+port in the partition constraints, and they are held in flat timing. A
+registered crossing spends one period between a top register and a
+partition register. The partition keeps 311 ps of it, enough for its input
+or output register with a buffer, and the top keeps 578 ps for its
+clock-to-output and the wire through the channel. ``mc_req_ready`` and
+``wbus_taken`` get what remains of the top's 445 ps after its port buffer,
+and for ``wbus_taken`` its AND gate, because their first register is in the
+partition. The budgets are given in the following table, with gate delays
+taken from STA at SS (buffer 30 to 55 ps, AND2 30 ps, clock-to-output 65 ps,
+setup 29 ps).
+
+=========================================== ============ =========== ============== ==============
+Partition ports                             Top (ps)     Inside (ps) External func  External shift
+=========================================== ============ =========== ============== ==============
+``hdr_*``, ``birsp_*``, ``snoop_*``,        578          311         578 ps         65.0%
+``wdone_*``, ``reg_*``, ``wbus_req``,
+``wbus_pool``, ``rst_n``
+``mc_req_*``, ``mc_rwd_header``             60           385         504 ps         56.7%
+``wbus_taken``                              90           355         534 ps         60.1%
+``scan_*``                                  60           385         504 ps         56.7%
+=========================================== ============ =========== ============== ==============
 
 14 Sizing
 =========
@@ -570,9 +589,9 @@ following table.
 ===================== =========================== ================
 ``CT_ENTRIES``        Partition cells, synthesis  Chosen
 ===================== =========================== ================
-24                    to be measured
-32                    to be measured
-48                    to be measured
+24                    23,562                      yes
+32                    27,994                      no
+48                    about 42,000 (estimate)     no
 ===================== =========================== ================
 
 The planned and measured sizes of the levels are given in the following
@@ -581,10 +600,22 @@ table.
 ===================== ================ ============ ================= ================
 Level                 Cells, planned   Macros       Cells, synthesis  Cells, placed
 ===================== ================ ============ ================= ================
-``dmx_slice``         22,000 each      5 each       to be measured    to be measured
-``dmx_top`` own logic 16,000           8            to be measured    to be measured
-Total as placed       104,000          28           to be measured    to be measured
+``dmx_slice``         22,000 each      5 each       23,562            24,453
+``dmx_top`` own logic 16,000           8            80,791            see the run table
+Total as placed       104,000          28           175,039           see the run table
 ===================== ================ ============ ================= ================
+
+The synthesis counts are ORFS cell counts, buffers included, of commits
+c7a8868 (partition) and 2c5c2d3 (top). The 48-entry figure is an estimate
+from about 590 cells an entry. The partition is 7% over its estimate. The
+top is five times its estimate and over the 48,000 logic cells that the
+specification allows it (70,747 by the sign-off count on commit 9144496).
+Most of it is the request ingress (34,165 cells), whose 32 entries each take
+a header from any of four slots and feed any of four slice ports, and the
+flops of the ingress buffers, the write-bus FIFO and the crossbar (13,100
+registers, each mapped to a flop with an inverted output and an inverter).
+No function was cut or added to move either figure, and the excess stands
+as an open item.
 
 15 Protocol Models
 ==================

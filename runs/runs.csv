@@ -1,0 +1,7 @@
+run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,cells,utilization %,note
+slice_synth_ct32,2026-12-20,c7a8868 with CT_ENTRIES 32,dmx_slice,synth,,,,,,4816.8,27994,,conflict table 18803 cells; about 590 cells a table entry
+slice_place_ct24,2026-12-20,c7a8868,dmx_slice,place,5.5,0.0,,,,3650.8,24453,50.2,CT_ENTRIES 24; 23562 cells at synthesis; ideal clocks at SS
+top_synth_1,2026-12-20,9144496,dmx_top,synth,-506.5,-48368.4,,,,12848.8,80652,,unplaced STA at SS; 70747 logic cells against 48000 allowed; request ingress 34165 cells
+top_place_1,2026-12-20,9144496,dmx_top,place (stopped),-550.4,-176327.8,,,,,,,stopped in timing repair; RwD send decision on the request path
+top_synth_2,2026-12-20,6e92215,dmx_top,synth,-105.4,-25679.6,,,,,,,unplaced STA at SS; age rows wait for the decoded RwD slice
+top_synth_3,2026-12-20,4f03607,dmx_top,synth,-72.1,-2306.2,,,,,,,unplaced STA at SS; age-row clock-gate enables wait for the decoder
