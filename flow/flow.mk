@@ -1,0 +1,176 @@
+# ==============================================================================
+# flow.mk
+# Physical flow of dmx_slice and dmx_top through placement
+# ==============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
+THREADS      ?= 6
+
+SLICE_OUT    := build/dmx_slice
+SLICE_WORK   := build/slice
+TOP_OUT      := build/dmx_top
+TOP_WORK     := build/top
+FLOW_SCRIPTS := flow/scripts
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the
+# command line. DFFHQx4 has no scan twin, and leaving it out maps every flop
+# to DFFHQN, which the scan stage swaps for SDFH.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ------------------------------------------------------------------------------
+# Synthesis through ORFS
+# ------------------------------------------------------------------------------
+# ORFS does not see the settings in its dependencies, so this file decides
+# when to synthesize and calls the steps unconditionally.
+define orfs_synth
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  FLOW_HOME=$(FLOW_HOME) \
+	  WORK_HOME=$(abspath $(3)) \
+	  RESULTS_DIR=$(abspath $(2)) \
+	  LOG_DIR=$(abspath $(3))/logs \
+	  REPORTS_DIR=$(abspath $(3))/reports \
+	  OBJECTS_DIR=$(abspath $(3))/objects \
+	  NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  $(4)
+endef
+
+.PHONY: slice-synth top-synth
+slice-synth: $(SLICE_OUT)/1_synth.odb
+top-synth: $(TOP_OUT)/1_synth.odb
+
+$(SLICE_OUT)/1_synth.odb: flow/dmx_slice/config.mk $(wildcard rtl/*.sv rtl/slice/*.sv)
+	@mkdir -p $(SLICE_OUT) $(SLICE_WORK)
+	$(call orfs_synth,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(SLICE_OUT)/1_2_yosys.v $(SLICE_OUT)/1_synth.v
+
+# The top's netlist needs only the partition's ports, so it is synthesized
+# while the partition is placed. Its database needs the partition's LEF.
+$(TOP_OUT)/1_2_yosys.v: flow/dmx_top/config.mk flow/dmx_top/canonicalize.tcl $(wildcard rtl/*.sv rtl/slice/*.sv rtl/top/*.sv)
+	@mkdir -p $(TOP_OUT) $(TOP_WORK)
+	$(call orfs_synth,dmx_top,$(TOP_OUT),$(TOP_WORK),do-yosys-canonicalize do-yosys)
+
+$(TOP_OUT)/1_synth.odb: $(TOP_OUT)/1_2_yosys.v $(SLICE_OUT)/dmx_slice.lef
+	$(call orfs_synth,dmx_top,$(TOP_OUT),$(TOP_WORK),do-1_synth)
+	cp $(TOP_OUT)/1_2_yosys.v $(TOP_OUT)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# Own stages
+# ------------------------------------------------------------------------------
+# $(1) level, $(2) results, $(3) work folder, $(4) script, $(5) input,
+# $(6) log name, $(7) extra environment
+define openroad_stage
+	@mkdir -p $(3)/logs $(3)/reports
+	start=$$(date +%s); \
+	env FLOW_SCRIPTS=$(abspath $(FLOW_SCRIPTS)) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  DESIGN_NAME=$(1) \
+	  RESULTS_DIR=$(abspath $(2)) \
+	  REPORTS_DIR=$(abspath $(3))/reports \
+	  STAGE_INPUT=$(5) \
+	  SDC_FILE=$(abspath $(SDC_$(1))) \
+	  MACRO_NAMES="$(MACROS_$(1))" \
+	  TIMING_CORNER=SS \
+	  THREADS=$(THREADS) \
+	  SIGNOFF_MODE=func \
+	  $(7) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(abspath $(FLOW_SCRIPTS))/$(4) \
+	  > $(3)/logs/$(6).log 2>&1 || { tail -n 40 $(3)/logs/$(6).log; exit 1; }; \
+	echo "$(6) $$(( $$(date +%s) - start )) s" >> $(3)/logs/runtimes.txt
+	@grep -h "^\[ERROR\|^Error" $(3)/logs/$(6).log || true
+endef
+
+SDC_dmx_slice    ?= constraints/dmx_slice.sdc
+SDC_dmx_top      ?= constraints/dmx_top.sdc
+MACROS_dmx_slice := fakeregfile_64x64 fakeregfile_32x46
+MACROS_dmx_top   := fakeregfile_128x64
+
+.PHONY: slice-floorplan slice-pdn slice-scan slice-place
+slice-floorplan: $(SLICE_OUT)/2_floorplan.odb
+slice-pdn: $(SLICE_OUT)/3_pdn.odb
+slice-scan: $(SLICE_OUT)/4_scan.odb
+slice-place: $(SLICE_OUT)/5_place.odb
+
+$(SLICE_OUT)/2_floorplan.odb: $(SLICE_OUT)/1_synth.odb $(FLOW_SCRIPTS)/floorplan_slice.tcl $(FLOW_SCRIPTS)/floorplan_util.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),floorplan_slice.tcl,1_synth.odb,2_floorplan)
+
+$(SLICE_OUT)/3_pdn.odb: $(SLICE_OUT)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_slice.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),pdn_slice.tcl,2_floorplan.odb,3_pdn)
+
+$(SLICE_OUT)/4_scan.odb: $(SLICE_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),scan.tcl,3_pdn.odb,4_scan)
+
+$(SLICE_OUT)/5_place.odb: $(SLICE_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),place.tcl,4_scan.odb,5_place,PLACE_DENSITY=0.62 REPAIR_TNS=100)
+
+# ------------------------------------------------------------------------------
+# Partition views for the top
+# ------------------------------------------------------------------------------
+# Both rest on the placed partition, so their clock latency is ideal and
+# their arcs are placement estimates.
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_OUT)/dmx_slice.lef $(SLICE_OUT)/dmx_slice_SS.lib $(SLICE_OUT)/dmx_slice_TT.lib $(SLICE_OUT)/dmx_slice_FF.lib
+
+$(SLICE_OUT)/dmx_slice.lef: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/abstract_lef.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lef.tcl,5_place.odb,abstract_lef)
+
+$(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/abstract_lib.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lib.tcl,5_place.odb,abstract_lib_$*,TIMING_CORNER=$* PORT_DRIVER=none)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+TOP_ENV := BLOCK_LIBS=$(abspath $(SLICE_OUT))/dmx_slice_SS.lib
+
+.PHONY: top-floorplan top-pdn top-scan top-place
+top-floorplan: $(TOP_OUT)/2_floorplan.odb
+top-pdn: $(TOP_OUT)/3_pdn.odb
+top-scan: $(TOP_OUT)/4_scan.odb
+top-place: $(TOP_OUT)/5_place.odb
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb $(SLICE_OUT)/dmx_slice_SS.lib $(FLOW_SCRIPTS)/floorplan_top.tcl $(FLOW_SCRIPTS)/floorplan_util.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),floorplan_top.tcl,1_synth.odb,2_floorplan,$(TOP_ENV))
+
+$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_top.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),pdn_top.tcl,2_floorplan.odb,3_pdn,$(TOP_ENV))
+
+$(TOP_OUT)/4_scan.odb: $(TOP_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),scan.tcl,3_pdn.odb,4_scan,$(TOP_ENV))
+
+$(TOP_OUT)/5_place.odb: $(TOP_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=0.60 REPAIR_TNS=25)
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# save_image draws off screen, so no display is needed.
+.PHONY: slice-image top-image
+slice-image: $(SLICE_OUT)/5_place.png
+top-image: $(TOP_OUT)/5_place.png
+
+$(SLICE_OUT)/5_place.png: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/image.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),image.tcl,5_place.odb,image,QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.1)
+
+$(TOP_OUT)/5_place.png: $(TOP_OUT)/5_place.odb $(FLOW_SCRIPTS)/image.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),image.tcl,5_place.odb,image,QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2)
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# The partition through global placement on four threads, in a folder of its
+# own. It fails on a constraint warning, an unconstrained endpoint, a macro
+# off its grid or inside another's halo, and a supply pin off the grid.
+CI_OUT  := build/ci/dmx_slice
+CI_WORK := build/ci/slice
+
+.PHONY: ci-place
+ci-place:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  SLICE_OUT=$(CI_OUT) SLICE_WORK=$(CI_WORK) THREADS=4 ci-place-check
+
+.PHONY: ci-place-check
+ci-place-check: $(SLICE_OUT)/4_scan.odb $(FLOW_SCRIPTS)/ci_check.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),ci_check.tcl,4_scan.odb,ci_check)

@@ -1,0 +1,117 @@
+# ==============================================================================
+# floorplan_slice.tcl
+# Partition outline, queue SRAMs, pins and taps
+# ==============================================================================
+
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Core size from the synthesized cells
+# ------------------------------------------------------------------------------
+lassign [cell_areas $block] cell_area macro_area scan_area
+
+# The partition must reach 54% at the routed end. Cells grow from the scan
+# netlist to routing by taps, the clock tree, hold buffers and repair.
+set routed_utilization 0.54
+set routed_growth      1.15
+set aspect             [expr {145.0 / 70.0}]
+
+set core_area   [expr {(($cell_area + $scan_area) * $routed_growth + $macro_area) / $routed_utilization}]
+set core_height [snap_up [expr {sqrt($core_area / $aspect)}] 2.16]
+set core_width  [snap_up [expr {$core_area / $core_height}] 0.432]
+
+set margin      1.08
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Queue SRAMs
+# ------------------------------------------------------------------------------
+# Every SRAM pin is on its west edge, so each macro is placed in R0 with its
+# pins facing the logic. The request queue sits in the north half in front
+# of the mc_req pins, the RwD queue in the south half in front of mc_rwd.
+# Rows beside a macro shorter than 14 um get no tap, so the strip east of
+# the queues and the channel between the two banks of a queue are 14 um of
+# rows plus the halos.
+set halo          2.0
+set tapped_row    14.0
+set east_strip    [expr {$tapped_row + $halo}]
+set channel       [expr {$tapped_row + 2 * $halo}]
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+
+set request_queue [macros_matching $block fakeregfile_64x64 {*req*}]
+set rwd_queue     [macros_matching $block fakeregfile_64x64 {*rwd*}]
+set birsp_queue   [macros_matching $block fakeregfile_32x46 {*}]
+
+set bank_width   [macro_width [lindex $request_queue 0]]
+set east_bank_x  [expr {$core_x1 - $east_strip - $bank_width}]
+set west_bank_x  [expr {$east_bank_x - $channel - $bank_width}]
+
+set column 0
+foreach inst $request_queue {
+  set x [expr {$column == 0 ? $west_bank_x : $east_bank_x}]
+  place_flush $inst $x north $core_y0 $core_y1
+  incr column
+}
+
+set column 0
+foreach inst $rwd_queue {
+  set x [expr {$column == 0 ? $west_bank_x : $east_bank_x}]
+  place_flush $inst $x south $core_y0 $core_y1
+  incr column
+}
+
+set birsp_x [expr {$west_bank_x - $channel - [macro_width [lindex $birsp_queue 0]]}]
+foreach inst $birsp_queue {
+  place_flush $inst $birsp_x north $core_y0 $core_y1
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Everything from the top enters on the west edge, headers north of the clock
+# and the CE, scan and register traffic south of it. The memory-controller
+# ports leave on the east edge in front of their queues.
+set middle [expr {$die_height / 2}]
+set gap    1.0
+
+place_edge_pins clk west [expr {$middle - 0.2}] [expr {$middle + 0.2}] M4
+
+place_edge_pins [ports_matching {hdr_req_* hdr_rwd_* wbus_req wbus_pool*}] west \
+  [expr {$middle + $gap}] [expr {$die_height - $gap}] M4
+
+place_edge_pins [ports_matching {rst_n scan_* snoop_* wdone_* birsp_* reg_*}] west \
+  $gap [expr {$middle - $gap}] M4
+
+place_edge_pins [ports_matching {mc_req_*}] east \
+  [expr {$middle + $gap}] [expr {$die_height - $gap}] M4
+
+place_edge_pins [ports_matching {mc_rwd_* wbus_taken}] east \
+  $gap [expr {$middle - $gap}] M4
+
+# ------------------------------------------------------------------------------
+# Taps and keep-outs
+# ------------------------------------------------------------------------------
+# The halo removes rows around every macro, which keeps cells off the SRAM
+# pins and leaves room for their hold buffers.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+report_outline $block $reports/2_floorplan.txt
+
+write_db $results/2_floorplan.odb

@@ -1,0 +1,154 @@
+# ==============================================================================
+# floorplan_top.tcl
+# Top outline, partitions, pool banks, pins and taps
+# ==============================================================================
+
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The four partitions stand in one column along the east side, slice 0 at the
+# north, with channels of at most 12 um between them. The top logic and the
+# pool fill a column west of them, sized for 60% at the routed end, and the
+# die is 1.5 times as tall as it is wide.
+set slices [macros_matching $block dmx_slice {u_slice*}]
+set banks  [macros_matching $block fakeregfile_128x64 {*u_pool*}]
+set slice_width  [macro_width [lindex $slices 0]]
+set slice_height [macro_height [lindex $slices 0]]
+set bank_width   [macro_width [lindex $banks 0]]
+set bank_height  [macro_height [lindex $banks 0]]
+
+lassign [cell_areas $block] cell_area macro_area scan_area
+set pool_area [expr {[llength $banks] * $bank_width * $bank_height}]
+
+set routed_utilization 0.60
+set routed_growth      1.15
+set aspect             1.5
+set east_strip         6.0
+set margin             1.08
+set west_area [expr {(($cell_area + $scan_area) * $routed_growth + $pool_area) / $routed_utilization}]
+
+# Partition origins sit on a 0.192 um grid, which keeps the M4, M5, M6 and M7
+# tracks of both levels in line.
+set grid        0.192
+set channel     12.0
+set slice_pitch [snap_down [expr {$slice_height + $channel}] $grid]
+set stack       [expr {3 * $slice_pitch + $slice_height}]
+
+# The west column's width w solves w * aspect * (w + partition and strip) = area
+set east_width [expr {$slice_width + $east_strip + 2 * $margin}]
+set column [expr {(-$aspect * $east_width + sqrt(pow($aspect * $east_width, 2) + 4 * $aspect * $west_area)) / (2 * $aspect)}]
+set die_width   [snap_up [expr {$column + $east_width}] 0.432]
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [snap_up [expr {max($aspect * $die_width - 2 * $margin, $stack)}] 2.16]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+source $platform/openRoad/make_tracks.tcl
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+# The column is centred on the die, so the CE pins at the channel between
+# slices 1 and 2 stand at the middle of the east edge.
+set slice_x   [snap_down [expr {$core_x1 - $east_strip - $slice_width}] $grid]
+set slice_top [snap_down [expr {($core_y0 + $core_y1 + $stack) / 2 - $slice_height}] $grid]
+set index 0
+foreach inst $slices {
+  set y [expr {$slice_top - $index * $slice_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+  incr index
+}
+
+# ------------------------------------------------------------------------------
+# Write-data pool
+# ------------------------------------------------------------------------------
+# Two stacks of four banks stand against the west edge, north and south of
+# the link pins. They are mirrored so that their pins face east, toward the
+# decoder and the write-bus stage.
+set index 0
+foreach inst [lrange $banks 0 3] {
+  set y [snap_down [expr {$core_y1 - ($index + 1) * $bank_height}] 0.048]
+  place_macro_at $inst $core_x0 $y MY
+  incr index
+}
+
+set index 0
+foreach inst [lrange $banks 4 7] {
+  set y [snap_up [expr {$core_y0 + $index * $bank_height}] 0.048]
+  place_macro_at $inst $core_x0 $y MY
+  incr index
+}
+
+set stack_bottom [expr {$core_y1 - 4 * $bank_height}]
+set stack_top    [expr {$core_y0 + 4 * $bank_height}]
+
+# ------------------------------------------------------------------------------
+# West pins
+# ------------------------------------------------------------------------------
+# The link, clock, reset and scan pins share the gap between the two stacks,
+# alternating between M4 and M6, with the clock and reset in its middle.
+set gap 1.0
+set link_pins [ports_matching {link_slot_valid* link_slot_data* link_credit_* scan_en scan_in* scan_out*}]
+set half [expr {[llength $link_pins] / 2}]
+set west_pins [concat [lrange $link_pins 0 [expr {$half - 1}]] {clk rst_n} [lrange $link_pins $half end]]
+place_edge_pins $west_pins west [expr {$stack_top + $gap}] [expr {$stack_bottom - $gap}] {M4 M6}
+
+# ------------------------------------------------------------------------------
+# East pins
+# ------------------------------------------------------------------------------
+# Each memory controller's ports stand in front of their slice on M4, in the
+# order of the slice's own east pins. The CE port takes M6 at the mouth of
+# the channel between slices 1 and 2, and the write data take M6 along the
+# rest of the edge, in front of the slices.
+set index 0
+foreach inst $slices {
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set top    [expr {[$box yMax] / double($dbu)}]
+  set middle [expr {($bottom + $top) / 2}]
+  place_edge_pins [ports_matching [list mc${index}_req_*]] east \
+    [expr {$middle + $gap}] [expr {$top - $gap}] M4
+  place_edge_pins [ports_matching [list mc${index}_rwd_*]] east \
+    [expr {$bottom + $gap}] [expr {$middle - $gap}] M4
+  incr index
+}
+
+set ce_pins   [ports_matching {ce_*}]
+set ce_middle [expr {$slice_top - $slice_pitch - ($slice_pitch - $slice_height) / 2}]
+set ce_half   [expr {[llength $ce_pins] * 0.128 / 2}]
+place_edge_pins $ce_pins east [expr {$ce_middle - $ce_half}] [expr {$ce_middle + $ce_half}] M6
+
+set data_pins [ports_matching {mc_wdata_slice* mc_wdata*}]
+set half [expr {[llength $data_pins] / 2}]
+place_edge_pins [lrange $data_pins 0 [expr {$half - 1}]] east \
+  [expr {$ce_middle + $ce_half + $gap}] [expr {$die_height - $gap}] M6
+place_edge_pins [lrange $data_pins $half end] east \
+  $gap [expr {$ce_middle - $ce_half - $gap}] M6
+
+# ------------------------------------------------------------------------------
+# Taps and keep-outs
+# ------------------------------------------------------------------------------
+set halo 2.0
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+report_outline $block $reports/2_floorplan.txt
+
+write_db $results/2_floorplan.odb

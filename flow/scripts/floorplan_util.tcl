@@ -1,0 +1,149 @@
+# ==============================================================================
+# floorplan_util.tcl
+# Procedures shared by both floorplans
+# ==============================================================================
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Standard-cell area, macro area and the area that the scan swap will add
+proc cell_areas {block} {
+  set db   [ord::get_db]
+  set dbu  [$block getDbUnitsPerMicron]
+  set cell_area  0.0
+  set macro_area 0.0
+  set scan_area  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFFHQN(x[0-9])_(.*)$} [$master getName] -> drive suffix]} {
+      set twin [$db findMaster SDFH${drive}_$suffix]
+      set twin_area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+      set scan_area [expr {$scan_area + $twin_area - $area}]
+    }
+  }
+  return [list $cell_area $macro_area $scan_area]
+}
+
+# Macro instances of one master whose names match, in name order
+proc macros_matching {block master_name pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "no $master_name instance matches $pattern"
+  }
+  return [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+proc macro_width {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc macro_height {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Place a macro in R0 against the north or south core edge. The origin is kept
+# on the 48 nm M4 pitch so that the pins sit on tracks.
+proc place_macro_at {inst x y {orientation R0}} {
+  set x [snap_down $x 0.054]
+  set y [snap_down $y 0.048]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+proc place_flush {inst x side core_y0 core_y1 {orientation R0}} {
+  if {$side eq "north"} {
+    set y [snap_down [expr {$core_y1 - [macro_height $inst]}] 0.048]
+  } else {
+    set y [snap_up $core_y0 0.048]
+  }
+  place_macro_at $inst $x $y $orientation
+}
+
+# Port names for a list of patterns, in pattern order, buses from the most
+# significant bit down
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports -quiet $pattern] {
+      set name [get_full_name $port]
+      if {$name ni $names} {
+        lappend group $name
+      }
+    }
+    if {![llength $group]} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary -decreasing $group]
+  }
+  return $names
+}
+
+# Spread pins evenly from north to south between two heights on an edge,
+# alternating over the given layers, each on its own track
+proc place_edge_pins {names edge low high layers} {
+  set tracks {M4 {0.012 0.048} M6 {0.016 0.064}}
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set x [expr {$edge eq "west" ? [$die xMin] / double($dbu) : [$die xMax] / double($dbu)}]
+  set count [llength $names]
+  set step  [expr {($high - $low) / double($count)}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [dict get $tracks $layer] offset pitch
+    set y [expr {$high - ($index + 0.5) * $step}]
+    set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
+    set width [expr {$layer eq "M4" ? 0.024 : 0.032}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list 0.192 $width] -force_to_die_boundary
+    incr index
+  }
+}
+
+# Outline and utilization of the current floorplan
+proc report_outline {block file} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set die  [$block getDieArea]
+  set core [$block getCoreArea]
+  lassign [cell_areas $block] cell_area macro_area scan_area
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set out [open $file w]
+  puts $out [format "%-22s %.3f x %.3f um" die [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  puts $out [format "%-22s %.3f x %.3f um at (%.3f, %.3f)" core \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+    [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
+  puts $out [format "%-22s %.1f um2" "standard cells" $cell_area]
+  puts $out [format "%-22s %.1f um2" macros $macro_area]
+  puts $out [format "%-22s %.1f um2" "scan swap to come" $scan_area]
+  puts $out [format "%-22s %.1f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $out [format "%-40s %-20s %-4s (%.3f, %.3f) - (%.3f, %.3f)" [$inst getName] \
+        [[$inst getMaster] getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  close $out
+}
