@@ -33,6 +33,10 @@ initialize_floorplan -site asap7sc7p5t \
 
 source $platform/openRoad/make_tracks.tcl
 
+# Signal and clock routing layers of this level, stored in the block so that
+# routability-driven placement and the estimates use them
+set_routing_layers -signal M2-M6 -clock M2-M6
+
 # ------------------------------------------------------------------------------
 # Queue SRAMs
 # ------------------------------------------------------------------------------

@@ -53,6 +53,10 @@ initialize_floorplan -site asap7sc7p5t \
 
 source $platform/openRoad/make_tracks.tcl
 
+# Signal and clock routing layers of this level, stored in the block so that
+# routability-driven placement and the estimates use them
+set_routing_layers -signal M2-M7 -clock M2-M7
+
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
