@@ -141,70 +141,115 @@ module dmx_wbus_stage
   // Line FIFO
   // ==========================================================================
 
-  logic [DEPTH-1:0]            write_slot;
-  logic [DEPTH-1:0]            read_slot;
-  logic [LINE_WIDTH-1:0]       line [DEPTH];
-  logic [1:0]                  line_slice [DEPTH];
-  logic [POOL_INDEX_WIDTH-1:0] line_pool [DEPTH];
+  // The line at the head sits in its own register, which drives mc_wdata
+  // with no gate after the flop: the pins stand along the far edge, so the
+  // port path gets the whole budget for its wire. The other entries queue
+  // behind it, and a line read into an empty FIFO goes straight to the head.
+  localparam int QUEUED = DEPTH - 1;
+
+  logic [QUEUED-1:0]           write_slot;
+  logic [QUEUED-1:0]           read_slot;
+  logic [LINE_WIDTH-1:0]       line [QUEUED];
+  logic [1:0]                  line_slice [QUEUED];
+  logic [POOL_INDEX_WIDTH-1:0] line_pool [QUEUED];
+  logic [1:0]                  queued;
   logic                        head_valid;
   logic [1:0]                  head_slice;
+  logic [POOL_INDEX_WIDTH-1:0] head_pool;
   logic                        taken;
+  logic                        head_open;
+  logic                        head_load;
+  logic                        from_queue;
+  logic                        to_queue;
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_line
+  assign head_open  = ~head_valid | taken;
+  assign from_queue = head_open & (queued != 2'd0);
+  assign head_load  = head_open & ((queued != 2'd0) | inflight);
+  assign to_queue   = inflight & ~(head_open & (queued == 2'd0));
+
+  for (genvar entry = 0; entry < QUEUED; entry++) begin : g_line
     dmx_gated_reg #(
       .WIDTH (LINE_WIDTH)
     ) u_data (
       .clk     (clk),
-      .enable  (inflight & write_slot[entry]),
+      .enable  (to_queue & write_slot[entry]),
       .scan_en (scan_en),
       .d       (read_data),
       .q       (line[entry])
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        line_slice[entry] <= 2'd0;
-      end else if (inflight && write_slot[entry]) begin
+      if (to_queue && write_slot[entry]) begin
         line_slice[entry] <= inflight_slice;
+        line_pool[entry]  <= inflight_pool;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (inflight && write_slot[entry]) begin
-        line_pool[entry] <= inflight_pool;
-      end
+  // Oldest queued line, one-hot read slot
+  logic [LINE_WIDTH-1:0]       queue_data;
+  logic [1:0]                  queue_slice;
+  logic [POOL_INDEX_WIDTH-1:0] queue_pool;
+
+  always_comb begin
+    queue_data  = '0;
+    queue_slice = '0;
+    queue_pool  = '0;
+    for (int entry = 0; entry < QUEUED; entry++) begin
+      queue_data  = queue_data | ({LINE_WIDTH{read_slot[entry]}} & line[entry]);
+      queue_slice = queue_slice | ({2{read_slot[entry]}} & line_slice[entry]);
+      queue_pool  = queue_pool | ({POOL_INDEX_WIDTH{read_slot[entry]}} & line_pool[entry]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= DEPTH'(1);
-      read_slot  <= DEPTH'(1);
+      write_slot <= QUEUED'(1);
+      read_slot  <= QUEUED'(1);
+      queued     <= 2'd0;
       used       <= 3'd0;
     end else begin
-      if (inflight) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      if (to_queue) begin
+        write_slot <= {write_slot[QUEUED-2:0], write_slot[QUEUED-1]};
       end
-      if (taken) begin
-        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      if (from_queue) begin
+        read_slot <= {read_slot[QUEUED-2:0], read_slot[QUEUED-1]};
       end
-      used <= used + {2'd0, inflight} - {2'd0, taken};
+      queued <= queued + {1'b0, to_queue} - {1'b0, from_queue};
+      used   <= used + {2'd0, inflight} - {2'd0, taken};
     end
   end
 
-  // Head of the FIFO, one-hot read slot
-  always_comb begin
-    mc_wdata   = '0;
-    head_slice = '0;
-    free_index = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      mc_wdata   = mc_wdata | ({LINE_WIDTH{read_slot[entry]}} & line[entry]);
-      head_slice = head_slice | ({2{read_slot[entry]}} & line_slice[entry]);
-      free_index = free_index | ({POOL_INDEX_WIDTH{read_slot[entry]}} & line_pool[entry]);
+  // Head register
+  dmx_gated_reg #(
+    .WIDTH (LINE_WIDTH)
+  ) u_head (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .d       (from_queue ? queue_data : read_data),
+    .q       (mc_wdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_slice <= 2'd0;
+    end else if (head_open) begin
+      head_valid <= (queued != 2'd0) | inflight;
+      if (head_load) begin
+        head_slice <= from_queue ? queue_slice : inflight_slice;
+      end
     end
   end
 
-  assign head_valid     = (used != 3'd0);
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_pool <= from_queue ? queue_pool : inflight_pool;
+    end
+  end
+
+  assign free_index     = head_pool;
   assign mc_wdata_slice = head_slice;
 
   // ==========================================================================
