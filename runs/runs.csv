@@ -5,3 +5,6 @@ top_synth_1,2026-12-20,9144496,dmx_top,synth,-506.5,-48368.4,,,,12848.8,80652,,u
 top_place_1,2026-12-20,9144496,dmx_top,place (stopped),-550.4,-176327.8,,,,,,,stopped in timing repair; RwD send decision on the request path
 top_synth_2,2026-12-20,6e92215,dmx_top,synth,-105.4,-25679.6,,,,,,,unplaced STA at SS; age rows wait for the decoded RwD slice
 top_synth_3,2026-12-20,4f03607,dmx_top,synth,-72.1,-2306.2,,,,,,,unplaced STA at SS; age-row clock-gate enables wait for the decoder
+top_synth_4,2026-12-20,2c5c2d3,dmx_top,synth,27.5,0.0,,,,12900,80791,,unplaced STA at SS; met
+top_place_2,2026-12-20,2c5c2d3,dmx_top,place (stopped),-585.3,-396381.8,,,,,,,-876.7 ps after global placement on mc_wdata; stopped at repair pass 1400 with 9125 failing endpoints
+top_place_3,2026-12-20,6e92215,dmx_top,place,-458.7,-2531585.3,,,,14674.3,101537,75.7,SLVT 30.7%; 9942 failing endpoints over the whole west column; picture doc/images/dmx_top_place.png

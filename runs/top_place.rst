@@ -1,0 +1,84 @@
+.. ============================================================================
+.. top_place.rst
+.. Placement of the top level with the four partitions
+.. ============================================================================
+
+=====================================
+Run Record: Top-Level Placement
+=====================================
+
+1 Runs
+======
+
+The top was placed twice on the die of 223.3 x 337.0 um, with the four
+partitions stacked along the east side and the top logic in the west column
+(``doc/images/dmx_top_place.png``). Run ``top_place_3`` placed the netlist of
+commit 6e92215 to the end. Run ``top_place_2`` placed the netlist of commit
+2c5c2d3, which met timing unplaced, and was stopped in timing repair.
+
+2 Result
+========
+
+The placed top misses the period by about half. The stage summary of
+``top_place_3`` reads:
+
+.. code-block:: text
+
+   standard cells             101537
+   utilization                75.7 %
+   SLVT share of cells        30.7 %
+   worst setup slack, SS      -458.7 ps
+   total negative slack, SS   -2531585.3 ps
+
+The failing endpoints are spread over the whole top, not gathered on one
+path. The worst slack of each group is given in the following table
+(``top_place_3``, estimated wires, ideal clocks).
+
+====================================== ========= ==============
+Endpoints                              Failing   Worst (ps)
+====================================== ========= ==============
+``mc_wdata`` ports                     512       -458.7
+crossbar request registers             460       -442.7
+BIConflict ingress entries             504       -432.8
+request ingress entries                3,744     -427.7
+request ingress age rows               1,312     -420.3
+pool SRAM inputs                       64        -408.5
+decoder pool write registers           538       -402.9
+====================================== ========= ==============
+
+In ``top_place_2`` the worst path after global placement ran from the
+write-bus FIFO's read pointer through 512 four-way AND-OR gates to the
+east-edge ``mc_wdata`` pins (-876.7 ps). Repair had reached -585.3 ps
+after 1,400 passes, with the crossbar's request registers for slice 3 then
+the worst, when the run was stopped.
+
+3 Diagnosis
+===========
+
+The top's 80,000 cells fill a column 85 um wide and 335 um tall at 76%, and
+every wide structure spans it. The 512 bits of the link register fan out to
+32 request entries and the pool's write registers, the 32 request entries
+feed four 32-way multiplexers whose outputs travel to each partition's west
+edge, and the write-bus FIFO drives pins on the far east edge. Each of these
+is one cycle of logic with a wire of 100 to 300 um, which the single stage
+of the plan cannot hold at 889 ps. The SLVT share also passes 28%.
+
+4 Fix Taken and Next Steps
+==========================
+
+The write-bus FIFO's head is now a register that drives ``mc_wdata`` with no
+gate after the flop (commit 373c192). It has passed the bench and CI's
+synthesis but has not been placed. The next steps, from these paths, are a
+register stage between the link register and the decoder's fan-out, a
+register after the request ingress's oldest-entry multiplexer near the
+ingress, so that the top-side partition registers only carry the wire, and
+regions that keep the ingress entries together. Each adds a cycle to some
+paths, within the 12-cycle latency limit (8 now). The top's cell count
+(about 70,000 logic cells against 48,000) is a separate open item.
+
+5 Not Checked
+=============
+
+Clock trees, routing and hold were not run. All slacks use the typical-only
+SRAM views with a 10% derate and the partitions' views from placement, so
+they are estimates.
