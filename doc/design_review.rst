@@ -10,9 +10,9 @@ Receive Channel Demultiplexer: Design Review
 1 Cases
 =======
 
-The plan was reviewed twice before design work, against the requirements
-alone. Cases R1 to R13 come from the first review and S1 to S6 from the
-second. Each case below is a sequence that fails in the design as first
+The plan was reviewed against the requirements alone. Cases R1 to R13 come
+from the review made before design work, and S1 to S6 from a second reading
+of the plan, checked here on the design as built. Each case below is a sequence that fails in the design as first
 planned, and the fix is part of the Specification. A covering case named
 ``r``, ``c`` or ``e`` is a testbench case in ``tests/cases``, run by the
 ``+test=cases`` runs. ``dmx_messages.m`` and ``dmx_slice_pipeline.m`` are the
@@ -149,21 +149,21 @@ following table.
        BIRsp then waits until every write to its line received before it is
        done. The crossbar never sends a BIRsp to a slice ahead of an older
        RwD header for that slice.
-     - ``c1_writeback_birsp``, ``dmx_messages.m``, ``dmx_slice_pipeline.m``
+     - ``c1_writeback_birsp``, ``m_c02``, ``m_c04``, ``m_c07``, ``dmx_messages.m``, ``dmx_slice_pipeline.m``
    * - S2
      - BIConflict shares the request credits. Requests held behind a snoop
        use up every credit, the host cannot send the BIConflict, and the
        snoop never completes.
      - high
      - BIConflict has its own ingress buffer of 8 and its own credits.
-     - ``c2_conflict_own_credits``, ``dmx_messages.m``
+     - ``c2_conflict_own_credits``, ``m_c01``, ``dmx_messages.m``
    * - S3
      - With 32 entries and an idle slice, the slice grants 32 RwD credits
        and so reserves the whole table, and every snoop is held for ever.
      - high
      - Four entries are reserved for snoops. Write entries plus granted RwD
        credits never exceed ``CT_ENTRIES`` less 4.
-     - ``c3_snoop_idle_slice``, ``dmx_messages.m``, ``dmx_slice_pipeline.m``
+     - ``c3_snoop_idle_slice``, ``m_c03``, ``m_c05``, ``m_c06``, ``dmx_messages.m``, ``dmx_slice_pipeline.m``
    * - S4
      - A write-done from before a reset names an index that a new write has
        taken, and releases that write's entry early.
@@ -188,3 +188,34 @@ following table.
        host waits for a read's completion before it writes the line. The
        older-first rule covers only requests that follow a write.
      - ``c6_read_write_same_cycle``
+
+2 Open Cases
+============
+
+The cases in the following table were found by reasoning and by random
+unit checks of the partition during design. Neither has a fix yet, and no
+bench case shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 8 37
+
+   * - Case
+     - Failing case
+     - Severity
+     - Status
+   * - W1
+     - A slice's RwD credits are all held by writes that wait on snoop
+       entries, and the next RwD header for that slice waits in ingress for
+       a credit. A BIRsp that would release one of those snoops arrives
+       behind it and, by the S1 rule, waits behind it too. This needs about
+       ``CT_ENTRIES`` less four writes to snooped lines of one slice before
+       their BIRsps, so several write-backs for each snooped line.
+     - medium
+     - Open. The assumption that the host sends fewer such writes is not
+       yet stated, and the message model is too small to reach the case.
+   * - W2
+     - Continuous writes to one line keep a write entry of that line valid,
+       so a snoop to the line is held without bound (O5 taken literally).
+     - low
+     - Open. The CE's issue port stalls while the writes go on.

@@ -179,7 +179,12 @@ which the credit port shows it.
 
 A header that arrives at a full ingress buffer is a protocol error. It is
 dropped and counted, and never overwrites an entry. The four data slots that
-follow a dropped RwD header are skipped. After such a framing
+follow a dropped RwD header are skipped. An RwD header that finds no free
+pool line is dropped and counted in the same way (error bit 2). A buffer is
+full by its occupancy at the start of the cycle, and an entry counts as
+occupied until the cycle after it leaves, which the credits already allow
+for. A BIConflict's credit returns when it moves into the output register of
+``ce_conflict_*``. After such a framing
 error the host's credit count is not trusted, so recovery is by reset.
 
 4.2 Memory-controller ports
@@ -301,7 +306,8 @@ Offset Name           Type  Fields
 ====== ============== ===== ======================================================
 
 The bits of the error register are given in the following table. Each
-protocol error sets its bit and adds one to ERROR_COUNT.
+protocol error sets its bit and adds one to ERROR_COUNT, two cycles after the
+event. Errors of one cycle all count.
 
 === ==========================================================
 Bit Error
