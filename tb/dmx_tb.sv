@@ -1557,6 +1557,7 @@ module dmx_tb;
   //   unknown C, unknowns N     slot of type code C, N slots of unknown type
   //   reqn N S, rwdn N S        N headers to slice S (or all, in turn)
   //   reqs N A [B C D]          N cycles, each with a request to every line given
+  //   alias K A L H             kind K to line A with bit L, then L+1 up to H, flipped
   //   send, force               close the cycle; force sends headers without credit
   //   idle N, sync N, wait N    N empty link cycles, wait for the link queue, wait
   //   fill K S                  send kind K to slice S until the channel is full
@@ -1846,6 +1847,11 @@ module dmx_tb;
                             queue_header(KIND_REQ, parse_line(word[k]), 0);
                         close_cycle(0);
                       end
+                    end
+        "alias":    for (int b = parse_number(word[3], 0); b <= parse_number(word[4], 0); b++) begin
+                      logic [45:0] alias_line = parse_line(word[2]);
+                      alias_line[b] = ~alias_line[b];
+                      queue_header(word[1] == "req" ? KIND_REQ : KIND_RWD, alias_line, 4);
                     end
         "reqn", "rwdn": begin
                       int n = parse_number(word[1], 0);
