@@ -32,9 +32,9 @@ table, each with the run and commit that gave it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slots a cycle, workload | at least 3.96 | 4.000 | bench `+test=workload` | 373c192 |
-| Idle latency, west port to east port | at most 12 cycles | 8 | bench `+test=latency` | 373c192 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (one proved equal), 19 of 20 | `signoff run --only mutants` | 2c5c2d3 |
+| Slots a cycle, workload | at least 3.96 | 4.000 | bench `+test=workload` | 1283e02 |
+| Idle latency, west port to east port | at most 12 cycles | 8 | bench `+test=latency` | 1283e02 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (two proved equal), 20 of 20 | `signoff run --only mutants` | 1283e02 |
 | Coverage, lines and branches | 90% | 100%, 100% | `signoff run --only coverage` | RTL of 9144496 |
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
 | Partition cells | about 22,000 | 23,562 at synthesis, 24,453 placed | `slice_place_ct24` | c7a8868 |
