@@ -16,8 +16,10 @@ FLOW_SCRIPTS := flow/scripts
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the
 # command line. DFFHQx4 has no scan twin, and leaving it out maps every flop
-# to DFFHQN, which the scan stage swaps for SDFH.
-DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# to DFFHQN, which the scan stage swaps for SDFH. ABC left free mapped a
+# third of the partition and two fifths of the top to SLVT, so synthesis
+# maps to LVT and RVT and the setup repair places SLVT where it is needed.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
 # Synthesis through ORFS
@@ -140,6 +142,9 @@ $(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_top.tcl
 $(TOP_OUT)/4_scan.odb: $(TOP_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),scan.tcl,3_pdn.odb,4_scan,$(TOP_ENV))
 
+# Most of the top's 10,000-odd failing endpoints after global placement come
+# from its RTL, so setup repair there works on the worst quarter of them to
+# bound the run time.
 $(TOP_OUT)/5_place.odb: $(TOP_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=0.60 REPAIR_TNS=25)
 

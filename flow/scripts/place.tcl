@@ -27,6 +27,25 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
+# SLVT may be at most 28% of the cells. Synthesis uses none, and should the
+# repair so far have used a quarter, SLVT is barred from setup repair, which
+# keeps room for the clock tree and the hold buffers.
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt] && ![string match TAPCELL* $name]} {
+    incr cells
+    if {$vt eq "SL"} {
+      incr slvt
+    }
+  }
+}
+puts [format "SLVT share before setup repair: %.1f%%" [expr {100.0 * $slvt / $cells}]]
+if {$slvt > 0.25 * $cells} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS)
 
