@@ -8,3 +8,5 @@ top_synth_3,2026-12-20,4f03607,dmx_top,synth,-72.1,-2306.2,,,,,,,unplaced STA at
 top_synth_4,2026-12-20,2c5c2d3,dmx_top,synth,27.5,0.0,,,,12900,80791,,unplaced STA at SS; met
 top_place_2,2026-12-20,2c5c2d3,dmx_top,place (stopped),-585.3,-396381.8,,,,,,,-876.7 ps after global placement on mc_wdata; stopped at repair pass 1400 with 9125 failing endpoints
 top_place_3,2026-12-20,6e92215,dmx_top,place,-458.7,-2531585.3,,,,14674.3,101537,75.7,SLVT 30.7%; 9942 failing endpoints over the whole west column; picture doc/images/dmx_top_place.png
+slice_place_2,2026-12-20,373c192 RTL with the flow of e138408,dmx_slice,place,0.6,0.0,,,,3734.8,25340,51.1,SLVT 0.5% after synthesis without SLVT
+top_place_4,2026-12-20,373c192 RTL with the flow of e138408,dmx_top,place,-194.6,-586995.1,,,,12871.5,88497,73.2,SLVT 2.6%; worst classes: mcN_rwd_ready into the write-bus head; request ingress to crossbar; enable fanout

@@ -82,3 +82,18 @@ paths, within the 12-cycle latency limit (8 now). The top's cell count
 Clock trees, routing and hold were not run. All slacks use the typical-only
 SRAM views with a 10% derate and the partitions' views from placement, so
 they are estimates.
+
+6 Later Run
+===========
+
+Run ``top_place_4`` placed the RTL of commit 373c192 with the flow of commit
+e138408, in which synthesis maps to LVT and RVT only and setup repair works
+on the worst quarter of the failing endpoints. It reached -194.6 ps at SS
+(TNS -587 ns) with 2.6% SLVT cells. The worst classes left are the
+memory-controller write ready into the write-bus head register and the pool
+counts (-195 ps), the request ingress into the crossbar's request registers
+(-188 ps), and the enable register's fan-out to about 4,300 endpoints
+(-126 ps). The ready inputs enter on the east edge while their logic sits
+in the west column, about 150 um away, so these need RTL or floorplan
+changes rather than more repair. The partition placed in the same run at
++0.6 ps with 0.5% SLVT.

@@ -11,7 +11,7 @@ a top level (`dmx_top`) with four hardened partitions (`dmx_slice`).
 
 ![Placed partition dmx_slice](doc/images/dmx_slice_place.png)
 
-The picture shows the placed partition (run `slice_place_ct24`): the
+The picture shows the placed partition (run `slice_place_2`): the
 conflict table and edge registers fill the west, the four queue SRAMs stand
 at the east edge with their pins facing the logic, and the BIRsp queue sits
 north of the centre. The pictures in `doc/images` are made by `make images`
@@ -37,12 +37,12 @@ table, each with the run and commit that gave it.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (two proved equal), 20 of 20 | `signoff run --only mutants` | 1283e02 |
 | Coverage, lines and branches | 90% | 100%, 100% | `signoff run --only coverage` | RTL of 9144496 |
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
-| Partition cells | about 22,000 | 23,562 at synthesis, 24,453 placed | `slice_place_ct24` | c7a8868 |
+| Partition cells | about 22,000 | 23,562 at synthesis, 25,340 placed | `slice_place_ct24`, `slice_place_2` | c7a8868, 2f |
 | Top logic cells | at most 48,000 | 69,988 (open) | `signoff run --only size` | 6e92215 |
-| Partition placed WNS at SS | at least -44 ps | +5.5 ps | `slice_place_ct24` | c7a8868 |
-| Top placed WNS at SS | at least -44 ps | -458.7 ps (open) | `top_place_3` | 6e92215 |
-| Partition utilization | 54% routed, within one point | 50.2% placed | `slice_place_ct24` | c7a8868 |
-| SLVT share | at most 28% | 24.5% partition, 30.7% top, placed (open) | `slice_place_ct24`, `top_place_3` | c7a8868, 6e92215 |
+| Partition placed WNS at SS | at least -44 ps | +0.6 ps | `slice_place_2` | e138408 |
+| Top placed WNS at SS | at least -44 ps | -194.6 ps (open) | `top_place_4` | e138408 |
+| Partition utilization | 54% routed, within one point | 51.1% placed | `slice_place_2` | e138408 |
+| SLVT share | at most 28% | 0.5% partition, 2.6% top, placed | `slice_place_2`, `top_place_4` | e138408 |
 | Insertion delay, skew, hold, IR drop | 600 ps, 100 ps, met, 3% | not measured: no clock tree or routing yet | | |
 
 All placed figures use estimated wires, ideal clocks and the typical-only
@@ -54,8 +54,8 @@ RTL of both levels, the testbench with nine passing runs, mutants and
 coverage, the constraints of both modes, the flow through placement of both
 levels, and the floorplan check in CI.
 
-Open are the top's cell count and placed timing (see the run record
-[runs/top_place.rst](runs/top_place.rst)), the top's SLVT share, clock trees,
+Open are the top's cell count and placed timing (-194.6 ps) (see the run record
+[runs/top_place.rst](runs/top_place.rst)), clock trees,
 routing, GDS, hand-off views, flat timing, sign-off of both levels, and the
 project's own checks that need a routed layout (scan shift simulation,
 four-state simulation, skew, IR drop and the hold-buffer share). The open
