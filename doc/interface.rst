@@ -183,8 +183,8 @@ follow a dropped RwD header are skipped. An RwD header that finds no free
 pool line is dropped and counted in the same way (error bit 2). A buffer is
 full by its occupancy at the start of the cycle, and an entry counts as
 occupied until the cycle after it leaves, which the credits already allow
-for. A BIConflict's credit returns when it moves into the output register of
-``ce_conflict_*``. After such a framing
+for. A BIConflict's credit returns when it moves into the output registers
+of ``ce_conflict_*``, which hold up to two BIConflicts. After such a framing
 error the host's credit count is not trusted, so recovery is by reset.
 
 4.2 Memory-controller ports
@@ -268,7 +268,8 @@ O7   Outstanding snoop, then a request or RwD       Header waits until the snoop
 O8   RwD and snoop in the same cycle of the slice   RwD first: the snoop is held as in O5
 O9   Request and snoop in the same cycle            Snoop first: the request waits as in O7
 O10  Snoop, RwD (write-back), then BIRsp            BIRsp leaves toward the CE only after every write
-                                                    to its line that is older by link order is done
+                                                    to its line that is older by link order is done.
+                                                    Writes to other lines never hold it.
 O11  BIRsp that matches no outstanding snoop        Passed to the CE and counted (error bit 7)
 O12  Write-done that matches no write entry         Dropped and counted (error bit 6)
 O13  Snoop whose tag and address name different     Taken (ready pulses), counted (error bit 5), enters
@@ -304,6 +305,9 @@ Offset Name           Type  Fields
 0x020  SLICE_LINES    RO    byte N: pool lines of writes admitted to slice N
                             and not yet taken (0 to 30)
 ====== ============== ===== ======================================================
+
+POOL and SLICE_LINES count a write's pool line until the cycle after the
+write is taken.
 
 The bits of the error register are given in the following table. Each
 protocol error sets its bit and adds one to ERROR_COUNT, two cycles after the
@@ -349,7 +353,7 @@ any other flop, so the block is in reset from the second edge after
 While in reset every valid, ready and credit output is low, and a reset in
 mid-traffic drops every transfer in flight. A transfer offered in the two
 cycles between ``rst_n`` sampled low and the block entering reset may or may
-not be taken.
+not be taken. One cycle of ``rst_n`` low is enough to reset the block.
 
 Let edge R be the first edge at which ``rst_n`` is sampled high. The first
 edge at which each port can transfer is given in the following table.
@@ -387,4 +391,7 @@ header.
 ``scan_en`` high shifts every chain. Chains have at most 1,000 flops. The
 chain count C is 40: 16 chains of the top's own flops on bits 15:0, and six
 chains of each slice N on bits 16 + 6N to 21 + 6N, which the top brings out
-to its ports.
+to its ports, so chain P of slice N is bit 16 + 6N + P. Each ``scan_out`` bit
+repeats its ``scan_in`` bit, not inverted, exactly one chain length of shift
+cycles later. The chain lengths and the order and polarity of the flops in
+each chain are listed by the flow with each level's layout.

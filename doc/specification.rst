@@ -43,7 +43,7 @@ the right.
                                                         |                      |      u_slice2 ---> mc2_req_*, mc2_rwd_header
                                                         v                      |      u_slice3 ---> mc3_req_*, mc3_rwd_header
                                                    arbiter and    <--- wbus_req, wbus_taken ---+
-                                                   write-bus FIFO (4) ---------------------------> mc_wdata, mcN_rwd_valid
+                                                   write-bus stage (5) --------------------------> mc_wdata, mcN_rwd_valid
                                                                                v
                                                    CE port and    <--- snoops, write-dones, BIRsps, registers (slices)
                                                    registers      <--------------------------------> ce_*
@@ -92,6 +92,29 @@ boundary path is a short register-to-register path. The two exceptions are
 stages directly, because a registered ready would take a header twice or
 halve the rate.
 
+Each ingress buffer holds the oldest entry of each slice in a one-hot
+register. It is chosen in the cycle before, among the entries that stay
+after that cycle's sends, so the search over the age matrix and the header
+multiplexer in front of the top-side register fall in different cycles. The
+RwD ingress takes at most one arrival a cycle, and an RwD header that
+arrives while its slice has no other entry becomes the head at once, so
+writes take no extra cycle there.
+
+The request and BIRsp ingress buffers accept and count their arrivals in
+the decode cycle and write them into their entries in the next cycle, from
+registers, so the decoder's slot walk reaches only the counts and a few
+small registers. The free entries that the arrivals take are chosen a cycle
+ahead and held in registers. While an arrival is written it can already be
+chosen as the head of a slice that keeps no other entry, so a request or
+BIRsp spends at least two cycles in its ingress buffer and is sent in the
+cycle after it is written.
+
+BIRsps and BIConflicts leave through a pair of output registers each, which
+take turns at the port behind a registered select. The CE's ready inputs
+therefore reach only the select, the valid and a registered copy of the
+transfer, and an emptied register is refilled in the next cycle from
+registers alone, which keeps one transfer a cycle.
+
 In the slice, the conflict lookup reads the slice input registers and writes
 its result into the queue head register, or into the SRAM behind it when the
 queue is not empty. Each queue is an SRAM FIFO with a prefetched head
@@ -106,12 +129,21 @@ leaves, the header enters the slice's two-entry RwD output stage, which
 drives ``mc_rwd_header``, and the slice pulses ``wbus_req`` with the pool
 line. The top queues these requests per slice. A round-robin arbiter grants
 one slice a cycle whose oldest request has a complete line and for which the
-four-line write-bus FIFO has room, counting reads in flight, and the eight
-banks are read at that line. ``mcN_rwd_valid`` is high while the line at the
-FIFO head belongs to slice N, and ``mc_wdata`` and ``mc_wdata_slice`` come
-from the same head. When that write is taken, the top pops the FIFO, frees
-the pool line and pulses the slice's ``wbus_taken``, which pops its header
-stage in the same cycle. Headers and lines therefore pair by order, and a
+write-bus stage has room, counting reads in flight. The grant's line index
+is registered beside the pool and drives the eight banks' address pins in
+the next cycle, and the line read enters a pair of output registers, or a
+three-line queue in front of them when both are full.
+
+``mc_wdata`` and ``mc_wdata_slice`` come from the output register that holds
+the oldest line, through a 2:1 multiplexer whose select is a register, and
+``mcN_rwd_valid`` is a register that is high while that line belongs to
+slice N. When the write is taken, the top pulses the slice's
+``wbus_taken``, which pops its header stage in the same cycle, and the
+select moves to the other register. The pool line is freed, the slice's
+line count drops and the emptied register is refilled one cycle later, from
+a registered copy of the taken strobe, so the memory controller's ready
+reaches only a few flops. The two registers take turns, so one line a cycle
+is kept while ready stays high. Headers and lines pair by order, and a
 memory controller that holds ready low holds every later write in order
 without separating a header from its line.
 
@@ -127,29 +159,30 @@ the register that holds the header in that cycle and the work done on it.
 Cycle Request header                                   RwD header and line
 ===== ================================================ ====================================================
 0     on ``link_slot_data``                            on ``link_slot_data`` with data slots 0 to 2
-1     link receiver, decoded, written to the request   link receiver, decoded, pool line allocated, written
-      ingress                                          to the RwD ingress, data slots to the pool write
+1     link receiver, decoded, accepted into the        link receiver, decoded, pool line allocated, written
+      request ingress                                  to the RwD ingress, data slots to the pool write
                                                        registers
-2     request ingress, oldest for its slice, steered   RwD ingress, steered to the top-side slice register,
-      to the top-side slice register                   data slots 0 to 2 written to the pool
-3     top-side register, on the slice pins, into the   top-side register, into the slice input register,
-      slice input register                             data slot 3 written, line complete
-4     slice input register, conflict lookup, into the  slice input register, conflict lookup, write entry
-      queue head register                              allocated, into the output stage and ``wbus_req``
-5     queue head register, into the output stage       ``wbus_req`` into the top's request queue
-6     on ``mcN_req_header`` with ``mcN_req_valid``     arbiter grant, pool read address
-7                                                      pool read data into the write-bus FIFO
-8                                                      on ``mcN_rwd_header`` with ``mcN_rwd_valid``, line on
+2     written to its request ingress entry, chosen as  RwD ingress, steered to the top-side slice register,
+      the head of its slice                            data slots 0 to 2 written to the pool
+3     request ingress, steered through the head        top-side register, into the slice input register,
+      multiplexer to the top-side slice register       data slot 3 written, line complete
+4     top-side register, on the slice pins, into the   slice input register, conflict lookup, write entry
+      slice input register                             allocated, into the output stage and ``wbus_req``
+5     slice input register, conflict lookup, into the  ``wbus_req`` into the top's request queue
+      queue head register
+6     queue head register, into the output stage       arbiter grant, into the pool read address register
+7     on ``mcN_req_header`` with ``mcN_req_valid``     pool read address on the banks
+8                                                      pool read data into the output pair
+9                                                      on ``mcN_rwd_header`` with ``mcN_rwd_valid``, line on
                                                        ``mc_wdata``
 ===== ================================================ ====================================================
 
-A request therefore leaves after 6 cycles and a write after 8, against the
-limit of 12 cycles. The margin is kept for stages found to be needed at
-layout. These figures follow from the micro-architecture and will be
-confirmed by the testbench's idle-latency run, which prints
-``FIGURE idle_latency_cycles``. A data slot that arrives late holds its
-write at the arbiter until the line is complete, and an assertion checks
-that no line is read before it is complete.
+A request therefore leaves after 7 cycles and a write after 9, against the
+limit of 12 cycles. The remaining margin is kept for stages found to be
+needed at layout. The testbench's idle-latency run measures the larger of
+the two and prints it as ``FIGURE idle_latency_cycles``. A data slot that
+arrives late holds its write at the arbiter until the line is complete, and
+an assertion checks that no line is read before it is complete.
 
 5 Flow Control and Buffer Sizes
 ===============================
@@ -188,9 +221,10 @@ cycle into each slice.
 ========================== ========== =================================================================
 Buffer                     Depth      Derivation
 ========================== ========== =================================================================
-Request ingress            32         Four headers a cycle over the six-cycle loop need 24 entries. Two
-                                      cycles of reserve, for a register added at layout or a slower
-                                      link turnaround, give 8 cycles and 32 entries.
+Request ingress            32         Four headers a cycle over the six-cycle loop need 24 entries. The
+                                      entry write after the decode cycle adds one cycle, and one cycle
+                                      of reserve, for a register added at layout or a slower link
+                                      turnaround, gives 8 cycles and 32 entries.
 RwD ingress                8          A cycle holds at most one RwD header (a header and its data fill
                                       five slots), so one a cycle over the 8-cycle loop.
 BIRsp ingress              8          BIRsps follow snoops, which are accepted one at a time, so their
@@ -203,9 +237,10 @@ BIConflict ingress         8          One BIConflict is sent for each host reque
 Write-data pool            128 lines  Eight lines for the headers in the RwD ingress and 30 for each of
                                       the four slices (8 + 4 x 30). An RwD header therefore always
                                       finds a free line, so data slots need no credit.
-Write-bus FIFO             4 lines    An entry is reserved at the grant and used through the read and
-                                      the cycle on the bus, so three entries carry one line a cycle.
-                                      The fourth is margin for a stage added at layout.
+Write-bus stage            5 lines    An entry is reserved at the grant and held through the read
+                                      address register, the read, the cycle on the bus and the cycle
+                                      after it, so five entries carry one line a cycle. They are a
+                                      three-line queue and the two output registers.
 Slice request queue        64 x 128   Two 64x64 macros. At one request a cycle it absorbs 64 cycles of
                                       memory-controller backpressure before the crossbar stops.
 Slice RwD queue            64 x 128   As the request queue.
@@ -360,7 +395,11 @@ The top holds the control, status and error registers, and each slice holds
 its status counters behind a registered register bus (``reg_req_*`` and
 ``reg_rsp_*``). Register requests are handled one at a time, and the top
 waits for a slice's response before it answers. The register map is given in
-the Interface Specification, section 6.
+the Interface Specification, section 6. The control register's enable bit is
+copied into each unit that reads it (the CE port and the four link credit
+counters), and the link receiver applies it to the slot valid bits as it
+registers them. Every copy loads from the same next state, so all of them
+change on the same edge, and each copy drives only its own unit.
 
 ``rst_n`` passes through two register stages before it reaches any other
 flop. The first stage is at the top. The second is copied at the top and in
@@ -418,10 +457,18 @@ shift  10 ns   1            27 ps setup,     scan shift
                             8 ps hold
 ====== ======= ============ ================ ==============
 
-Clock gates are ICGx1 cells behind the wrapper ``dmx_clock_gate``, on every
-register bank with a load enable of eight bits or more, with ``scan_en`` as
-their test enable. A control flop with a reset is either left ungated or has
-the reset in its gate's enable, so that the reset always acts.
+Clock gates are ICG cells behind the wrapper ``dmx_clock_gate``, with
+``scan_en`` as their test enable. They sit on register banks whose load
+enable is known early in the cycle (the partition's input registers and
+status counters, and most banks of the top). The clock tree clocks a gate
+about 110 ps ahead of the flops, by the delay of the gate and of the tree
+below it, and the enable must meet the gate's setup time against that early
+edge. Banks whose load is decided late in the cycle therefore use a data
+enable instead: the partition's queue head and spare registers (after the
+conflict check), its output stages (after the memory controller's ready)
+and its conflict-table entries (after the allocation). A control flop with
+a reset is either left ungated or has the reset in its gate's enable, so
+that the reset always acts.
 
 Full scan uses SDFH flops, swapped in by the project's own script and
 stitched by location, at most 1,000 flops a chain. The top has 16 chains and
@@ -491,14 +538,25 @@ top.
 11 Clock Distribution and Hold
 ==============================
 
-``clk`` enters at the middle of the west edge. A top-level trunk of placed
-buffers drives taps in the west column at the height of each partition, and
-each partition's clock pin sits at the middle of its west edge. Each
-partition builds its own tree, in which SRAM clock pins are ordinary sinks
-balanced with the flops. The top tree delivers each partition's pin early by
-that partition's latency, so that all sinks of both levels arrive together.
-Every boundary crossing is a short register-to-register path, so hold is
-repaired at FF with the skew known.
+``clk`` enters at the middle of the west edge. Each level builds its own
+register tree of LVT buffers (BUFx24 at the root, BUFx4 to BUFx12f below),
+with the wire estimated on M5. The clock gates are sinks of the tree, and
+each gated bank gets a tree of its own below its gate.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the tree builder would put them on a separate macro tree that
+clocks them about 150 ps before the flops beside them. Once the register
+tree exists, each SRAM gets a clock buffer beside its clock pins, fed from
+the tree net whose arrival brings the pins to the mean flop latency of the
+level. The source net is chosen again from the measured arrival until the
+pins are within 8 ps of that latency.
+
+The partitions' clock pins are held off the top's tree in the same way.
+Each gets a buffer beside it, fed from the top tree net whose arrival brings
+the pin to the top's mean flop latency less the partition's own mean flop
+latency at SS, so that the flops of both levels are clocked together. Every
+boundary crossing is a short register-to-register path, so hold is repaired
+at SS and FF together after global routing, with a margin of 10 ps.
 
 The clock targets are given in the following table.
 

@@ -32,7 +32,7 @@ package dmx_pkg;
   localparam int REQ_QUEUE_DEPTH   = 64;
   localparam int RWD_QUEUE_DEPTH   = 64;
   localparam int BIRSP_QUEUE_DEPTH = 32;
-  localparam int WBUS_FIFO_DEPTH   = 4;
+  localparam int WBUS_FIFO_DEPTH   = 5;
   localparam int BIRSP_OUT_DEPTH   = 4;
 
   // Scan chains

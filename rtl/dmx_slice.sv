@@ -205,7 +205,6 @@ module dmx_slice
   dmx_conflict_table u_table (
     .clk              (clk),
     .reset_n          (reset_n),
-    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_line         (req_header[LINE_LSB +: SLICE_ADDR_WIDTH]),
     .req_older        (req_older),
@@ -267,7 +266,6 @@ module dmx_slice
   ) u_req_queue (
     .clk        (clk),
     .reset_n    (reset_n),
-    .scan_en    (scan_en),
     .push_valid (req_valid),
     .push_data  (req_entry),
     .pop        (req_leave),
@@ -283,7 +281,6 @@ module dmx_slice
   ) u_req_out (
     .clk        (clk),
     .reset_n    (reset_n),
-    .scan_en    (scan_en),
     .fill       (req_leave),
     .push       (req_leave),
     .push_data  (req_out_header),
@@ -336,7 +333,6 @@ module dmx_slice
   ) u_rwd_queue (
     .clk        (clk),
     .reset_n    (reset_n),
-    .scan_en    (scan_en),
     .push_valid (rwd_push),
     .push_data  (rwd_entry_header),
     .pop        (rwd_leave),
@@ -356,7 +352,6 @@ module dmx_slice
   ) u_rwd_out (
     .clk        (clk),
     .reset_n    (reset_n),
-    .scan_en    (scan_en),
     .fill       (rwd_leave | rwd_bypass_fill),
     .push       (rwd_out_push),
     .push_data  (rwd_out_header),
@@ -408,7 +403,6 @@ module dmx_slice
   ) u_birsp_queue (
     .clk        (clk),
     .reset_n    (reset_n),
-    .scan_en    (scan_en),
     .push_valid (birsp_valid),
     .push_data  ({birsp_wait_index, birsp_data}),
     .pop        (birsp_leave),

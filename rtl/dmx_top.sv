@@ -136,7 +136,8 @@ module dmx_top
 
   logic [SLOTS*HEADER_WIDTH-1:0]     slot_data;
   logic [SLOTS-1:0]                  slot_valid;
-  logic                              enabled;
+  logic [SLOTS*(SLOTS-1)-1:0]        slot_ahead;
+  logic                              enable_next;
   logic [SLOTS-1:0]                  req_arrive;
   logic [SLOTS-1:0]                  rwd_arrive;
   logic [SLOTS-1:0]                  birsp_arrive;
@@ -155,19 +156,21 @@ module dmx_top
     .clk             (clk),
     .rst_n           (top_rst_n),
     .scan_en         (scan_en),
+    .enable_next     (enable_next),
     .link_slot_data  (link_slot_data),
     .link_slot_valid (link_slot_valid),
     .slot_data       (slot_data),
-    .slot_valid      (slot_valid)
+    .slot_valid      (slot_valid),
+    .slot_ahead      (slot_ahead)
   );
 
   dmx_slot_decoder u_decoder (
     .clk              (clk),
     .rst_n            (top_rst_n),
     .scan_en          (scan_en),
-    .enabled          (enabled),
     .slot_data        (slot_data),
     .slot_valid       (slot_valid),
+    .slot_ahead       (slot_ahead),
     .req_arrive       (req_arrive),
     .rwd_arrive       (rwd_arrive),
     .birsp_arrive     (birsp_arrive),
@@ -207,7 +210,7 @@ module dmx_top
 
   logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_valid;
   logic [RWD_INGRESS_DEPTH*2-1:0] rwd_entry_slice;
-  logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_new;
+  logic [RWD_INGRESS_DEPTH-1:0]   rwd_entry_head;
   logic [SLICES-1:0]              rwd_head_valid;
   logic [SLICES*RWD_KEPT-1:0]     rwd_head_data;
   logic [SLICES-1:0]              rwd_send;
@@ -226,7 +229,7 @@ module dmx_top
     .full         (rwd_full),
     .entry_valid  (rwd_entry_valid),
     .entry_slice  (rwd_entry_slice),
-    .entry_new    (rwd_entry_new),
+    .entry_head   (rwd_entry_head),
     .head_valid   (rwd_head_valid),
     .head_data    (rwd_head_data),
     .send         (rwd_send),
@@ -253,7 +256,8 @@ module dmx_top
     .arrive_slice    (header_slice),
     .rwd_valid       (rwd_entry_valid),
     .rwd_slice       (rwd_entry_slice),
-    .rwd_new         (rwd_entry_new),
+    .rwd_head        (rwd_entry_head),
+    .rwd_send        (rwd_send),
     .rwd_new_slot    (rwd_arrive),
     .rwd_slot_slice  (header_slice),
     .head_valid      (req_head_valid),
@@ -285,7 +289,8 @@ module dmx_top
     .arrive_slice    (birsp_slice),
     .rwd_valid       (rwd_entry_valid),
     .rwd_slice       (rwd_entry_slice),
-    .rwd_new         (rwd_entry_new),
+    .rwd_head        (rwd_entry_head),
+    .rwd_send        (rwd_send),
     .rwd_new_slot    (rwd_arrive),
     .rwd_slot_slice  (header_slice),
     .head_valid      (birsp_head_valid),
@@ -320,6 +325,7 @@ module dmx_top
   // ==========================================================================
 
   logic [SLICES*5-1:0] slice_lines;
+  logic [SLICES-1:0]   write_left;
 
   dmx_crossbar #(
     .REQ_WIDTH  (REQ_KEPT),
@@ -343,7 +349,7 @@ module dmx_top
     .hdr_req_credit      (hdr_req_credit),
     .hdr_rwd_credit      (hdr_rwd_credit),
     .birsp_in_credit     (birsp_in_credit),
-    .write_taken         (wbus_taken),
+    .write_left          (write_left),
     .slice_lines         (slice_lines),
     .hdr_req_valid       (hdr_req_valid),
     .hdr_req_header      (hdr_req_header),
@@ -392,6 +398,7 @@ module dmx_top
     .wbus_req       (wbus_req),
     .wbus_pool      (wbus_pool),
     .wbus_taken     (wbus_taken),
+    .write_left     (write_left),
     .line_complete  (line_complete),
     .read_enable    (read_enable),
     .read_index     (read_index),
@@ -414,7 +421,7 @@ module dmx_top
     .clk              (clk),
     .rst_n            (top_rst_n),
     .scan_en          (scan_en),
-    .enabled          (enabled),
+    .enable_next      (enable_next),
     .birsp_out_valid  (birsp_out_valid),
     .birsp_out_data   (birsp_out_data),
     .birsp_out_credit (birsp_out_credit),
@@ -454,7 +461,7 @@ module dmx_top
     .ce_cfg_rsp_ready      (ce_cfg_rsp_ready),
     .ce_cfg_rsp_data       (ce_cfg_rsp_data),
     .ce_cfg_rsp_error      (ce_cfg_rsp_error),
-    .enabled               (enabled),
+    .enable_next           (enable_next),
     .req_count             (req_count),
     .rwd_count             (rwd_count),
     .birsp_count           (birsp_count),
@@ -496,7 +503,7 @@ module dmx_top
   ) u_credit_req (
     .clk      (clk),
     .rst_n    (top_rst_n),
-    .enabled  (enabled),
+    .enable_next (enable_next),
     .returned (req_returned),
     .credit   (link_credit_req)
   );
@@ -506,7 +513,7 @@ module dmx_top
   ) u_credit_rwd (
     .clk      (clk),
     .rst_n    (top_rst_n),
-    .enabled  (enabled),
+    .enable_next (enable_next),
     .returned (rwd_returned),
     .credit   (link_credit_rwd)
   );
@@ -516,7 +523,7 @@ module dmx_top
   ) u_credit_birsp (
     .clk      (clk),
     .rst_n    (top_rst_n),
-    .enabled  (enabled),
+    .enable_next (enable_next),
     .returned (birsp_returned),
     .credit   (link_credit_birsp)
   );
@@ -526,7 +533,7 @@ module dmx_top
   ) u_credit_conflict (
     .clk      (clk),
     .rst_n    (top_rst_n),
-    .enabled  (enabled),
+    .enable_next (enable_next),
     .returned ({2'd0, conflict_leave}),
     .credit   (link_credit_conflict)
   );

@@ -10,7 +10,6 @@ module dmx_conflict_table
 ) (
   input  logic                                clk,
   input  logic                                reset_n,
-  input  logic                                scan_en,
 
   // Request lookup
   input  logic                                req_valid,
@@ -445,7 +444,6 @@ module dmx_conflict_table
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic                        allocate;
-    logic                        entry_clock;
     logic                        valid_q;
     logic                        snoop_kind_q;
     logic                        youngest_q;
@@ -503,21 +501,18 @@ module dmx_conflict_table
       end
     end
 
-    // Line and tag or pool line, loaded on allocation
-    dmx_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (allocate),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      if (rwd_allocate[i]) begin
-        line_q    <= rwd_line;
-        payload_q <= BITAG_WIDTH'(rwd_pool);
-      end else begin
-        line_q    <= snoop_line;
-        payload_q <= snoop_tag;
+    // Line and tag or pool line, loaded on allocation. The allocation is
+    // decided late in the cycle, and a clock gate is clocked about 110 ps
+    // ahead of the flops, so the entry uses a data enable.
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        if (rwd_allocate[i]) begin
+          line_q    <= rwd_line;
+          payload_q <= BITAG_WIDTH'(rwd_pool);
+        end else begin
+          line_q    <= snoop_line;
+          payload_q <= snoop_tag;
+        end
       end
     end
 

@@ -11,7 +11,6 @@ module dmx_out_stage #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             scan_en,
 
   input  logic             fill,
   input  logic             push,
@@ -54,33 +53,24 @@ module dmx_out_stage #(
   logic head_shift;
   logic head_enable;
   logic second_enable;
-  logic head_clock;
-  logic second_clock;
 
   assign head_shift    = taken & second_valid;
   assign head_enable   = head_shift | (fill & (taken | ~head_valid));
   assign second_enable = fill & (taken ? second_valid : head_valid);
 
-  dmx_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_data <= head_shift ? second_data : push_data;
+  // The memory controller's ready decides both loads late in the cycle, and
+  // a clock gate is clocked about 110 ps ahead of the flops, so the stage
+  // uses data enables.
+  always_ff @(posedge clk) begin
+    if (head_enable) begin
+      head_data <= head_shift ? second_data : push_data;
+    end
   end
 
-  dmx_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_enable),
-    .test_enable (scan_en),
-    .gated_clk   (second_clock)
-  );
-
-  always_ff @(posedge second_clock) begin
-    second_data <= push_data;
+  always_ff @(posedge clk) begin
+    if (second_enable) begin
+      second_data <= push_data;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -10,7 +10,6 @@ module dmx_sram_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       reset_n,
-  input  logic                       scan_en,
 
   input  logic                       push_valid,
   input  logic [WIDTH-1:0]           push_data,
@@ -143,8 +142,6 @@ module dmx_sram_fifo #(
   logic head_from_spare;
   logic head_enable;
   logic spare_enable;
-  logic head_clock;
-  logic spare_clock;
 
   assign head_from_spare = pop & spare_valid;
   assign head_enable     = head_from_spare | (incoming_valid & ~head_left);
@@ -160,26 +157,19 @@ module dmx_sram_fifo #(
     end
   end
 
-  dmx_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_data <= head_from_spare ? spare_data : incoming_data;
+  // The pop follows the conflict check late in the cycle, and a clock gate
+  // is clocked about 110 ps ahead of the flops, so both registers use data
+  // enables.
+  always_ff @(posedge clk) begin
+    if (head_enable) begin
+      head_data <= head_from_spare ? spare_data : incoming_data;
+    end
   end
 
-  dmx_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_enable),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clock)
-  );
-
-  always_ff @(posedge spare_clock) begin
-    spare_data <= incoming_data;
+  always_ff @(posedge clk) begin
+    if (spare_enable) begin
+      spare_data <= incoming_data;
+    end
   end
 
   // ---------------------------------------------------------------------------

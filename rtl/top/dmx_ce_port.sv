@@ -9,7 +9,7 @@ module dmx_ce_port
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
-  input  logic                          enabled,
+  input  logic                          enable_next,
 
   // BIRsp from the slices
   input  logic [SLICES-1:0]             birsp_out_valid,
@@ -41,13 +41,27 @@ module dmx_ce_port
   localparam int DEPTH = BIRSP_OUT_DEPTH;
 
   // ==========================================================================
+  // Enable
+  // ==========================================================================
+
+  // Own copy of the control register's enable
+  logic enabled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end else begin
+      enabled <= enable_next;
+    end
+  end
+
+  // ==========================================================================
   // BIRsp buffers
   // ==========================================================================
 
   logic [SLICES-1:0]      buffered;
   logic [SLICES-1:0]      pick;
   logic [BIRSP_WIDTH-1:0] buffer_head [SLICES];
-  logic                   load;
   logic [1:0]             last;
 
   for (genvar target = 0; target < SLICES; target++) begin : g_buffer
@@ -92,15 +106,17 @@ module dmx_ce_port
     end
   end
 
-  // Round-robin merge into the output register
-  assign load = ~ce_birsp_valid | ce_birsp_ready;
+  // Round-robin merge into a pair of output registers. The pick waits on
+  // the pair's room, known from registers, so ce_birsp_ready reaches only
+  // the pair's select, valid and taken flops.
+  logic out_room;
 
   always_comb begin
     logic [1:0] candidate;
     pick = '0;
     for (int step = 1; step <= SLICES; step++) begin
       candidate = last + 2'(step);
-      if (load && buffered[candidate] && pick == '0) begin
+      if (out_room && buffered[candidate] && pick == '0) begin
         pick[candidate] = 1'b1;
       end
     end
@@ -117,14 +133,8 @@ module dmx_ce_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ce_birsp_valid <= 1'b0;
-      last           <= 2'd3;
+      last <= 2'd3;
     end else begin
-      if (|pick) begin
-        ce_birsp_valid <= 1'b1;
-      end else if (ce_birsp_ready) begin
-        ce_birsp_valid <= 1'b0;
-      end
       for (int target = 0; target < SLICES; target++) begin
         if (pick[target]) begin
           last <= 2'(target);
@@ -133,15 +143,62 @@ module dmx_ce_port
     end
   end
 
+  // Two output registers take turns, the select is a register, and an
+  // emptied register is refilled in the next cycle
+  logic [1:0]             out_count;
+  logic [1:0]             out_present;
+  logic [1:0]             out_filled;
+  logic                   out_fill;
+  logic                   out_select;
+  logic                   out_left;
+  logic                   out_taken;
+  logic                   out_push;
+  logic [BIRSP_WIDTH-1:0] out_first;
+  logic [BIRSP_WIDTH-1:0] out_second;
+
+  assign out_push    = |pick;
+  assign out_taken   = ce_birsp_valid & ce_birsp_ready;
+  assign out_present = out_count - {1'b0, out_left};
+  assign out_filled  = out_present + {1'b0, out_push};
+  assign out_room    = (out_present != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count      <= 2'd0;
+      out_fill       <= 1'b0;
+      out_select     <= 1'b0;
+      out_left       <= 1'b0;
+      ce_birsp_valid <= 1'b0;
+    end else begin
+      out_count      <= out_filled;
+      out_fill       <= out_fill ^ out_push;
+      out_select     <= out_select ^ out_taken;
+      out_left       <= out_taken;
+      ce_birsp_valid <= out_taken ? (out_filled == 2'd2) : (out_filled != 2'd0);
+    end
+  end
+
   dmx_gated_reg #(
     .WIDTH (BIRSP_WIDTH)
-  ) u_birsp (
+  ) u_first (
     .clk     (clk),
-    .enable  (|pick),
+    .enable  (out_push & ~out_fill),
     .scan_en (scan_en),
     .d       (merged),
-    .q       (ce_birsp_data)
+    .q       (out_first)
   );
+
+  dmx_gated_reg #(
+    .WIDTH (BIRSP_WIDTH)
+  ) u_second (
+    .clk     (clk),
+    .enable  (out_push & out_fill),
+    .scan_en (scan_en),
+    .d       (merged),
+    .q       (out_second)
+  );
+
+  assign ce_birsp_data = out_select ? out_second : out_first;
 
   // ==========================================================================
   // Snoop

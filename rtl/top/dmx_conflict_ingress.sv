@@ -85,40 +85,83 @@ module dmx_conflict_ingress
   end
 
   // ==========================================================================
-  // Output register
+  // Output pair
   // ==========================================================================
 
+  // An entry moves into a pair of output registers, and returns its credit,
+  // when the pair has room by its registers, so ce_conflict_ready reaches
+  // only the pair's select, valid and taken flops.
+  logic out_room;
   logic load;
 
-  assign load  = (count != 4'd0) & (~ce_conflict_valid | ce_conflict_ready);
+  assign load  = (count != 4'd0) & out_room;
   assign leave = load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr         <= '0;
-      read_ptr          <= '0;
-      count             <= '0;
-      ce_conflict_valid <= 1'b0;
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_WIDTH'(accept_count);
       read_ptr  <= read_ptr + PTR_WIDTH'(load);
       count     <= count + {1'b0, accept_count} - {3'd0, load};
-      if (load) begin
-        ce_conflict_valid <= 1'b1;
-      end else if (ce_conflict_ready) begin
-        ce_conflict_valid <= 1'b0;
-      end
+    end
+  end
+
+  // Two output registers take turns, the select is a register, and an
+  // emptied register is refilled in the next cycle
+  logic [1:0]       out_count;
+  logic [1:0]       out_present;
+  logic [1:0]       out_filled;
+  logic             out_fill;
+  logic             out_select;
+  logic             out_left;
+  logic             out_taken;
+  logic [WIDTH-1:0] out_first;
+  logic [WIDTH-1:0] out_second;
+
+  assign out_taken   = ce_conflict_valid & ce_conflict_ready;
+  assign out_present = out_count - {1'b0, out_left};
+  assign out_filled  = out_present + {1'b0, load};
+  assign out_room    = (out_present != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count         <= 2'd0;
+      out_fill          <= 1'b0;
+      out_select        <= 1'b0;
+      out_left          <= 1'b0;
+      ce_conflict_valid <= 1'b0;
+    end else begin
+      out_count         <= out_filled;
+      out_fill          <= out_fill ^ load;
+      out_select        <= out_select ^ out_taken;
+      out_left          <= out_taken;
+      ce_conflict_valid <= out_taken ? (out_filled == 2'd2) : (out_filled != 2'd0);
     end
   end
 
   dmx_gated_reg #(
     .WIDTH (WIDTH)
-  ) u_out (
+  ) u_first (
     .clk     (clk),
-    .enable  (load),
+    .enable  (load & ~out_fill),
     .scan_en (scan_en),
     .d       (data[read_ptr]),
-    .q       ({ce_conflict_tag, ce_conflict_addr})
+    .q       (out_first)
   );
+
+  dmx_gated_reg #(
+    .WIDTH (WIDTH)
+  ) u_second (
+    .clk     (clk),
+    .enable  (load & out_fill),
+    .scan_en (scan_en),
+    .d       (data[read_ptr]),
+    .q       (out_second)
+  );
+
+  assign {ce_conflict_tag, ce_conflict_addr} = out_select ? out_second : out_first;
 
 endmodule

@@ -28,14 +28,14 @@ module dmx_crossbar
   // BIRsp ingress heads
   input  logic [SLICES-1:0]                     birsp_head_valid,
   input  logic [SLICES-1:0]                     birsp_head_blocked,
-  input  logic [SLICES*BIRSP_KEPT-1:0]  birsp_head_data,
+  input  logic [SLICES*BIRSP_KEPT-1:0]          birsp_head_data,
   output logic [SLICES-1:0]                     birsp_send,
 
   // Credits and pool lines
   input  logic [SLICES-1:0]                     hdr_req_credit,
   input  logic [SLICES-1:0]                     hdr_rwd_credit,
   input  logic [SLICES-1:0]                     birsp_in_credit,
-  input  logic [SLICES-1:0]                     write_taken,
+  input  logic [SLICES-1:0]                     write_left,
   output logic [SLICES*5-1:0]                   slice_lines,
 
   // Top-to-slice registers
@@ -74,7 +74,8 @@ module dmx_crossbar
     assign req_send[target]   = req_head_valid[target] & ~req_head_blocked[target] & (req_credits != 7'd0);
     assign birsp_send[target] = birsp_head_valid[target] & ~birsp_head_blocked[target] & (birsp_credits != 6'd0);
 
-    // Credit and pool-line counters
+    // Credit and pool-line counters. A line is counted until the cycle
+    // after its write is taken, as in the pool's free count.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         req_credits   <= REQ_CREDITS;
@@ -85,7 +86,7 @@ module dmx_crossbar
         req_credits   <= req_credits + {6'd0, hdr_req_credit[target]} - {6'd0, req_send[target]};
         rwd_credits   <= rwd_credits + {6'd0, hdr_rwd_credit[target]} - {6'd0, rwd_send[target]};
         birsp_credits <= birsp_credits + {5'd0, birsp_in_credit[target]} - {5'd0, birsp_send[target]};
-        lines         <= lines + {4'd0, rwd_send[target]} - {4'd0, write_taken[target]};
+        lines         <= lines + {4'd0, rwd_send[target]} - {4'd0, write_left[target]};
       end
     end
 
@@ -147,7 +148,7 @@ module dmx_crossbar
     always @(posedge clk) begin
       if (rst_n) begin
         assert (!(hdr_req_credit[target] && req_credits == REQ_CREDITS)) else $error("request credit beyond the slice queue");
-        assert (!(write_taken[target] && lines == 5'd0)) else $error("write taken with no pool line held");
+        assert (!(write_left[target] && lines == 5'd0)) else $error("write taken with no pool line held");
         assert (!(birsp_in_credit[target] && birsp_credits == BIRSP_CREDITS)) else $error("BIRsp credit beyond the slice queue");
       end
     end

@@ -8,11 +8,12 @@ module dmx_link_credit #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       enabled,
+  input  logic       enable_next,
   input  logic [2:0] returned,
   output logic [2:0] credit
 );
 
+  logic       enabled;
   logic       started;
   logic [6:0] pending;
   logic [6:0] total;
@@ -33,10 +34,12 @@ module dmx_link_credit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      enabled <= 1'b0;
       started <= 1'b0;
       pending <= 7'd0;
       credit  <= 3'd0;
     end else begin
+      enabled <= enable_next;
       started <= enabled;
       pending <= total - {4'd0, grant};
       credit  <= grant;

@@ -21,7 +21,7 @@ module dmx_registers
   output logic [31:0]              ce_cfg_rsp_data,
   output logic                     ce_cfg_rsp_error,
 
-  output logic                     enabled,
+  output logic                     enable_next,
 
   // Status sources
   input  logic [5:0]               req_count,
@@ -141,6 +141,7 @@ module dmx_registers
   } cfg_state_t;
 
   cfg_state_t  cfg_state;
+  logic        enabled;
   logic        take;
   logic        held_write;
   logic [11:0] held_addr;
@@ -245,6 +246,11 @@ module dmx_registers
   // Writes to the top registers take effect in the execute cycle
   assign error_clear = (cfg_state == CFG_EXEC && held_write && held_addr == ADDR_ERROR) ? held_wdata : 8'd0;
 
+  // Every unit that reads the enable keeps its own copy, loaded from this
+  // next state on the same edge, so that no one flop drives the link
+  // receiver, the CE port and the credit counters from across the column.
+  assign enable_next = enabled | (cfg_state == CFG_EXEC && held_write && held_addr == ADDR_CTRL && held_wdata[0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_state        <= CFG_IDLE;
@@ -256,6 +262,7 @@ module dmx_registers
       enabled          <= 1'b0;
     end else begin
       reg_req_valid <= '0;
+      enabled       <= enable_next;
       case (cfg_state)
         CFG_IDLE: begin
           ce_cfg_req_ready <= ~take;
@@ -272,9 +279,6 @@ module dmx_registers
             ce_cfg_rsp_valid <= 1'b1;
             ce_cfg_rsp_error <= ~top_mapped & ~slice_mapped;
             cfg_state        <= CFG_RESP;
-            if (held_write && held_addr == ADDR_CTRL && held_wdata[0]) begin
-              enabled <= 1'b1;
-            end
           end
         end
         CFG_SLICE: begin

@@ -22,7 +22,7 @@ module dmx_rwd_ingress
   // Entry state for the other ingress buffers
   output logic [DEPTH-1:0]        entry_valid,
   output logic [DEPTH*2-1:0]      entry_slice,
-  output logic [DEPTH-1:0]        entry_new,
+  output logic [DEPTH-1:0]        entry_head,
 
   // Oldest entry per slice
   output logic [SLICES-1:0]       head_valid,
@@ -51,8 +51,9 @@ module dmx_rwd_ingress
   dmx_find_first #(
     .WIDTH (DEPTH)
   ) u_first (
-    .bits  (~valid),
-    .first (first_free)
+    .bits   (~valid),
+    .first  (first_free),
+    .second ()
   );
 
   assign place = first_free & {DEPTH{any_arrive}};
@@ -85,7 +86,7 @@ module dmx_rwd_ingress
       arrive_row[entry] = valid[entry] & (slice[entry] == new_slice);
     end
     for (int entry = 0; entry < DEPTH; entry++) begin
-      older_next[entry] = older[entry] & ~place;
+      older_next[entry] = older[entry] & ~first_free;
       if (place[entry]) begin
         older_next[entry] = arrive_row;
       end
@@ -116,36 +117,86 @@ module dmx_rwd_ingress
     assign entry_slice[entry*2 +: 2] = slice[entry];
   end
 
+  // The count is chosen among its values for every number of sends and
+  // arrivals, so that the sends from the crossbar and the arrival from the
+  // decoder, which both come late, only select
+  (* keep *) logic [3:0] count_option [2][SLICES+1];
+
+  logic [SLICES:0] sent;
+  logic [3:0]      count_next;
+
+  always_comb begin
+    count_next = '0;
+    for (int amount = 0; amount <= SLICES; amount++) begin
+      count_option[0][amount] = count - 4'(amount);
+      count_option[1][amount] = count + 4'd1 - 4'(amount);
+      sent[amount]            = (leave_count == 3'(amount));
+      count_next              = count_next | ({4{sent[amount]}} & (any_arrive ? count_option[1][amount] : count_option[0][amount]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       count <= '0;
     end else begin
       valid <= (valid & ~leave) | place;
-      count <= count + {3'd0, any_arrive} - {1'b0, leave_count};
+      count <= count_next;
     end
   end
 
   assign entry_valid = valid;
-  assign entry_new   = place;
 
   // ==========================================================================
   // Oldest entry per slice
   // ==========================================================================
 
-  logic [DEPTH-1:0] head;
-  logic [DEPTH-1:0] head_of [SLICES];
+  // The oldest entry of each slice is registered. The oldest and second
+  // oldest of the present entries are found from registers and a send
+  // chooses between them. An arrival becomes the head of its slice when
+  // the slice keeps no other entry, so a write waits no longer than before.
+  logic [DEPTH-1:0]  head_of [SLICES];
+  logic [SLICES-1:0] head_any;
+  logic [DEPTH-1:0]  rest;
+
+  (* keep *) logic [DEPTH-1:0] oldest;
+  (* keep *) logic [DEPTH-1:0] next_oldest;
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head[entry] = valid[entry] & ~|(older[entry] & valid);
+      oldest[entry] = valid[entry] & ~|(older[entry] & valid);
     end
-    for (int target = 0; target < SLICES; target++) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        head_of[target][entry] = head[entry] & (slice[entry] == 2'(target));
+    rest = valid & ~oldest;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      next_oldest[entry] = rest[entry] & ~|(older[entry] & rest);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int target = 0; target < SLICES; target++) begin
+        head_of[target] <= '0;
+      end
+      head_any <= '0;
+    end else begin
+      for (int target = 0; target < SLICES; target++) begin
+        logic [DEPTH-1:0] own;
+        logic [DEPTH-1:0] own_next;
+        logic             stays;
+        logic             newcomer;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          own[entry]      = oldest[entry] & (slice[entry] == 2'(target));
+          own_next[entry] = next_oldest[entry] & (slice[entry] == 2'(target));
+        end
+        stays    = send[target] ? |own_next : |own;
+        newcomer = any_arrive & (new_slice == 2'(target)) & ~stays;
+        head_of[target]  <= (send[target] ? own_next : own) | (newcomer ? first_free : '0);
+        head_any[target] <= stays | newcomer;
       end
     end
   end
+
+  assign entry_head = head_of[0] | head_of[1] | head_of[2] | head_of[3];
 
   for (genvar target = 0; target < SLICES; target++) begin : g_head
     logic [WIDTH-1:0] selected;
@@ -159,7 +210,7 @@ module dmx_rwd_ingress
 
     assign head_data[target*WIDTH +: WIDTH] = selected;
 
-    assign head_valid[target] = |head_of[target];
+    assign head_valid[target] = head_any[target];
   end
 
   always_comb begin
@@ -183,6 +234,8 @@ module dmx_rwd_ingress
       assert ((arrive & (arrive - 1'b1)) == '0) else $error("two RwD headers in one cycle");
       for (int target = 0; target < SLICES; target++) begin
         assert (!send[target] || head_valid[target]) else $error("RwD ingress send without a head");
+        assert (head_any[target] == |head_of[target]) else $error("RwD ingress head flag disagrees with its entry");
+        assert ((head_of[target] & ~valid) == '0) else $error("RwD ingress head is not a valid entry");
       end
     end
   end

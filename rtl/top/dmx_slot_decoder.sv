@@ -9,11 +9,11 @@ module dmx_slot_decoder
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  input  logic                              enabled,
 
   // Registered slots
   input  logic [SLOTS*HEADER_WIDTH-1:0]     slot_data,
   input  logic [SLOTS-1:0]                  slot_valid,
+  input  logic [SLOTS*(SLOTS-1)-1:0]        slot_ahead,
 
   // Header classes, in slot order
   output logic [SLOTS-1:0]                  req_arrive,
@@ -40,13 +40,13 @@ module dmx_slot_decoder
   // ==========================================================================
 
   logic [2:0]                  data_left;
+  logic [SLOTS:1]              left_at_least;
   logic [POOL_INDEX_WIDTH-1:0] open_line;
   logic                        open_keep;
 
   logic [2:0]                  left [SLOTS+1];
   logic [POOL_INDEX_WIDTH-1:0] line [SLOTS+1];
   logic                        keep [SLOTS+1];
-  logic [SLOTS-1:0]            live;
   logic [SLOTS-1:0]            is_data;
   logic [SLOTS-1:0]            is_header;
   logic [SLOTS-1:0]            is_unknown;
@@ -57,20 +57,46 @@ module dmx_slot_decoder
   // A write header is kept only with a free ingress entry and a free line
   assign rwd_accept = ~rwd_full & line_valid;
 
+  // Header slots in closed form, so that the arrivals do not wait for the
+  // walk below: a valid slot is a header once the open line's data slots are
+  // used up by the valid slots ahead of it and no RwD header came before it
+  // in this cycle. A covered slot
+  // of RwD type is such a header whenever no earlier one is, so the test
+  // for an earlier RwD header needs no header decision.
+  logic [SLOTS-1:0] covered;
+
+  always_comb begin
+    logic opened;
+    opened = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic enough;
+      enough = 1'b1;
+      for (int amount = 1; amount <= SLOTS; amount++) begin
+        if (amount < SLOTS) begin
+          enough = enough & (~left_at_least[amount] | slot_ahead[slot*(SLOTS-1) + amount - 1]);
+        end else begin
+          enough = enough & ~left_at_least[amount];
+        end
+      end
+      slot_type[slot]       = slot_data[slot*HEADER_WIDTH+HDR_TYPE_LSB +: 4];
+      covered[slot]         = slot_valid[slot] & enough;
+      is_header[slot]       = covered[slot] & ~opened;
+      is_data[slot]         = slot_valid[slot] & ~is_header[slot];
+      req_arrive[slot]      = is_header[slot] & (slot_type[slot] == SLOT_REQ);
+      rwd_header[slot]      = is_header[slot] & (slot_type[slot] == SLOT_RWD);
+      conflict_arrive[slot] = is_header[slot] & (slot_type[slot] == SLOT_CONFLICT);
+      birsp_arrive[slot]    = is_header[slot] & (slot_type[slot] == SLOT_BIRSP);
+      is_unknown[slot]      = is_header[slot] & ~req_arrive[slot] & ~rwd_header[slot] & ~conflict_arrive[slot] & ~birsp_arrive[slot];
+      opened                = opened | (covered[slot] & (slot_type[slot] == SLOT_RWD));
+    end
+  end
+
+  // Data slots left and the open line after each slot
   always_comb begin
     left[0] = data_left;
     line[0] = open_line;
     keep[0] = open_keep;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_type[slot]  = slot_data[slot*HEADER_WIDTH+HDR_TYPE_LSB +: 4];
-      live[slot]       = slot_valid[slot] & enabled;
-      is_data[slot]    = live[slot] & (left[slot] != 3'd0);
-      is_header[slot]  = live[slot] & (left[slot] == 3'd0);
-      req_arrive[slot]      = is_header[slot] & (slot_type[slot] == SLOT_REQ);
-      rwd_header[slot]      = is_header[slot] & (slot_type[slot] == SLOT_RWD);
-      conflict_arrive[slot] = is_header[slot] & (slot_type[slot] == SLOT_CONFLICT);
-      birsp_arrive[slot]    = is_header[slot] & (slot_type[slot] == SLOT_BIRSP);
-      is_unknown[slot] = is_header[slot] & ~req_arrive[slot] & ~rwd_header[slot] & ~conflict_arrive[slot] & ~birsp_arrive[slot];
       left[slot+1] = left[slot];
       line[slot+1] = line[slot];
       keep[slot+1] = keep[slot];
@@ -96,14 +122,19 @@ module dmx_slot_decoder
     end
   end
 
-  // Open line state
+  // Open line state. The data slots left are also kept as a thermometer
+  // for the header test.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_left <= 3'd0;
-      open_line <= '0;
-      open_keep <= 1'b0;
+      data_left     <= 3'd0;
+      left_at_least <= '0;
+      open_line     <= '0;
+      open_keep     <= 1'b0;
     end else begin
       data_left <= left[SLOTS];
+      for (int amount = 1; amount <= SLOTS; amount++) begin
+        left_at_least[amount] <= (left[SLOTS] >= 3'(amount));
+      end
       open_line <= line[SLOTS];
       open_keep <= keep[SLOTS];
     end

@@ -14,6 +14,7 @@ module dmx_wbus_stage
   input  logic [SLICES-1:0]                  wbus_req,
   input  logic [SLICES*POOL_INDEX_WIDTH-1:0] wbus_pool,
   output logic [SLICES-1:0]                  wbus_taken,
+  output logic [SLICES-1:0]                  write_left,
 
   // Pool read
   input  logic [POOL_LINES-1:0]              line_complete,
@@ -29,8 +30,6 @@ module dmx_wbus_stage
   output logic [LINE_WIDTH-1:0]              mc_wdata,
   output logic [1:0]                         mc_wdata_slice
 );
-
-  localparam int DEPTH = WBUS_FIFO_DEPTH;
 
   // ==========================================================================
   // Per-slice request FIFOs
@@ -85,15 +84,23 @@ module dmx_wbus_stage
   // Arbiter
   // ==========================================================================
 
-  logic [1:0]              last;
-  logic [2:0]              used;
-  logic                    space;
-  logic                    inflight;
-  logic [1:0]              inflight_slice;
-  logic [POOL_INDEX_WIDTH-1:0] inflight_pool;
+  // A line holds its place from the grant until the cycle after it is
+  // taken, which at one line a cycle needs five lines.
+  localparam int CAPACITY = WBUS_FIFO_DEPTH;
+  localparam int QUEUED   = CAPACITY - 2;
+  localparam int ENTRY    = POOL_INDEX_WIDTH + 2 + LINE_WIDTH;
 
-  // Reads in flight hold an entry; a pop in the same cycle is not counted
-  assign space = (used + {2'd0, inflight}) < 3'(DEPTH);
+  logic [1:0]                  last;
+  logic [2:0]                  held;
+  logic                        space;
+  logic [POOL_INDEX_WIDTH-1:0] grant_index;
+  logic [1:0]                  grant_slice;
+  logic [1:0]                  read_slice;
+  logic                        arrive;
+  logic [1:0]                  arrive_slice;
+  logic [POOL_INDEX_WIDTH-1:0] arrive_pool;
+
+  assign space = (held < 3'(CAPACITY));
 
   always_comb begin
     logic [1:0] candidate;
@@ -107,98 +114,86 @@ module dmx_wbus_stage
   end
 
   always_comb begin
-    read_index = '0;
+    grant_index = '0;
+    grant_slice = '0;
     for (int target = 0; target < SLICES; target++) begin
       if (grant[target]) begin
-        read_index = read_index | pending_pool[target];
+        grant_index = grant_index | pending_pool[target];
+        grant_slice = grant_slice | 2'(target);
       end
     end
   end
 
-  assign read_enable = |grant;
-
+  // The read address is registered beside the pool, so the banks' address
+  // pins see a flop and the line arrives two cycles after its grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last           <= 2'd3;
-      inflight       <= 1'b0;
-      inflight_slice <= 2'd0;
-      inflight_pool  <= '0;
+      last        <= 2'd3;
+      held        <= 3'd0;
+      read_enable <= 1'b0;
+      arrive      <= 1'b0;
     end else begin
-      inflight <= read_enable;
-      if (read_enable) begin
-        inflight_pool <= read_index;
-        for (int target = 0; target < SLICES; target++) begin
-          if (grant[target]) begin
-            last           <= 2'(target);
-            inflight_slice <= 2'(target);
-          end
+      read_enable <= |grant;
+      arrive      <= read_enable;
+      held        <= held + {2'd0, |grant} - {2'd0, |write_left};
+      for (int target = 0; target < SLICES; target++) begin
+        if (grant[target]) begin
+          last <= 2'(target);
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      read_index <= grant_index;
+      read_slice <= grant_slice;
+    end
+    if (read_enable) begin
+      arrive_pool  <= read_index;
+      arrive_slice <= read_slice;
+    end
+  end
+
   // ==========================================================================
-  // Line FIFO
+  // Line queue
   // ==========================================================================
 
-  // The line at the head sits in its own register, which drives mc_wdata
-  // with no gate after the flop: the pins stand along the far edge, so the
-  // port path gets the whole budget for its wire. The other entries queue
-  // behind it, and a line read into an empty FIFO goes straight to the head.
-  localparam int QUEUED = DEPTH - 1;
+  // Lines wait here while both output entries are full. A line read into an
+  // empty queue goes straight to the output pair when it has room.
+  logic [QUEUED-1:0] write_slot;
+  logic [QUEUED-1:0] read_slot;
+  logic [ENTRY-1:0]  queue_entry [QUEUED];
+  logic [ENTRY-1:0]  queue_data;
+  logic [ENTRY-1:0]  arrive_entry;
+  logic [1:0]        queued;
+  logic              room;
+  logic              push;
+  logic              from_queue;
+  logic              to_queue;
 
-  logic [QUEUED-1:0]           write_slot;
-  logic [QUEUED-1:0]           read_slot;
-  logic [LINE_WIDTH-1:0]       line [QUEUED];
-  logic [1:0]                  line_slice [QUEUED];
-  logic [POOL_INDEX_WIDTH-1:0] line_pool [QUEUED];
-  logic [1:0]                  queued;
-  logic                        head_valid;
-  logic [1:0]                  head_slice;
-  logic [POOL_INDEX_WIDTH-1:0] head_pool;
-  logic                        taken;
-  logic                        head_open;
-  logic                        head_load;
-  logic                        from_queue;
-  logic                        to_queue;
-
-  assign head_open  = ~head_valid | taken;
-  assign from_queue = head_open & (queued != 2'd0);
-  assign head_load  = head_open & ((queued != 2'd0) | inflight);
-  assign to_queue   = inflight & ~(head_open & (queued == 2'd0));
+  assign arrive_entry = {arrive_pool, arrive_slice, read_data};
+  assign push         = room & ((queued != 2'd0) | arrive);
+  assign from_queue   = push & (queued != 2'd0);
+  assign to_queue     = arrive & ~(push & (queued == 2'd0));
 
   for (genvar entry = 0; entry < QUEUED; entry++) begin : g_line
     dmx_gated_reg #(
-      .WIDTH (LINE_WIDTH)
+      .WIDTH (ENTRY)
     ) u_data (
       .clk     (clk),
       .enable  (to_queue & write_slot[entry]),
       .scan_en (scan_en),
-      .d       (read_data),
-      .q       (line[entry])
+      .d       (arrive_entry),
+      .q       (queue_entry[entry])
     );
-
-    always_ff @(posedge clk) begin
-      if (to_queue && write_slot[entry]) begin
-        line_slice[entry] <= inflight_slice;
-        line_pool[entry]  <= inflight_pool;
-      end
-    end
   end
 
   // Oldest queued line, one-hot read slot
-  logic [LINE_WIDTH-1:0]       queue_data;
-  logic [1:0]                  queue_slice;
-  logic [POOL_INDEX_WIDTH-1:0] queue_pool;
-
   always_comb begin
-    queue_data  = '0;
-    queue_slice = '0;
-    queue_pool  = '0;
+    queue_data = '0;
     for (int entry = 0; entry < QUEUED; entry++) begin
-      queue_data  = queue_data | ({LINE_WIDTH{read_slot[entry]}} & line[entry]);
-      queue_slice = queue_slice | ({2{read_slot[entry]}} & line_slice[entry]);
-      queue_pool  = queue_pool | ({POOL_INDEX_WIDTH{read_slot[entry]}} & line_pool[entry]);
+      queue_data = queue_data | ({ENTRY{read_slot[entry]}} & queue_entry[entry]);
     end
   end
 
@@ -207,7 +202,6 @@ module dmx_wbus_stage
       write_slot <= QUEUED'(1);
       read_slot  <= QUEUED'(1);
       queued     <= 2'd0;
-      used       <= 3'd0;
     end else begin
       if (to_queue) begin
         write_slot <= {write_slot[QUEUED-2:0], write_slot[QUEUED-1]};
@@ -216,58 +210,146 @@ module dmx_wbus_stage
         read_slot <= {read_slot[QUEUED-2:0], read_slot[QUEUED-1]};
       end
       queued <= queued + {1'b0, to_queue} - {1'b0, from_queue};
-      used   <= used + {2'd0, inflight} - {2'd0, taken};
     end
   end
 
-  // Head register
-  dmx_gated_reg #(
-    .WIDTH (LINE_WIDTH)
-  ) u_head (
-    .clk     (clk),
-    .enable  (head_load),
-    .scan_en (scan_en),
-    .d       (from_queue ? queue_data : read_data),
-    .q       (mc_wdata)
-  );
+  // ==========================================================================
+  // Output pair
+  // ==========================================================================
+
+  // Two line registers take turns at the port. mc_wdata comes from a flop
+  // through one 2:1 multiplexer with a registered select, and mcN_rwd_valid
+  // straight from a flop, so the ready inputs reach only the select copies,
+  // the valid and the registered taken strobe. A register freed by a
+  // transfer is refilled in the next cycle from registers alone, which
+  // still carries one line a cycle.
+  localparam int LANES      = LINE_WIDTH / 64;
+  localparam int LANE_WIDTH = (ENTRY + LANES - 1) / LANES;
+
+  logic [1:0]        count;
+  logic [1:0]        present;
+  logic [1:0]        filled;
+  logic              fill;
+  logic              select;
+  logic [ENTRY-1:0]  push_data;
+  logic [SLICES-1:0] push_route;
+  logic [SLICES-1:0] route [2];
+  logic [SLICES-1:0] view [2];
+  logic [ENTRY-1:0]  shown;
+
+  // Kept as nets, so that logic mapping puts the late ready inputs through
+  // the last multiplexer only instead of folding them into the route logic
+  (* keep *) logic              moved;
+  (* keep *) logic [SLICES-1:0] first_next;
+  (* keep *) logic [SLICES-1:0] second_next;
+
+  assign push_data = from_queue ? queue_data : arrive_entry;
+
+  for (genvar target = 0; target < SLICES; target++) begin : g_route
+    assign push_route[target] = (push_data[LINE_WIDTH +: 2] == 2'(target));
+  end
+
+  // The count lags a transfer by one cycle, through the registered strobe
+  assign wbus_taken = mc_rwd_valid & mc_rwd_ready;
+  assign moved      = |wbus_taken;
+  assign present    = count - {1'b0, |write_left};
+  assign room       = (present != 2'd2);
+  assign filled     = present + {1'b0, push};
+
+  // Slices of the two registers in the next cycle
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      view[side] = route[side];
+      if (push && (fill == 1'(side))) begin
+        view[side] = push_route;
+      end
+    end
+    first_next  = (filled != 2'd0) ? view[select] : '0;
+    second_next = (filled == 2'd2) ? view[~select] : '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_slice <= 2'd0;
-    end else if (head_open) begin
-      head_valid <= (queued != 2'd0) | inflight;
-      if (head_load) begin
-        head_slice <= from_queue ? queue_slice : inflight_slice;
+      count        <= 2'd0;
+      fill         <= 1'b0;
+      select       <= 1'b0;
+      mc_rwd_valid <= '0;
+      write_left   <= '0;
+      route[0]     <= '0;
+      route[1]     <= '0;
+    end else begin
+      count        <= filled;
+      fill         <= fill ^ push;
+      select       <= select ^ moved;
+      mc_rwd_valid <= moved ? second_next : first_next;
+      write_left   <= wbus_taken;
+      route[0]     <= view[0];
+      route[1]     <= view[1];
+    end
+  end
+
+  // Each lane keeps its own copy of the select, which toggles from its own
+  // value so that synthesis does not merge the copies into one flop with
+  // the fanout of the whole line.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int LOW  = lane * LANE_WIDTH;
+    localparam int SIZE = (ENTRY - LOW < LANE_WIDTH) ? ENTRY - LOW : LANE_WIDTH;
+
+    logic            lane_select;
+    logic [SIZE-1:0] first;
+    logic [SIZE-1:0] second;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_select <= 1'b0;
+      end else begin
+        lane_select <= lane_select ^ moved;
       end
     end
+
+    dmx_gated_reg #(
+      .WIDTH (SIZE)
+    ) u_first (
+      .clk     (clk),
+      .enable  (push & ~fill),
+      .scan_en (scan_en),
+      .d       (push_data[LOW +: SIZE]),
+      .q       (first)
+    );
+
+    dmx_gated_reg #(
+      .WIDTH (SIZE)
+    ) u_second (
+      .clk     (clk),
+      .enable  (push & fill),
+      .scan_en (scan_en),
+      .d       (push_data[LOW +: SIZE]),
+      .q       (second)
+    );
+
+    assign shown[LOW +: SIZE] = lane_select ? second : first;
   end
 
+  assign mc_wdata       = shown[LINE_WIDTH-1:0];
+  assign mc_wdata_slice = shown[LINE_WIDTH +: 2];
+
+  // Pool release, one cycle after the line is taken
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_pool <= from_queue ? queue_pool : inflight_pool;
-    end
+    free_index <= shown[LINE_WIDTH+2 +: POOL_INDEX_WIDTH];
   end
 
-  assign free_index     = head_pool;
-  assign mc_wdata_slice = head_slice;
+  assign free_valid = |write_left;
 
   // ==========================================================================
-  // Write handshake
+  // Checks
   // ==========================================================================
-
-  for (genvar target = 0; target < SLICES; target++) begin : g_valid
-    assign mc_rwd_valid[target] = head_valid & (head_slice == 2'(target));
-  end
-
-  // The taken strobe goes straight to the slice's output stage
-  assign wbus_taken = mc_rwd_valid & mc_rwd_ready;
-  assign taken      = |wbus_taken;
-  assign free_valid = taken;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(inflight && used == 3'(DEPTH))) else $error("write-bus FIFO overflow");
+      assert (!(to_queue && queued == 2'(QUEUED) && !from_queue)) else $error("write-bus FIFO overflow");
+      assert (!(|write_left && held == 3'd0)) else $error("write-bus line released twice");
+      assert (!(push && !room)) else $error("write-bus output pair written while full");
+      assert ((mc_rwd_valid & (mc_rwd_valid - 1'b1)) == '0) else $error("write bus offered to two slices");
     end
   end
 

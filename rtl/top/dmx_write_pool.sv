@@ -80,8 +80,9 @@ module dmx_write_pool
   dmx_find_first #(
     .WIDTH (POOL_LINES)
   ) u_first (
-    .bits  (search),
-    .first (first)
+    .bits   (search),
+    .first  (first),
+    .second ()
   );
 
   always_comb begin
