@@ -44,7 +44,7 @@ endef
 slice-synth: $(SLICE_OUT)/1_synth.odb
 top-synth: $(TOP_OUT)/1_synth.odb
 
-$(SLICE_OUT)/1_synth.odb: flow/dmx_slice/config.mk $(wildcard rtl/*.sv rtl/slice/*.sv)
+$(SLICE_OUT)/1_synth.odb: flow/dmx_slice/config.mk rtl/dmx_pkg.sv rtl/dmx_clock_gate.sv rtl/dmx_sram_2p.sv rtl/dmx_slice.sv $(wildcard rtl/slice/*.sv)
 	@mkdir -p $(SLICE_OUT) $(SLICE_WORK)
 	$(call orfs_synth,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(SLICE_OUT)/1_2_yosys.v $(SLICE_OUT)/1_synth.v
@@ -106,26 +106,82 @@ $(SLICE_OUT)/4_scan.odb: $(SLICE_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),scan.tcl,3_pdn.odb,4_scan)
 
 $(SLICE_OUT)/5_place.odb: $(SLICE_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),place.tcl,4_scan.odb,5_place,PLACE_DENSITY=0.62 REPAIR_TNS=100)
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),place.tcl,4_scan.odb,5_place,PLACE_DENSITY=0.62 REPAIR_TNS=100 SETUP_MARGIN=40)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS of the partition
+# ------------------------------------------------------------------------------
+# Setup repair runs with SS alone and hold repair with SS and FF, each stage
+# in a session of its own.
+.PHONY: slice-cts slice-grt slice-hold slice-route slice-gds
+slice-cts: $(SLICE_OUT)/6_cts.odb
+slice-grt: $(SLICE_OUT)/7_grt.odb
+slice-hold: $(SLICE_OUT)/7_hold.odb
+slice-route: $(SLICE_OUT)/8_route.odb
+slice-gds: $(SLICE_OUT)/8_route.gds
+
+# With the tree built, a repair pass costs two to three seconds, so setup is
+# repaired with margin at placement, and the repair after the tree and after
+# global routing works on the worst path alone for a bounded number of passes.
+SLICE_ROUTE_ENV := TOP_LAYER=M6 REPAIR_TNS=0 REPAIR_PASSES=300
+
+$(SLICE_OUT)/6_cts_tree.odb: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_util.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts.tcl,5_place.odb,6_cts_tree,$(SLICE_ROUTE_ENV))
+
+$(SLICE_OUT)/6_cts.odb: $(SLICE_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts_repair.tcl,6_cts_tree.odb,6_cts,$(SLICE_ROUTE_ENV))
+
+$(SLICE_OUT)/7_grt.odb: $(SLICE_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),grt.tcl,6_cts.odb,7_grt,$(SLICE_ROUTE_ENV))
+
+$(SLICE_OUT)/7_hold.odb: $(SLICE_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),hold.tcl,7_grt.odb,7_hold,$(SLICE_ROUTE_ENV) TIMING_CORNERS="SS FF")
+
+$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),route.tcl,7_hold.odb,8_route,$(SLICE_ROUTE_ENV))
+
+# The platform's stream-out runs on a copy of the routed DEF in a folder of
+# its own, since the layer file finds the LEFs relative to the DEF.
+define gds_stream
+	@mkdir -p $(2)/gds
+	cp $(2)/8_route.def $(2)/gds/6_final.def
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  FLOW_HOME=$(FLOW_HOME) \
+	  WORK_HOME=$(abspath $(3)) \
+	  RESULTS_DIR=$(abspath $(2))/gds \
+	  LOG_DIR=$(abspath $(3))/logs \
+	  REPORTS_DIR=$(abspath $(3))/reports \
+	  OBJECTS_DIR=$(abspath $(3))/objects \
+	  $(4) do-gds > $(3)/logs/gds.log 2>&1 || { tail -n 30 $(3)/logs/gds.log; exit 1; }
+	cp $(2)/gds/6_final.gds $(2)/8_route.gds
+endef
+
+$(SLICE_OUT)/8_route.gds: $(SLICE_OUT)/8_route.odb
+	$(call gds_stream,dmx_slice,$(SLICE_OUT),$(SLICE_WORK))
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------------------------
-# Both rest on the placed partition, so their clock latency is ideal and
-# their arcs are placement estimates.
+# Each Liberty view is written in a session of its own corner from the routed
+# partition and its extracted parasitics, with its clock tree propagated.
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_OUT)/dmx_slice.lef $(SLICE_OUT)/dmx_slice_SS.lib $(SLICE_OUT)/dmx_slice_TT.lib $(SLICE_OUT)/dmx_slice_FF.lib
 
-$(SLICE_OUT)/dmx_slice.lef: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/abstract_lef.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lef.tcl,5_place.odb,abstract_lef)
+# CI sets ABSTRACT_SOURCE=5_place, which gives views of the placed partition
+# with ideal clocks, enough for the top's synthesis and early sign-off.
+ABSTRACT_SOURCE ?= 8_route
 
-$(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/abstract_lib.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lib.tcl,5_place.odb,abstract_lib_$*,TIMING_CORNER=$* PORT_DRIVER=none)
+$(SLICE_OUT)/dmx_slice.lef: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(FLOW_SCRIPTS)/abstract_lef.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lef.tcl,$(ABSTRACT_SOURCE).odb,abstract_lef)
+
+$(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(FLOW_SCRIPTS)/abstract_lib.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lib.tcl,$(ABSTRACT_SOURCE).odb,abstract_lib_$*,TIMING_CORNER=$* PORT_DRIVER=none)
 
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-TOP_ENV := BLOCK_LIBS=$(abspath $(SLICE_OUT))/dmx_slice_SS.lib
+TOP_ENV := BLOCK_LIBS=$(abspath $(SLICE_OUT))/dmx_slice_%CORNER%.lib
 
 .PHONY: top-floorplan top-pdn top-scan top-place
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
@@ -146,7 +202,43 @@ $(TOP_OUT)/4_scan.odb: $(TOP_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
 # from its RTL, so setup repair there works on the worst quarter of them to
 # bound the run time.
 $(TOP_OUT)/5_place.odb: $(TOP_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=0.60 REPAIR_TNS=25)
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=0.60 REPAIR_TNS=25 SETUP_MARGIN=40)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS of the top
+# ------------------------------------------------------------------------------
+# The partitions' clock pins are driven early by the latency of the
+# partition's own tree to its flops, read from its routed view at SS.
+.PHONY: top-cts top-grt top-hold top-route top-gds
+top-cts: $(TOP_OUT)/6_cts.odb
+top-grt: $(TOP_OUT)/7_grt.odb
+top-hold: $(TOP_OUT)/7_hold.odb
+top-route: $(TOP_OUT)/8_route.odb
+top-gds: $(TOP_OUT)/8_route.gds
+
+SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
+TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300
+
+$(SLICE_LATENCY): $(SLICE_OUT)/dmx_slice_SS.lib
+
+$(TOP_OUT)/6_cts_tree.odb: $(TOP_OUT)/5_place.odb $(SLICE_LATENCY) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_util.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),cts.tcl,5_place.odb,6_cts_tree,$(TOP_ROUTE_ENV) \
+	  PARTITION_LATENCY=$$(awk '/^flop clock pins/ {print $$9}' $(SLICE_LATENCY)))
+
+$(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),cts_repair.tcl,6_cts_tree.odb,6_cts,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),grt.tcl,6_cts.odb,7_grt,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),hold.tcl,7_grt.odb,7_hold,$(TOP_ROUTE_ENV) TIMING_CORNERS="SS FF")
+
+$(TOP_OUT)/8_route.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_hold.odb,8_route,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/8_route.gds: $(TOP_OUT)/8_route.odb $(SLICE_OUT)/8_route.gds
+	$(call gds_stream,dmx_top,$(TOP_OUT),$(TOP_WORK),SLICE_DIR=$(abspath $(SLICE_OUT)))
 
 # ------------------------------------------------------------------------------
 # Pictures

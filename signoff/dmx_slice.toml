@@ -8,8 +8,8 @@ design  = "designs/dmx_slice.json"
 
 [files]
 synth = "build/dmx_slice/1_synth.v"
-odb   = "build/dmx_slice/6_final.odb"
-gds   = "build/dmx_slice/6_final.gds"
+odb   = "build/dmx_slice/8_route.odb"
+gds   = "build/dmx_slice/8_route.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/dmx_top/1_synth.v"
-odb   = "build/dmx_top/6_final.odb"
-gds   = "build/dmx_top/6_final.gds"
+odb   = "build/dmx_top/8_route.odb"
+gds   = "build/dmx_top/8_route.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,7 +31,7 @@ sdc  = ["constraints/dmx_top.sdc"]
 [[macro]]
 name  = "dmx_slice"
 lef   = "build/dmx_slice/dmx_slice.lef"
-gds   = "build/dmx_slice/6_final.gds"
+gds   = "build/dmx_slice/8_route.gds"
 lib   = { slow = "build/dmx_slice/dmx_slice_SS.lib", typical = "build/dmx_slice/dmx_slice_TT.lib", fast = "build/dmx_slice/dmx_slice_FF.lib" }
 
 # ----------------------------------------------------------------------------

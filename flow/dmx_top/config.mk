@@ -28,6 +28,7 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/dmx_top/canonicalize.tcl
 export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                                 $(SLICE_DIR)/dmx_slice.lef
 export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_GDS         = $(SLICE_DIR)/8_route.gds
 
 # slang elaborates the partition before it drops its body, so the partition's
 # register files must be known as black boxes too

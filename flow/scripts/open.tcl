@@ -13,27 +13,46 @@ set_thread_count $::env(THREADS)
 file mkdir $reports
 
 # ------------------------------------------------------------------------------
-# Liberty, one corner a session
+# Liberty
 # ------------------------------------------------------------------------------
+# One corner a session, except in the stages that repair hold, which load SS
+# and FF together (TIMING_CORNERS). A view of the partition is written in a
+# session of one corner only.
 source $platform/liberty_suppressions.tcl
 
-foreach vt {L R SL} {
-  foreach family {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                  OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                  SEQ_%sVT_%s_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $corner]
+set corners $corner
+if {[info exists ::env(TIMING_CORNERS)]} {
+  set corners $::env(TIMING_CORNERS)
+  define_corners {*}$corners
+}
+
+proc read_corner_liberty {corners corner file} {
+  if {[llength $corners] > 1} {
+    read_liberty -corner $corner $file
+  } else {
+    read_liberty $file
   }
 }
 
-# The register files have a typical view only
-foreach macro $::env(MACRO_NAMES) {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+foreach lib_corner $corners {
+  foreach vt {L R SL} {
+    foreach family {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                    OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                    SEQ_%sVT_%s_nldm_220123.lib} {
+      read_corner_liberty $corners $lib_corner $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $lib_corner]
+    }
+  }
 
-# Views of the placed partition at the top
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach view $::env(BLOCK_LIBS) {
-    read_liberty $view
+  # The register files have a typical view only
+  foreach macro $::env(MACRO_NAMES) {
+    read_corner_liberty $corners $lib_corner $platform/lib/NLDM/$macro.lib
+  }
+
+  # Views of the partition at the top, one file a corner
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach view $::env(BLOCK_LIBS) {
+      read_corner_liberty $corners $lib_corner [string map [list %CORNER% $lib_corner] $view]
+    }
   }
 }
 

@@ -46,8 +46,11 @@ if {$slvt > 0.25 * $cells} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 
+# The built clock tree costs the partition about 60 ps of setup slack (skew,
+# the clock gates' early edge and the derate on the clock paths), and repair
+# after the tree is slow, so the repair here keeps a margin for it.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(REPAIR_TNS)
+repair_timing -setup -repair_tns $::env(REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Legalization

@@ -1,0 +1,275 @@
+# ==============================================================================
+# clock_util.tcl
+# Macro clock pins, clock offsets and latency reports
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+# Disconnects every clock pin of a macro (register file or partition) from
+# its net and returns {instance term net} for each.
+proc hold_macro_clock_pins {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name ni {wclk rclk clk}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend held [list $inst $name $net]
+      $iterm disconnect
+    }
+  }
+  return $held
+}
+
+# Nets of the ungated tree: the root net and every net behind clock buffers
+# alone, never behind a clock gate.
+proc free_clock_nets {block} {
+  set root [[$block findBTerm clk] getNet]
+  set nets [list $root]
+  set index 0
+  while {$index < [llength $nets]} {
+    set net [lindex $nets $index]
+    incr index
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_has_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_location {iterm} {
+  if {[catch {$iterm getAvgXY} location] || [lindex $location 0] == 0} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [lrange $location 1 2]
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock drivers
+# ------------------------------------------------------------------------------
+# Each held macro gets a clock buffer beside its clock pins, fed from the net
+# of the ungated tree whose arrival is nearest to the macro's target less the
+# buffer and its wire. A register file's target is the mean latency of the
+# level's flops, so that it is balanced with them. A partition's flops sit
+# behind its own tree, so its target is the top's mean flop latency less the
+# partition's own latency.
+proc drive_macro_clock_pins {block held partition_latency} {
+  set db   [ord::get_db]
+  set dbu  [$block getDbUnitsPerMicron]
+
+  set flop_latency [mean_arrival [flop_clock_pins]]
+  puts [format "Mean flop latency %.1f ps" $flop_latency]
+
+  # Arrival at each candidate net, measured at its driver's output
+  set candidates {}
+  foreach net [free_clock_nets $block] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend candidates [list $net $arrival {*}[iterm_location $driver]]
+  }
+  set root [[$block findBTerm clk] getNet]
+  lappend candidates [list $root 0.0 {*}[iterm_location [lindex [$root getITerms] 0]]]
+
+  # One buffer a macro, for both its clock pins
+  set macros [dict create]
+  foreach entry $held {
+    lassign $entry inst term net
+    dict lappend macros [$inst getName] [$inst findITerm $term]
+  }
+
+  # First guess: the buffer and its wire take 30 ps and 1 ps an um
+  set drives {}
+  set index 0
+  dict for {name iterms} $macros {
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "dmx_slice"} {
+      set target [expr {$flop_latency - $partition_latency}]
+      set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+    } else {
+      set target $flop_latency
+      set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+    }
+    lassign [iterm_location [lindex $iterms 0]] x y
+
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+    set pin_net [odb::dbNet_create $block "macro_clock_$index"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm Y] connect $pin_net
+    foreach iterm $iterms {
+      $iterm connect $pin_net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+
+    set source [pick_clock_source $candidates $x $y [expr {$target - 30.0}] $dbu]
+    [$buffer findITerm A] connect [lindex $source 0]
+    lappend drives [list $name $master $buffer $iterms $target $x $y $source]
+    incr index
+  }
+
+  # The buffer's own delay depends on its load and wire, so each source is
+  # chosen again from the measured arrival at the macro's pins.
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set settled 1
+    set next {}
+    foreach drive $drives {
+      lassign $drive name master buffer iterms target x y source
+      set arrival [mean_arrival [pins_of_iterms $iterms]]
+      set error [expr {$arrival - $target}]
+      puts [format "round %d  %s (%s): target %.1f ps, pins at %.1f ps, fed from %s at %.1f ps" \
+        $round $name $master $target $arrival [[lindex $source 0] getName] [lindex $source 1]]
+      if {abs($error) > 8.0} {
+        set settled 0
+        set source [pick_clock_source $candidates $x $y [expr {[lindex $source 1] - $error}] $dbu]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $source 0]
+      }
+      lappend next [list $name $master $buffer $iterms $target $x $y $source]
+    }
+    set drives $next
+    if {$settled} {
+      break
+    }
+  }
+}
+
+# Candidate whose arrival is nearest the wanted one, nearer ones winning
+# within 10 ps
+proc pick_clock_source {candidates x y wanted dbu} {
+  set best ""
+  set best_cost 1e18
+  foreach candidate $candidates {
+    lassign $candidate net arrival cx cy
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $wanted) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc pins_of_iterms {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+# ------------------------------------------------------------------------------
+# Latency reports
+# ------------------------------------------------------------------------------
+proc clock_pins_of {pattern term} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm $term]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/$term]
+      }
+    }
+  }
+  return $pins
+}
+
+proc flop_clock_pins {} {
+  return [clock_pins_of SDFH* CLK]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "no clock pins to measure"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc sink_statistics {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  if {![llength $values]} {
+    return "none"
+  }
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [format "%6d sinks  min %6.1f  mean %6.1f  max %6.1f ps" [llength $values] \
+    [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+# Latency at the flops, the register files and the partitions from the
+# clock port, at the session's first corner
+proc report_clock_sinks {block file} {
+  set flop_pins      [flop_clock_pins]
+  set gate_pins      [clock_pins_of ICG* CLK]
+  set sram_pins      [concat [clock_pins_of fakeregfile* wclk] [clock_pins_of fakeregfile* rclk]]
+  set partition_pins [clock_pins_of dmx_slice clk]
+
+  set out [open $file w]
+  puts $out [format "%-22s %s" "flop clock pins" [sink_statistics $flop_pins]]
+  puts $out [format "%-22s %s" "register-file pins" [sink_statistics $sram_pins]]
+  puts $out [format "%-22s %s" "clock-gate pins" [sink_statistics $gate_pins]]
+  puts $out [format "%-22s %s" "partition clock pins" [sink_statistics $partition_pins]]
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}

@@ -1,0 +1,35 @@
+# ==============================================================================
+# cts_repair.tcl
+# Setup repair at SS with the built clock tree
+# ==============================================================================
+
+# Setup repair runs in a session of its own. In the session that built the
+# tree it made no progress in ten minutes, and with FF loaded as well too.
+# Hold is repaired after global routing.
+set started [clock seconds]
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/report_util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports at SS
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage_timing $reports/6_cts.rpt
+report_clock_sinks $block $reports/6_cts_latency.txt
+report_stage_summary $reports/6_cts_summary.txt [expr {[clock seconds] - $started}]
+
+write_db $results/6_cts.odb

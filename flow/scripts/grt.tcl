@@ -1,0 +1,47 @@
+# ==============================================================================
+# grt.tcl
+# Global routing and setup repair on routed estimates
+# ==============================================================================
+
+set started [clock seconds]
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/report_util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+# M2 and M3 carry the pin access of the dense rows, so they keep more
+# reserve than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.15
+
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file $reports/7_grt_congestion.rpt \
+  -allow_congestion
+estimate_parasitics -global_routing
+report_stage_timing $reports/7_grt_before_repair.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+
+# ------------------------------------------------------------------------------
+# Reports at SS
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing $reports/7_grt.rpt
+report_clock_sinks $block $reports/7_grt_latency.txt
+report_stage_summary $reports/7_grt_summary.txt [expr {[clock seconds] - $started}]
+
+write_db $results/7_grt.odb

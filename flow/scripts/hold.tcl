@@ -1,0 +1,44 @@
+# ==============================================================================
+# hold.tcl
+# Hold repair at SS and FF on global routes, and antennas
+# ==============================================================================
+
+set started [clock seconds]
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/report_util.tcl
+
+set block [ord::get_db_block]
+
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# Both corners are loaded, so that a buffer for FF is also checked at SS. The
+# margin covers flat timing, which read hold inside a partition 4 to 6 ps
+# worse than the partition alone.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_hold_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports at SS and FF
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing $reports/7_hold.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/7_hold.rpt
+report_stage_summary $reports/7_hold_summary.txt [expr {[clock seconds] - $started}]
+
+write_db $results/7_hold.odb
