@@ -9,6 +9,10 @@ THREADS ?= 6
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/sim.mk
+
+OWN_CHECKS := check-flat check-clocks check-floorplan-targets check-ir sim-scan sim-reset-x
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -39,6 +43,38 @@ early: $(SLICE_OUT)/5_place.odb $(TOP_OUT)/1_synth.v
 place: slice-place slice-abstract top-place slice-image top-image
 
 # ------------------------------------------------------------------------------
+# Both levels to GDS, hand-off views and sign-off (outside CI)
+# ------------------------------------------------------------------------------
+.PHONY: layout views signoff
+layout: slice-gds slice-abstract top-gds
+
+HANDOFF := build/handoff
+
+views: layout
+	@mkdir -p $(HANDOFF)
+	cp $(SLICE_OUT)/8_route.gds     $(HANDOFF)/dmx_slice.gds
+	cp $(SLICE_OUT)/dmx_slice.lef   $(HANDOFF)/dmx_slice.lef
+	cp $(SLICE_OUT)/dmx_slice_SS.lib $(SLICE_OUT)/dmx_slice_TT.lib $(SLICE_OUT)/dmx_slice_FF.lib $(HANDOFF)/
+	cp $(SLICE_OUT)/dmx_slice_latency_SS.txt $(SLICE_OUT)/dmx_slice_latency_TT.txt $(SLICE_OUT)/dmx_slice_latency_FF.txt $(HANDOFF)/
+	cp $(SLICE_OUT)/8_route.v       $(HANDOFF)/dmx_slice.v
+	cp $(SLICE_OUT)/8_route.spef    $(HANDOFF)/dmx_slice.spef
+	cp $(TOP_OUT)/8_route.gds       $(HANDOFF)/dmx_top.gds
+	cp $(TOP_OUT)/8_route.v         $(HANDOFF)/dmx_top.v
+	cp $(TOP_OUT)/8_route.spef      $(HANDOFF)/dmx_top.spef
+	cp constraints/dmx_slice.sdc constraints/dmx_top.sdc $(HANDOFF)/
+
+# Each sign-off run and check goes on after a failure, and the target fails
+# at the end if any of them failed.
+signoff: views
+	status=0; \
+	signoff run signoff/dmx_slice.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/dmx_top.toml -j $(THREADS) --record || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Pictures for the documents, made from the placed pictures of each level
 # ------------------------------------------------------------------------------
 .PHONY: images
@@ -63,4 +99,7 @@ help:
 	@echo "make place      both levels through placement, with pictures"
 	@echo "make early      early sign-off of both levels"
 	@echo "make images     document pictures from the placed levels"
+	@echo "make layout     both levels to GDS"
+	@echo "make views      hand-off views in build/handoff"
+	@echo "make signoff    both levels to GDS, sign-off runs and own checks"
 	@echo "make ci         the checks run on every landing"
