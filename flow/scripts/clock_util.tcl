@@ -112,8 +112,6 @@ proc drive_macro_clock_pins {block held partition_latency} {
     set arrival [get_property $pin arrival_max_rise]
     lappend candidates [list $net $arrival {*}[iterm_location $driver]]
   }
-  set root [[$block findBTerm clk] getNet]
-  lappend candidates [list $root 0.0 {*}[iterm_location [lindex [$root getITerms] 0]]]
 
   # One buffer a macro, for both its clock pins
   set macros [dict create]
@@ -147,7 +145,7 @@ proc drive_macro_clock_pins {block held partition_latency} {
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
 
-    set source [pick_clock_source $candidates $x $y [expr {$target - 30.0}] $dbu]
+    set source [pick_clock_source $candidates $x $y $target $dbu]
     [$buffer findITerm A] connect [lindex $source 0]
     lappend drives [list $name $master $buffer $iterms $target $x $y $source]
     incr index
@@ -167,7 +165,8 @@ proc drive_macro_clock_pins {block held partition_latency} {
         $round $name $master $target $arrival [[lindex $source 0] getName] [lindex $source 1]]
       if {abs($error) > 8.0} {
         set settled 0
-        set source [pick_clock_source $candidates $x $y [expr {[lindex $source 1] - $error}] $dbu]
+        set bias [expr {max(-60.0, min(60.0, $arrival - [predicted_arrival $source $x $y $dbu]))}]
+        set source [pick_clock_source $candidates $x $y [expr {$target - $bias}] $dbu]
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [lindex $source 0]
       }
@@ -180,15 +179,24 @@ proc drive_macro_clock_pins {block held partition_latency} {
   }
 }
 
-# Candidate whose arrival is nearest the wanted one, nearer ones winning
-# within 10 ps
+# Arrival at the pins through a new buffer fed from a candidate: the buffer
+# is taken to add 30 ps and its input wire 0.5 ps an um. Sources more than
+# 30 um away are penalized, because a long wire to the buffer beside the pins
+# came out several times slower than that estimate. The error measured with
+# the previous source corrects the estimate.
+proc predicted_arrival {candidate x y dbu} {
+  lassign $candidate net arrival cx cy
+  set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+  return [expr {$arrival + 30.0 + 0.5 * $distance}]
+}
+
 proc pick_clock_source {candidates x y wanted dbu} {
   set best ""
   set best_cost 1e18
   foreach candidate $candidates {
     lassign $candidate net arrival cx cy
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $wanted) + 0.2 * $distance}]
+    set cost [expr {abs([predicted_arrival $candidate $x $y $dbu] - $wanted) + 3.0 * max(0.0, $distance - 30.0)}]
     if {$cost < $best_cost} {
       set best $candidate
       set best_cost $cost
@@ -203,6 +211,91 @@ proc pins_of_iterms {iterms} {
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   return $pins
+}
+
+# ------------------------------------------------------------------------------
+# Clock gate split
+# ------------------------------------------------------------------------------
+# The tree builder delays the whole register tree to match the deepest gated
+# branch, and a gate on a 512-bit bank needs four buffer levels below it. Each
+# gate with more than max_sinks registers is therefore copied, so that every
+# copy clocks one compact group of at most max_sinks registers.
+proc bisect_sinks {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+                 [bisect_sinks [lrange $sorted $half end] $max_sinks]]
+}
+
+proc move_to_centroid {inst group} {
+  set sx 0
+  set sy 0
+  foreach sink $group {
+    incr sx [lindex $sink 1]
+    incr sy [lindex $sink 2]
+  }
+  $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_clock_gates {block max_sinks} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+
+  set copies 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[iterm_location $iterm]]
+      }
+    }
+    if {[llength $sinks] <= $max_sinks} {
+      continue
+    }
+
+    set groups [bisect_sinks $sinks $max_sinks]
+    move_to_centroid $gate [lindex $groups 0]
+    set part 1
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
+      foreach term {CLK ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_part$part"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      move_to_centroid $copy $group
+      incr part
+      incr copies
+    }
+  }
+  puts "Clock gates: [llength $gates], copies added: $copies"
 }
 
 # ------------------------------------------------------------------------------

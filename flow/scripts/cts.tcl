@@ -22,7 +22,9 @@ set db    [ord::get_db]
 set held [hold_macro_clock_pins $block]
 puts "Held [llength $held] macro clock pins off the tree"
 
+split_clock_gates $block 32
 set_placement_padding -global -left 0 -right 0
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Register tree

@@ -17,9 +17,8 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 
+# The routing layers come from the floorplan (set_routing_layers)
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $::env(TOP_LAYER) \
   -output_drc $reports/8_route_drc.rpt \
   -output_maze $reports/8_route_maze.log \
   -droute_end_iter 64 \
@@ -30,8 +29,6 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $::env(TOP_LAYER) \
     -output_drc $reports/8_route_drc.rpt \
     -droute_end_iter 64
   incr rounds
