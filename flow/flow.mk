@@ -143,7 +143,7 @@ $(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
 # The platform's stream-out runs on a copy of the routed DEF in a folder of
 # its own, since the layer file finds the LEFs relative to the DEF.
 define gds_stream
-	@mkdir -p $(2)/gds
+	@mkdir -p $(2)/gds $(3)/logs
 	cp $(2)/8_route.def $(2)/gds/6_final.def
 	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \

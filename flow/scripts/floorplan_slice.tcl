@@ -40,8 +40,8 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # ------------------------------------------------------------------------------
 # Queue SRAMs
 # ------------------------------------------------------------------------------
-# Every SRAM pin is on its west edge, so each macro is placed in R0 with its
-# pins facing the logic. The request queue sits in the north half in front
+# Every SRAM pin is on one edge, west in R0, so each macro is oriented with
+# its pins facing the logic. The request queue sits in the north half in front
 # of the mc_req pins, the RwD queue in the south half in front of mc_rwd.
 # Rows beside a macro shorter than 14 um get no tap, so the strip east of
 # the queues and the channel between the two banks of a queue are 14 um of
@@ -64,10 +64,13 @@ set bank_width   [macro_width [lindex $request_queue 0]]
 set east_bank_x  [expr {$core_x1 - $east_strip - $bank_width}]
 set west_bank_x  [expr {$east_bank_x - $channel - $bank_width}]
 
+# The request queue's head, spare and output registers are placed in the
+# channel between its banks, on the way to the mc_req pins, so its west bank
+# is mirrored to face them. The RwD queue's registers stay west of its banks.
 set column 0
 foreach inst $request_queue {
   set x [expr {$column == 0 ? $west_bank_x : $east_bank_x}]
-  place_flush $inst $x north $core_y0 $core_y1
+  place_flush $inst $x north $core_y0 $core_y1 [expr {$column == 0 ? "MY" : "R0"}]
   incr column
 }
 

@@ -34,13 +34,20 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas -report_file $reports/8_route_antennas.rpt
+write_db $results/8_droute.odb
 
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows carry the implant of the cells on them, so each threshold needs its
+# own fillers.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
