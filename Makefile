@@ -78,7 +78,11 @@ signoff: views
 # Pictures for the documents, made from the placed pictures of each level
 # ------------------------------------------------------------------------------
 .PHONY: images
-images: doc/images/dmx_slice_place.png doc/images/dmx_top_place.png
+images: doc/images/dmx_slice_place.png doc/images/dmx_top_place.png doc/images/dmx_slice_route.png
+
+doc/images/%_route.png: build/%/8_route.png
+	@mkdir -p doc/images
+	convert $< -resize 900x900 -colors 64 $@
 
 doc/images/%_place.png: build/%/5_place.png
 	@mkdir -p doc/images
@@ -98,7 +102,7 @@ help:
 	@echo "make mutants    mutant check of the testbench"
 	@echo "make place      both levels through placement, with pictures"
 	@echo "make early      early sign-off of both levels"
-	@echo "make images     document pictures from the placed levels"
+	@echo "make images     document pictures from the placed and routed levels"
 	@echo "make layout     both levels to GDS"
 	@echo "make views      hand-off views in build/handoff"
 	@echo "make signoff    both levels to GDS, sign-off runs and own checks"

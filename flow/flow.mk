@@ -137,8 +137,11 @@ $(SLICE_OUT)/7_grt.odb: $(SLICE_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
 $(SLICE_OUT)/7_hold.odb: $(SLICE_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),hold.tcl,7_grt.odb,7_hold,$(SLICE_ROUTE_ENV) TIMING_CORNERS="SS FF")
 
-$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),route.tcl,7_hold.odb,8_route,$(SLICE_ROUTE_ENV))
+$(SLICE_OUT)/8_droute.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),route.tcl,7_hold.odb,8_droute,$(SLICE_ROUTE_ENV))
+
+$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,8_droute.odb,8_route,$(SLICE_ROUTE_ENV))
 
 # The platform's stream-out runs on a copy of the routed DEF in a folder of
 # its own, since the layer file finds the LEFs relative to the DEF.
@@ -234,8 +237,11 @@ $(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
 $(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),hold.tcl,7_grt.odb,7_hold,$(TOP_ROUTE_ENV) TIMING_CORNERS="SS FF")
 
-$(TOP_OUT)/8_route.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_hold.odb,8_route,$(TOP_ROUTE_ENV))
+$(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_hold.odb,8_droute,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/8_route.odb: $(TOP_OUT)/8_droute.odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),finish.tcl,8_droute.odb,8_route,$(TOP_ROUTE_ENV))
 
 $(TOP_OUT)/8_route.gds: $(TOP_OUT)/8_route.odb $(SLICE_OUT)/8_route.gds
 	$(call gds_stream,dmx_top,$(TOP_OUT),$(TOP_WORK),SLICE_DIR=$(abspath $(SLICE_OUT)))
@@ -245,14 +251,14 @@ $(TOP_OUT)/8_route.gds: $(TOP_OUT)/8_route.odb $(SLICE_OUT)/8_route.gds
 # ------------------------------------------------------------------------------
 # save_image draws off screen, so no display is needed.
 .PHONY: slice-image top-image
-slice-image: $(SLICE_OUT)/5_place.png
+slice-image: $(SLICE_OUT)/5_place.png $(SLICE_OUT)/8_route.png
 top-image: $(TOP_OUT)/5_place.png
 
-$(SLICE_OUT)/5_place.png: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/image.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),image.tcl,5_place.odb,image,QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.1)
+$(SLICE_OUT)/%.png: $(SLICE_OUT)/%.odb $(FLOW_SCRIPTS)/image.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),image.tcl,$*.odb,image_$*,QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.1)
 
-$(TOP_OUT)/5_place.png: $(TOP_OUT)/5_place.odb $(FLOW_SCRIPTS)/image.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),image.tcl,5_place.odb,image,QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2)
+$(TOP_OUT)/%.png: $(TOP_OUT)/%.odb $(FLOW_SCRIPTS)/image.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),image.tcl,$*.odb,image_$*,QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2)
 
 # ------------------------------------------------------------------------------
 # CI

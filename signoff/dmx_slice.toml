@@ -101,6 +101,25 @@ name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The type field (bits 3:0) of a header is known from the port it arrives on,
+# and the block field (bits 15:8) is ignored on input (Interface
+# Specification, section 3.2), so the partition reads neither.
+[[allow]]
+what   = "unread_input"
+names  = ["hdr_req_header[0]", "hdr_req_header[1]", "hdr_req_header[2]",
+          "hdr_req_header[3]", "hdr_req_header[8]", "hdr_req_header[9]",
+          "hdr_req_header[10]", "hdr_req_header[11]", "hdr_req_header[12]",
+          "hdr_req_header[13]", "hdr_req_header[14]", "hdr_req_header[15]",
+          "hdr_rwd_header[0]", "hdr_rwd_header[1]", "hdr_rwd_header[2]",
+          "hdr_rwd_header[3]", "hdr_rwd_header[8]", "hdr_rwd_header[9]",
+          "hdr_rwd_header[10]", "hdr_rwd_header[11]", "hdr_rwd_header[12]",
+          "hdr_rwd_header[13]", "hdr_rwd_header[14]", "hdr_rwd_header[15]"]
+reason = "header type and block fields, which the Interface Specification section 3.2 gives by port or ignores on input"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

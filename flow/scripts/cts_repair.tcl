@@ -17,6 +17,11 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
+# The gate copies share their enable net, which needs buffers for its new
+# fan-out before setup can be judged.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose
 detailed_placement

@@ -1,6 +1,6 @@
 # ==============================================================================
 # image.tcl
-# Picture of a placed level without a display
+# Picture of a level without a display
 # ==============================================================================
 
 read_db $::env(RESULTS_DIR)/$::env(STAGE_INPUT)

@@ -1,6 +1,6 @@
 # ==============================================================================
 # route.tcl
-# Detailed routing, fill and the final database
+# Detailed routing and antenna repair
 # ==============================================================================
 
 set started [clock seconds]
@@ -34,33 +34,6 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas -report_file $reports/8_route_antennas.rpt
+report_stage_summary $reports/8_droute_summary.txt [expr {[clock seconds] - $started}]
+
 write_db $results/8_droute.odb
-
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-# Rows carry the implant of the cells on them, so each threshold needs its
-# own fillers.
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# ------------------------------------------------------------------------------
-# Extraction and reports
-# ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage_timing $reports/8_route.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/8_route.rpt
-report_stage_summary $reports/8_route_summary.txt [expr {[clock seconds] - $started}]
-
-write_db $results/8_route.odb
-write_def $results/8_route.def
-write_verilog $results/8_route.v
-write_spef $results/8_route.spef
