@@ -112,8 +112,8 @@ following table.
        request, so the latency margin was smaller than counted.
      - medium
      - ``wbus_req`` is raised straight from the lookup when the queue is
-       empty, and every register is counted, giving 8 cycles for a write
-       against 12.
+       empty, and every register is counted, giving 9 cycles for a write
+       against 12 (the registered pool read address adds one).
      - ``+test=latency`` (``r10_idle_latency``)
    * - R11
      - A snoop whose BITag and address name different slices hangs the CE

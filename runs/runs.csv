@@ -10,3 +10,18 @@ top_place_2,2026-12-20,2c5c2d3,dmx_top,place (stopped),-585.3,-396381.8,,,,,,,-8
 top_place_3,2026-12-20,6e92215,dmx_top,place,-458.7,-2531585.3,,,,14674.3,101537,75.7,SLVT 30.7%; 9942 failing endpoints over the whole west column; picture doc/images/dmx_top_place.png
 slice_place_2,2026-12-20,373c192 RTL with the flow of e138408,dmx_slice,place,0.6,0.0,,,,3734.8,25340,51.1,SLVT 0.5% after synthesis without SLVT
 top_place_4,2026-12-20,373c192 RTL with the flow of e138408,dmx_top,place,-194.6,-586995.1,,,,12871.5,88497,73.2,SLVT 2.6%; worst classes: mcN_rwd_ready into the write-bus head; request ingress to crossbar; enable fanout
+slice_cts_1,2026-12-20,4136796 RTL with the stock tree,dmx_slice,cts tree,-190.3,,,,,,,,register files on leaf nets 375-397 ps against flops 308-370 ps; clock gates 194-237 ps; every failing endpoint a gate enable
+slice_cts_2,2026-12-20,4136796 RTL,dmx_slice,cts tree,-209.0,,,,,,,,gates split to 16 sinks; register-file drivers from a delay estimate landed at 397-418 ps
+slice_cts_3,2026-12-20,4136796 RTL,dmx_slice,cts tree,-160.3,-26614.9,,,,,,,gates drive their groups without a tree; gated flops one gate delay late (flops 227-298 ps)
+slice_cts_4,2026-12-20,4136796 RTL,dmx_slice,cts tree,,,,,,,,,gates moved one level up; flops spread 186-354 ps; dropped
+slice_cts_5,2026-12-20,4136796 RTL,dmx_slice,cts tree,-157.1,-8494.7,,,,,,,stock tree with measured register-file drivers (331-378 ps against flops 308-377 ps)
+slice_place_3,2026-12-20,c4a276d,dmx_slice,place,1.9,0.0,,,,4304.2,30409,50.9,data enables on late banks; die 149.472 x 73.440 um; tree after it -63.5 ps (TNS -34.8 ns)
+slice_place_4,2026-12-20,c4a276d with 40 ps setup margin,dmx_slice,place,22.3,0.0,,,,4311.9,30456,51.0,SLVT 3.4%
+slice_cts_6,2026-12-20,c4a276d,dmx_slice,cts,-39.8,-68.2,,,,,,,tree of slice_place_4: flops 278-311 ps; register files 286-296 ps; before repair -39.7 ps (TNS -6.4 ns)
+slice_grt_1,2026-12-20,c4a276d,dmx_slice,global route,-22.0,-311.9,,,,4398.3,,51.8,SLVT 6.0%
+slice_hold_1,2026-12-20,c4a276d,dmx_slice,hold repair,-22.0,-1527.2,9.6,,,4495.2,32139,52.7,345 hold buffers; hold at FF +9.6 ps with the 10 ps margin
+top_place_5,2026-12-20,c4a276d with 40 ps setup margin,dmx_top,place,-87.7,-15102.4,,,,14211.5,94079,71.0,die 239.328 x 360.720 um; SLVT 1.0%; worst classes east-edge wires (mcN_rwd_ready -87.7; mc_wdata -79.8; ce_conflict -66.5)
+top_cts_1,2026-12-20,c4a276d,dmx_top,cts tree,,,,,,,,,flops 816-1044 ps (mean 974): register tree delayed to gated branches up to 521 sinks deep
+top_cts_2,2026-12-20,c4a276d,dmx_top,cts tree,,,,,,,,,gates split to 32 sinks: flops 570-748 ps (mean 662); partition pins 689-705 ps against a target of 361 ps
+slice_route_1,2026-12-20,c4a276d with the flow of b43ac5c,dmx_slice,route,73.8,0.0,,,0,4495.2,32139,52.7,flow's own extraction at SS; 0 router violations after the last iteration; 345 hold buffers; flops 219.6-254.3 ps and SRAM pins 228.8-236.9 ps from the clock pin at SS
+top_cts_3,2026-12-20,c4a276d,dmx_top,cts,-156.9,-61040.6,,,,,,,routed partition views; top flops 570-717 ps (mean 659); partition pins 413-429 ps against 417 ps; SRAM pins 638-648 ps; -861.8 ps before repair_design buffered the split gates' enables

@@ -97,3 +97,45 @@ counts (-195 ps), the request ingress into the crossbar's request registers
 in the west column, about 150 um away, so these need RTL or floorplan
 changes rather than more repair. The partition placed in the same run at
 +0.6 ps with 0.5% SLVT.
+
+7 Run top_place_5
+=================
+
+Run ``top_place_5`` placed the RTL of commit c4a276d, in which the late
+readies reach only a few flops, the pool read address and each slice's
+oldest request are registered, and the enable has a copy in each unit. The
+partition is the one of ``slice_place_4`` (149.472 x 73.440 um), so the die
+grew to 239.328 x 360.720 um. Placement repaired setup with a 40 ps margin
+for the clock tree. The stage summary reads:
+
+.. code-block:: text
+
+   standard cells             94079
+   utilization                71.0 %
+   SLVT share of cells        1.0 %
+   worst setup slack, SS      -87.7 ps
+   total negative slack, SS   -15102.4 ps
+
+The worst slack of each class is given in the following table (estimated
+wires, ideal clocks).
+
+============================================== ========= ==========
+Class                                          Endpoints Worst (ps)
+============================================== ========= ==========
+``mcN_rwd_ready`` to the write-bus valid flops 4         -87.7
+``mcN_rwd_ready`` to the lane selects          4         -84.2
+lane select to ``mc_wdata``                    243       -79.8
+BIConflict output select to ``ce_conflict_*``  62        -66.5
+request ingress valid to its head registers    132       -29.9
+============================================== ========= ==========
+
+Every class left is a wire between the west column and the east edge. The
+ready input crosses about 200 um to the write-bus flops in 230 ps of
+buffers (from 532 ps to 764 ps in the worst path), and the ``mc_wdata``
+pins stand along the whole east edge, up to 400 um from the output
+multiplexers. The RTL cannot shorten these wires. The next placement puts
+the decision flops of the write bus and the output register pairs of the
+write bus and the CE port in fences in the channels between the
+partitions, near the east edge, and gathers the ``mc_wdata`` pins about
+the middle of the edge. The registers' inputs then have a whole cycle for
+the wire from the west column.

@@ -1,0 +1,105 @@
+.. ============================================================================
+.. slice_route.rst
+.. Clock tree and routing of the partition
+.. ============================================================================
+
+=====================================
+Run Record: Partition Clock Tree
+=====================================
+
+1 Runs
+======
+
+The partition's clock tree was built six times on the placed partition
+before the routed run. The first five used the RTL of commit 4136796 on the
+placement of ``slice_place_2``; ``slice_cts_6`` and ``slice_route_1`` used
+the RTL of commit c4a276d. Latencies are at SS with estimated wires, from
+``6_cts_latency.txt``.
+
+================ ============================================ ================ ================ ================ ==========
+Run              Tree                                         Flops (ps)       Register files   Clock gates      WNS (ps)
+================ ============================================ ================ ================ ================ ==========
+slice_cts_1      stock tree, register files on the leaves     308 to 370       375 to 397       194 to 237       -190.3
+slice_cts_2      gates split to 16 sinks, own drivers for     306 to 352       397 to 418       205 to 239       -209.0
+                 the register files from a delay estimate
+slice_cts_3      split gates without a tree below them,       227 to 298       241 to 283       182 to 232       -160.3
+                 drivers chosen again from measured arrival
+slice_cts_4      as 3, each gate moved one level up           186 to 354       269 to 378       142 to 295       not timed
+slice_cts_5      stock tree, measured drivers                 308 to 377       331 to 378       195 to 237       -157.1
+slice_cts_6      as 5, data enables on late banks, placement  292 to 331       285 to 296       169 to 216       -39.7
+                 with 40 ps margin
+================ ============================================ ================ ================ ================ ==========
+
+2 Diagnosis
+===========
+
+The tree builder puts the register files' clock pins on a macro tree of
+their own. In ``slice_cts_1`` they were moved onto the nearest leaf nets
+instead, where their 25 fF clock pins came 40 to 60 ps after the flops.
+Each register file now gets a clock buffer beside its pins, fed from the
+tree net whose arrival brings the pins to the mean flop latency, and the
+source is chosen again from the measured arrival until the pins are within
+8 ps of it. A first guess from a delay estimate missed by up to 100 ps
+(``slice_cts_2``); the measured choice settled in three rounds.
+
+The clock gates are sinks of the tree, and the builder clocks each gate
+early by the delay of the gate and of the tree below it, about 110 ps.
+Every failing endpoint of ``slice_cts_1`` and ``slice_cts_5`` was a gate
+enable whose load decision comes late in the cycle:
+
+.. code-block:: text
+
+   -157.1  u_table/g_entry[N].valid_q  -> u_birsp_queue/u_head_gate
+   -155.5  rwd_header[N]               -> u_rwd_queue/u_spare_gate
+   -126.3  snoop_line[N]               -> u_table/g_entry[*].u_entry_gate
+    -69.1  wbus_taken                  -> u_rwd_out/u_second_gate
+    -46.9  (worst flop-to-flop path)
+
+Splitting the gates so that each drives at most 16 flops with no tree below
+(``slice_cts_3``) brought the gates within 40 ps of the flops, but then the
+gated flops came one gate delay (about 60 ps) after the others, and every
+path from the gated input registers lost it. Moving each gate one level up
+(``slice_cts_4``) spread the flops over 170 ps and was dropped.
+
+3 Fix
+=====
+
+The stock tree stays, with the measured register-file drivers. The banks
+whose load is decided late (queue head and spare registers, output stages
+and conflict-table entries) use data enables instead of clock gates (commit
+c4a276d), and placement repairs setup with a 40 ps margin for the tree.
+After the tree the worst slack went from -157.1 ps to -39.7 ps, and the
+total from -26.6 ns to -6.4 ns.
+
+Setup repair after the tree took two to three seconds a pass, against a
+fraction of a second before it, and made no visible progress in ten
+minutes with FF loaded as well. It now runs with SS alone, in a session of
+its own, on the worst path and for at most 300 iterations.
+
+4 Routed Run
+============
+
+Run ``slice_route_1`` took the tree of ``slice_cts_6`` through setup repair
+after the tree, global routing with setup repair, hold repair at SS and FF
+together, detailed routing, fill and extraction, with the flow of commit
+895ff0b and the routing fixes of b43ac5c (the first detailed routing ran
+to its end and was lost when filler placement stopped on RVT rows, DPL-0050,
+so the routed database is now saved before fill). Its request-queue SRAMs
+were both in R0. The stage figures at SS are given in the following table.
+
+=============== ========== ============ ============ ============ ===========
+Stage           WNS (ps)   TNS (ps)     Hold (ps)    Cells        Utilization
+=============== ========== ============ ============ ============ ===========
+placement       +22.3      0            not timed    30,456       51.0%
+clock tree      -39.8      -68.2        not timed
+global route    -22.0      -311.9       not timed                 51.8%
+hold repair     -22.0      -1,527.2     +9.6 (FF)    32,139       52.7%
+routed          +73.8      0                         32,139       52.7%
+=============== ========== ============ ============ ============ ===========
+
+Hold repair added 345 buffers. Detailed routing ended with no violation
+after its last iteration (2,792 s on ten threads), and antenna checking
+found no violation. The latency from the clock pin, one corner a session
+with the extracted parasitics, is 219.6 to 254.3 ps at the flops and 228.8
+to 236.9 ps at the SRAM clock pins at SS. The routed partition is shown in
+``doc/images/dmx_slice_route.png``.
