@@ -103,3 +103,60 @@ found no violation. The latency from the clock pin, one corner a session
 with the extracted parasitics, is 219.6 to 254.3 ps at the flops and 228.8
 to 236.9 ps at the SRAM clock pins at SS. The routed partition is shown in
 ``doc/images/dmx_slice_route.png``.
+
+5 Sign-off
+==========
+
+The first whole ``signoff run signoff/dmx_slice.toml --record`` read the
+database as the flow then wrote it, after ``extract_parasitics``, which had
+dropped the router's patch shapes:
+
+.. code-block:: text
+
+   fail rules/Min_Area/M2: 7454 in .../routing/violations.txt
+   fail rules/Corner_Spacing/M3: 2560 in .../routing/violations.txt
+   fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS
+   note: no wire has a patch: extract_parasitics drops them, so write the
+         database and the DEF before it
+
+The final database, DEF and netlist are now written before extraction
+(``finish.tcl``), and the same routed wiring, saved before fill, was
+finished again. The second whole run gave:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.025151 ns, rwd_header[28]$_DFF_P_/QN to
+         u_rwd_queue/head_data[69]$_DFFE_PP_/D; 364 of 8136 endpoints miss,
+         by 2.481 ns in all
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 2.2394 % (at most 1), 15.7 mV at u_birsp_queue/...
+         fail drop/VSS: 2.003 % (at most 1), 14 mV at u_birsp_queue/...
+   FAIL  gatesim      0 of 16 items passed
+         ... dmx_rwd_ingress.sv:238: Assertion failed ... RwD ingress head
+         is not a valid entry
+   FAIL  mutants      1 of 2 items passed
+         fail all: 80 % (at least 85), 24 of 30 caught
+   SIGNOFF FAIL dmx_slice (not signed off): 23 passed; failed: mutants,
+         gatesim, ir, slack
+
+Hold was met at every corner (+3.2 ps), and structure, equivalence,
+crossings, electrical, bench and coverage passed. The setup miss is the
+conflict lookup into the RwD queue head, which the flow's own extraction
+read at +73.8 ps, so the two extractions differ by about 100 ps on this
+path and the flow's figure is not trusted until that is understood. The IR
+drop peaks at the BIRsp queue SRAM, whose supply reaches it only through
+M5 and M6 straps. The gate-level runs stop on an assertion of the top's RTL
+that fires from random initial values before the reset has reached the
+unit, so the netlists were not shown wrong. The partition's own mutant draw
+needs better tests. All four stand in ``signoff/pending``.
+
+6 Not Checked
+=============
+
+The own checks that need both routed levels (flat timing, clock targets,
+IR sum, scan shift and reset simulations of the routed netlists) were not
+run, because the top was not routed in this session.

@@ -38,19 +38,21 @@ that gave it.
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
 | Partition cells | about 22,000 | 30,456 placed, 32,139 routed | `slice_place_4`, `slice_route_1` | c4a276d |
 | Top logic cells | at most 48,000 | 94,079 placed with taps and buffers (open) | `top_place_5` | c4a276d |
-| Partition WNS at SS | at least -44 ps placed, met routed | +22.3 ps placed (40 ps margin), SLICE_WNS routed | `slice_place_4`, `slice_route_1` | c4a276d |
+| Partition WNS at SS | at least -44 ps placed, met routed | +22.3 ps placed (40 ps margin), -25.2 ps routed by sign-off (open; the flow's own extraction read +73.8 ps) | `slice_place_4`, `slice_route_1` | c4a276d |
 | Top placed WNS at SS | at least -44 ps | -87.7 ps (open) | `top_place_5` | c4a276d |
 | Partition utilization | 54%, within one point | 52.7% (open: 53 to 55%) routed | `slice_route_1` | c4a276d |
 | Partition clock latency, SS | balanced with flops | flops 219.6 to 254.3 ps, register files 228.8 to 236.9 ps | `slice_route_1` | c4a276d |
 | Top insertion delay | at most 600 ps | 716.5 ps at the top's flops, estimated wires (open) | `top_cts_3` | c4a276d |
-| Hold at FF, partition | met | SLICE_HOLD | `slice_route_1` | c4a276d |
+| Hold at FF, partition | met | +3.2 ps by sign-off, every corner | `slice_route_1` | c4a276d |
 | SLVT share | at most 28% | 5.8% partition routed, 1.0% top placed | `slice_route_1`, `top_place_5` | c4a276d |
-| Sign-off of the partition | SIGNOFF PASS | SLICE_VERDICT | `signoff run signoff/dmx_slice.toml` | SIGNOFF_COMMIT |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL (open): setup -25.2 ps, IR drop 2.24% against the partition's 1%, a gate-level run stopped by an RTL assertion, partition mutants 24 of 30; DRC, LVS, routing, equivalence, bench and coverage pass | `signoff run signoff/dmx_slice.toml` | 1a13eff, layout of `slice_route_1` |
 | Flat timing, skew, IR drop, scan shift of the routed levels | met | not run: the top is not routed | | |
 
-The partition's routed run used the flow of commit 895ff0b with the fixes
-of b43ac5c to routing; its request-queue SRAM was in R0, which the later
-floorplan mirrors. Figures that rest on the typical-only SRAM views with a
+The partition's routed run used the RTL of commit c4a276d and the flow of
+commit 895ff0b, with the routing fixes of b43ac5c and its final database
+written as in 1a13eff (before extraction); its request-queue SRAM was in
+R0, which the later floorplan mirrors. Later commits change records and
+documents only. Figures that rest on the typical-only SRAM views with a
 10% derate are estimates.
 
 Closed are the interface and the specification, the protocol models (both
