@@ -26,3 +26,4 @@ top_cts_2,2026-12-20,c4a276d,dmx_top,cts tree,,,,,,,,,gates split to 32 sinks: f
 slice_route_1,2026-12-20,c4a276d with the flow of b43ac5c,dmx_slice,route,73.8,0.0,,,0,4495.2,32139,52.7,flow's own extraction at SS; 0 router violations after the last iteration; 345 hold buffers; flops 219.6-254.3 ps and SRAM pins 228.8-236.9 ps from the clock pin at SS
 top_cts_3,2026-12-20,c4a276d,dmx_top,cts,-156.9,-61040.6,,,,,,,routed partition views; top flops 570-717 ps (mean 659); partition pins 413-429 ps against 417 ps; SRAM pins 638-648 ps; -861.8 ps before repair_design buffered the split gates' enables
 slice_signoff_1,2026-12-21,1a13eff (layout of slice_route_1),dmx_slice,sign-off,-25.2,-2481.0,3.2,,0,4437.6,,52.7,SIGNOFF FAIL: slack; ir 2.24% VDD 2.00% VSS (1% allowed); gatesim (RTL assertion on random initial values); partition mutants 24 of 30; DRC LVS routing pass
+top_grt_1,2026-12-21,1a13eff,dmx_top,global route (stopped),,,,,,,,,stopped after about 25 minutes (pin access 11.5 minutes) to leave the machine to CI; no result

@@ -48,5 +48,8 @@ path from ``mcN_rwd_ready`` as after placement.
 The top's insertion delay (up to 717 ps) is above the 600 ps limit, and its
 flops spread over 147 ps against the 100 ps skew limit. The next tree needs
 fewer levels over the 239 x 361 um die (larger clusters, a placed trunk
-toward the four partition pins and the west column), before routing. The
-top was not routed in this session.
+toward the four partition pins and the west column), before routing.
+Global routing of the repaired tree was started (pin access took 11.5
+minutes on eight threads) and stopped after about 25 minutes without a
+result, to leave the machine to CI, so the top has no congestion figures
+yet.
