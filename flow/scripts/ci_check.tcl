@@ -71,8 +71,11 @@ foreach inst $macros {
   if {$y % round(0.048 * $dbu)} {
     lappend failures "macro $name is off the M4 track grid at y [expr {$y / double($dbu)}]"
   }
-  if {[$inst getOrient] ne "R0"} {
-    lappend failures "macro $name is [$inst getOrient], its pins no longer face west"
+  # The pins stand on one vertical edge, so only the mirror about the
+  # vertical axis keeps the macro on its rows; which way the pins must face
+  # is held by scripts/check_floorplan.tcl.
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend failures "macro $name is [$inst getOrient], which turns its pins off a vertical edge"
   }
   foreach other $macros {
     if {$other eq $inst} {
