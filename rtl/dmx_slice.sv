@@ -78,6 +78,22 @@ module dmx_slice
     reset_n <= rst_n;
   end
 
+  // Checks start at the first reset after the first edge. At that edge the
+  // second reset stages of the top and of each slice still hold their
+  // power-up values, so one level can be in reset while the other runs.
+  logic checks_armed;
+  logic past_first_edge;
+
+  initial checks_armed    = 1'b0;
+  initial past_first_edge = 1'b0;
+
+  always @(posedge clk) begin
+    past_first_edge <= 1'b1;
+    if (!reset_n && past_first_edge) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Input registers
   // ---------------------------------------------------------------------------
@@ -489,7 +505,7 @@ module dmx_slice
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(snoop_valid && snoop_pending && !snoop_allocate))
         else $error("dmx_slice: snoop while another is pending");
       assert (!(wbus_taken && !rwd_out_valid))

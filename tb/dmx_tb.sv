@@ -1578,7 +1578,7 @@ module dmx_tb;
   //   regs, bounds              every register against the model, range checks
   //   latency N, rate R         idle latency at most N, link rate at least R/1000
 
-  link_cycle_t building;
+  link_cycle_t building = '0;
   int          building_slots;
   int          building_open;
   bit          building_forced;

@@ -59,6 +59,18 @@ module dmx_conflict_table
   output logic [CT_INDEX_WIDTH-1:0]           snoop_count
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the checks mean nothing before a reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int INDEX_SPACE = 2**CT_INDEX_WIDTH;
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
   localparam int QUEUE_WIDTH = $clog2(RWD_QUEUE_DEPTH + 1);
@@ -527,7 +539,7 @@ module dmx_conflict_table
 
     // Checks
     always @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         assert (!((waiters_q == '0) && (down > up)))
           else $error("dmx_conflict_table: waiter count underflow on entry %0d", i);
         assert (!((waiters_q == '1) && (up > down)))
@@ -543,7 +555,7 @@ module dmx_conflict_table
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(rwd_valid && (free == '0)))
         else $error("dmx_conflict_table: RwD header without a free entry");
       assert (!(rwd_valid && snoop_allocate && (rwd_pick == snoop_pick)))

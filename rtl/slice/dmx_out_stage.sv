@@ -22,6 +22,18 @@ module dmx_out_stage #(
   output logic [WIDTH-1:0] head_data
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the checks mean nothing before a reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic             second_valid;
   logic [WIDTH-1:0] second_data;
   logic             taken;
@@ -78,7 +90,7 @@ module dmx_out_stage #(
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(fill && second_valid && !taken))
         else $error("dmx_out_stage: fill of a full stage");
       assert (!push || fill)

@@ -21,6 +21,18 @@ module dmx_sram_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the checks mean nothing before a reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ADDR_WIDTH  = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam int MACROS      = WIDTH / MACRO_WIDTH;
@@ -177,7 +189,7 @@ module dmx_sram_fifo #(
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!pop || head_valid)
         else $error("dmx_sram_fifo: pop of an empty head");
       assert (!(write_sram && stored[ADDR_WIDTH]))

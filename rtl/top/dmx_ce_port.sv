@@ -38,6 +38,19 @@ module dmx_ce_port
   output logic [CT_INDEX_WIDTH-1:0]     wdone_index
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the reset stages may release this unit before a reset has
+  // reached it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = BIRSP_OUT_DEPTH;
 
   // ==========================================================================
@@ -100,7 +113,7 @@ module dmx_ce_port
     assign buffer_head[target] = entry[read_ptr];
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (!(birsp_out_valid[target] && count == 3'(DEPTH))) else $error("BIRsp buffer overflow");
       end
     end

@@ -49,6 +49,22 @@ module dmx_crossbar
   output logic [SLICES*BIRSP_WIDTH-1:0]         birsp_in_data
 );
 
+  // Checks start at the first reset after the first edge. At that edge the
+  // second reset stages of the top and of each slice still hold their
+  // power-up values, so one level can be in reset while the other runs.
+  logic checks_armed;
+  logic past_first_edge;
+
+  initial checks_armed    = 1'b0;
+  initial past_first_edge = 1'b0;
+
+  always @(posedge clk) begin
+    past_first_edge <= 1'b1;
+    if (!rst_n && past_first_edge) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [6:0] REQ_CREDITS   = 7'd64;
   localparam logic [5:0] BIRSP_CREDITS = 6'd32;
 
@@ -146,7 +162,7 @@ module dmx_crossbar
 
     // Checks
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (!(hdr_req_credit[target] && req_credits == REQ_CREDITS)) else $error("request credit beyond the slice queue");
         assert (!(write_left[target] && lines == 5'd0)) else $error("write taken with no pool line held");
         assert (!(birsp_in_credit[target] && birsp_credits == BIRSP_CREDITS)) else $error("BIRsp credit beyond the slice queue");

@@ -46,6 +46,19 @@ module dmx_header_ingress
   output logic [2:0]                     overflow
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the reset stages may release this unit before a reset has
+  // reached it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int RWD_DEPTH = RWD_INGRESS_DEPTH;
 
   logic [DEPTH-1:0]     valid;
@@ -591,7 +604,7 @@ module dmx_header_ingress
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int target = 0; target < SLICES; target++) begin
         assert (!send[target] || (head_valid[target] && !head_blocked[target])) else $error("ingress send without a ready head");
         assert ((head_of[target] & (head_of[target] - 1'b1)) == '0) else $error("ingress has two heads for one slice");

@@ -32,6 +32,19 @@ module dmx_rwd_ingress
   output logic [3:0]              count
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the reset stages may release this unit before a reset has
+  // reached it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [DEPTH-1:0] valid;
   logic [1:0]       slice [DEPTH];
   logic [WIDTH-1:0] data [DEPTH];
@@ -229,7 +242,7 @@ module dmx_rwd_ingress
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(any_arrive && full)) else $error("RwD ingress written while full");
       assert ((arrive & (arrive - 1'b1)) == '0) else $error("two RwD headers in one cycle");
       for (int target = 0; target < SLICES; target++) begin

@@ -31,6 +31,19 @@ module dmx_wbus_stage
   output logic [1:0]                         mc_wdata_slice
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the reset stages may release this unit before a reset has
+  // reached it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Per-slice request FIFOs
   // ==========================================================================
@@ -74,7 +87,7 @@ module dmx_wbus_stage
     assign request[target]      = pending[target] & line_complete[pending_pool[target]];
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (!(wbus_req[target] && count == 2'd2 && !grant[target])) else $error("write-bus request FIFO overflow");
       end
     end
@@ -345,7 +358,7 @@ module dmx_wbus_stage
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(to_queue && queued == 2'(QUEUED) && !from_queue)) else $error("write-bus FIFO overflow");
       assert (!(|write_left && held == 3'd0)) else $error("write-bus line released twice");
       assert (!(push && !room)) else $error("write-bus output pair written while full");

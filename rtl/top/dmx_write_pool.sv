@@ -32,6 +32,19 @@ module dmx_write_pool
   output logic [7:0]                        free_count
 );
 
+  // Checks start at the first reset, because the flops power up at random
+  // values and the reset stages may release this unit before a reset has
+  // reached it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BANKS      = LINE_WIDTH / 64;
   localparam int BANK_WIDTH = 64;
 
@@ -140,7 +153,7 @@ module dmx_write_pool
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!read_enable || line_complete[read_index]) else $error("pool line read before it is complete");
       assert (!line_alloc || line_valid) else $error("pool line allocated with none free");
       assert (!free_valid || !line_free[free_index]) else $error("pool line freed twice");
