@@ -516,7 +516,8 @@ Edge                             Pins
 ================================ ==============================================================
 West, middle                     ``clk``, ``rst_n``, ``link_*``, ``scan_*``
 East, in front of slice N        ``mcN_*``, slice 0 at the north
-East, between the slice groups   ``mc_wdata``, ``mc_wdata_slice``
+East, north of slice 0 and       ``mc_wdata``, ``mc_wdata_slice``, half at each end
+south of slice 3
 East, middle                     ``ce_*``, at the channel between slices 1 and 2
 North, south                     none
 ================================ ==============================================================
@@ -533,15 +534,24 @@ whose logic lies to its east is mirrored (MY).
 
 Partitions route on M1 to M6 and the top on M1 to M7, so top-level wires
 cross a partition only north to south on M7. M8 and M9 carry power at the
-top.
+top. East-west wires of the top therefore pass only through the channels
+and the corridors north of slice 0 and south of slice 3. The 512 write-data
+wires take the two corridors, and the channels are left to the CE port and
+the partitions' own ports.
 
 11 Clock Distribution and Hold
 ==============================
 
 ``clk`` enters at the middle of the west edge. Each level builds its own
 register tree of LVT buffers (BUFx24 at the root, BUFx4 to BUFx12f below),
-with the wire estimated on M5. The clock gates are sinks of the tree, and
-each gated bank gets a tree of its own below its gate.
+with the wire estimated on M5 while the tree is built. Only the root net is
+routed with double spacing. A clock gate that clocks more than 32 registers
+is copied so that each copy clocks one compact group of at most 32, and
+every gate is an LVT ICGx4. The gates are sinks of the tree, clustered by
+20, and each gate drives a small tree of its own. After the tree is built,
+each gate whose registers are more than 25 ps from the level's mean
+latency is moved to another net of the ungated tree that makes up the
+difference.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 because the tree builder would put them on a separate macro tree that
@@ -554,7 +564,10 @@ pins are within 8 ps of that latency.
 The partitions' clock pins are held off the top's tree in the same way.
 Each gets a buffer beside it, fed from the top tree net whose arrival brings
 the pin to the top's mean flop latency less the partition's own mean flop
-latency at SS, so that the flops of both levels are clocked together. Every
+latency at SS, so that the flops of both levels are clocked together.
+Because only late leaves of the top's tree pass the partitions' clock pins,
+that buffer is driven by a second buffer placed at the chosen net's driver,
+which drives the long wire. Every
 boundary crossing is a short register-to-register path, so hold is repaired
 at SS and FF together after global routing, with a margin of 10 ps.
 
@@ -703,6 +716,19 @@ Model                      Checks
                            entry reuse and deadlock.
 ========================== ==================================================================
 
-The state counts and run times, what each model leaves out, and the
-decisions that the models forced will be entered in this section when both
-models have run. Each counterexample becomes a testbench case.
+Both models pass (81,653 and 108,496 states, 2 s and 47 s on four
+threads). Their sizes, results, the rules they forced beyond the Interface
+Specification and what each leaves out are given in Protocol Models of the
+Conflict Table, sections 2 to 6. Each counterexample is a testbench case.
+
+16 RTL Freeze
+=============
+
+The RTL of both levels is frozen as of commit 11157e2, whose last change
+armed the assertions at the first reset for the gate-level runs (the
+netlists did not change). Coverage of lines and branches is checked in CI
+against 90%. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit message. Two open items may
+give such a reason: the top's cell count against the sign-off size limit
+(section 14), and the east-edge timing of the top, should placing the
+write-bus and CE output registers near their pins not close it.

@@ -27,3 +27,9 @@ slice_route_1,2026-12-20,c4a276d with the flow of b43ac5c,dmx_slice,route,73.8,0
 top_cts_3,2026-12-20,c4a276d,dmx_top,cts,-156.9,-61040.6,,,,,,,routed partition views; top flops 570-717 ps (mean 659); partition pins 413-429 ps against 417 ps; SRAM pins 638-648 ps; -861.8 ps before repair_design buffered the split gates' enables
 slice_signoff_1,2026-12-21,1a13eff (layout of slice_route_1),dmx_slice,sign-off,-25.2,-2481.0,3.2,,0,4437.6,,52.7,SIGNOFF FAIL: slack; ir 2.24% VDD 2.00% VSS (1% allowed); gatesim (RTL assertion on random initial values); partition mutants 24 of 30; DRC LVS routing pass
 top_grt_1,2026-12-21,1a13eff,dmx_top,global route (stopped),,,,,,,,,stopped after about 25 minutes (pin access 11.5 minutes) to leave the machine to CI; no result
+top_cts_4,2026-12-21,c4a276d with the flow of 11157e2 less the gate balance,dmx_top,cts tree,,,,,,,,,placement of top_place_5; LVT ICGx4 gates and M5 clock wires before the tree: flops 555.7-691.7 ps (mean 632.2); clusters of 30 gave the same
+top_cts_5,2026-12-21,c4a276d with the flow of 11157e2 less the gate balance,dmx_top,cts tree,,,,,,,,,gates clustered by 20 as macros: flops 458.6-611.0 ps (mean 540.8); partition pins 270-473 ps against 300 ps from leaves at the column's edge
+top_cts_6,2026-12-21,c4a276d with the flow of 11157e2 less the gate balance,dmx_top,cts tree,,,,,,,,,partition pins fed over a second buffer from early nets: 298.2-305.5 ps against 299.6 ps; flops 462.9-612.5 ps; -balance_levels changed nothing; a root buffer at the clock pin stopped with EST-0104
+top_grt_2,2026-12-21,c4a276d with the flow of 11157e2,dmx_top,global route (probe),,,,22432,,,,,tree of top_cts_6 without double spacing; 27 minutes; overflow in the three 12 um channels (write data and CE pins crossing east) and at the column's edge by slices 1 and 2
+top_place_6,2026-12-21,c4a276d with the flow of this record's commit,dmx_top,place,-89.8,-23750.7,,,,14373.7,94149,64.7,die 250.992 x 378.000 um; column for 50% routed; write-data pins at the corridors north of slice 0 and south of slice 3; worst mc_wdata[510]
+top_cts_7,2026-12-21,c4a276d with the flow of this record's commit,dmx_top,cts tree,,,,,,,,,tree of top_place_6 with gate balance (87+63+30 gates moved): flops 466.8-597.9 ps (mean 540.1); partition pins 297.1-305.4 ps; pool bank 4 at 644.7 ps

@@ -139,3 +139,37 @@ write bus and the CE port in fences in the channels between the
 partitions, near the east edge, and gathers the ``mc_wdata`` pins about
 the middle of the edge. The registers' inputs then have a whole cycle for
 the wire from the west column.
+
+8 Run top_place_6
+=================
+
+Run ``top_place_6`` placed the same netlist as ``top_place_5`` on a new
+floorplan, made after the global-routing probe ``top_grt_2`` overflowed in
+the channels between the partitions (``runs/top_cts.rst``, section 4). The
+west column is sized for 50% at the routed end in place of 60%, which made
+the die 250.992 x 378.000 um, and the write-data pins moved from the whole
+east edge to the east ends of the corridors north of slice 0 and south of
+slice 3. The stage took 55 minutes on six threads, most of it in the
+timing-driven global placement. The stage summary reads:
+
+.. code-block:: text
+
+   die                        250.992 x 378.000 um
+   standard cells             94149
+   utilization                64.7 %
+   SLVT share of cells        1.8 %
+   worst setup slack, SS      -89.8 ps
+   total negative slack, SS   -23750.7 ps
+
+Before repair the worst path ran to ``mc_wdata[510]`` at -313.2 ps; the
+repair, limited to a quarter of the 2,042 failing endpoints, left -89.8 ps
+on the same output. The write data now travel about 250 um east and up to
+190 um north or south from the output multiplexers in the column, so the
+east-edge class is as long as before. The registers that feed the pins
+still stand in the column; the fix remains to place the output register
+pairs at the corridors' east ends, and is open.
+
+The tree of this placement (``top_cts_7``) reached the top's flops at 466.8
+to 597.9 ps (mean 540.1 ps) and the partition pins at 297.1 to 305.4 ps
+against a target of 297.0 ps. One pool bank's clock pins (bank 4) stayed
+at 644.7 ps, because its driver found no earlier net within reach.

@@ -145,9 +145,22 @@ proc drive_macro_clock_pins {block held partition_latency} {
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
 
-    set source [pick_clock_source $candidates $x $y $target $dbu]
-    [$buffer findITerm A] connect [lindex $source 0]
-    lappend drives [list $name $master $buffer $iterms $target $x $y $source]
+    # A partition's pin stands at the east edge of the top's logic, where
+    # only late leaves of the tree pass. It is fed from an early net over a
+    # second buffer placed at that net's driver, which drives the long wire.
+    set feed ""
+    if {$master eq "dmx_slice"} {
+      set feed [odb::dbInst_create $block $buffer_master "macro_clock_feed_$index"]
+      set feed_net [odb::dbNet_create $block "macro_clock_feed_$index"]
+      $feed_net setSigType CLOCK
+      [$feed findITerm Y] connect $feed_net
+      [$buffer findITerm A] connect $feed_net
+      $feed setPlacementStatus PLACED
+    }
+
+    set source [pick_clock_source $candidates $x $y $target $dbu [expr {$feed ne ""}]]
+    connect_clock_source $buffer $feed $source
+    lappend drives [list $name $master $buffer $iterms $target $x $y $source $feed]
     incr index
   }
 
@@ -158,19 +171,19 @@ proc drive_macro_clock_pins {block held partition_latency} {
     set settled 1
     set next {}
     foreach drive $drives {
-      lassign $drive name master buffer iterms target x y source
+      lassign $drive name master buffer iterms target x y source feed
+      set fed [expr {$feed ne ""}]
       set arrival [mean_arrival [pins_of_iterms $iterms]]
       set error [expr {$arrival - $target}]
       puts [format "round %d  %s (%s): target %.1f ps, pins at %.1f ps, fed from %s at %.1f ps" \
         $round $name $master $target $arrival [[lindex $source 0] getName] [lindex $source 1]]
       if {abs($error) > 8.0} {
         set settled 0
-        set bias [expr {max(-60.0, min(60.0, $arrival - [predicted_arrival $source $x $y $dbu]))}]
-        set source [pick_clock_source $candidates $x $y [expr {$target - $bias}] $dbu]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $source 0]
+        set bias [expr {max(-60.0, min(60.0, $arrival - [predicted_arrival $source $x $y $dbu $fed]))}]
+        set source [pick_clock_source $candidates $x $y [expr {$target - $bias}] $dbu $fed]
+        connect_clock_source $buffer $feed $source
       }
-      lappend next [list $name $master $buffer $iterms $target $x $y $source]
+      lappend next [list $name $master $buffer $iterms $target $x $y $source $feed]
     }
     set drives $next
     if {$settled} {
@@ -184,25 +197,45 @@ proc drive_macro_clock_pins {block held partition_latency} {
 # 30 um away are penalized, because a long wire to the buffer beside the pins
 # came out several times slower than that estimate. The error measured with
 # the previous source corrects the estimate.
-proc predicted_arrival {candidate x y dbu} {
+proc predicted_arrival {candidate x y dbu fed} {
   lassign $candidate net arrival cx cy
   set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+  if {$fed} {
+    return [expr {$arrival + 60.0 + 0.3 * $distance}]
+  }
   return [expr {$arrival + 30.0 + 0.5 * $distance}]
 }
 
-proc pick_clock_source {candidates x y wanted dbu} {
+# A fed macro has its own buffer for the long wire, so distance costs it
+# only the wire's delay.
+proc pick_clock_source {candidates x y wanted dbu fed} {
   set best ""
   set best_cost 1e18
   foreach candidate $candidates {
     lassign $candidate net arrival cx cy
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    set cost [expr {abs([predicted_arrival $candidate $x $y $dbu] - $wanted) + 3.0 * max(0.0, $distance - 30.0)}]
+    set cost [expr {abs([predicted_arrival $candidate $x $y $dbu $fed] - $wanted)}]
+    if {!$fed} {
+      set cost [expr {$cost + 3.0 * max(0.0, $distance - 30.0)}]
+    }
     if {$cost < $best_cost} {
       set best $candidate
       set best_cost $cost
     }
   }
   return $best
+}
+
+proc connect_clock_source {buffer feed source} {
+  lassign $source net arrival cx cy
+  set input [expr {$feed eq "" ? [$buffer findITerm A] : [$feed findITerm A]}]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  if {$feed ne ""} {
+    $feed setLocation [expr {int($cx)}] [expr {int($cy)}]
+  }
 }
 
 proc pins_of_iterms {iterms} {
@@ -365,4 +398,104 @@ proc report_clock_sinks {block file} {
   set in [open $file]
   puts [read $in]
   close $in
+}
+
+# ------------------------------------------------------------------------------
+# Clock gate balance
+# ------------------------------------------------------------------------------
+# The tree builder balances the gates against estimates of their branches,
+# and the registers behind them came out 150 ps apart. Each gate whose
+# registers are more than the tolerance away from the level's mean is moved
+# to the net of the ungated tree whose arrival, plus its wire, makes up the
+# difference. A net takes at most four more gates, to keep its slew.
+proc gate_flop_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+proc balance_clock_gates {block tolerance rounds} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pins [gate_flop_pins $inst]
+      if {[llength $pins]} {
+        lappend gates [list $inst $pins]
+      }
+    }
+  }
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival [flop_clock_pins]]
+
+    set candidates {}
+    foreach net [free_clock_nets $block] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lappend candidates [list $net [get_property $pin arrival_max_rise] {*}[iterm_location $driver]]
+    }
+
+    set added [dict create]
+    set moved 0
+    foreach entry $gates {
+      lassign $entry gate pins
+      set error [expr {[mean_arrival $pins] - $target}]
+      if {abs($error) <= $tolerance} {
+        continue
+      }
+      set clock [$gate findITerm CLK]
+      set wanted [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $error}]
+      lassign [iterm_location $clock] x y
+
+      set best ""
+      set best_cost 1e18
+      foreach candidate $candidates {
+        lassign $candidate net arrival cx cy
+        if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 4} {
+          continue
+        }
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+        set cost [expr {abs($arrival + 0.5 * $distance - $wanted) + 2.0 * max(0.0, $distance - 20.0)}]
+        if {$cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {$best eq "" || [lindex $best 0] eq [$clock getNet]} {
+        continue
+      }
+      $clock disconnect
+      $clock connect [lindex $best 0]
+      dict incr added [[lindex $best 0] getName]
+      incr moved
+    }
+    puts [format "Gate balance round %d: mean %.1f ps, %d gates moved" $round $target $moved]
+    if {!$moved} {
+      break
+    }
+  }
 }

@@ -25,7 +25,7 @@ set bank_height  [macro_height [lindex $banks 0]]
 lassign [cell_areas $block] cell_area macro_area scan_area
 set pool_area [expr {[llength $banks] * $bank_width * $bank_height}]
 
-set routed_utilization 0.60
+set routed_utilization 0.50
 set routed_growth      1.15
 set aspect             1.5
 set east_strip         6.0
@@ -137,12 +137,19 @@ set ce_middle [expr {$slice_top - $slice_pitch - ($slice_pitch - $slice_height) 
 set ce_half   [expr {[llength $ce_pins] * 0.128 / 2}]
 place_edge_pins $ce_pins east [expr {$ce_middle - $ce_half}] [expr {$ce_middle + $ce_half}] M6
 
+# The channels between the partitions are only 12 um high, and with the
+# write data crossing them as well global routing overflowed there (16,000
+# markers, top_grt probe). The write data therefore take the corridors
+# north of slice 0 and south of slice 3, with their pins at the east end of
+# each corridor.
 set data_pins [ports_matching {mc_wdata_slice* mc_wdata*}]
 set half [expr {[llength $data_pins] / 2}]
+set stack_north [expr {$slice_top + $slice_height}]
+set stack_south [expr {$slice_top - 3 * $slice_pitch}]
 place_edge_pins [lrange $data_pins 0 [expr {$half - 1}]] east \
-  [expr {$ce_middle + $ce_half + $gap}] [expr {$die_height - $gap}] M6
+  [expr {$stack_north + $gap}] [expr {$die_height - $gap}] {M4 M6}
 place_edge_pins [lrange $data_pins $half end] east \
-  $gap [expr {$ce_middle - $ce_half - $gap}] M6
+  $gap [expr {$stack_south - $gap}] {M4 M6}
 
 # ------------------------------------------------------------------------------
 # Taps and keep-outs

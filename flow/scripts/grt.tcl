@@ -16,14 +16,25 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # M2 and M3 carry the pin access of the dense rows, so they keep more
 # reserve than the upper layers.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.15
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.10
 
-pin_access
-global_route -congestion_iterations 100 \
+# The tree builder gives double spacing to the root net of every gated
+# branch too (about 580 at the top). Global routing then spent most of its
+# overflow passes taking that rule off one net at a time, so the gated
+# branches lose it here and only the register tree's root nets keep it.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string match *gated_clk* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Pin access is left to the detailed router: at the top it took 11.5 minutes
+# on eight threads here and again there.
+global_route -congestion_iterations 30 \
   -congestion_report_file $reports/7_grt_congestion.rpt \
-  -allow_congestion
+  -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage_timing $reports/7_grt_before_repair.rpt
 

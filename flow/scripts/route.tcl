@@ -17,11 +17,17 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 
-# The routing layers come from the floorplan (set_routing_layers)
+# The routing layers come from the floorplan (set_routing_layers). The top
+# stops earlier than the partition, where the last iterations of a crowded
+# layout gain little and the violations left go to an ECO.
+set iterations 64
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
 detailed_route \
   -output_drc $reports/8_route_drc.rpt \
   -output_maze $reports/8_route_maze.log \
-  -droute_end_iter 64 \
+  -droute_end_iter $iterations \
   -verbose 1
 
 # Antenna repair reroutes the nets it touches
@@ -30,7 +36,7 @@ while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route \
     -output_drc $reports/8_route_drc.rpt \
-    -droute_end_iter 64
+    -droute_end_iter $iterations
   incr rounds
 }
 check_antennas -report_file $reports/8_route_antennas.rpt
