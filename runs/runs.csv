@@ -33,3 +33,6 @@ top_cts_6,2026-12-21,c4a276d with the flow of 11157e2 less the gate balance,dmx_
 top_grt_2,2026-12-21,c4a276d with the flow of 11157e2,dmx_top,global route (probe),,,,22432,,,,,tree of top_cts_6 without double spacing; 27 minutes; overflow in the three 12 um channels (write data and CE pins crossing east) and at the column's edge by slices 1 and 2
 top_place_6,2026-12-21,c4a276d with the flow of this record's commit,dmx_top,place,-89.8,-23750.7,,,,14373.7,94149,64.7,die 250.992 x 378.000 um; column for 50% routed; write-data pins at the corridors north of slice 0 and south of slice 3; worst mc_wdata[510]
 top_cts_7,2026-12-21,c4a276d with the flow of this record's commit,dmx_top,cts tree,,,,,,,,,tree of top_place_6 with gate balance (87+63+30 gates moved): flops 466.8-597.9 ps (mean 540.1); partition pins 297.1-305.4 ps; pool bank 4 at 644.7 ps
+top_grt_3,2026-12-21,c4a276d with the flow of 9c2c8d5,dmx_top,global route (stopped),,,,,,,,,placement of top_place_6; stopped after 20 minutes of overflow passes to lighten the layer reserves
+top_grt_4,2026-12-21,c4a276d with the flow of 9c2c8d5,dmx_top,global route (stopped),,,,,,,,,lighter reserves; after 30 passes (an hour) took double spacing off one clock net and began again; stopped
+top_grt_5,2026-12-21,c4a276d with the flow of this record's commit,dmx_top,global route,-601.9,-271551.7,,25280,,,,,every clock net on the default rule; 10 passes in 16 minutes; overflow at the column's edge by slices 1 and 2 and in the channels (M3 18724); a detoured clock net with 861.7 ps slew

@@ -21,18 +21,18 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.10
 
 # The tree builder gives double spacing to the root net of every gated
-# branch too (about 580 at the top). Global routing then spent most of its
-# overflow passes taking that rule off one net at a time, so the gated
-# branches lose it here and only the register tree's root nets keep it.
+# branch too (about 580 at the top). With overflow left, global routing
+# takes that rule off one net at a time and starts its passes again, which
+# at the top cost an hour a net, so every clock net loses it here.
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [string match *gated_clk* [$net getName]]} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
 
 # Pin access is left to the detailed router: at the top it took 11.5 minutes
 # on eight threads here and again there.
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations 10 \
   -congestion_report_file $reports/7_grt_congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
