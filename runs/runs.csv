@@ -36,3 +36,5 @@ top_cts_7,2026-12-21,c4a276d with the flow of this record's commit,dmx_top,cts t
 top_grt_3,2026-12-21,c4a276d with the flow of 9c2c8d5,dmx_top,global route (stopped),,,,,,,,,placement of top_place_6; stopped after 20 minutes of overflow passes to lighten the layer reserves
 top_grt_4,2026-12-21,c4a276d with the flow of 9c2c8d5,dmx_top,global route (stopped),,,,,,,,,lighter reserves; after 30 passes (an hour) took double spacing off one clock net and began again; stopped
 top_grt_5,2026-12-21,c4a276d with the flow of this record's commit,dmx_top,global route,-601.9,-271551.7,,25280,,,,,every clock net on the default rule; 10 passes in 16 minutes; overflow at the column's edge by slices 1 and 2 and in the channels (M3 18724); a detoured clock net with 861.7 ps slew
+slice_route_2,2026-12-21,c4a276d netlist with the flow of 353bef1 (tree script of d536dff),dmx_slice,route,59.8,0.0,,,0,4517.6,32370,52.9,flow's own extraction at SS; grid with M5 straps over each register file; detailed routing 2.5 hours on four threads; flops 230.2-265.1 ps from the clock pin at SS
+slice_signoff_2,2026-12-21,353bef1 (layout of slice_route_2),dmx_slice,sign-off,-55.2,-15270.0,-4.8,,0,4460.0,,52.9,SIGNOFF FAIL: setup (1015 endpoints; snoop_line into the entries' line registers) and hold at SS on one input; ir 0.51% VDD 0.60% VSS; gatesim 16 of 16; mutants 29 of 30; DRC LVS routing pass

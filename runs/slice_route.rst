@@ -160,3 +160,45 @@ needs better tests. All four stand in ``signoff/pending``.
 The own checks that need both routed levels (flat timing, clock targets,
 IR sum, scan shift and reset simulations of the routed netlists) were not
 run, because the top was not routed in this session.
+
+7 Run slice_route_2
+===================
+
+The partition was placed and routed again from the netlist of commit
+c4a276d with the committed floorplan (request-queue bank mirrored, gates
+split to 32) and a new grid. The sign-off run of ``slice_route_1`` had put
+the IR drop at the BIRsp queue SRAM, whose M4 supply rails met the core M5
+straps only where those crossed the macro, on a 5.4 um pitch. The grid now
+has a second M5 set half a pitch over the core, and a macro grid with its
+own M5 straps every 2.16 um over each register file, joined to the M4
+rails below and the M6 straps above, with no halo. The partition's LEF
+pins and M6 supply pins are unchanged, so the top's grid still lands on
+them. The clock tree of this run used the tree script of commit d536dff
+(RVT gates, stock clustering of gates), not the one committed since.
+
+Detailed routing took 2.5 hours on four threads and ended with no
+violation. The figures of the flow and of the whole sign-off run are given
+in the following table.
+
+=========================== ================== ==================
+Figure                      slice_route_1      slice_route_2
+=========================== ================== ==================
+Cells                       32,139             32,370
+Utilization                 52.7%              52.9%
+SLVT share                  5.8%               5.3%
+Flow's WNS at SS            +73.8 ps           +59.8 ps
+Sign-off setup at SS        -25.2 ps           -55.2 ps
+Sign-off TNS at SS          -2.48 ns           -15.27 ns
+Sign-off hold, worst        +3.2 ps            -4.8 ps (SS, one input)
+IR drop, VDD / VSS          2.24% / 2.00%      0.51% / 0.60%
+Gate-level runs             0 of 16            16 of 16
+Partition mutants           24 of 30           29 of 30
+Flops from the clock pin    219.6 to 254.3 ps  230.2 to 265.1 ps
+=========================== ================== ==================
+
+The IR drop is now within the partition's 1% share. Setup at sign-off is
+worse, and its worst path moved to the snoop line into the table entries'
+line registers. The flow's own extraction reads 100 to 115 ps more slack
+than sign-off on both runs, so the flow repairs against the wrong figure;
+that gap is the first thing to find before the next partition run. The one
+hold miss is an input port into its register at SS.

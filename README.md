@@ -11,64 +11,78 @@ a top level (`dmx_top`) with four hardened partitions (`dmx_slice`).
 
 ![Routed partition dmx_slice](doc/images/dmx_slice_route.png)
 
-The picture shows the routed partition (run `slice_route_1`): the conflict
+The picture shows the routed partition (run `slice_route_2`): the conflict
 table and edge registers fill the west, the four queue SRAMs stand in the
 east half with their pins facing their logic, and the BIRsp queue sits north
-of the centre. The pictures in `doc/images` are made by `make images` from
-the placed and routed databases.
+of the centre. The placed top (`top_place_6`) is in
+[doc/images/dmx_top_place.png](doc/images/dmx_top_place.png). The pictures
+in `doc/images` are made by `make images` from the placed and routed
+databases.
 
 ## Status
 
-Each figure below names the run and the commit that gave it. The partition
-has been taken through clock tree, routing and GDS once (`slice_route_1`),
-and the top through placement and its clock tree (`top_place_5`,
-`top_cts_3`). Neither level has passed sign-off, so the design is not
-signed off. The run table is [runs/runs.csv](runs/runs.csv), with records
-in `runs/`.
+The design is not signed off. The partition has been routed twice and
+through two whole sign-off runs. The second (`slice_route_2`) is SIGNOFF
+FAIL on setup (-55.2 ps at SS) and on one hold path (-4.8 ps), and passes
+every other check.
+The top has been placed (`top_place_6`), given its clock tree (`top_cts_7`)
+and routed globally (`top_grt_5`) with 25,280 tracks of overflow; it has no
+detailed routing, GDS or sign-off run yet. The RTL is frozen as of commit
+11157e2 (Specification, section 16). The run table is
+[runs/runs.csv](runs/runs.csv), with records in `runs/`.
 
 The targets are given in the following table, each with the run and commit
 that gave it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slots a cycle, workload | at least 3.96 | 4.000 | bench `+test=workload` | c4a276d |
-| Idle latency, west port to east port | at most 12 cycles | 9 | bench `+test=latency` | c4a276d |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants` | c4a276d |
+| Slots a cycle, workload | at least 3.96 | 4.000 | bench `+test=workload` | 11157e2 |
+| Idle latency, west port to east port | at most 12 cycles | 9 | bench `+test=latency` | 11157e2 |
+| Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/dmx_top.toml --only mutants` | 11157e2 |
+| Mutants caught, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/dmx_slice.toml --only mutants` | 11157e2 |
 | Coverage, lines and branches | 90% | 99.8%, 99.7% | `signoff run --only coverage` | c4a276d |
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
-| Partition cells | about 22,000 | 30,456 placed, 32,139 routed | `slice_place_4`, `slice_route_1` | c4a276d |
-| Top logic cells | at most 48,000 | 94,079 placed with taps and buffers (open) | `top_place_5` | c4a276d |
-| Partition WNS at SS | at least -44 ps placed, met routed | +22.3 ps placed (40 ps margin), -25.2 ps routed by sign-off (open; the flow's own extraction read +73.8 ps) | `slice_place_4`, `slice_route_1` | c4a276d |
-| Top placed WNS at SS | at least -44 ps | -87.7 ps (open) | `top_place_5` | c4a276d |
-| Partition utilization | 54%, within one point | 52.7% (open: 53 to 55%) routed | `slice_route_1` | c4a276d |
-| Partition clock latency, SS | balanced with flops | flops 219.6 to 254.3 ps, register files 228.8 to 236.9 ps | `slice_route_1` | c4a276d |
-| Top insertion delay | at most 600 ps | 716.5 ps at the top's flops, estimated wires (open) | `top_cts_3` | c4a276d |
-| Hold at FF, partition | met | +3.2 ps by sign-off, every corner | `slice_route_1` | c4a276d |
-| SLVT share | at most 28% | 5.8% partition routed, 1.0% top placed | `slice_route_1`, `top_place_5` | c4a276d |
-| Sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL (open): setup -25.2 ps, IR drop 2.24% against the partition's 1%, a gate-level run stopped by an RTL assertion, partition mutants 24 of 30; DRC, LVS, routing, equivalence, bench and coverage pass | `signoff run signoff/dmx_slice.toml` | 1a13eff, layout of `slice_route_1` |
-| Flat timing, skew, IR drop, scan shift of the routed levels | met | not run: the top is not routed | | |
+| Partition cells | about 22,000 | 32,370 routed | `slice_route_2` | c4a276d netlist |
+| Top logic cells | at most 48,000 | 69,988 at synthesis by the sign-off count; 94,149 placed with taps and buffers (open) | `top_place_6` | 6e92215, c4a276d |
+| Partition WNS at SS | met routed | -55.2 ps by sign-off, TNS -15.27 ns (open; the flow's own extraction read +59.8 ps) | `slice_route_2` | 353bef1 grid |
+| Top placed WNS at SS | at least -44 ps | -89.8 ps (open: write data to the corridors' pins) | `top_place_6` | 9c2c8d5 flow |
+| Top WNS at SS, global routes | met | -601.9 ps before repair (open: detours around the crowded channels) | `top_grt_5` | 353bef1 flow |
+| Partition utilization | 54%, within one point | 52.9% routed (open) | `slice_route_2` | |
+| Partition clock latency, SS | balanced with flops | flops 230.2 to 265.1 ps, register files 229.2 to 276.7 ps | `slice_route_2` | |
+| Top insertion delay, estimated wires | at most 600 ps | flops 466.8 to 597.9 ps, pool bank 4 at 644.7 ps (open) | `top_cts_7` | 9c2c8d5 flow |
+| Skew over both levels' flops and SRAM pins | at most 100 ps | 178 ps (466.8 to 644.7 ps) on estimated wires, counting the partition flops at their pin plus 230.2 to 265.1 ps (open) | `top_cts_7` | |
+| Partition clock pins | within 25 ps | 297.1 to 305.4 ps | `top_cts_7` | |
+| Hold, partition | met at every corner | -4.8 ps at SS on one input register (open); met at FF | `slice_route_2` | |
+| SLVT share | at most 28% | 5.3% partition routed, 3.0% top after the tree | `slice_route_2`, `top_cts_7` | |
+| Partition IR drop | 1.0% per rail | 0.51% VDD, 0.60% VSS | `slice_route_2` | 353bef1 grid |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL (open): setup -55.2 ps and hold -4.8 ps at SS; IR, DRC, LVS, routing, equivalence, gate-level runs, bench, coverage and mutants pass | `signoff run signoff/dmx_slice.toml --record` | 353bef1, layout of `slice_route_2` |
+| Flat timing, skew, IR sum, scan shift and four-state runs of the routed levels | met | not run: the top is not routed | | |
 
-The partition's routed run used the RTL of commit c4a276d and the flow of
-commit 895ff0b, with the routing fixes of b43ac5c and its final database
-written as in 1a13eff (before extraction); its request-queue SRAM was in
-R0, which the later floorplan mirrors. Later commits change records and
-documents only. Figures that rest on the typical-only SRAM views with a
-10% derate are estimates.
+The partition of `slice_route_2` is the netlist of commit c4a276d (its RTL
+has changed since in assertions only) placed and routed with the flow of
+commit 9c2c8d5, except that its clock tree used the tree script of commit
+d536dff (RVT gates, stock clustering) and its grid is the one of commit
+353bef1. Figures that rest on the typical-only SRAM views with a 10% derate
+are estimates.
 
 Closed are the interface and the specification, the protocol models (both
 pass `make model`, and each variant of the plan as first written fails), the
-RTL of both levels, the testbench with nine passing runs, mutants and
-coverage (both in CI), the constraints of both modes, the flow of both
-levels through routing and GDS, the partition's views, the floorplan check
-in CI, and the project's own checks (flat timing, clock targets, floorplan
-targets, IR sum, scan shift and four-state simulations), each seen to fail
-on a bad input. The scan shift and four-state simulations pass on the placed
-netlists of both levels.
+RTL of both levels (frozen), the testbench with nine passing runs, mutants
+and coverage (both in CI), the gate-level runs of the partition, the
+constraints of both modes, the flow of both levels through routing and GDS,
+the partition's views, the floorplan check in CI, and the project's own
+checks (flat timing, clock targets, floorplan targets, IR sum, scan shift
+and four-state simulations), each seen to fail on a bad input. The scan
+shift and four-state simulations pass on the placed netlists of both
+levels.
 
-Open are the top's placed timing (-87.7 ps, east-edge wires) and cell count,
-the top's clock tree latency, routing and GDS of the top, the whole
-sign-off of the top, flat timing and the own checks on the routed levels,
-and the RTL freeze. See [runs/top_place.rst](runs/top_place.rst) and
+Open are the top's size (about 1.5 times the cells allowed), its routing
+(overflow in the channels and at the column's edge, and the timing that the
+detours cost), its placed timing (write data to the east edge), its clock
+skew, its detailed routing, GDS and whole sign-off run, the own checks on
+the routed levels, and the partition items that its sign-off run lists.
+See [runs/top_route.rst](runs/top_route.rst),
+[runs/top_place.rst](runs/top_place.rst) and
 [runs/slice_route.rst](runs/slice_route.rst). The open sign-off items stand
 in `signoff/pending`.
 
