@@ -198,7 +198,14 @@ Flops from the clock pin    219.6 to 254.3 ps  230.2 to 265.1 ps
 
 The IR drop is now within the partition's 1% share. Setup at sign-off is
 worse, and its worst path moved to the snoop line into the table entries'
-line registers. The flow's own extraction reads 100 to 115 ps more slack
-than sign-off on both runs, so the flow repairs against the wrong figure;
-that gap is the first thing to find before the next partition run. The one
-hold miss is an input port into its register at SS.
+line registers. The flow's final report read 100 to 115 ps more slack than
+sign-off on both runs because ``finish.tcl`` extracted and wrote the SPEF
+but never read it back, so the report had no wire load. With the SPEF read
+on the database of ``slice_route_1`` the flow gave -25.2 ps, as sign-off
+did, and ``finish.tcl`` now reads it. The repair itself works on global
+routes, whose estimate was 1.5 ps from the routed figure in
+``slice_route_1`` but 15 to 18 ps optimistic in ``slice_route_2`` on long
+conflict-table nets. The second core M5 set costs about 10 ps: routed
+without it, setup was -45.2 ps but IR drop 1.01% and 1.04%. The one hold
+miss is an input port into its register at SS, clocked 42 ps after the
+mean through a split gate of the input stage.

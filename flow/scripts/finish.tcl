@@ -41,6 +41,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/8_route.spef
 
+# Extraction does not annotate the timer, so the reports below read the
+# SPEF back. Without it the partition's report showed no wire load and
+# 100 ps more slack than sign-off.
+read_spef $results/8_route.spef
+
 report_stage_timing $reports/8_route.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/8_route.rpt
 report_stage_summary $reports/8_route_summary.txt [expr {[clock seconds] - $started}]

@@ -44,7 +44,7 @@ that gave it.
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
 | Partition cells | about 22,000 | 32,370 routed | `slice_route_2` | c4a276d netlist |
 | Top logic cells | at most 48,000 | 69,988 at synthesis by the sign-off count; 94,149 placed with taps and buffers (open) | `top_place_6` | 6e92215, c4a276d |
-| Partition WNS at SS | met routed | -55.2 ps by sign-off, TNS -15.27 ns (open; the flow's own extraction read +59.8 ps) | `slice_route_2` | 353bef1 grid |
+| Partition WNS at SS | met routed | -55.2 ps by sign-off, TNS -15.27 ns (open; the flow's +59.8 ps came from a report without the SPEF read back, now fixed) | `slice_route_2` | 353bef1 grid |
 | Top placed WNS at SS | at least -44 ps | -89.8 ps (open: write data to the corridors' pins) | `top_place_6` | 9c2c8d5 flow |
 | Top WNS at SS, global routes | met | -601.9 ps before repair (open: detours around the crowded channels) | `top_grt_5` | 353bef1 flow |
 | Partition utilization | 54%, within one point | 52.9% routed (open) | `slice_route_2` | |
