@@ -585,7 +585,7 @@ SLVT cells, each level and in total                        28% at most
 
 The partition's latency from its clock pin is given in the following table,
 stated separately for flops and SRAM clock pins. It was measured on the
-routed partition of run ``slice_route_1`` with its extracted parasitics,
+routed partition of run ``slice_route_2`` with its extracted parasitics,
 one corner a session, and the same figures are in the partition's Liberty
 views and in ``dmx_slice_latency_CORNER.txt`` beside them. The top drives
 each partition's clock pin early by the mean flop latency at SS.
@@ -593,12 +593,12 @@ each partition's clock pin early by the mean flop latency at SS.
 =================== ============ ============ ============ ==========
 Sinks               Minimum (ps) Mean (ps)    Maximum (ps) Corner
 =================== ============ ============ ============ ==========
-Flops               219.6        241.8        254.3        SS
-Flops               165.8        188.7        200.1        TT
-Flops               136.3        158.4        170.7        FF
-SRAM clock pins     228.8        232.2        236.9        SS
-SRAM clock pins     176.3        179.2        182.5        TT
-SRAM clock pins     146.6        149.2        151.5        FF
+Flops               230.2        243.8        265.1        SS
+Flops               175.7        190.3        204.1        TT
+Flops               144.6        159.7        168.8        FF
+SRAM clock pins     229.2        240.8        276.7        SS
+SRAM clock pins     176.8        185.9        214.3        TT
+SRAM clock pins     146.8        154.4        178.8        FF
 =================== ============ ============ ============ ==========
 
 12 Power and IR Drop

@@ -150,12 +150,7 @@ proc drive_macro_clock_pins {block held partition_latency} {
     # second buffer placed at that net's driver, which drives the long wire.
     set feed ""
     if {$master eq "dmx_slice"} {
-      set feed [odb::dbInst_create $block $buffer_master "macro_clock_feed_$index"]
-      set feed_net [odb::dbNet_create $block "macro_clock_feed_$index"]
-      $feed_net setSigType CLOCK
-      [$feed findITerm Y] connect $feed_net
-      [$buffer findITerm A] connect $feed_net
-      $feed setPlacementStatus PLACED
+      set feed [add_clock_feed $block $buffer $buffer_master $index]
     }
 
     set source [pick_clock_source $candidates $x $y $target $dbu [expr {$feed ne ""}]]
@@ -166,7 +161,7 @@ proc drive_macro_clock_pins {block held partition_latency} {
 
   # The buffer's own delay depends on its load and wire, so each source is
   # chosen again from the measured arrival at the macro's pins.
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
     set settled 1
     set next {}
@@ -180,7 +175,16 @@ proc drive_macro_clock_pins {block held partition_latency} {
       if {abs($error) > 8.0} {
         set settled 0
         set bias [expr {max(-60.0, min(60.0, $arrival - [predicted_arrival $source $x $y $dbu $fed]))}]
-        set source [pick_clock_source $candidates $x $y [expr {$target - $bias}] $dbu $fed]
+        set next_source [pick_clock_source $candidates $x $y [expr {$target - $bias}] $dbu $fed]
+
+        # A register file that only late leaves pass near (pool bank 4 in the
+        # die's corner stayed at 644.7 ps, top_cts_7) gets a feed as well.
+        if {!$fed && [lindex $next_source 0] eq [lindex $source 0] && $error > 0} {
+          set buffer_index [lindex [split [$buffer getName] _] end]
+          set feed [add_clock_feed $block $buffer [$buffer getMaster] $buffer_index]
+          set next_source [pick_clock_source $candidates $x $y $target $dbu 1]
+        }
+        set source $next_source
         connect_clock_source $buffer $feed $source
       }
       lappend next [list $name $master $buffer $iterms $target $x $y $source $feed]
@@ -190,6 +194,20 @@ proc drive_macro_clock_pins {block held partition_latency} {
       break
     }
   }
+}
+
+proc add_clock_feed {block buffer master index} {
+  set feed [odb::dbInst_create $block $master "macro_clock_feed_$index"]
+  set feed_net [odb::dbNet_create $block "macro_clock_feed_$index"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $feed_net
+  $feed setPlacementStatus PLACED
+  return $feed
 }
 
 # Arrival at the pins through a new buffer fed from a candidate: the buffer

@@ -141,14 +141,27 @@ place_edge_pins $ce_pins east [expr {$ce_middle - $ce_half}] [expr {$ce_middle +
 # write data crossing them as well global routing overflowed there (16,000
 # markers, top_grt probe). The write data therefore take the corridors
 # north of slice 0 and south of slice 3, with their pins at the east end of
-# each corridor.
-set data_pins [ports_matching {mc_wdata_slice* mc_wdata*}]
-set half [expr {[llength $data_pins] / 2}]
+# each corridor. Each corridor carries the bits of the pool stack on its own
+# side (banks 0 to 3 hold bits 0 to 255 and stand in the north), since bits
+# sent to the far corridor crossed the partitions on M7 and overflowed
+# there (top_grt_5).
+set north_bits [ports_matching {mc_wdata_slice*}]
+set data_bits  [lsearch -all -inline -not [ports_matching {mc_wdata*}] mc_wdata_slice*]
+set line_half  [expr {[llength $data_bits] / 2}]
+set south_bits {}
+foreach name $data_bits {
+  regexp {\[(\d+)\]$} $name -> bit
+  if {$bit < $line_half} {
+    lappend north_bits $name
+  } else {
+    lappend south_bits $name
+  }
+}
 set stack_north [expr {$slice_top + $slice_height}]
 set stack_south [expr {$slice_top - 3 * $slice_pitch}]
-place_edge_pins [lrange $data_pins 0 [expr {$half - 1}]] east \
+place_edge_pins $north_bits east \
   [expr {$stack_north + $gap}] [expr {$die_height - $gap}] {M4 M6}
-place_edge_pins [lrange $data_pins $half end] east \
+place_edge_pins $south_bits east \
   $gap [expr {$stack_south - $gap}] {M4 M6}
 
 # ------------------------------------------------------------------------------
