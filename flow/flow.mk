@@ -220,7 +220,9 @@ top-route: $(TOP_OUT)/8_route.odb
 top-gds: $(TOP_OUT)/8_route.gds
 
 SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
-TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=24
+# The repair after global routing is skipped at the top (GRT_REPAIR=0, see
+# grt.tcl).
+TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=24 GRT_REPAIR=0
 
 $(SLICE_LATENCY): $(SLICE_OUT)/dmx_slice_SS.lib
 

@@ -72,3 +72,22 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# The chip grid feeds each rail at M9 on a 50 um pitch (Specification,
+# section 12). The points stand on every other M9 strap of each rail, so
+# the two rails' feeds are staggered by 21.8 um.
+[power.sources]
+VDD = [
+  ["M9", 9.28, 25.0], ["M9", 9.28, 75.0], ["M9", 9.28, 125.0], ["M9", 9.28, 175.0], ["M9", 9.28, 225.0], ["M9", 9.28, 275.0], ["M9", 9.28, 325.0], ["M9", 9.28, 375.0],
+  ["M9", 59.28, 25.0], ["M9", 59.28, 75.0], ["M9", 59.28, 125.0], ["M9", 59.28, 175.0], ["M9", 59.28, 225.0], ["M9", 59.28, 275.0], ["M9", 59.28, 325.0], ["M9", 59.28, 375.0],
+  ["M9", 109.28, 25.0], ["M9", 109.28, 75.0], ["M9", 109.28, 125.0], ["M9", 109.28, 175.0], ["M9", 109.28, 225.0], ["M9", 109.28, 275.0], ["M9", 109.28, 325.0], ["M9", 109.28, 375.0],
+  ["M9", 159.28, 25.0], ["M9", 159.28, 75.0], ["M9", 159.28, 125.0], ["M9", 159.28, 175.0], ["M9", 159.28, 225.0], ["M9", 159.28, 275.0], ["M9", 159.28, 325.0], ["M9", 159.28, 375.0],
+  ["M9", 209.28, 25.0], ["M9", 209.28, 75.0], ["M9", 209.28, 125.0], ["M9", 209.28, 175.0], ["M9", 209.28, 225.0], ["M9", 209.28, 275.0], ["M9", 209.28, 325.0], ["M9", 209.28, 375.0],
+]
+VSS = [
+  ["M9", 31.08, 25.0], ["M9", 31.08, 75.0], ["M9", 31.08, 125.0], ["M9", 31.08, 175.0], ["M9", 31.08, 225.0], ["M9", 31.08, 275.0], ["M9", 31.08, 325.0], ["M9", 31.08, 375.0],
+  ["M9", 81.08, 25.0], ["M9", 81.08, 75.0], ["M9", 81.08, 125.0], ["M9", 81.08, 175.0], ["M9", 81.08, 225.0], ["M9", 81.08, 275.0], ["M9", 81.08, 325.0], ["M9", 81.08, 375.0],
+  ["M9", 131.08, 25.0], ["M9", 131.08, 75.0], ["M9", 131.08, 125.0], ["M9", 131.08, 175.0], ["M9", 131.08, 225.0], ["M9", 131.08, 275.0], ["M9", 131.08, 325.0], ["M9", 131.08, 375.0],
+  ["M9", 181.08, 25.0], ["M9", 181.08, 75.0], ["M9", 181.08, 125.0], ["M9", 181.08, 175.0], ["M9", 181.08, 225.0], ["M9", 181.08, 275.0], ["M9", 181.08, 325.0], ["M9", 181.08, 375.0],
+  ["M9", 231.08, 25.0], ["M9", 231.08, 75.0], ["M9", 231.08, 125.0], ["M9", 231.08, 175.0], ["M9", 231.08, 225.0], ["M9", 231.08, 275.0], ["M9", 231.08, 325.0], ["M9", 231.08, 375.0],
+]

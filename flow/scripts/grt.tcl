@@ -41,15 +41,18 @@ report_stage_timing $reports/7_grt_before_repair.rpt
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+# At the top this repair ran for half an hour and then stopped on the
+# overflow left by the first routing (run top_route_1, before
+# -allow_congestion was given here), so the top skips it (GRT_REPAIR=0) and
+# leaves its timing to a repair on the routed database.
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_grt_congestion_repair.rpt
+}
 
-# ------------------------------------------------------------------------------
-# Reports at SS
-# ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_stage_timing $reports/7_grt.rpt
 report_clock_sinks $block $reports/7_grt_latency.txt

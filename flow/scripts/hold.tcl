@@ -24,7 +24,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_hold_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_hold_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas
