@@ -209,3 +209,51 @@ conflict-table nets. The second core M5 set costs about 10 ps: routed
 without it, setup was -45.2 ps but IR drop 1.01% and 1.04%. The one hold
 miss is an input port into its register at SS, clocked 42 ps after the
 mean through a split gate of the input stage.
+
+8 Run slice_eco_1
+=================
+
+Run ``slice_eco_1`` repaired the routed partition of ``slice_route_2`` in
+place, with ``eco.tcl`` as it stood at commit b08612c. The script reads the
+routed database and the flow's own SPEF with SS and FF loaded, removes the
+fill, repairs setup with a 20 ps margin and hold with a 10 ps margin on
+incremental global routes, legalizes with every unchanged cell locked,
+removes the wires of the touched nets and routes them in detail again. The
+repair stopped with RSZ-0074 on the routed database, so nets that it
+changes are estimated from placement during the repair while the rest keep
+the extracted figures. The run took 75 minutes on four threads (13.4 GB),
+53 of them in detailed routing.
+
+The following table gives the figures before and after, each from a
+session of one corner and mode reading the SDC as sign-off does. On the
+database of ``slice_route_2`` that session gave exactly sign-off's
+figures.
+
+=============================== ======================== ========================
+Figure                          slice_route_2            slice_eco_1
+=============================== ======================== ========================
+Setup, SS func, WNS             -55.2 ps                 -29.6 ps
+Setup, SS func, TNS             -15,274.5 ps             -1,021.2 ps
+Failing endpoints, SS func      1,015                    65
+Hold, SS and FF func            -4.8 ps, +1.6 ps         +16.2 ps, +2.4 ps
+Hold, SS and FF shift           -4.8 ps, +1.6 ps         +30.2 ps, +10.0 ps
+Router violations               0                        0
+SLVT share                      5.3%                     6.9%
+=============================== ======================== ========================
+
+The ECO added 165 cells (139 of them hold buffers), resized 60 and changed
+the threshold of 548. It is not used further, for two reasons. The last
+threshold pass also swapped four buffers of the partition's clock tree to
+SLVT, which moved the earliest flop from 230.2 to 213.9 ps and so changes
+the latency that the top allows for. Every net of a cell whose threshold
+changed was also routed again, which made the detailed routing nearly a
+whole new one. The script now holds the tree's cells and keeps the wires
+of cells that only changed threshold; that form has not been run.
+
+The remaining misses pass through two long nets of the conflict table
+(a BUFx10 driving 23 loads up to 65 um away, and a net of 76 loads, each
+about 70 ps of wire after extraction), which the repair did not split, and
+through ``hdr_rwd_valid`` into the enables of the input stage's split
+clock gates (-32.7 ps in the flow's report). That port drives gates 95 to
+114 um from the west edge whose setup is 67 ps and whose clock arrives
+about 60 ps before the flops'; no sizing or buffering move closed it.

@@ -173,3 +173,25 @@ The tree of this placement (``top_cts_7``) reached the top's flops at 466.8
 to 597.9 ps (mean 540.1 ps) and the partition pins at 297.1 to 305.4 ps
 against a target of 297.0 ps. One pool bank's clock pins (bank 4) stayed
 at 644.7 ps, because its driver found no earlier net within reach.
+
+9 Run top_place_7
+=================
+
+Run ``top_place_7`` placed the same netlist with the write-data pins in
+the corridor of their own pool stack (``runs/top_route.rst``, section 3).
+The stage took 49 minutes on ten threads, and the placer's routing
+congestion estimate fell from 1.27 to 1.19. The stage summary reads:
+
+.. code-block:: text
+
+   standard cells             92878
+   utilization                64.5 %
+   SLVT share of cells        1.2 %
+   worst setup slack, SS      -114.2 ps
+   total negative slack, SS   -5176.7 ps
+
+The total negative slack is a fifth of that of ``top_place_6``, while the
+worst path is now ``mc0_rwd_ready`` into the write-bus stage's lane
+selects (-114.2 ps). The ready enters on the east edge in front of
+slice 0, and the lanes it controls stand in both corridors and are driven
+from logic in the west column, so the path crosses the die twice.

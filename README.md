@@ -24,12 +24,16 @@ databases.
 The design is not signed off. The partition has been routed twice and
 through two whole sign-off runs. The second (`slice_route_2`) is SIGNOFF
 FAIL on setup (-55.2 ps at SS) and on one hold path (-4.8 ps), and passes
-every other check.
-The top has been placed (`top_place_6`), given its clock tree (`top_cts_7`)
-and routed globally (`top_grt_5`) with 25,280 tracks of overflow; it has no
-detailed routing, GDS or sign-off run yet. The RTL is frozen as of commit
-11157e2 (Specification, section 16). The run table is
-[runs/runs.csv](runs/runs.csv), with records in `runs/`.
+every other check. A repair of that layout (`slice_eco_1`) reached
+-29.6 ps with hold met, but moved the partition's clock latency and is not
+used.
+The top has been placed again (`top_place_7`), with the write-data pins in
+the corridor of their own pool stack, given its clock tree (`top_cts_8`)
+and routed globally with 129 tracks of overflow (`top_route_1`, was
+25,280). Its detailed routing had not ended when these figures were
+committed, so the top has no routed database, GDS or sign-off run yet. The
+RTL is frozen as of commit 11157e2 (Specification, section 16). The run
+table is [runs/runs.csv](runs/runs.csv), with records in `runs/`.
 
 The targets are given in the following table, each with the run and commit
 that gave it.
@@ -45,15 +49,16 @@ that gave it.
 | Partition cells | about 22,000 | 32,370 routed | `slice_route_2` | c4a276d netlist |
 | Top logic cells | at most 48,000 | 69,988 at synthesis by the sign-off count; 94,149 placed with taps and buffers (open) | `top_place_6` | 6e92215, c4a276d |
 | Partition WNS at SS | met routed | -55.2 ps by sign-off, TNS -15.27 ns (open; the flow's +59.8 ps came from a report without the SPEF read back, now fixed) | `slice_route_2` | 353bef1 grid |
-| Top placed WNS at SS | at least -44 ps | -89.8 ps (open: write data to the corridors' pins) | `top_place_6` | 9c2c8d5 flow |
-| Top WNS at SS, global routes | met | -601.9 ps before repair (open: detours around the crowded channels) | `top_grt_5` | 353bef1 flow |
+| Top placed WNS at SS | at least -44 ps | -114.2 ps, TNS -5.18 ns (open: `mcN_rwd_ready` into the write-bus lanes) | `top_place_7` | ab5bf37 flow |
+| Top WNS at SS, global routes | met | -285.4 ps, no repair there (open: `mcN_rwd_ready` into the write-bus lanes) | `top_route_1` | b08612c flow |
+| Top overflow after global routing | none | 129 tracks on M3 | `top_route_1` | ab5bf37 floorplan |
 | Partition utilization | 54%, within one point | 52.9% routed (open) | `slice_route_2` | |
 | Partition clock latency, SS | balanced with flops | flops 230.2 to 265.1 ps, register files 229.2 to 276.7 ps | `slice_route_2` | |
-| Top insertion delay, estimated wires | at most 600 ps | flops 466.8 to 597.9 ps, pool bank 4 at 644.7 ps (open) | `top_cts_7` | 9c2c8d5 flow |
-| Skew over both levels' flops and SRAM pins | at most 100 ps | 178 ps (466.8 to 644.7 ps) on estimated wires, counting the partition flops at their pin plus 230.2 to 265.1 ps (open) | `top_cts_7` | |
-| Partition clock pins | within 25 ps | 297.1 to 305.4 ps | `top_cts_7` | |
+| Top insertion delay, estimated wires | at most 600 ps | flops 480.5 to 653.1 ps, register files 538.8 to 621.0 ps (open) | `top_cts_8` | ab5bf37 flow |
+| Skew over both levels' flops and SRAM pins | at most 100 ps | 172.6 ps (480.5 to 653.1 ps) on estimated wires, counting the partition flops at their pin plus 230.2 to 265.1 ps (open) | `top_cts_8` | |
+| Partition clock pins | within 25 ps | 329.3 to 342.1 ps | `top_cts_8` | |
 | Hold, partition | met at every corner | -4.8 ps at SS on one input register (open); met at FF | `slice_route_2` | |
-| SLVT share | at most 28% | 5.3% partition routed, 3.0% top after the tree | `slice_route_2`, `top_cts_7` | |
+| SLVT share | at most 28% | 5.3% partition routed, 2.2% top after the tree | `slice_route_2`, `top_cts_8` | |
 | Partition IR drop | 1.0% per rail | 0.51% VDD, 0.60% VSS | `slice_route_2` | 353bef1 grid |
 | Sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL (open): setup -55.2 ps and hold -4.8 ps at SS; IR, DRC, LVS, routing, equivalence, gate-level runs, bench, coverage and mutants pass | `signoff run signoff/dmx_slice.toml --record` | 353bef1, layout of `slice_route_2` |
 | Flat timing, skew, IR sum, scan shift and four-state runs of the routed levels | met | not run: the top is not routed | | |
@@ -76,11 +81,15 @@ and four-state simulations), each seen to fail on a bad input. The scan
 shift and four-state simulations pass on the placed netlists of both
 levels.
 
-Open are the top's size (about 1.5 times the cells allowed), its routing
-(overflow in the channels and at the column's edge, and the timing that the
-detours cost), its placed timing (write data to the east edge), its clock
+Open are the top's size (about 1.5 times the cells allowed), its timing
+(the memory controllers' write readies must reach the write-bus lanes of
+both corridors from the east edge, and the hold misses of about 250 ps
+that the tree's late write-bus branches cause), its clock insertion and
 skew, its detailed routing, GDS and whole sign-off run, the own checks on
 the routed levels, and the partition items that its sign-off run lists.
+The top's flow skips the repair after global routing (`GRT_REPAIR=0`), and
+`top_route_1` skipped hold repair as well, which the flow's make rules
+still run.
 See [runs/top_route.rst](runs/top_route.rst),
 [runs/top_place.rst](runs/top_place.rst) and
 [runs/slice_route.rst](runs/slice_route.rst). The open sign-off items stand
