@@ -41,4 +41,4 @@ slice_signoff_2,2026-12-21,353bef1 (layout of slice_route_2),dmx_slice,sign-off,
 top_place_7,2026-12-21,c4a276d with the flow of ab5bf37,dmx_top,place,-114.2,-5176.7,,,,14168.0,92878,64.5,write-data pins in the corridor of their own pool stack; 49 minutes on ten threads; worst path mc0_rwd_ready into the write-bus lane selects
 top_cts_8,2026-12-21,c4a276d with the flow of ab5bf37,dmx_top,clock tree,-129.4,-63955.6,,,,15482.0,96905,65.9,flops 480.5-653.1 ps; register files 538.8-621.0 ps; partition pins 329.3-342.1 ps; after the repair that follows the tree
 top_route_1,2026-12-21,c4a276d with the flow of b08612c,dmx_top,global route,-285.4,-86130.0,-249.0,129,,15482.0,96905,65.9,M3 overflow only (was 25280); repair after global routing stopped with GRT-0232 and is skipped; hold repair stopped after 25 minutes (9159 endpoints at FF); detailed routing started from the global routes
-slice_eco_1,2026-12-21,b08612c (eco.tcl) on the layout of slice_route_2,dmx_slice,route (ECO),-29.6,-1021.2,2.4,,0,,,,own session per corner and mode; 165 cells added; four clock-tree buffers swapped to SLVT moved the earliest flop by 16.3 ps; not used further
+slice_eco_1,2026-12-21,first form of eco.tcl on the layout of slice_route_2,dmx_slice,route (ECO),-29.6,-1021.2,2.4,,0,,,,own session per corner and mode; 165 cells added; four clock-tree buffers swapped to SLVT moved the earliest flop by 16.3 ps; not used further

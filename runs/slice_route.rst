@@ -214,7 +214,7 @@ mean through a split gate of the input stage.
 =================
 
 Run ``slice_eco_1`` repaired the routed partition of ``slice_route_2`` in
-place, with ``eco.tcl`` as it stood at commit b08612c. The script reads the
+place, with the first form of ``eco.tcl``. The script reads the
 routed database and the flow's own SPEF with SS and FF loaded, removes the
 fill, repairs setup with a 20 ps margin and hold with a 10 ps margin on
 incremental global routes, legalizes with every unchanged cell locked,
@@ -247,8 +247,9 @@ threshold pass also swapped four buffers of the partition's clock tree to
 SLVT, which moved the earliest flop from 230.2 to 213.9 ps and so changes
 the latency that the top allows for. Every net of a cell whose threshold
 changed was also routed again, which made the detailed routing nearly a
-whole new one. The script now holds the tree's cells and keeps the wires
-of cells that only changed threshold; that form has not been run.
+whole new one. The script as committed holds the tree's cells, keeps the
+wires of cells that only changed threshold and splits long nets for their
+far loads; that form has not been run.
 
 The remaining misses pass through two long nets of the conflict table
 (a BUFx10 driving 23 loads up to 65 um away, and a net of 76 loads, each
