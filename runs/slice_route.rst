@@ -258,3 +258,15 @@ through ``hdr_rwd_valid`` into the enables of the input stage's split
 clock gates (-32.7 ps in the flow's report). That port drives gates 95 to
 114 um from the west edge whose setup is 67 ps and whose clock arrives
 about 60 ps before the flops'; no sizing or buffering move closed it.
+
+A second round (``slice_eco_2``) with that form was started three times
+and did not reach the end of detailed routing: the top's detailed routing
+held 41 to 43 GB at the same time, and the partition's runs were stopped to
+leave it the memory. Its repair on the first start, with placement
+estimates on the changed nets, ended at -11.8 ps (22 endpoints under the
+20 ps margin, from 1,709) with hold at +10.0 ps after 60 hold buffers. The
+script also keeps a faster gate on a failing enable only while the
+partition's latency table stays within 0.5 ps; that closed one of the
+three ``hdr_rwd_valid`` enables (-11.1 to +7.9 ps), while the one that
+holds the earliest flops stays at -13.7 ps. These are estimates, not
+routed figures.

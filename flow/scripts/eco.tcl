@@ -74,14 +74,10 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.10
 
 # ------------------------------------------------------------------------------
-# Setup and hold repair
+# Repair settings
 # ------------------------------------------------------------------------------
-# On a routed database repair_timing builds its buffer trees from global
-# routes, and it stopped with RSZ-0074 where a resized driver's pin had left
-# its route. The repair is therefore run as on a placed design: the nets it
-# changes are estimated from placement, and the others keep their extracted
-# parasitics. The estimate read 15 to 18 ps short of the routed wire on a
-# 23-load net, so setup is repaired to a margin above that.
+# The placement estimate of a changed net read 15 to 18 ps short of its
+# routed wire on a 23-load net, so setup is repaired to a margin above that.
 set setup_margin 20
 set hold_margin  10
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
@@ -91,6 +87,145 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
+# ------------------------------------------------------------------------------
+# Clock gates with a failing enable
+# ------------------------------------------------------------------------------
+# The RwD input gates sit 95 to 114 um from the port that drives their
+# enable, and a stronger enable driver lost 5 ps to its own input load. A
+# gate one threshold faster gained 18 ps of enable slack at SS, and its root
+# buffer one threshold slower gives back most of the delay that the gate
+# loses. The pair is swapped where the gated branch's latency moves by no
+# more than the tolerance below and the branch stays inside the latency
+# table's range, which the top's tree was built to. Both cells keep their
+# outlines and their wires.
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+set gate_tolerance 5.0
+if {[info exists ::env(ECO_GATE_TOLERANCE)]} {
+  set gate_tolerance $::env(ECO_GATE_TOLERANCE)
+}
+
+proc other_vt {master step} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+# Clock sinks behind a gate, through its branch's buffers
+proc gated_sinks {gate} {
+  set sinks {}
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction==input"]
+  while {[llength $pins]} {
+    set next {}
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          lappend next {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+        }
+      } else {
+        lappend sinks $pin
+      }
+    }
+    set pins $next
+  }
+  return $sinks
+}
+
+proc pin_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+set table_pins [concat [flop_clock_pins] [clock_pins_of fakeregfile* wclk] [clock_pins_of fakeregfile* rclk]]
+set table [lsort -real [pin_arrivals $table_pins]]
+set earliest [expr {[lindex $table 0] - 0.5}]
+set latest   [expr {[lindex $table end] + 0.5}]
+
+set gate_swaps {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
+  set name [get_full_name $gate]
+  set enable [get_pins -quiet $name/ENA]
+  set slack [get_property $enable slack_max]
+  if {![string is double -strict $slack] || $slack >= 0} {
+    continue
+  }
+  set faster [other_vt [get_property $gate ref_name] -1]
+  set roots {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction==input"] {
+    set root [get_cells -of_objects $pin]
+    set slower [other_vt [get_property $root ref_name] 1]
+    if {![string match BUF* [get_property $root ref_name]] || $slower eq ""} {
+      set roots {}
+      break
+    }
+    lappend roots [list $root [get_property $root ref_name] $slower]
+  }
+  if {$faster eq "" || ![llength $roots]} {
+    continue
+  }
+
+  set sinks [gated_sinks $name]
+  set before [pin_arrivals $sinks]
+  set master [get_property $gate ref_name]
+  replace_cell $gate [lindex [get_lib_cells $faster] 0]
+  foreach entry $roots {
+    replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 2]] 0]
+  }
+  set after [pin_arrivals $sinks]
+  set shift 0.0
+  foreach early $before late $after {
+    if {abs($late - $early) > abs($shift)} {
+      set shift [expr {$late - $early}]
+    }
+  }
+  set after [lsort -real $after]
+  set inside [expr {[lindex $after 0] >= $earliest && [lindex $after end] <= $latest}]
+  set new_slack [get_property $enable slack_max]
+  set line [format "%-36s enable %.1f -> %.1f ps, branch %+.1f ps" $name $slack $new_slack $shift]
+  if {$new_slack <= $slack || abs($shift) > $gate_tolerance || !$inside} {
+    replace_cell $gate [lindex [get_lib_cells $master] 0]
+    foreach entry $roots {
+      replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 1]] 0]
+    }
+    if {!$inside} {
+      append line ", outside the latency table"
+    }
+    puts "gate kept: $line"
+  } else {
+    puts "gate swapped: $line"
+    lappend gate_swaps $line
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree held
+# ------------------------------------------------------------------------------
+# The clock tree keeps its cells. A repair without this swapped four of its
+# buffers to SLVT, which moved the clock gates 16 ps earlier and changed the
+# partition's latency table.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)(clkbuf_|delaybuf_|clkload|macro_clock_buffer_)} [$inst getName]]
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend clock_cells $inst
+  }
+}
+
+# On a routed database repair_timing builds its buffer trees from global
+# routes, and it stopped with RSZ-0074 where a resized driver's pin had left
+# its route. The edits are therefore made as on a placed design: the nets
+# they change are estimated from placement, and the others keep their
+# extracted parasitics.
 global_route -start_incremental
 
 rename design_is_routed routed_design_check
@@ -99,6 +234,155 @@ proc design_is_routed {args} {
 }
 est::set_parasitics_src placement
 
+# ------------------------------------------------------------------------------
+# Long nets of many loads
+# ------------------------------------------------------------------------------
+# Placement left single buffers driving loads across the conflict table (a
+# BUFx10 at x = 6 um with 23 loads out to 65 um, another with 76 loads), and
+# 70 to 77 ps of their wire stood in the worst paths. A failing net with many
+# loads over a wide box gets a buffer for each group of its far loads, placed
+# at the group's centre, and the repair below sizes them.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc sta_pin {iterm} {
+  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Groups of points {iterm x y} around count centres, seeded farthest first
+proc cluster_loads {points count} {
+  set seeds [list [lrange [lindex $points 0] 1 2]]
+  while {[llength $seeds] < $count} {
+    set best -1
+    foreach point $points {
+      lassign $point iterm x y
+      set near 1e18
+      foreach seed $seeds {
+        lassign $seed sx sy
+        set near [expr {min($near, abs($x - $sx) + abs($y - $sy))}]
+      }
+      if {$near > $best} {
+        set best $near
+        set far [list $x $y]
+      }
+    }
+    lappend seeds $far
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set pick 0
+      set near 1e18
+      set index 0
+      foreach seed $seeds {
+        lassign $seed sx sy
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance < $near} {
+          set near $distance
+          set pick $index
+        }
+        incr index
+      }
+      lset groups $pick [concat [lindex $groups $pick] [list $point]]
+    }
+    set seeds {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      set size [expr {max([llength $group], 1)}]
+      lappend seeds [list [expr {$sx / $size}] [expr {$sy / $size}]]
+    }
+  }
+  return [list $groups $seeds]
+}
+
+set split_loads  20
+set split_span   40
+set split_reach  15
+set split_group  12
+set split_buffer BUFx6f_ASAP7_75t_L
+
+set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] < $split_loads || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span < $split_span} {
+    continue
+  }
+  set slack [get_property [sta_pin $driver] slack_max]
+  if {![string is double -strict $slack] || $slack >= 0} {
+    continue
+  }
+
+  lassign [pin_location $driver] dx dy
+  set far {}
+  foreach iterm $loads x $xs y $ys {
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $split_reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far] < 2} {
+    continue
+  }
+  set name [$net getName]
+  lassign [cluster_loads $far [expr {int(ceil([llength $far] / double($split_group)))}]] groups seeds
+  set buffers 0
+  foreach group $groups seed $seeds {
+    if {[llength $group] < 2} {
+      continue
+    }
+    set pins {}
+    foreach point $group {
+      lappend pins [sta_pin [lindex $point 0]]
+    }
+    lassign $seed sx sy
+    insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $split_buffer \
+      -buffer_name split_buffer -net_name split_net \
+      -location [list [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
+    incr buffers
+  }
+  set line [format "%-24s %3d loads over %3.0f um, %.1f ps, %d far, %d buffers" \
+    $name [llength $loads] $span $slack [llength $far] $buffers]
+  puts "split: $line"
+  lappend split_nets $line
+}
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair
+# ------------------------------------------------------------------------------
 # The enable of the RwD input clock gates comes from a port with little
 # left of its budget, and the repair found no move on it in 150 passes, so
 # each endpoint gets a bounded number of passes.
@@ -108,6 +392,10 @@ repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
 
 rename design_is_routed {}
 rename routed_design_check design_is_routed
+
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -191,6 +479,32 @@ foreach net [$block getNets] {
 
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
+set out [open $reports/8_eco_changes.txt w]
+puts $out [format "%-26s %d" "cells added" $added]
+puts $out [format "%-26s %d" "cells removed" $removed]
+puts $out [format "%-26s %d" "cells resized" $resized]
+puts $out [format "%-26s %d" "cells swapped to other Vt" $swapped]
+puts $out [format "%-26s %d" "cells moved" $moved]
+puts $out [format "%-26s %d" "nets rerouted" $rerouted]
+puts $out ""
+puts $out "Clock gates swapped"
+foreach line $gate_swaps {
+  puts $out "  $line"
+}
+puts $out "Nets split"
+foreach line $split_nets {
+  puts $out "  $line"
+}
+close $out
+
+# Timing before detailed routing, with changed nets estimated from placement
+report_stage_timing $reports/8_eco_grt.rpt
+report_worst_slack -min -digits 1 >> $reports/8_eco_grt.rpt
+
+# The detailed route of the whole block needs 8 to 13 GB, and a run stopped
+# there can start again from this database and its guides.
+write_db $results/8_eco_grt.odb
+
 # ------------------------------------------------------------------------------
 # Detailed routing and antennas
 # ------------------------------------------------------------------------------
@@ -243,13 +557,3 @@ read_corner_spef $corners $results/8_route.spef
 report_stage_timing $reports/8_route.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/8_route.rpt
 report_stage_summary $reports/8_route_summary.txt [expr {[clock seconds] - $started}]
-
-set out [open $reports/8_eco_changes.txt w]
-puts $out [format "%-26s %d" "cells added" $added]
-puts $out [format "%-26s %d" "cells removed" $removed]
-puts $out [format "%-26s %d" "cells resized" $resized]
-puts $out [format "%-26s %d" "cells swapped to other Vt" $swapped]
-puts $out [format "%-26s %d" "cells moved" $moved]
-puts $out [format "%-26s %d" "nets rerouted" $rerouted]
-puts $out [format "%-26s %.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-close $out
