@@ -260,9 +260,9 @@ clock gates (-32.7 ps in the flow's report). That port drives gates 95 to
 about 60 ps before the flops'; no sizing or buffering move closed it.
 
 A second round (``slice_eco_2``) with that form was started three times
-and did not reach the end of detailed routing: the top's detailed routing
-held 41 to 43 GB at the same time, and the partition's runs were stopped to
-leave it the memory. Its repair on the first start, with placement
+and did not reach the end of detailed routing. The top's detailed routing
+held 41 to 43 GB at the same time, and two starts were stopped to leave it
+the memory; the third was stopped to correct the script. Its repair on the first start, with placement
 estimates on the changed nets, ended at -11.8 ps (22 endpoints under the
 20 ps margin, from 1,709) with hold at +10.0 ps after 60 hold buffers. The
 script also keeps a faster gate on a failing enable only while the
