@@ -184,9 +184,12 @@ of the top had not ended, so this record has no routed figures.
 The following changes follow from the paths and reports above. None of
 them has been run yet.
 
-* The write-bus stage's control (the lane selects and the valid registers
-  of the memory-controller ports) is placed at the east edge, where the
-  readies enter, in a region of its own.
+* The write-bus stage's control is placed where the readies enter, in a
+  region of its own. In ``top_cts_8`` its select and valid registers stand
+  at about (60, 65) um in the south-west, beside the line registers of
+  bits 256 to 511, while ``mc0_rwd_ready`` enters at about (251, 300) um,
+  so that path crosses about 420 um of the die. The eight lane selects
+  stand at 19 to 360 um in y, with their lanes in the corridors.
 * The placement's repair does not clone clock gates, and the tree's
   branches of the write-bus lanes are built after the lanes are placed at
   the corridors, so that the lane registers are not clocked 290 ps after
