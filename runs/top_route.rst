@@ -194,7 +194,9 @@ them has been run yet.
   branches of the write-bus lanes are built after the lanes are placed at
   the corridors, so that the lane registers are not clocked 290 ps after
   the line registers that feed them.
-* A root buffer stands at the ``clk`` pin. The port now drives a long wire
-  (115 ps at SS), which alone puts the tree over its 600 ps limit.
+* A root buffer stands at the ``clk`` pin. The tree builder put its root
+  buffer at (128.3, 191.4) um, at the mouth of the channel between slices
+  1 and 2, so the port's modelled BUFx2 drives 128 um of wire (115 ps at
+  SS), which alone puts the tree over its 600 ps limit.
 * Hold is repaired after routing, on the extracted parasitics, by the ECO
   stage (``eco.tcl``), as setup is.
