@@ -23,7 +23,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose
+# No gate cloning: at the top it cloned a write-bus lane's clock gate
+# (top_place_7), and the tree clocked the clone's lane 290 ps late.
+repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 check_placement -verbose

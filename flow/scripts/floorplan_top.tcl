@@ -36,6 +36,7 @@ set west_area [expr {(($cell_area + $scan_area) * $routed_growth + $pool_area) /
 # tracks of both levels in line.
 set grid        0.192
 set channel     12.0
+set halo        2.0
 set slice_pitch [snap_down [expr {$slice_height + $channel}] $grid]
 set stack       [expr {3 * $slice_pitch + $slice_height}]
 
@@ -145,10 +146,13 @@ place_edge_pins $ce_pins east [expr {$ce_middle - $ce_half}] [expr {$ce_middle +
 # side (banks 0 to 3 hold bits 0 to 255 and stand in the north), since bits
 # sent to the far corridor crossed the partitions on M7 and overflowed
 # there (top_grt_5).
-set north_bits [ports_matching {mc_wdata_slice*}]
+# The slice code of a line travels in the top lane (lane 7, with bits 462 to
+# 511), so its pins go south with that lane's bits (top_place_7: -59.3 ps
+# from the lane in the south corridor to pins in the north).
+set north_bits {}
+set south_bits [ports_matching {mc_wdata_slice*}]
 set data_bits  [lsearch -all -inline -not [ports_matching {mc_wdata*}] mc_wdata_slice*]
 set line_half  [expr {[llength $data_bits] / 2}]
-set south_bits {}
 foreach name $data_bits {
   regexp {\[(\d+)\]$} $name -> bit
   if {$bit < $line_half} {
@@ -167,11 +171,48 @@ place_edge_pins $south_bits east \
 # ------------------------------------------------------------------------------
 # Taps and keep-outs
 # ------------------------------------------------------------------------------
-set halo 2.0
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master  TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
+
+# ------------------------------------------------------------------------------
+# Anchors for the handshake registers
+# ------------------------------------------------------------------------------
+# The memory controllers' write readies enter in front of each partition and
+# must reach, in the same cycle, the write bus's valid registers, its release
+# strobes and the select copy of each of its eight lanes, whose lanes end at
+# the pins at the east end of both corridors. Placement left these registers
+# in the south-west, next to the write-bus queue, which cost up to -114.2 ps
+# (top_place_7). The valid registers, strobes and select stand in the east
+# strip at the middle of the edge, and the lane selects at the east end of
+# their corridor, so no ready crosses more than half the edge and then one
+# corridor's height. Each is fixed on a site, spaced for the scan flop that
+# replaces it.
+set flop SDFHx1_ASAP7_75t_L
+set slice_east  [expr {$slice_x + $slice_width}]
+set fence_x0    [expr {$slice_east + $halo + 0.2}]
+set fence_x1    [expr {$core_x1 - 1.0}]
+anchor_instances $block wbus_handshake \
+  [list $fence_x0 [expr {$ce_middle - 8.0}] $fence_x1 [expr {$ce_middle + 8.0}]] \
+  {u_wbus/select* u_wbus/mc_rwd_valid* u_wbus/write_left*} $flop
+set lane_x0 [expr {$slice_east - 20.0}]
+anchor_instances $block wbus_lanes_north \
+  [list $lane_x0 [expr {$stack_north + $halo + 0.5}] $fence_x1 [expr {$stack_north + $halo + 6.5}]] \
+  {u_wbus/g_lane*0*.lane_select* u_wbus/g_lane*1*.lane_select* u_wbus/g_lane*2*.lane_select* u_wbus/g_lane*3*.lane_select*} $flop
+anchor_instances $block wbus_lanes_south \
+  [list $lane_x0 [expr {$stack_south - $halo - 6.5}] $fence_x1 [expr {$stack_south - $halo - 0.5}]] \
+  {u_wbus/g_lane*4*.lane_select* u_wbus/g_lane*5*.lane_select* u_wbus/g_lane*6*.lane_select* u_wbus/g_lane*7*.lane_select*} $flop
+
+# The BIConflict output pair and its select drive the CE pins at the mouth
+# of the channel between slices 1 and 2 after their output mux; from the
+# west column the mux's wires cost up to -67.9 ps (top_place_7). They stand
+# at the east end of that channel, and take a full cycle to get there.
+set channel_y0 [expr {$slice_top - 2 * $slice_pitch + $slice_height + $halo + 0.2}]
+set channel_y1 [expr {$slice_top - $slice_pitch - $halo - 0.2}]
+anchor_instances $block ce_output \
+  [list [expr {$slice_east - 45.0}] $channel_y0 $slice_east $channel_y1] \
+  {u_conflict_ingress/u_first/q* u_conflict_ingress/u_second/q* u_conflict_ingress/out_select* u_conflict_ingress/ce_conflict_valid*} $flop
 
 report_outline $block $reports/2_floorplan.txt
 

@@ -147,3 +147,87 @@ proc report_outline {block file} {
   }
   close $out
 }
+
+# Anchor the instances matching a list of patterns in a box (um): each
+# takes the next free site, row by row from the box's south-west corner,
+# spaced by the width of the given master (the scan flop that replaces a
+# plain one keeps its origin), and is fixed there. Placement and repair then
+# build the logic around them. Each pattern must match. Regions were tried
+# first: with four exclusive regions the global placer ended 47% longer in
+# wire (top_x1).
+proc anchor_instances {block name box patterns width_master} {
+  set db  [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set width [[$db findMaster $width_master] getWidth]
+
+  set members {}
+  foreach pattern $patterns {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        incr matched
+      }
+    }
+    if {!$matched} {
+      error "anchor $name: no instance matches $pattern"
+    }
+  }
+
+  # Cells already placed in the box, such as taps
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set b [$inst getBBox]
+      if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+        lappend occupied [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      }
+    }
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set b [$row getBBox]
+    if {[$b yMin] >= $y0 && [$b yMax] <= $y1} {
+      lappend rows [list [$b yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+
+  set placed 0
+  foreach entry $rows {
+    lassign $entry y row
+    set site   [[$row getSite] getWidth]
+    set height [[$row getBBox] dy]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + int(ceil(double($x0 - $origin) / $site)) * $site}]
+    while {$placed < [llength $members] && $x + $width <= $x1} {
+      set free 1
+      foreach box $occupied {
+        lassign $box bx0 by0 bx1 by1
+        if {$x + $width > $bx0 && $x < $bx1 && $y + $height > $by0 && $y < $by1} {
+          set free 0
+          set x [expr {$origin + int(ceil(double($bx1 - $origin) / $site)) * $site}]
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set inst [lindex $members $placed]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend occupied [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      incr placed
+      set x [expr {$x + $width}]
+    }
+  }
+  if {$placed < [llength $members]} {
+    error "anchor $name: [llength $members] instances, room for $placed"
+  }
+  puts [format "anchor %s: %d instances in (%.2f %.2f) (%.2f %.2f)" $name $placed \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  return $placed
+}

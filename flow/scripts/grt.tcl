@@ -48,7 +48,9 @@ report_stage_timing $reports/7_grt_before_repair.rpt
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose
+  # No gate cloning: at the top it cloned a write-bus lane's clock gate
+  # (top_place_7), and the tree clocked the clone's lane 290 ps late.
+  repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose -skip_gate_cloning
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_grt_congestion_repair.rpt
 }

@@ -50,7 +50,9 @@ if {$slvt > 0.25 * $cells} {
 # the clock gates' early edge and the derate on the clock paths), and repair
 # after the tree is slow, so the repair here keeps a margin for it.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN)
+# No gate cloning: at the top it cloned a write-bus lane's clock gate
+# (top_place_7), and the tree clocked the clone's lane 290 ps late.
+repair_timing -setup -repair_tns $::env(REPAIR_TNS) -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning
 
 # ------------------------------------------------------------------------------
 # Legalization

@@ -31,8 +31,13 @@ detailed_route \
   -verbose 1
 
 # Antenna repair reroutes the nets it touches
+# ANTENNA_ROUNDS bounds the repair rounds, each with its own detailed routing.
+set antenna_rounds 3
+if {[info exists ::env(ANTENNA_ROUNDS)]} {
+  set antenna_rounds $::env(ANTENNA_ROUNDS)
+}
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $antenna_rounds} {
   repair_antennas
   detailed_route \
     -output_drc $reports/8_route_drc.rpt \

@@ -29,8 +29,17 @@ foreach inst $plain_flops {
   foreach term {CLK D QN} {
     dict set nets $term [[$inst findITerm $term] getNet]
   }
+  # A flop that the floorplan fixed keeps its site
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
+  lassign [$inst getLocation] x y
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
+  if {$status in {FIRM LOCKED}} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
   dict for {term net} $nets {
     if {$net ne "NULL"} {
       [$inst findITerm $term] connect $net
