@@ -42,3 +42,5 @@ top_place_7,2026-12-21,c4a276d with the flow of ab5bf37,dmx_top,place,-114.2,-51
 top_cts_8,2026-12-21,c4a276d with the flow of ab5bf37,dmx_top,clock tree,-129.4,-63955.6,,,,15482.0,96905,65.9,flops 480.5-653.1 ps; register files 538.8-621.0 ps; partition pins 329.3-342.1 ps; after the repair that follows the tree
 top_route_1,2026-12-21,c4a276d with the flow of b08612c,dmx_top,global route,-285.4,-86130.0,-249.0,129,,15482.0,96905,65.9,M3 overflow only (was 25280); repair after global routing stopped with GRT-0232 and is skipped; hold repair stopped after 25 minutes (9159 endpoints at FF); detailed routing started from the global routes
 slice_eco_1,2026-12-21,first form of eco.tcl on the layout of slice_route_2,dmx_slice,route (ECO),-29.6,-1021.2,2.4,,0,,,,own session per corner and mode; 165 cells added; four clock-tree buffers swapped to SLVT moved the earliest flop by 16.3 ps; not used further
+top_x1,2026-12-21,c4a276d with exclusive regions (flow of 4af57e0 before its anchors),dmx_top,global place,-859.9,-548268.1,,,,,,,four regions made global placement 47% longer in wire (1.59 m); stopped in repair
+top_place_8,2026-12-21,c4a276d with the flow of 4af57e0,dmx_top,place,-22.5,-111.7,,,,13992.2,92326,64.3,handshake registers fixed on sites at the east edge and the corridors' ends; slice code pins south; no gate cloning; 46 minutes on four threads

@@ -195,3 +195,51 @@ worst path is now ``mc0_rwd_ready`` into the write-bus stage's lane
 selects (-114.2 ps). The ready enters on the east edge in front of
 slice 0, and the lanes it controls stand in both corridors and are driven
 from logic in the west column, so the path crosses the die twice.
+
+10 Runs top_x1 and top_place_8
+==============================
+
+Both runs placed the netlist of ``top_place_7`` (commit c4a276d) with the
+flow of commit 4af57e0 (``top_x1`` with regions in place of its fixed
+sites), on four threads beside the top's detailed routing. Three changes follow from the paths of ``top_place_7``:
+
+* The registers that a ready must reach in the cycle are placed by the
+  floorplan: the write bus's valid registers, release strobes and select
+  in the east strip at the middle of the edge, between the four
+  controllers' readies, and the select copies of lanes 0 to 3 and 4 to 7
+  at the east end of the north and south corridors, where their lanes'
+  pins stand. The BIConflict output pair, its select and its valid
+  register stand at the east end of the channel between slices 1 and 2,
+  in front of the CE pins (up to -67.9 ps in ``top_place_7``).
+* The slice code of a line travels in lane 7, so its two pins moved from
+  the north corridor to the south one (-59.3 ps in ``top_place_7``).
+* The repair no longer clones gates: in ``top_place_7`` it had cloned a
+  write-bus lane's clock gate, whose clone the tree then clocked 290 ps
+  late (``runs/top_route.rst``, section 4).
+
+Run ``top_x1`` held the registers in four exclusive regions. Global
+placement then reached a half-perimeter wire length of 1.59 m against
+1.08 m in ``top_place_7`` and a congestion estimate of 3.16 at its start,
+and stood at -859.9 ps before repair; it was stopped in the repair. Run
+``top_place_8`` fixes the same registers on sites instead (the scan swap
+keeps a fixed flop's site), and lets the placer build the logic around
+them. The stage took 46 minutes on four threads; the placer's congestion
+estimate ended at 1.22. Before repair 1,477 endpoints failed, down to
+-344.2 ps; the repair left 115:
+
+.. code-block:: text
+
+   standard cells             92326
+   scan flops                 15129
+   utilization                64.3 %
+   SLVT share of cells        1.2 %
+   worst setup slack, SS      -22.5 ps
+   total negative slack, SS   -111.7 ps
+
+This meets the placed target of -44 ps (5% of the period). The worst
+paths are ``mc3_rwd_ready`` into the write bus's valid registers
+(-22.5 ps) and lane 3's select into ``mc_wdata[256]`` to ``[262]``
+(-10.1 ps): lane 3 carries bits 198 to 263, so eight of its bits leave by
+the south corridor while its select stands in the north one. The picture
+``doc/images/dmx_top_place.png`` is this placement. It has no clock tree or
+routing yet; the routed top of ``runs/top_route.rst`` is ``top_place_7``.

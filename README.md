@@ -14,7 +14,7 @@ a top level (`dmx_top`) with four hardened partitions (`dmx_slice`).
 The picture shows the routed partition (run `slice_route_2`): the conflict
 table and edge registers fill the west, the four queue SRAMs stand in the
 east half with their pins facing their logic, and the BIRsp queue sits north
-of the centre. The placed top (`top_place_6`) is in
+of the centre. The placed top (`top_place_8`) is in
 [doc/images/dmx_top_place.png](doc/images/dmx_top_place.png). The pictures
 in `doc/images` are made by `make images` from the placed and routed
 databases.
@@ -49,7 +49,7 @@ that gave it.
 | Partition cells | about 22,000 | 32,370 routed | `slice_route_2` | c4a276d netlist |
 | Top logic cells | at most 48,000 | 69,988 at synthesis by the sign-off count; 94,149 placed with taps and buffers (open) | `top_place_6` | 6e92215, c4a276d |
 | Partition WNS at SS | met routed | -55.2 ps by sign-off, TNS -15.27 ns (open; the flow's +59.8 ps came from a report without the SPEF read back, now fixed) | `slice_route_2` | 353bef1 grid |
-| Top placed WNS at SS | at least -44 ps | -114.2 ps, TNS -5.18 ns (open: `mcN_rwd_ready` into the write-bus lanes) | `top_place_7` | ab5bf37 flow |
+| Top placed WNS at SS | at least -44 ps | -22.5 ps, TNS -0.11 ns (met; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_8` | 4af57e0 flow |
 | Top WNS at SS, global routes | met | -285.4 ps, no repair there (open: `mcN_rwd_ready` into the write-bus lanes) | `top_route_1` | b08612c flow |
 | Top overflow after global routing | none | 129 tracks on M3 | `top_route_1` | ab5bf37 floorplan |
 | Partition utilization | 54%, within one point | 52.9% routed (open) | `slice_route_2` | |
