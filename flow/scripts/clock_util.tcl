@@ -198,7 +198,7 @@ proc drive_macro_clock_pins {block held partition_latency} {
 
 proc add_clock_feed {block buffer master index} {
   set feed [odb::dbInst_create $block $master "macro_clock_feed_$index"]
-  set feed_net [odb::dbNet_create $block "macro_clock_feed_$index"]
+  set feed_net [odb::dbNet_create $block "macro_clock_feed_net_$index"]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
   set input [$buffer findITerm A]

@@ -26,6 +26,30 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+# Verilog gives instances and nets one name space, so a net that bears an
+# instance's name stops the netlist readers. The clock feeds of clock_util.tcl
+# had such names up to commit 91775cb (top_route_1).
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    set new_name "${name}_net"
+    if {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+      error "no free name for net $name"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that bore an instance's name"
+
+# ------------------------------------------------------------------------------
 # Final database
 # ------------------------------------------------------------------------------
 # Extraction drops the router's patch shapes from the wires, so the database,
