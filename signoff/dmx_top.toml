@@ -57,6 +57,30 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" 
 model = ["rtl/models/fakeregfile_32x46.v"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Register addresses are word addresses with bits 1:0 ignored, and no
+# writable field lies above bit 7 (Interface Specification, sections 2 and
+# 6), so the register block reads neither.
+[[allow]]
+what   = "unread_input"
+names  = ["ce_cfg_req_addr[0]", "ce_cfg_req_addr[1]",
+          "ce_cfg_req_wdata[8]", "ce_cfg_req_wdata[9]",
+          "ce_cfg_req_wdata[10]", "ce_cfg_req_wdata[11]",
+          "ce_cfg_req_wdata[12]", "ce_cfg_req_wdata[13]",
+          "ce_cfg_req_wdata[14]", "ce_cfg_req_wdata[15]",
+          "ce_cfg_req_wdata[16]", "ce_cfg_req_wdata[17]",
+          "ce_cfg_req_wdata[18]", "ce_cfg_req_wdata[19]",
+          "ce_cfg_req_wdata[20]", "ce_cfg_req_wdata[21]",
+          "ce_cfg_req_wdata[22]", "ce_cfg_req_wdata[23]",
+          "ce_cfg_req_wdata[24]", "ce_cfg_req_wdata[25]",
+          "ce_cfg_req_wdata[26]", "ce_cfg_req_wdata[27]",
+          "ce_cfg_req_wdata[28]", "ce_cfg_req_wdata[29]",
+          "ce_cfg_req_wdata[30]", "ce_cfg_req_wdata[31]"]
+reason = "byte-offset bits of the register address and write data above the writable fields, which the Interface Specification sections 2 and 6 ignore"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
