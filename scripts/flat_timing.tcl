@@ -207,12 +207,21 @@ foreach line [lrange $lines [expr {$index + 1}] end] {
   if {$name eq "" || [string match Found* $name]} {
     break
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {![llength $net] && [llength [get_ports -quiet $name]]} {
+  # A driver pin without a net (a dummy load's output) drives nothing; a
+  # name that is neither a pin nor a port counts as unannotated.
+  set net {}
+  set loads 1
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    set net [get_nets -quiet -of_objects $pins]
+    if {![llength $net] || $net eq "NULL"} {
+      set net {}
+      set loads 0
+    }
+  } elseif {[llength [get_ports -quiet $name]]} {
     set net [get_nets -quiet $name]
   }
-  set loads 1
-  if {[llength $net]} {
+  if {[llength $net] == 1} {
     sta::redirect_string_begin
     report_net [get_full_name $net]
     regexp {Number of loads: (\d+)} [sta::redirect_string_end] -> loads
