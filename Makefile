@@ -78,7 +78,7 @@ signoff: views
 # Pictures for the documents, made from the placed pictures of each level
 # ------------------------------------------------------------------------------
 .PHONY: images
-images: doc/images/dmx_slice_place.png doc/images/dmx_top_place.png doc/images/dmx_slice_route.png
+images: doc/images/dmx_slice_place.png doc/images/dmx_top_place.png doc/images/dmx_slice_route.png doc/images/dmx_top_route.png
 
 doc/images/%_route.png: build/%/8_route.png
 	@mkdir -p doc/images

@@ -44,3 +44,6 @@ top_route_1,2026-12-21,c4a276d with the flow of b08612c,dmx_top,global route,-28
 slice_eco_1,2026-12-21,first form of eco.tcl on the layout of slice_route_2,dmx_slice,route (ECO),-29.6,-1021.2,2.4,,0,,,,own session per corner and mode; 165 cells added; four clock-tree buffers swapped to SLVT moved the earliest flop by 16.3 ps; not used further
 top_x1,2026-12-21,c4a276d with exclusive regions (flow of 4af57e0 before its anchors),dmx_top,global place,-859.9,-548268.1,,,,,,,four regions made global placement 47% longer in wire (1.59 m); stopped in repair
 top_place_8,2026-12-21,c4a276d with the flow of 4af57e0,dmx_top,place,-22.5,-111.7,,,,13992.2,92326,64.3,handshake registers fixed on sites at the east edge and the corridors' ends; slice code pins south; no gate cloning; 46 minutes on four threads
+top_cts_9,2026-12-21,c4a276d with the flow of 4af57e0,dmx_top,clock tree,-143.9,-91811.5,,,,15314.9,96400,65.7,tree of top_place_8 on four threads; flops 523.3-731.7 ps; register files 583.3-688.2 ps; partition pins 340.6-356.6 ps; worst paths from the release strobes at the east edge into the write-bus queue's clock gates
+top_route_2,2026-12-21,c4a276d with the flow of 4af57e0 (global routes of top_route_1; names fixed by 44556fb),dmx_top,route,-198.1,-83381.7,,,39,15482.0,96905,65.9,detailed routing in seven passes (63826 to 39 violations; 12 shorts) in 2 h 59 min on eleven threads; 43.1 GB peak; no antenna violation; GDS 261 MB
+top_signoff_1,2026-12-21,44556fb (layout of top_route_2),dmx_top,sign-off,-198.1,,-144.6,,121,,,,SIGNOFF FAIL: slack; clocks (port skew 130.2 ps); electrical slew; ir 7.84% VDD 9.85% VSS; lvs 8 shorts; drc 121 markers; macros LEF pins; rtl; structure (26 unread inputs now allowed); bench gatesim equiv mutants coverage sdc constrained crossings power pass

@@ -243,3 +243,16 @@ paths are ``mc3_rwd_ready`` into the write bus's valid registers
 the south corridor while its select stands in the north one. The picture
 ``doc/images/dmx_top_place.png`` is this placement. It has no clock tree or
 routing yet; the routed top of ``runs/top_route.rst`` is ``top_place_7``.
+
+The tree of this placement (``top_cts_9``, four threads) reached the
+top's flops at 523.3 to 731.7 ps (mean 597.6 ps), the register files at
+583.3 to 688.2 ps, the clock gates at 433.7 to 540.7 ps and the partition
+pins at 340.6 to 356.6 ps, against 480.5 to 653.1 ps for the flops in
+``top_cts_8``. After the repair that follows the tree the slack at SS was
+-143.9 ps (TNS -91.8 ns). The worst paths run from the release strobes,
+now at the east edge and clocked late, into the clock gates of the
+write-bus queue in the south-west, whose clock arrives early; the next
+worst from lane 4's select into ``mc_wdata``. The tree, whose root stands
+at the ``clk`` pin on the west edge, is the open item of this placement:
+the fixed registers at the east edge need their clock no later than the
+rest.

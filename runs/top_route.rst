@@ -174,15 +174,148 @@ end-of-line keep-outs, in 37.5 GB of memory:
    Short                0   4613    229   2168     64   1070     61    936
    eolKeepOut           0  24861      0   3932      0   2422      0    522
 
-The second pass stood at 30,422 violations at 70% when this record was
-committed. The routing, its final stage, the GDS and the whole sign-off run
-of the top had not ended, so this record has no routed figures.
+That routing was stopped with the session at 50% of its third pass; it
+was run again as ``top_route_2`` (section 5).
 
-5 Next Steps
+5 Run top_route_2
+=================
+
+Run ``top_route_2`` routed the global routes of ``top_route_1`` in detail
+again, on eleven threads, with six passes and one round of antenna repair
+(flow of commit 4af57e0; ``ROUTE_ITERATIONS=6 ANTENNA_ROUNDS=1``). The
+passes were deterministic: the first two again left 63,826 and 20,981
+violations. The third left 18,424, and the fourth, whose search window is
+wider, fell to 1,214; the last three left 98, 44 and 39:
+
+.. code-block:: text
+
+   pass         1       2       3       4      5      6      7
+   violations   63,826  20,981  18,424  1,214  98     44     39
+   minutes      41      50      38      21     5      4      3
+
+   Viol/Layer          M2     M3     M4     V4     M5     M6
+   CutSpcTbl            0      0      0      2      0      0
+   EOL                  2      0      0      0      1      0
+   Metal Spacing        0      7      0      0      0      0
+   Short                3      5      1      0      0      3
+   eolKeepOut           9      3      0      0      3      0
+
+The routing took 2 hours 59 minutes and up to 43.1 GB. The check found no
+antenna violation (the kit's LEF has no antenna rules), so the repair
+round did not run. The final stage (fill, extraction, SS report with the
+SPEF read back) gave:
+
+.. code-block:: text
+
+   standard cells             96905
+   utilization                65.9 %
+   SLVT share of cells        2.2 %
+   worst setup slack, SS      -198.1 ps
+   total negative slack, SS   -83381.7 ps
+
+The worst paths there run from the CE port's buffer counts into its
+output register pair (``u_ce``). The GDS was streamed from the routed DEF
+(261 MB). The first sign-off run stopped in every netlist check: five clock
+feed buffers of the tree and their nets shared a name
+(``macro_clock_feed_N``), which no Verilog reader accepts. The final stage
+now renames such nets, and the tree's script gives them names of their
+own (commit 44556fb); the final stage, the GDS and the sign-off run were
+then run again on the same routes.
+
+5.1 Sign-off run top_signoff_1
+------------------------------
+
+The whole sign-off run of the routed top (``signoff run
+signoff/dmx_top.toml -j 14 --record``, configuration of commit 44556fb,
+layout of ``top_route_2``, partition views of ``slice_route_2``) is SIGNOFF
+FAIL. Its checks read:
+
+.. code-block:: text
+
+   PASS  lock, placement, design, bench, grid, coverage, crossings, equiv,
+         mutants, gatesim (18 of 18), parasitics, corners, power,
+         exceptions, constrained, sdc
+   OPEN  size         79,385 cells against 48,000 (in signoff/pending)
+   FAIL  structure    26 unread inputs: ce_cfg_req_addr[1:0],
+                      ce_cfg_req_wdata[31:8]
+   FAIL  macros       the partition's LEF differs in pins VDD and VSS
+   FAIL  electrical   548 pins over the slew limit at SS; worst the scan
+                      enable of lane 3's split clock gates, 1.896 ns
+   FAIL  slack        setup -198.1 ps SS, -56.0 ps TT, -9.6 ps FF;
+                      output setup -137.1 ps SS; hold -137.8 ps SS,
+                      -136.4 ps TT, -144.6 ps FF (both modes)
+   FAIL  ir           7.84% VDD, 9.85% VSS at the pool banks (limit 2%)
+   FAIL  lvs          8 shorts
+   FAIL  rtl          4 outputs, 3,725 of 15,045 register next states and
+                      4 partition inputs differ from the RTL
+   FAIL  clocks       port skew 130.2 ps at SS (limit 44.5 ps), clock
+                      slew 257.9 ps at TT (limit 60 ps)
+   FAIL  drc          M4.W.3 118, M5.S.2 2, V4.S.1-2-3 1 markers in 198 of
+                      988 windows
+
+The misses fall in these classes:
+
+* Setup: the CE port's buffer counts into its output register pair
+  (-198.1 ps) and the write-bus lane selects into ``mc_wdata``
+  (-137.1 ps); both are placement classes that ``top_place_8`` moves.
+* Hold and clock skew: the write-bus lane behind the clock gate that the
+  placement's repair cloned, clocked up to 290 ps late, and the scan paths
+  around it. No hold repair ran on this layout (``top_route_1``).
+* Slew: the split copies of that lane's clock gates take ``scan_en``
+  without a buffer of their own.
+* IR drop: the pool banks at the west edge corners, 5 um from the edge,
+  with the M9 sources 50 um apart starting 9.28 um in.
+* Shorts and DRC markers: the router's 39 remaining violations, of which
+  12 shorts, and 121 markers near (221, 204.5) um and (72, 209) um.
+* RTL against netlist: 88 registers of the RTL and 81 of the netlist found
+  no partner (for example ``u_birsp_ingress.held_slot`` against
+  ``held_rwd``), and the write bus's valid outputs and the partitions'
+  ``wbus_taken`` inputs differ. The netlist is that of commit c4a276d,
+  whose RTL differs from the frozen one only in checks that synthesis
+  drops; whether the differences are real or follow from the unmatched
+  registers has not been read yet.
+* Structure: the 26 inputs are ignored by the Interface Specification
+  (sections 2 and 6) and are now allowed with that reason (commit
+  1a73328); not yet run again.
+
+5.2 Own checks on the routed levels
+-----------------------------------
+
+The project's own checks ran on the layouts of ``slice_route_2`` and
+``top_route_2``, the timing checks with the netlists and parasitics of the
+two sign-off runs (``make check-flat check-clocks`` with ``TOP_NETLIST``,
+``SLICE_NETLIST`` and the ``*_SPEF_*`` settings pointed at
+``build/signoff/LEVEL/layout/final.v`` and ``parasitics/CORNER.spef``). The
+flat timing script first stopped on the tree's dummy loads, whose outputs
+have no net; it now counts them as driving nothing (commit 33c8814).
+
+.. code-block:: text
+
+   flat timing      func SS   setup -198.1 ps   hold -137.8 ps
+                    func FF   setup   -8.9 ps   hold -144.6 ps
+                    shift SS                    hold -137.8 ps
+                    shift FF                    hold -144.6 ps
+   clock targets    SS  insertion 508.1 to 756.0 ps, skew 247.9 ps,
+                        partition means 594.9 to 624.4 ps (29.5 ps apart)
+                    FF  insertion 307.4 to 536.0 ps, skew 228.6 ps
+   IR sum           VDD 0.51% + 7.84% = 8.35%, VSS 0.60% + 9.85% = 10.45%
+   floorplan        partition utilization 52.91%; corridors north 23.16 um
+                    and south 22.92 um; channels 12.00 um; no hold buffers
+                    in the top; hold area 1.23%, SLVT 3.94% of both levels
+   scan shift       PASS: 40 chains, 30,649 flops, longest 946, 994 shifts
+   reset, 4-state   PASS: RTL and netlists, three runs each
+
+The flat figures equal the top's own sign-off figures, since the worst
+paths lie in the top. The corridors are wider than the 12 um channel
+limit because they carry the write data to the east pins; whether the
+limit is meant for them is not settled here, and they stand as a miss.
+
+6 Next Steps
 ============
 
-The following changes follow from the paths and reports above. None of
-them has been run yet.
+The following changes follow from the paths and reports above. The first
+two were placed in ``top_place_8`` (``runs/top_place.rst``, section 10),
+which is not yet routed; the others have not been run.
 
 * The write-bus stage's control is placed where the readies enter, in a
   region of its own. In ``top_cts_8`` its select and valid registers stand
@@ -200,3 +333,10 @@ them has been run yet.
   SS), which alone puts the tree over its 600 ps limit.
 * Hold is repaired after routing, on the extracted parasitics, by the ECO
   stage (``eco.tcl``), as setup is.
+* From ``top_signoff_1`` and ``top_cts_9``: the split copies of a clock
+  gate take a buffered scan enable; the pool banks at the west corners
+  get their own feed (9.85% of drop there); the tree reaches the fixed
+  registers at the east edge no later than the rest; the partition's
+  LEF is written again from the layout that the top uses; and the
+  comparison of the top's netlist with its RTL is read register by
+  register before any fix.
