@@ -270,10 +270,15 @@ The misses fall in these classes:
 * RTL against netlist: 88 registers of the RTL and 81 of the netlist found
   no partner (for example ``u_birsp_ingress.held_slot`` against
   ``held_rwd``), and the write bus's valid outputs and the partitions'
-  ``wbus_taken`` inputs differ. The netlist is that of commit c4a276d,
-  whose RTL differs from the frozen one only in checks that synthesis
-  drops; whether the differences are real or follow from the unmatched
-  registers has not been read yet.
+  ``wbus_taken`` inputs differ. The check's list of points names three
+  register groups as different (``u_registers.event_conflict``,
+  ``u_rwd_ingress.head_of[0]``, ``u_wbus.route[0]``), 24 registers as
+  undecided, 3,730 points as unmatched and 169 registers as found on one
+  side only (for example ``u_birsp_ingress.held_rwd`` in the netlist). The
+  netlist is that of commit c4a276d, whose RTL differs from the frozen one
+  only in checks that synthesis drops; whether the three differences are
+  real, and the rest follow from them and from the unmatched registers,
+  has not been read yet.
 * Structure: the 26 inputs are ignored by the Interface Specification
   (sections 2 and 6) and are now allowed with that reason (commit
   1a73328); not yet run again.
