@@ -281,7 +281,8 @@ The misses fall in these classes:
   has not been read yet.
 * Structure: the 26 inputs are ignored by the Interface Specification
   (sections 2 and 6) and are now allowed with that reason (commit
-  1a73328); not yet run again.
+  1a73328). ``signoff run signoff/dmx_top.toml --only structure`` on the
+  same layout then passed (7 of 7 items).
 
 5.2 Own checks on the routed levels
 -----------------------------------

@@ -37,7 +37,7 @@ threads), streamed to GDS and taken through its first whole sign-off run
 -144.6 ps (no hold repair ran on the routed top), clock port skew and
 slew, signal slew, IR drop (9.85%), 8 shorts, 30 router markers, 121 DRC
 markers, the partition's LEF pins, RTL against netlist, and 26 unread
-inputs that are now allowed; bench, gate-level runs, equivalence, mutants, coverage,
+inputs that are now allowed (structure passes when run again alone); bench, gate-level runs, equivalence, mutants, coverage,
 constraints, crossings and power pass. A newer placement of the top
 (`top_place_8`) meets the placed target at -22.5 ps but is not yet routed.
 The RTL is frozen as of commit 11157e2 (Specification, section 16). The run
