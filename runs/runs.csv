@@ -47,3 +47,4 @@ top_place_8,2026-12-21,c4a276d with the flow of 4af57e0,dmx_top,place,-22.5,-111
 top_cts_9,2026-12-21,c4a276d with the flow of 4af57e0,dmx_top,clock tree,-143.9,-91811.5,,,,15314.9,96400,65.7,tree of top_place_8 on four threads; flops 523.3-731.7 ps; register files 583.3-688.2 ps; partition pins 340.6-356.6 ps; worst paths from the release strobes at the east edge into the write-bus queue's clock gates
 top_route_2,2026-12-21,c4a276d with the flow of 4af57e0 (global routes of top_route_1; names fixed by 44556fb),dmx_top,route,-198.1,-83381.7,,,39,15482.0,96905,65.9,detailed routing in seven passes (63826 to 39 violations; 12 shorts) in 2 h 59 min on eleven threads; 43.1 GB peak; no antenna violation; GDS 261 MB
 top_signoff_1,2026-12-21,44556fb (layout of top_route_2),dmx_top,sign-off,-198.1,,-144.6,,121,,,,SIGNOFF FAIL: slack; clocks (port skew 130.2 ps); electrical slew; ir 7.84% VDD 9.85% VSS; lvs 8 shorts; drc 121 markers; macros LEF pins; rtl; structure (26 unread inputs now allowed); bench gatesim equiv mutants coverage sdc constrained crossings power pass
+top_rtl_compare,2026-12-21,4c2e649 (netlist of top_route_2),dmx_top,sign-off,,,,,,,,,"routed netlist proved equal to the RTL in 19,067 of 19,068 points (scan_out aside) once recoded, folded, dropped, merged and copied registers are paired; the rtl check pairs by name and misses them"
