@@ -606,11 +606,131 @@ SRAM clock pins     146.8        154.4        178.8        FF
 
 The static IR drop may be at most 3% per rail. The partition's drop is
 measured from its own M6 power pins and the top's from the chip grid to those
-pins, so the two add. The limit is divided as 2.0% for the top, fed at M9
-from the chip grid on a 50 um pitch for each rail, and 1.0% for the
-partition. For IR, each 64x64 macro is taken at 1.5 mW, each 128x64 at
-2.5 mW and each 32x46 at 1.0 mW, which gives 7.0 mW of macro power in each
-partition and 48 mW in the block.
+pins, so the two add. The limit is divided as 2.0% for the top (14 mV) and
+1.0% for the partition. For IR, each 64x64 macro is taken at 1.5 mW, each
+128x64 at 2.5 mW and each 32x46 at 1.0 mW, which gives 7.0 mW of macro power
+in each partition and 48 mW in the block.
+
+12.1 Feed from the Chip Grid
+----------------------------
+
+The chip grid feeds each rail at M9 on a 50 um pitch, through pads that
+land on the block's M9 straps. The top's 2.0% share rests on the
+requirements on the chip grid given in the following table. VDD and VSS
+pads stand in common columns 50 um apart and alternate every 25 um along a
+column, and the lattice is fixed to the die's lower left corner, so the
+chip floorplan must place the block on it.
+
+=============================== ==============================================
+Requirement                     Value
+=============================== ==============================================
+Pad size                        16 x 16 um at least
+VDD pad centres                 x = 9 + 50i um, y = 14 + 50j um
+VSS pad centres                 x = 9 + 50i um, y = 39 + 50j um
+Pads on a 250.992 x 378.000 die 40 VDD, 35 VSS
+Contact                         every M9 strap of the pad's rail under it
+=============================== ==============================================
+
+Three M9 straps of the pad's rail lie wholly under every pad. The sign-off
+feeds each pad at three points, one on each of those straps at the pad's
+centre, as listed in the top's sign-off configuration. A chip grid that
+touches a single strap at each feed point gives 1.5% (VDD) and 1.8% (VSS) in
+the stand-in analysis of run ``top_grid_4``, so a smaller landing leaves
+little of the share.
+
+12.2 Currents
+-------------
+
+The grid is sized from the current of each region at the power of the top's
+sign-off run ``top_signoff_1`` (302 mW at 0.7 V, 432 mA a rail), given in the
+following table. A pool bank counts its 6.2 mW from the workload and the
+2.5 mW taken for IR.
+
+=================== =========== ============== ================== =====================
+Region              Power (mW)  Current (mA)   Size (um)          Current enters at
+=================== =========== ============== ================== =====================
+Partition, each     48.0        68.5           149.5 x 73.4       M6 pins
+Pool bank, each     8.7         12.4           8.4 x 33.6         M4 rails, 44 a rail
+Top logic           40.6        58             logic column       M1 and M2 rails
+Block               302.2       432            251.0 x 378.0      pads, 11 to 12 mA each
+=================== =========== ============== ================== =====================
+
+12.3 Grid
+---------
+
+The straps of each region are given in the following table. Widths and
+pitches are in um, and the pitch is that of one rail, whose straps
+alternate with the other rail's.
+
+================= ======================== ======= ====== ================================
+Layer             Region                   Width   Pitch  Connects
+================= ======================== ======= ====== ================================
+M1, M2            rows                     0.018   0.54   cell rails
+M5                core                     0.12    5.4    M2 below, M6 above
+M6                core                     0.288   5.4    M7 above
+M7                core                     0.544   10.8   M8 above
+M7                over each partition      0.544   2.7    partition M6 pins, M8 above
+M5                over each pool bank      0.12    1.08   bank M4 rails, M6 above
+M6                over each pool bank      0.288   2.16   M7 above
+M7                over each pool bank      0.544   2.176  M8 above
+M8, M9            whole die                1.5     5.0    M8 to M9 at every crossing
+================= ======================== ======= ====== ================================
+
+M8 and M9 carry power only, so each is 60% metal, 30% for each rail. The
+deck allows them at most 2 um wide with 1 um between long edges, which sets
+straps of 1.5 um with 1.0 um between them. Their places are fixed to the
+die's corner (VSS at 2.75 + 5k um, VDD 2.5 um further on) so that they
+match the pads whatever the core's origin. The core must therefore begin
+within 2.0 um of the die's west edge, or the westmost pads lose a strap.
+With the sign-off's 0.401 ohm a square, a rail's M8 or M9 has a sheet
+resistance of 0.401 / 0.3 = 1.34 ohm a square, and a pad's 11.5 mA
+spreading from a 16 um pad to half the pad pitch costs about
+11.5 mA x 1.34 / 2 pi x ln(25 / 8) = 2.8 mV, or 0.4%.
+
+The logic column keeps the M5, M6 and M7 pitches of the earlier grid, since
+the top routes its signals there up to M7. M7 over the partitions is nearly
+free, because the top's own wires cross a partition only north to south and
+few do. Sign-off takes a partition's current along its M6 pins to the top's
+V6 vias, so the M7 pitch over a partition sets how far a pin carries it. At
+10.8 um a partition read 1.8% (VDD, run ``top_grid_2``), and at 2.7 um it
+reads 0.9% (section 12.4).
+
+A pool bank's 12.4 mA reaches M8 through 352 V4 crossings (8 M5 straps over
+44 M4 rails), about 120 V5 arrays and 4 M7 straps, under 0.1 ohm in all,
+and no point of the bank is more than 2.5 um of M7 from an M8 strap. The
+bank's M5 straps are 0.12 um wide, because at 0.216 um pdngen takes the
+kit's wide-strap V4 rule, whose M4 piece is 96 nm tall and breaks M4.W.3
+(no even multiple of the 24 nm minimum) on every crossing.
+
+The M6 to M7 vias use square cuts at a pitch of 0.078 um, 46 nm apart
+against the 45 nm of the deck's V6.S.1-2-3, because pdngen's own arrays
+there break that rule. The M8 to M9 vias use a pitch of 0.114 um (74 nm
+apart against 57 nm), because pdngen's default arrays differ from the cuts
+that reach the GDS.
+
+12.4 Drop
+---------
+
+The drop of the top is given in the following table for each region. It
+was measured by the sign-off's IR check on the routed top of run
+``top_route_2`` with this grid in place of its own (run ``top_grid_7``),
+at the power of ``top_signoff_1`` and with the feed of section 12.1. The
+partition's own drop, 0.51% (VDD) and 0.60% (VSS) in run
+``slice_signoff_2``, adds to the top's.
+
+=========================== ============ ============ ============
+Region                      VDD (%)      VSS (%)      Limit (%)
+=========================== ============ ============ ============
+Pool banks                  1.06         1.31
+Partitions                  0.93         1.06
+Logic column                1.20         1.48
+Channels and east strip     1.19         1.47
+Top, worst                  1.20         1.48         2.0
+Top and partition           1.71         2.08         3.0
+=========================== ============ ============ ============
+
+The worst point of both rails is a clock delay buffer at the east edge of
+the logic column, at (91.3, 200.6) um beside slice 1.
 
 13 Timing Budgets
 =================

@@ -48,3 +48,10 @@ top_cts_9,2026-12-21,c4a276d with the flow of 4af57e0,dmx_top,clock tree,-143.9,
 top_route_2,2026-12-21,c4a276d with the flow of 4af57e0 (global routes of top_route_1; names fixed by 44556fb),dmx_top,route,-198.1,-83381.7,,,39,15482.0,96905,65.9,detailed routing in seven passes (63826 to 39 violations; 12 shorts) in 2 h 59 min on eleven threads; 43.1 GB peak; no antenna violation; GDS 261 MB
 top_signoff_1,2026-12-21,44556fb (layout of top_route_2),dmx_top,sign-off,-198.1,,-144.6,,121,,,,SIGNOFF FAIL: slack; clocks (port skew 130.2 ps); electrical slew; ir 7.84% VDD 9.85% VSS; lvs 8 shorts; drc 121 markers; macros LEF pins; rtl; structure (26 unread inputs now allowed); bench gatesim equiv mutants coverage sdc constrained crossings power pass
 top_rtl_compare,2026-12-21,4c2e649 (netlist of top_route_2),dmx_top,sign-off,,,,,,,,,"routed netlist proved equal to the RTL in 19,067 of 19,068 points (scan_out aside) once recoded, folded, dropped, merged and copied registers are paired; the rtl check pairs by name and misses them"
+top_grid_1,2026-12-21,4c2e649 (placement of top_place_8),dmx_top,pdn,,,,,,,,,stand-in analyze_power_grid with the sign-off's resistances and the power of top_signoff_1 on the old grid and feed points: 7.73% VDD and 9.93% VSS (sign-off 7.84% and 9.85%); M9 and V8 take 4.6 points of the VDD drop
+top_grid_2,2026-12-21,4c2e649 with the new pdn_top.tcl (placement of top_place_8),dmx_top,pdn,,,,,,,,,stand-in; M8 and M9 1.5 um straps on 5 um a rail (60% metal) and straps over the pool banks; 16 um pads: 1.55% VDD and 1.70% VSS; worst at the partitions
+top_grid_3,2026-12-21,4c2e649 with the new pdn_top.tcl (placement of top_place_8),dmx_top,pdn,,,,,,,,,stand-in; top M7 over the partitions at 5.4 um a rail: 1.07% VDD and 1.11% VSS
+top_grid_4,2026-12-21,4c2e649 with the new pdn_top.tcl (placement of top_place_8),dmx_top,pdn,,,,,,5056,,,stand-in; top M7 over the partitions at 2.7 um a rail: 0.98% and 0.91% on full pads; 1.12% and 1.26% on three points a pad; 1.47% and 1.75% on one; deck on M4 to M9: M4.W.3 at every V4 array of the banks (0.216 um M5)
+top_grid_5,2026-12-21,4c2e649 with the new pdn_top.tcl (layout of top_route_2),dmx_top,sign-off (ir only),,,,,,,,,grid of top_grid_4 on a copy of the routed top: ir PASS 1.198% VDD and 1.4766% VSS at a clock delay buffer at (91.3; 200.6) um; on the placed copy the check stopped (extraction found no routed net)
+top_grid_6,2026-12-21,4c2e649 with the new pdn_top.tcl (placement of top_place_8),dmx_top,pdn,,,,,,0,,,final grid: bank M5 0.12 um on 1.08 um; stand-in 1.12% VDD and 1.30% VSS; deck on all M4 to M9 and V4 to V8 shapes: stock rules only; check_power_grid passes; the 3_pdn stage on the floorplan of top_place_8 gives the same shapes
+top_grid_7,2026-12-21,4c2e649 with the new pdn_top.tcl (layout of top_route_2),dmx_top,sign-off (ir only),,,,,,,,,final grid on a copy of the routed top: ir PASS 1.1979% VDD and 1.4766% VSS (limit 2%); with the partition 1.71% and 2.08% (limit 3%)

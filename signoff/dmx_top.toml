@@ -97,21 +97,87 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 workload = "test=workload"
 
-# The chip grid feeds each rail at M9 on a 50 um pitch (Specification,
-# section 12). The points stand on every other M9 strap of each rail, so
-# the two rails' feeds are staggered by 21.8 um.
+# The chip grid lands on M9 through 16 um pads, each rail on a 50 um lattice
+# fixed to the die's corner (Specification, section 12.1). Each pad is fed
+# at three points, one on each M9 strap of its rail under the pad, at the
+# pad's centre.
 [power.sources]
 VDD = [
-  ["M9", 9.28, 25.0], ["M9", 9.28, 75.0], ["M9", 9.28, 125.0], ["M9", 9.28, 175.0], ["M9", 9.28, 225.0], ["M9", 9.28, 275.0], ["M9", 9.28, 325.0], ["M9", 9.28, 375.0],
-  ["M9", 59.28, 25.0], ["M9", 59.28, 75.0], ["M9", 59.28, 125.0], ["M9", 59.28, 175.0], ["M9", 59.28, 225.0], ["M9", 59.28, 275.0], ["M9", 59.28, 325.0], ["M9", 59.28, 375.0],
-  ["M9", 109.28, 25.0], ["M9", 109.28, 75.0], ["M9", 109.28, 125.0], ["M9", 109.28, 175.0], ["M9", 109.28, 225.0], ["M9", 109.28, 275.0], ["M9", 109.28, 325.0], ["M9", 109.28, 375.0],
-  ["M9", 159.28, 25.0], ["M9", 159.28, 75.0], ["M9", 159.28, 125.0], ["M9", 159.28, 175.0], ["M9", 159.28, 225.0], ["M9", 159.28, 275.0], ["M9", 159.28, 325.0], ["M9", 159.28, 375.0],
-  ["M9", 209.28, 25.0], ["M9", 209.28, 75.0], ["M9", 209.28, 125.0], ["M9", 209.28, 175.0], ["M9", 209.28, 225.0], ["M9", 209.28, 275.0], ["M9", 209.28, 325.0], ["M9", 209.28, 375.0],
+  ["M9",   5.25,  14.0], ["M9",  10.25,  14.0], ["M9",  15.25,  14.0],
+  ["M9",  55.25,  14.0], ["M9",  60.25,  14.0], ["M9",  65.25,  14.0],
+  ["M9", 105.25,  14.0], ["M9", 110.25,  14.0], ["M9", 115.25,  14.0],
+  ["M9", 155.25,  14.0], ["M9", 160.25,  14.0], ["M9", 165.25,  14.0],
+  ["M9", 205.25,  14.0], ["M9", 210.25,  14.0], ["M9", 215.25,  14.0],
+  ["M9",   5.25,  64.0], ["M9",  10.25,  64.0], ["M9",  15.25,  64.0],
+  ["M9",  55.25,  64.0], ["M9",  60.25,  64.0], ["M9",  65.25,  64.0],
+  ["M9", 105.25,  64.0], ["M9", 110.25,  64.0], ["M9", 115.25,  64.0],
+  ["M9", 155.25,  64.0], ["M9", 160.25,  64.0], ["M9", 165.25,  64.0],
+  ["M9", 205.25,  64.0], ["M9", 210.25,  64.0], ["M9", 215.25,  64.0],
+  ["M9",   5.25, 114.0], ["M9",  10.25, 114.0], ["M9",  15.25, 114.0],
+  ["M9",  55.25, 114.0], ["M9",  60.25, 114.0], ["M9",  65.25, 114.0],
+  ["M9", 105.25, 114.0], ["M9", 110.25, 114.0], ["M9", 115.25, 114.0],
+  ["M9", 155.25, 114.0], ["M9", 160.25, 114.0], ["M9", 165.25, 114.0],
+  ["M9", 205.25, 114.0], ["M9", 210.25, 114.0], ["M9", 215.25, 114.0],
+  ["M9",   5.25, 164.0], ["M9",  10.25, 164.0], ["M9",  15.25, 164.0],
+  ["M9",  55.25, 164.0], ["M9",  60.25, 164.0], ["M9",  65.25, 164.0],
+  ["M9", 105.25, 164.0], ["M9", 110.25, 164.0], ["M9", 115.25, 164.0],
+  ["M9", 155.25, 164.0], ["M9", 160.25, 164.0], ["M9", 165.25, 164.0],
+  ["M9", 205.25, 164.0], ["M9", 210.25, 164.0], ["M9", 215.25, 164.0],
+  ["M9",   5.25, 214.0], ["M9",  10.25, 214.0], ["M9",  15.25, 214.0],
+  ["M9",  55.25, 214.0], ["M9",  60.25, 214.0], ["M9",  65.25, 214.0],
+  ["M9", 105.25, 214.0], ["M9", 110.25, 214.0], ["M9", 115.25, 214.0],
+  ["M9", 155.25, 214.0], ["M9", 160.25, 214.0], ["M9", 165.25, 214.0],
+  ["M9", 205.25, 214.0], ["M9", 210.25, 214.0], ["M9", 215.25, 214.0],
+  ["M9",   5.25, 264.0], ["M9",  10.25, 264.0], ["M9",  15.25, 264.0],
+  ["M9",  55.25, 264.0], ["M9",  60.25, 264.0], ["M9",  65.25, 264.0],
+  ["M9", 105.25, 264.0], ["M9", 110.25, 264.0], ["M9", 115.25, 264.0],
+  ["M9", 155.25, 264.0], ["M9", 160.25, 264.0], ["M9", 165.25, 264.0],
+  ["M9", 205.25, 264.0], ["M9", 210.25, 264.0], ["M9", 215.25, 264.0],
+  ["M9",   5.25, 314.0], ["M9",  10.25, 314.0], ["M9",  15.25, 314.0],
+  ["M9",  55.25, 314.0], ["M9",  60.25, 314.0], ["M9",  65.25, 314.0],
+  ["M9", 105.25, 314.0], ["M9", 110.25, 314.0], ["M9", 115.25, 314.0],
+  ["M9", 155.25, 314.0], ["M9", 160.25, 314.0], ["M9", 165.25, 314.0],
+  ["M9", 205.25, 314.0], ["M9", 210.25, 314.0], ["M9", 215.25, 314.0],
+  ["M9",   5.25, 364.0], ["M9",  10.25, 364.0], ["M9",  15.25, 364.0],
+  ["M9",  55.25, 364.0], ["M9",  60.25, 364.0], ["M9",  65.25, 364.0],
+  ["M9", 105.25, 364.0], ["M9", 110.25, 364.0], ["M9", 115.25, 364.0],
+  ["M9", 155.25, 364.0], ["M9", 160.25, 364.0], ["M9", 165.25, 364.0],
+  ["M9", 205.25, 364.0], ["M9", 210.25, 364.0], ["M9", 215.25, 364.0],
 ]
 VSS = [
-  ["M9", 31.08, 25.0], ["M9", 31.08, 75.0], ["M9", 31.08, 125.0], ["M9", 31.08, 175.0], ["M9", 31.08, 225.0], ["M9", 31.08, 275.0], ["M9", 31.08, 325.0], ["M9", 31.08, 375.0],
-  ["M9", 81.08, 25.0], ["M9", 81.08, 75.0], ["M9", 81.08, 125.0], ["M9", 81.08, 175.0], ["M9", 81.08, 225.0], ["M9", 81.08, 275.0], ["M9", 81.08, 325.0], ["M9", 81.08, 375.0],
-  ["M9", 131.08, 25.0], ["M9", 131.08, 75.0], ["M9", 131.08, 125.0], ["M9", 131.08, 175.0], ["M9", 131.08, 225.0], ["M9", 131.08, 275.0], ["M9", 131.08, 325.0], ["M9", 131.08, 375.0],
-  ["M9", 181.08, 25.0], ["M9", 181.08, 75.0], ["M9", 181.08, 125.0], ["M9", 181.08, 175.0], ["M9", 181.08, 225.0], ["M9", 181.08, 275.0], ["M9", 181.08, 325.0], ["M9", 181.08, 375.0],
-  ["M9", 231.08, 25.0], ["M9", 231.08, 75.0], ["M9", 231.08, 125.0], ["M9", 231.08, 175.0], ["M9", 231.08, 225.0], ["M9", 231.08, 275.0], ["M9", 231.08, 325.0], ["M9", 231.08, 375.0],
+  ["M9",   2.75,  39.0], ["M9",   7.75,  39.0], ["M9",  12.75,  39.0],
+  ["M9",  52.75,  39.0], ["M9",  57.75,  39.0], ["M9",  62.75,  39.0],
+  ["M9", 102.75,  39.0], ["M9", 107.75,  39.0], ["M9", 112.75,  39.0],
+  ["M9", 152.75,  39.0], ["M9", 157.75,  39.0], ["M9", 162.75,  39.0],
+  ["M9", 202.75,  39.0], ["M9", 207.75,  39.0], ["M9", 212.75,  39.0],
+  ["M9",   2.75,  89.0], ["M9",   7.75,  89.0], ["M9",  12.75,  89.0],
+  ["M9",  52.75,  89.0], ["M9",  57.75,  89.0], ["M9",  62.75,  89.0],
+  ["M9", 102.75,  89.0], ["M9", 107.75,  89.0], ["M9", 112.75,  89.0],
+  ["M9", 152.75,  89.0], ["M9", 157.75,  89.0], ["M9", 162.75,  89.0],
+  ["M9", 202.75,  89.0], ["M9", 207.75,  89.0], ["M9", 212.75,  89.0],
+  ["M9",   2.75, 139.0], ["M9",   7.75, 139.0], ["M9",  12.75, 139.0],
+  ["M9",  52.75, 139.0], ["M9",  57.75, 139.0], ["M9",  62.75, 139.0],
+  ["M9", 102.75, 139.0], ["M9", 107.75, 139.0], ["M9", 112.75, 139.0],
+  ["M9", 152.75, 139.0], ["M9", 157.75, 139.0], ["M9", 162.75, 139.0],
+  ["M9", 202.75, 139.0], ["M9", 207.75, 139.0], ["M9", 212.75, 139.0],
+  ["M9",   2.75, 189.0], ["M9",   7.75, 189.0], ["M9",  12.75, 189.0],
+  ["M9",  52.75, 189.0], ["M9",  57.75, 189.0], ["M9",  62.75, 189.0],
+  ["M9", 102.75, 189.0], ["M9", 107.75, 189.0], ["M9", 112.75, 189.0],
+  ["M9", 152.75, 189.0], ["M9", 157.75, 189.0], ["M9", 162.75, 189.0],
+  ["M9", 202.75, 189.0], ["M9", 207.75, 189.0], ["M9", 212.75, 189.0],
+  ["M9",   2.75, 239.0], ["M9",   7.75, 239.0], ["M9",  12.75, 239.0],
+  ["M9",  52.75, 239.0], ["M9",  57.75, 239.0], ["M9",  62.75, 239.0],
+  ["M9", 102.75, 239.0], ["M9", 107.75, 239.0], ["M9", 112.75, 239.0],
+  ["M9", 152.75, 239.0], ["M9", 157.75, 239.0], ["M9", 162.75, 239.0],
+  ["M9", 202.75, 239.0], ["M9", 207.75, 239.0], ["M9", 212.75, 239.0],
+  ["M9",   2.75, 289.0], ["M9",   7.75, 289.0], ["M9",  12.75, 289.0],
+  ["M9",  52.75, 289.0], ["M9",  57.75, 289.0], ["M9",  62.75, 289.0],
+  ["M9", 102.75, 289.0], ["M9", 107.75, 289.0], ["M9", 112.75, 289.0],
+  ["M9", 152.75, 289.0], ["M9", 157.75, 289.0], ["M9", 162.75, 289.0],
+  ["M9", 202.75, 289.0], ["M9", 207.75, 289.0], ["M9", 212.75, 289.0],
+  ["M9",   2.75, 339.0], ["M9",   7.75, 339.0], ["M9",  12.75, 339.0],
+  ["M9",  52.75, 339.0], ["M9",  57.75, 339.0], ["M9",  62.75, 339.0],
+  ["M9", 102.75, 339.0], ["M9", 107.75, 339.0], ["M9", 112.75, 339.0],
+  ["M9", 152.75, 339.0], ["M9", 157.75, 339.0], ["M9", 162.75, 339.0],
+  ["M9", 202.75, 339.0], ["M9", 207.75, 339.0], ["M9", 212.75, 339.0],
 ]
