@@ -542,16 +542,47 @@ the partitions' own ports.
 11 Clock Distribution and Hold
 ==============================
 
-``clk`` enters at the middle of the west edge. Each level builds its own
-register tree of LVT buffers (BUFx24 at the root, BUFx4 to BUFx12f below),
-with the wire estimated on M5 while the tree is built. Only the root net is
-routed with double spacing. A clock gate that clocks more than 32 registers
-is copied so that each copy clocks one compact group of at most 32, and
-every gate is an LVT ICGx4. The gates are sinks of the tree, clustered by
-20, and each gate drives a small tree of its own. After the tree is built,
-each gate whose registers are more than 25 ps from the level's mean
-latency is moved to another net of the ungated tree that makes up the
-difference.
+11.1 Top Trunk
+--------------
+
+``clk`` enters at the middle of the west edge. At the top, the upper part
+of the tree is placed by script and runs up the middle of the top's logic
+column, between the pool banks and the partitions. A BUFx24 root buffer
+stands beside the ``clk`` pin and drives a BUFx24 at the column's middle,
+which drives one BUFx16f for the north half and one for the south half.
+Each half drives two band buffers (BUFx16f), one at the height of each
+partition's clock pin, and each band buffer drives the band's tap
+(BUFx12f). The four partitions' clock pins stand at the middle of their
+west edges, so the bands are equal and the trunk is an H-tree folded into
+the column, in which every path from the root to a band buffer has the
+same cells and wire lengths. The trunk nets are routed with double width
+and double spacing on M5 to M7.
+
+The tree builder makes only the subtree below each band's tap, with LVT
+buffers (BUFx4 to BUFx12f, BUFx24 at the subtree's root) and its wire
+estimated on M5. The registers in the channels and corridors east of the
+column get taps of their own, at most two for each gap, fed over a
+BUFx16f repeater at the column's east edge, and these taps drive their
+sinks directly.
+
+Every clock gate is an LVT ICGx4 placed at the centroid of its registers.
+A gate that clocks more than 32 registers, or whose registers span more
+than 60 um (half perimeter), is copied so that each copy clocks one compact
+group. Setup repair never clones a gate, and each gated net gets its own
+small tree.
+
+11.2 Balance
+------------
+
+The taps, leaves and gates are balanced after the tree is built, on
+estimated wires at SS. A tap whose registers are 20 ps or more ahead of
+the column taps' mean gets a BUFx4 in front of it, which adds about 40 ps.
+Flops on the ungated tree lack the gate's delay, so each leaf net whose
+flops are more than 20 ps early gets BUFx4 delay buffers in front of its
+driver, or on a branch of its own where the net also drives gates. Each
+gate whose registers are more than 15 ps from the level's mean is moved to
+another net of the ungated tree that makes up the difference, and a gate
+that stays more than 20 ps early gets delay buffers at its clock pin.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 because the tree builder would put them on a separate macro tree that
@@ -561,15 +592,45 @@ the tree net whose arrival brings the pins to the mean flop latency of the
 level. The source net is chosen again from the measured arrival until the
 pins are within 8 ps of that latency.
 
-The partitions' clock pins are held off the top's tree in the same way.
-Each gets a buffer beside it, fed from the top tree net whose arrival brings
-the pin to the top's mean flop latency less the partition's own mean flop
-latency at SS, so that the flops of both levels are clocked together.
-Because only late leaves of the top's tree pass the partitions' clock pins,
-that buffer is driven by a second buffer placed at the chosen net's driver,
-which drives the long wire. Every
-boundary crossing is a short register-to-register path, so hold is repaired
-at SS and FF together after global routing, with a margin of 10 ps.
+Each partition's clock pin gets a buffer beside it, fed over a second
+buffer from the trunk net of its own half. The source is chosen so that
+the pin is reached at the top's mean flop latency less the partition's own
+mean flop latency at SS, so that the flops of both levels are clocked
+together. The four pins therefore see the same cells and nearly the same
+wire. Every boundary crossing is a short register-to-register path, so hold
+is repaired at SS and FF together after global routing, with a margin of
+10 ps. The scan chains keep the flops that stitching gave them, but after
+the tree each chain is reordered so that consecutive flops share a clock
+leaf where they can, which keeps skew out of the shift paths.
+
+11.3 Budget
+-----------
+
+The 100 ps window of both levels must end at no more than 600 ps at SS
+after routing. Routing adds wire delay, so at the tree stage, on estimated
+wires, the window must end by about 520 ps. The trunk, the top's subtrees
+and the partition's own tree share it as given in the following table,
+with every time counted from ``clk``. The measured figures are from run
+``top_cts_10`` on estimated wires (top placement ``top_place_8``), with the
+partition's own latency from its views of run ``slice_route_2`` (230.2 to
+265.1 ps at SS, 144.6 to 168.8 ps at FF).
+
+========================================= ========================== ================== ==================
+Point                                     Budget at SS               Measured, SS (ps)  Measured, FF (ps)
+========================================= ========================== ================== ==================
+Half nets                                 150 ps at most             136.9              87.6
+Band nets                                 195 ps at most             174.7 to 178.8     111.5 to 113.4
+Partition clock pins                      200 to 230 ps, within 25   209.9 to 210.9     135.4 to 136.3
+Partition flops                           inside the window          440.1 to 476.0     280.0 to 305.1
+Top flops                                 inside the window          401.2 to 496.5     253.4 to 306.1
+Top SRAM clock pins                       inside the window          434.7 to 470.1     263.9 to 294.3
+Window of all flops and SRAM pins         100 ps, ending by 520 ps   95.3               52.7
+========================================= ========================== ================== ==================
+
+The partition must hold its own flop latency to a spread of 25 ps, which
+leaves the top's subtrees 75 ps of the window. The trunk's paths to the
+four band nets have the same cells and wire lengths, and their arrivals
+differ by 4.1 ps at SS.
 
 The clock targets are given in the following table.
 

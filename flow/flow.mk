@@ -205,7 +205,7 @@ $(TOP_OUT)/4_scan.odb: $(TOP_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
 # from its RTL, so setup repair there works on the worst quarter of them to
 # bound the run time.
 $(TOP_OUT)/5_place.odb: $(TOP_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=0.60 REPAIR_TNS=25 SETUP_MARGIN=40)
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=0.60 REPAIR_TNS=25 SETUP_MARGIN=40 MAX_WIRE_LENGTH=100)
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and GDS of the top
@@ -222,16 +222,20 @@ top-gds: $(TOP_OUT)/8_route.gds
 SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
 # The repair after global routing is skipped at the top (GRT_REPAIR=0, see
 # grt.tcl).
-TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=24 GRT_REPAIR=0
+TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=24 GRT_REPAIR=0 \
+                   CLOCK_TRUNK=1 SCAN_ORDER=1 CLOCK_LAYERS=M4-M7 MAX_WIRE_LENGTH=100
 
 $(SLICE_LATENCY): $(SLICE_OUT)/dmx_slice_SS.lib
 
-$(TOP_OUT)/6_cts_tree.odb: $(TOP_OUT)/5_place.odb $(SLICE_LATENCY) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_util.tcl
+$(TOP_OUT)/6_cts_tree.odb: $(TOP_OUT)/5_place.odb $(SLICE_LATENCY) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_util.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),cts.tcl,5_place.odb,6_cts_tree,$(TOP_ROUTE_ENV) \
 	  PARTITION_LATENCY=$$(awk '/^flop clock pins/ {print $$9}' $(SLICE_LATENCY)))
 
-$(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl
+# The tree stage reorders the scan chains by clock leaf
+$(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/scan_order.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),cts_repair.tcl,6_cts_tree.odb,6_cts,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/6_scan_chains.txt: $(TOP_OUT)/6_cts.odb
 
 $(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),grt.tcl,6_cts.odb,7_grt,$(TOP_ROUTE_ENV))

@@ -16,7 +16,9 @@ SIM_OUT   ?= build/sim
 SIM_TIMEOUT ?= 900
 
 SIM_NETLISTS := $(SLICE_OUT)/$(NETLIST) $(TOP_OUT)/$(NETLIST)
-SIM_CHAINS   := $(TOP_OUT)/4_scan_chains.txt $(SLICE_OUT)/4_scan_chains.txt
+# The top's chains are reordered by clock leaf after its tree is built
+TOP_CHAINS   ?= $(TOP_OUT)/6_scan_chains.txt
+SIM_CHAINS   := $(TOP_CHAINS) $(SLICE_OUT)/4_scan_chains.txt
 SIM_MACROS   := rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v rtl/models/fakeregfile_128x64.v
 SIM_SEQ      := tb/scan/asap7_seq_models.v
 SIM_CELLS    := $(SIM_OUT)/cells/asap7_cells.v

@@ -117,3 +117,89 @@ overflow by 20 x 30 um window shows.
 The next placement (``top_place_6``) moves the write-data pins to the east
 ends of the corridors north of slice 0 and south of slice 3, and sizes the
 column for 50% at the routed end in place of 60%.
+
+5 Placed Trunk on the Placement of top_place_8
+==============================================
+
+The stock tree of ``top_cts_9`` clocked the top's flops at 523.3 to
+731.7 ps: its root buffer stood 85 to 115 ps away from ``clk``, and the
+registers fixed at the east edge were reached only by late leaves. The
+tree stage now places a trunk by script (Specification, clock
+distribution): a root buffer beside ``clk``, buffers at the middle of the
+top's column and at the middle of each half, one band buffer at the height
+of each partition's clock pin, and taps for the channels and corridors
+east of the column. The builder makes only the subtrees below the four
+column taps (``-clk_nets``) and below each gate. The taps, the ungated
+leaves and the gates are then balanced, and the partition pins are fed
+from the trunk net of their half. Each run below is the tree stage on the
+placement of ``top_place_8``, six threads, about 10 minutes; latencies are
+at SS, on estimated wires for the tree stage and on global routes for
+``top_grt_6`` and ``top_grt_7``.
+
+============ ==================================================== ================= ================ ==================
+Run          Change                                               Top flops (ps)    SRAM pins (ps)   Partition pins (ps)
+============ ==================================================== ================= ================ ==================
+top_cts_9    stock tree (before)                                  523.3 to 731.7    583.3 to 688.2   340.6 to 356.6
+(trial)      trunk, taps equalized, gates balanced by 15 ps       357.9 to 538.5    478.5 to 605.7   238.1 to 252.9
+(trial)      ungated leaves delayed, partitions fed from half     403.8 to 507.1    424.3 to 454.0   209.9 to 211.1
+             nets
+(trial)      early gates delayed; gates split by span as well     403.8 to 524.2    453.9 to 481.1   209.9 to 211.1
+             (60 um, 796 copies)
+top_cts_10   delay steps counted at 40 ps                         401.2 to 496.5    434.7 to 470.1   209.9 to 210.9
+top_cts_11   east taps every 50 um along their gap                399.9 to 507.4    432.7 to 453.3   209.9 to 210.9
+top_grt_6    global routes of top_cts_10, clock nets on M2 to M7  435.7 to 585.6    450.1 to 516.1   225.7 to 242.1
+top_grt_7    global routes of top_cts_11, clock nets on M4 to M7  381.1 to 501.6    405.7 to 436.4   187.9 to 200.6
+============ ==================================================== ================= ================ ==================
+
+The ungated flops (1,509) came 75 ps before the gated ones, since they
+miss the gate's delay. The leaf balance puts BUFx4 delay buffers in front
+of each early leaf's driver, or on a branch of its own where the leaf also
+clocks gates. A write-bus lane's gate whose registers lay partly at the
+east strip was cloned by the builder (``clone_1_u_wbus/g_lane[3]``), and
+the clone's eight flops came at 524 ps over a long wire. Gates are now
+split by span as well, so that each copy stands by its group. A BUFx4 that
+drives the next one of a chain adds about 40 ps, not the 28 ps first
+assumed, and with the count taken at 28 ps the early gates overshot to
+524 ps.
+
+The flat clock check (``make check-clocks`` with the tree stage's netlist
+and estimated parasitics, and the partition's sign-off extraction of
+``slice_signoff_2``) passes on ``top_cts_10``:
+
+.. code-block:: text
+
+   insertion_max                       495.4 ps   limit 600.0        estimate
+   insertion_min                       400.1 ps                      estimate
+   skew                                 95.3 ps   limit 100.0        estimate
+   latency_mean_top                    440.1 ps   flop 440.1, sram 443.1 estimate
+   latency_mean_u_slice0               456.6 ps   flop 456.6, sram 453.7 estimate
+   latency_mean_u_slice3               456.8 ps   flop 456.8, sram 453.9 estimate
+   partition_spread                      1.1 ps   limit 25.0         estimate
+   PASS clock_targets_func_SS (estimate)
+
+At FF the same tree gives 253.4 to 306.1 ps at the top's flops and
+135.4 to 136.3 ps at the partition pins, so both levels' flops lie within
+52.7 ps.
+
+On global routes the spread widened. The global router took the trunk's
+nets to M2 and M3 (``clock_trunk_band2_net``: 29 guides on M2, 9 on M3),
+whose resistance is far above the M5 that the tree was built for, and the
+east branch to the write-bus strobes reached 187 ps of slew. With clock
+nets held to M4 to M7 (``CLOCK_LAYERS``) and a buffer every 50 um along
+each gap, the top's flops came at 381.1 to 501.6 ps and the partition pins
+within 12.7 ps of each other (``top_grt_7``). Setup repair had swapped the
+trunk's buffers to SLVT (``clock_trunk_root``, BUFx24_ASAP7_75t_SL), which
+moved the balance; the repair stages now hold every buffer on a clock net.
+
+The scan chains were reordered by clock leaf on ``top_cts_10``: each of
+the 16 top chains keeps its 945 or 946 flops and visits 146 to 315 clock
+leaves, the flops of each leaf in a row. The scan shift simulation of that
+netlist (with the partition's routed netlist of ``slice_route_2``) passes:
+
+.. code-block:: text
+
+   SCAN PASS: 40 chains, 30649 flops, longest 946, 994 shifts
+
+A first run of that simulation read the tree stage's netlist while the
+stage was still writing it and failed on 52,718 flop states; run again on
+the finished netlist it passed.

@@ -153,7 +153,7 @@ proc drive_macro_clock_pins {block held partition_latency} {
       set feed [add_clock_feed $block $buffer $buffer_master $index]
     }
 
-    set source [pick_clock_source $candidates $x $y $target $dbu [expr {$feed ne ""}]]
+    set source [pick_clock_source [macro_candidates $candidates $master] $x $y $target $dbu [expr {$feed ne ""}]]
     connect_clock_source $buffer $feed $source
     lappend drives [list $name $master $buffer $iterms $target $x $y $source $feed]
     incr index
@@ -175,14 +175,14 @@ proc drive_macro_clock_pins {block held partition_latency} {
       if {abs($error) > 8.0} {
         set settled 0
         set bias [expr {max(-60.0, min(60.0, $arrival - [predicted_arrival $source $x $y $dbu $fed]))}]
-        set next_source [pick_clock_source $candidates $x $y [expr {$target - $bias}] $dbu $fed]
+        set next_source [pick_clock_source [macro_candidates $candidates $master] $x $y [expr {$target - $bias}] $dbu $fed]
 
         # A register file that only late leaves pass near (pool bank 4 in the
         # die's corner stayed at 644.7 ps, top_cts_7) gets a feed as well.
         if {!$fed && [lindex $next_source 0] eq [lindex $source 0] && $error > 0} {
           set buffer_index [lindex [split [$buffer getName] _] end]
           set feed [add_clock_feed $block $buffer [$buffer getMaster] $buffer_index]
-          set next_source [pick_clock_source $candidates $x $y $target $dbu 1]
+          set next_source [pick_clock_source [macro_candidates $candidates $master] $x $y $target $dbu 1]
         }
         set source $next_source
         connect_clock_source $buffer $feed $source
@@ -194,6 +194,22 @@ proc drive_macro_clock_pins {block held partition_latency} {
       break
     }
   }
+}
+
+# With a placed trunk, a partition is fed from a trunk net of its own half
+# of the column: the half's net or the net of its own band, which runs at
+# the height of its clock pin.
+proc macro_candidates {candidates master} {
+  if {$master ne "dmx_slice"} {
+    return $candidates
+  }
+  set band_nets {}
+  foreach candidate $candidates {
+    if {[regexp {^clock_trunk_(band.|north|south)_net$} [[lindex $candidate 0] getName]]} {
+      lappend band_nets $candidate
+    }
+  }
+  return [expr {[llength $band_nets] ? $band_nets : $candidates}]
 }
 
 proc add_clock_feed {block buffer master index} {
@@ -271,10 +287,7 @@ proc pins_of_iterms {iterms} {
 # branch, and a gate on a 512-bit bank needs four buffer levels below it. Each
 # gate with more than max_sinks registers is therefore copied, so that every
 # copy clocks one compact group of at most max_sinks registers.
-proc bisect_sinks {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
-    return [list $sinks]
-  }
+proc bisect_sinks {sinks max_sinks {max_span 0}} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -283,11 +296,15 @@ proc bisect_sinks {sinks max_sinks} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $max_sinks && ($max_span == 0 || $span <= $max_span || [llength $sinks] < 2)} {
+    return [list $sinks]
+  }
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-                 [bisect_sinks [lrange $sorted $half end] $max_sinks]]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+                 [bisect_sinks [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
 proc move_to_centroid {inst group} {
@@ -301,7 +318,10 @@ proc move_to_centroid {inst group} {
   $inst setPlacementStatus PLACED
 }
 
-proc split_clock_gates {block max_sinks} {
+# With max_span (um, half-perimeter) a gate is also split when its
+# registers lie further apart, so that a copy stands beside each group.
+proc split_clock_gates {block max_sinks {max_span 0}} {
+  set max_span [expr {int($max_span * [$block getDbUnitsPerMicron])}]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -321,11 +341,10 @@ proc split_clock_gates {block max_sinks} {
         lappend sinks [list $iterm {*}[iterm_location $iterm]]
       }
     }
-    if {[llength $sinks] <= $max_sinks} {
+    set groups [bisect_sinks $sinks $max_sinks $max_span]
+    if {[llength $groups] < 2} {
       continue
     }
-
-    set groups [bisect_sinks $sinks $max_sinks]
     move_to_centroid $gate [lindex $groups 0]
     set part 1
     foreach group [lrange $groups 1 end] {
@@ -347,6 +366,31 @@ proc split_clock_gates {block max_sinks} {
     }
   }
   puts "Clock gates: [llength $gates], copies added: $copies"
+}
+
+# ------------------------------------------------------------------------------
+# Tree cells held through repair
+# ------------------------------------------------------------------------------
+# Setup repair swapped the trunk's buffers to SLVT, which moved the balance
+# that the tree stage had set. Every buffer and inverter on a clock net is
+# held as it is.
+proc hold_clock_cells {block} {
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && ([string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master])} {
+        lappend cells [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+  if {[llength $cells]} {
+    set_dont_touch $cells
+  }
+  puts "Clock tree cells held: [llength $cells]"
 }
 
 # ------------------------------------------------------------------------------

@@ -23,7 +23,7 @@ report_stage_timing $reports/5_place_global.rpt
 # buffer tree, and held again for setup repair in the functional mode.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design
+repair_design {*}[wire_length_limit]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

@@ -76,3 +76,17 @@ proc report_stage_summary {file seconds} {
   puts $out [format "%-26s %d s" "stage runtime" $seconds]
   close $out
 }
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+# MAX_WIRE_LENGTH (um) makes the electrical repair put repeaters on long
+# nets. At the top, nets that met the slew limit on placement estimates
+# reached 411 ps on global routes (write-bus slot select to the north
+# corridor), and the repair on global routes did not finish.
+proc wire_length_limit {} {
+  if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+    return [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+  }
+  return {}
+}
