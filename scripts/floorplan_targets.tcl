@@ -219,7 +219,17 @@ for {set index 1} {$index < $copies} {incr index} {
   lappend channels "[$upper getName]_[$lower getName]" $gap
 }
 
-# The long side nearer its core edge is the outer one
+foreach {name gap} $channels {
+  figure channel_$name $gap um "limit $channel_limit"
+  if {$gap <= 0.0 || $gap > $channel_limit} {
+    miss [format "channel %s %.2f um against %.1f um" $name $gap $channel_limit]
+  }
+}
+
+# The strip along the outer long side and the corridors north and south of
+# the column lie between a partition and the core edge. They are top-level
+# area with widths of their own (Specification, floorplan), so they are
+# reported without a limit.
 set east 1e30
 set west 1e30
 foreach box $boxes {
@@ -227,16 +237,17 @@ foreach box $boxes {
   set west [expr {min($west, [facing_gap $top_block $box west])}]
 }
 set outer [expr {$east <= $west ? "east" : "west"}]
+set edges {}
 foreach inst $column box $boxes {
-  lappend channels "[$inst getName]_$outer" [expr {[facing_gap $top_block $box $outer] / $micron}]
+  lappend edges "[$inst getName]_$outer" [expr {[facing_gap $top_block $box $outer] / $micron}]
 }
-lappend channels "[[lindex $column 0] getName]_north" [expr {[facing_gap $top_block [lindex $boxes 0] north] / $micron}]
-lappend channels "[[lindex $column end] getName]_south" [expr {[facing_gap $top_block [lindex $boxes end] south] / $micron}]
+lappend edges "[[lindex $column 0] getName]_north" [expr {[facing_gap $top_block [lindex $boxes 0] north] / $micron}]
+lappend edges "[[lindex $column end] getName]_south" [expr {[facing_gap $top_block [lindex $boxes end] south] / $micron}]
 
-foreach {name gap} $channels {
-  figure channel_$name $gap um "limit $channel_limit"
-  if {$gap <= 0.0 || $gap > $channel_limit} {
-    miss [format "channel %s %.2f um against %.1f um" $name $gap $channel_limit]
+foreach {name gap} $edges {
+  figure edge_$name $gap um "no limit"
+  if {$gap <= 0.0} {
+    miss [format "partition %s touches the core edge" $name]
   }
 }
 
