@@ -55,3 +55,8 @@ top_grid_4,2026-12-21,4c2e649 with the new pdn_top.tcl (placement of top_place_8
 top_grid_5,2026-12-21,4c2e649 with the new pdn_top.tcl (layout of top_route_2),dmx_top,sign-off (ir only),,,,,,,,,grid of top_grid_4 on a copy of the routed top: ir PASS 1.198% VDD and 1.4766% VSS at a clock delay buffer at (91.3; 200.6) um; on the placed copy the check stopped (extraction found no routed net)
 top_grid_6,2026-12-21,4c2e649 with the new pdn_top.tcl (placement of top_place_8),dmx_top,pdn,,,,,,0,,,final grid: bank M5 0.12 um on 1.08 um; stand-in 1.12% VDD and 1.30% VSS; deck on all M4 to M9 and V4 to V8 shapes: stock rules only; check_power_grid passes; the 3_pdn stage on the floorplan of top_place_8 gives the same shapes
 top_grid_7,2026-12-21,4c2e649 with the new pdn_top.tcl (layout of top_route_2),dmx_top,sign-off (ir only),,,,,,,,,final grid on a copy of the routed top: ir PASS 1.1979% VDD and 1.4766% VSS (limit 2%); with the partition 1.71% and 2.08% (limit 3%)
+top_cts_10,2026-12-21,f66c93d flow on the placement of top_place_8,dmx_top,clock tree,-82.7,-15781.2,,,,15774.4,97753,66.2,placed trunk with balanced taps leaves and gates; top flops 401.2-496.5 ps SS and 253.4-306.1 ps FF on estimated wires; partition pins 209.9-210.9 ps; flat clock check passes (skew 95.3 ps; insertion 495.4 ps; estimate); scan chains reordered by leaf and shift simulation passes; WNS after the repair that follows the tree
+top_cts_11,2026-12-21,f66c93d flow on the placement of top_place_8,dmx_top,clock tree,-106.7,-24971.3,,,,,,,as top_cts_10 with a buffer every 50 um on the east taps; top flops 399.9-507.4 ps SS estimated; WNS after the repair that follows the tree (trunk buffers swapped to SLVT by that repair; now held)
+top_grt_6,2026-12-21,f66c93d flow on top_cts_10,dmx_top,global route,-494.2,-270386.5,,387,,,,,clock nets on M2 to M7: trunk routed on M2 and M3; flops 435.7-585.6 ps; no repair; worst write-bus strobes into the line gates' enables
+top_grt_7,2026-12-21,f66c93d flow on top_cts_11,dmx_top,global route,-511.4,-255310.3,-49.3,387,,,,,clock nets on M4 to M7; flops 381.1-501.6 ps; partition pins 187.9-200.6 ps; no repair; worst read_slot into the north corridor's lane registers (411 ps slew on a placement buffer's long wire); hold at FF -49.3 ps on 1456 endpoints (input ports)
+top_grt_8,2026-12-21,f66c93d flow on top_cts_11,dmx_top,global route,,,,387,,,,,repair on global routes (GRT_REPAIR=1): repair_design reported no iteration in 30 minutes and was stopped

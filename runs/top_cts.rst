@@ -203,3 +203,25 @@ netlist (with the partition's routed netlist of ``slice_route_2``) passes:
 A first run of that simulation read the tree stage's netlist while the
 stage was still writing it and failed on 52,718 flop states; run again on
 the finished netlist it passed.
+
+Setup on global routes fell to -511.4 ps (``top_grt_7``, no repair),
+against -106.7 ps after the repair that follows the tree. The worst paths
+run from the write-bus slot select (``u_wbus/read_slot[0]``, south
+corridor) to the lane registers in the north corridor, over buffers that
+placement put on a net which met the slew limit on its estimates and
+reached 411 ps of slew on global routes:
+
+.. code-block:: text
+
+    12   43.6  122.0   62.4  638.3 v u_wbus/place16100/Y (BUFx3_ASAP7_75t_L)
+               411.7  135.0  773.3 v u_wbus/place16099/A (BUFx6f_ASAP7_75t_L)
+                            -511.4   slack (VIOLATED)
+
+The repair on global routes (``top_grt_8``, ``GRT_REPAIR=1``) showed no
+iteration of its electrical repair in 30 minutes and was stopped. The
+electrical repair at placement and after the tree now puts repeaters on
+nets longer than 100 um (``MAX_WIRE_LENGTH``), to be judged on the next
+placement. Hold on the global routes of ``top_grt_7`` at FF is -49.3 ps
+(TNS -31.9 ns) on 1,456 endpoints, led by input-port registers
+(``u_ce/wdone_index``, ``u_registers/u_request``, ``u_link``); the hold
+stage repairs them (no hold repair ran here).
