@@ -48,20 +48,110 @@ place: slice-place slice-abstract top-place slice-image top-image
 .PHONY: layout views signoff
 layout: slice-gds slice-abstract top-gds
 
-HANDOFF := build/handoff
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# views-only builds the views from the databases that the variables name,
+# without remaking them. The netlists, SPEF and databases default to the
+# flow's (flow/checks.mk) and may name a sign-off run's instead. VIEWS_RUN
+# names the runs in the headers of the generated tables.
+HANDOFF        ?= build/handoff
+VIEWS_WORK     ?= $(dir $(HANDOFF))views
+VIEWS_RUN      ?= not named
+TOP_GDS        ?= $(TOP_OUT)/8_route.gds
+SLICE_GDS      ?= $(SLICE_OUT)/8_route.gds
+TOP_SPEF_TT    ?= $(TOP_OUT)/$(FINAL_STAGE).spef
+SLICE_SPEF_TT  ?= $(SLICE_OUT)/$(FINAL_STAGE).spef
+GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+VIEWS_CORNERS  := SS TT FF
 
+VIEWS_INPUTS := $(TOP_GDS) $(SLICE_GDS) $(TOP_DB) $(SLICE_DB) $(TOP_NETLIST) $(SLICE_NETLIST) \
+                $(SLICE_OUT)/dmx_slice.lef $(SLICE_OUT)/dmx_slice_SS.lib $(SLICE_OUT)/dmx_slice_FF.lib \
+                $(SLICE_OUT)/4_scan_chains.txt $(TOP_CHAINS) \
+                $(foreach corner,$(VIEWS_CORNERS),$(TOP_SPEF_$(corner)) $(SLICE_SPEF_$(corner)))
+
+.PHONY: views-only views-copy views-abstract views-sdc views-tables
 views: layout
-	@mkdir -p $(HANDOFF)
-	cp $(SLICE_OUT)/8_route.gds     $(HANDOFF)/dmx_slice.gds
-	cp $(SLICE_OUT)/dmx_slice.lef   $(HANDOFF)/dmx_slice.lef
-	cp $(SLICE_OUT)/dmx_slice_SS.lib $(SLICE_OUT)/dmx_slice_TT.lib $(SLICE_OUT)/dmx_slice_FF.lib $(HANDOFF)/
-	cp $(SLICE_OUT)/dmx_slice_latency_SS.txt $(SLICE_OUT)/dmx_slice_latency_TT.txt $(SLICE_OUT)/dmx_slice_latency_FF.txt $(HANDOFF)/
-	cp $(SLICE_OUT)/8_route.v       $(HANDOFF)/dmx_slice.v
-	cp $(SLICE_OUT)/8_route.spef    $(HANDOFF)/dmx_slice.spef
-	cp $(TOP_OUT)/8_route.gds       $(HANDOFF)/dmx_top.gds
-	cp $(TOP_OUT)/8_route.v         $(HANDOFF)/dmx_top.v
-	cp $(TOP_OUT)/8_route.spef      $(HANDOFF)/dmx_top.spef
-	cp constraints/dmx_slice.sdc constraints/dmx_top.sdc $(HANDOFF)/
+	$(MAKE) --no-print-directory views-only
+
+# One session at a time: a session of the routed top takes several GB.
+.NOTPARALLEL: views-only
+views-only: views-copy views-tables views-abstract views-sdc
+	@ls -l $(HANDOFF)
+
+# Layout, partition views, netlists, parasitics and scan chains
+views-copy:
+	@for file in $(VIEWS_INPUTS); do \
+	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF) $(VIEWS_WORK)
+	$(GDS_PYTHON) scripts/views_gds.py $(TOP_GDS) dmx_top dmx_slice > $(VIEWS_WORK)/gds.log 2>&1 || { cat $(VIEWS_WORK)/gds.log; exit 1; }
+	cp $(SLICE_GDS) $(HANDOFF)/dmx_slice.gds
+	cp $(TOP_GDS) $(HANDOFF)/dmx_top.gds
+	cp $(SLICE_OUT)/dmx_slice.lef $(SLICE_OUT)/dmx_slice_SS.lib $(SLICE_OUT)/dmx_slice_FF.lib $(HANDOFF)/
+	cp $(SLICE_NETLIST) $(HANDOFF)/dmx_slice.v
+	cp $(TOP_NETLIST) $(HANDOFF)/dmx_top.v
+	cp $(SLICE_OUT)/4_scan_chains.txt $(HANDOFF)/dmx_slice_scan_chains.txt
+	cp $(TOP_CHAINS) $(HANDOFF)/dmx_top_scan_chains.txt
+	$(foreach corner,$(VIEWS_CORNERS),cp $(SLICE_SPEF_$(corner)) $(HANDOFF)/dmx_slice_$(corner).spef;)
+	$(foreach corner,$(VIEWS_CORNERS),cp $(TOP_SPEF_$(corner)) $(HANDOFF)/dmx_top_$(corner).spef;)
+
+# Each session reads a results folder of links to the routed database and
+# the parasitics of its corner, so that nothing is written beside the layout.
+# $(1) level, $(2) database, $(3) SPEF variable stem, $(4) corner
+define views_results
+	@mkdir -p $(VIEWS_WORK)/$(1)_$(4)
+	ln -sfn $(abspath $(2)) $(VIEWS_WORK)/$(1)_$(4)/8_route.odb
+	ln -sfn $(abspath $($(3)_$(4))) $(VIEWS_WORK)/$(1)_$(4)/8_route.spef
+endef
+
+# The top's LEF and its Liberty at SS and FF, one corner a session, from the
+# constraints without a driving cell
+views-abstract:
+	$(call views_results,dmx_top,$(TOP_DB),TOP_SPEF,SS)
+	$(call views_results,dmx_top,$(TOP_DB),TOP_SPEF,FF)
+	$(call openroad_stage,dmx_top,$(VIEWS_WORK)/dmx_top_SS,$(VIEWS_WORK),abstract_lef.tcl,8_route.odb,top_lef,$(TOP_ENV))
+	$(call openroad_stage,dmx_top,$(VIEWS_WORK)/dmx_top_SS,$(VIEWS_WORK),abstract_lib.tcl,8_route.odb,top_lib_SS,$(TOP_ENV) TIMING_CORNER=SS PORT_DRIVER=none)
+	$(call openroad_stage,dmx_top,$(VIEWS_WORK)/dmx_top_FF,$(VIEWS_WORK),abstract_lib.tcl,8_route.odb,top_lib_FF,$(TOP_ENV) TIMING_CORNER=FF PORT_DRIVER=none)
+	cp $(VIEWS_WORK)/dmx_top_SS/dmx_top.lef $(VIEWS_WORK)/dmx_top_SS/dmx_top_SS.lib $(VIEWS_WORK)/dmx_top_FF/dmx_top_FF.lib $(HANDOFF)/
+
+# Constraints of both modes, resolved at SS on the routed levels. openroad_stage
+# looks for its script under flow/scripts.
+VIEWS_SDC_SCRIPT := ../../scripts/views_sdc.tcl
+views_sdc_env     = SDC_FILE=/dev/null VIEWS_SDC=$(SDC_$(1)) SIGNOFF_MODE=$(2)
+
+views-sdc:
+	$(call views_results,dmx_slice,$(SLICE_DB),SLICE_SPEF,SS)
+	$(call views_results,dmx_top,$(TOP_DB),TOP_SPEF,SS)
+	$(call openroad_stage,dmx_slice,$(VIEWS_WORK)/dmx_slice_SS,$(VIEWS_WORK),$(VIEWS_SDC_SCRIPT),8_route.odb,slice_sdc_func,$(call views_sdc_env,dmx_slice,func))
+	$(call openroad_stage,dmx_slice,$(VIEWS_WORK)/dmx_slice_SS,$(VIEWS_WORK),$(VIEWS_SDC_SCRIPT),8_route.odb,slice_sdc_shift,$(call views_sdc_env,dmx_slice,shift))
+	$(call openroad_stage,dmx_top,$(VIEWS_WORK)/dmx_top_SS,$(VIEWS_WORK),$(VIEWS_SDC_SCRIPT),8_route.odb,top_sdc_func,$(TOP_ENV) $(call views_sdc_env,dmx_top,func))
+	$(call openroad_stage,dmx_top,$(VIEWS_WORK)/dmx_top_SS,$(VIEWS_WORK),$(VIEWS_SDC_SCRIPT),8_route.odb,top_sdc_shift,$(TOP_ENV) $(call views_sdc_env,dmx_top,shift))
+	cp $(foreach level,dmx_slice dmx_top,$(foreach mode,func shift,$(VIEWS_WORK)/$(level)_SS/$(level)_$(mode).sdc)) $(HANDOFF)/
+
+# Budgets, latency table and flat timing of both levels. The clock
+# targets may fail, and their figures are tabled all the same; a session
+# that stops before its figures writes no report and fails here.
+# $(1) corner
+define views_flat
+	$(call flat_session,scripts/clock_targets.tcl,func,$(1),clocks_$(1)) \
+	  || [ -s $(CHECKS_OUT)/clocks_$(1).rpt ] || { cat $(CHECKS_OUT)/clocks_$(1).log; exit 1; }
+	$(call flat_session,scripts/handoff_flat.tcl,func,$(1),flat_func_$(1)) \
+	  || { cat $(CHECKS_OUT)/flat_func_$(1).log; exit 1; }
+	$(call flat_session,scripts/handoff_flat.tcl,shift,$(1),flat_shift_$(1)) \
+	  || { cat $(CHECKS_OUT)/flat_shift_$(1).log; exit 1; }
+endef
+
+views-tables: CHECKS_OUT = $(VIEWS_WORK)/flat
+views-tables:
+	@mkdir -p $(CHECKS_OUT) $(HANDOFF)
+	@rm -f $(CHECKS_OUT)/clocks_*.rpt $(CHECKS_OUT)/flat_*.rpt
+	$(call views_flat,SS)
+	$(call views_flat,FF)
+	$(PYTHON) scripts/handoff_tables.py --run "$(VIEWS_RUN)" --work $(CHECKS_OUT) \
+	  --slice-sdc $(SDC_dmx_slice) \
+	  --budgets $(HANDOFF)/dmx_slice_budgets.txt --latency $(HANDOFF)/dmx_clock_latency.txt \
+	  --timing $(HANDOFF)/dmx_flat_timing.txt
 
 # Each sign-off run and check goes on after a failure, and the target fails
 # at the end if any of them failed.

@@ -7,50 +7,170 @@
 Receive Channel Demultiplexer: Integration Notes
 ==================================================
 
-1 Instantiation
-===============
+1 Block
+=======
 
 ``dmx_top`` is placed twice on the expander, once for each x8 port, between
 that port's link layer on the west and its four memory controllers and the
 coherence engine (CE) on the east. It is delivered as a hard macro with no
-parameters. The four ``dmx_slice`` partitions inside it are part of the
-macro. Ports, formats, registers and ordering are given in the Interface
-Specification, and the design in the Specification.
+parameters, in ASAP7, on one clock of 889 ps. The four ``dmx_slice``
+partitions are part of the macro and need nothing from the chip. Ports,
+formats, registers and ordering are given in the Interface Specification,
+and the design and its budgets in the Specification.
 
-2 Clock and Reset
-=================
+The block is not signed off. The figures below come from the routed top of
+run ``top_route_2`` with the partitions of run ``slice_route_2``, timed on
+the extraction of their sign-off runs (``top_signoff_1``,
+``slice_signoff_2``). A figure given with its run will change with the next
+routed run, and the hand-off views (section 9) then carry the new one.
+Section 10 lists what fails and what was not checked.
 
-``clk`` is one domain at 889 ps in ``func`` and 10 ns in ``shift``. It enters
-at the middle of the west edge. The block's insertion delay from its clock
-pin is given in its Liberty, and the chip tree must balance against it.
+2 Outline and Pins
+==================
 
-``rst_n`` is synchronous and active low, with no synchronizer inside. It must
-be generated in the ``clk`` domain and meet its port budget. The block is in
-reset from the second edge after ``rst_n`` is sampled low until the second
-edge after it is sampled high, and a low level at a single edge is enough.
-Both copies of the block may share one reset or have their own, because they
-do not talk to each other.
+2.1 Outline
+-----------
 
-A reset drops every transfer in flight. Write-entry indices and BITags are
-reused after it, so the link layer, the memory controllers and the CE must
-drain or discard all work from before the reset before the enable bit is set
-(Interface Specification, section 7).
+The block is a rectangle of 250.992 x 378.0 um (run ``top_route_2``, as
+are the other figures of this section). The partitions stand in one
+column along the east edge, each 149.472 x 73.44 um, with their origins at
+x = 94.272 um and y = 280.32 (slice 0), 194.88, 109.44 and 24.0 um (slice
+3). The three channels between them are 12 um wide, the corridors north of
+slice 0 and south of slice 3 are 24.24 and 24.0 um, and a strip of 7.25 um
+lies between the partitions and the east edge. Signals use M1 to M7 inside
+the block (the partitions M1 to M6), and M8 and M9 carry its grid. The LEF
+blocks every layer over the whole outline, so no chip wire may cross the
+block.
 
-3 Link Layer
+2.2 Pin Map
+-----------
+
+Every signal pin stands on the west or east edge. The north and south edges
+have none. The pins are given in the following table, with their span
+measured from the south edge.
+
+============================== ====== ========== ================== ======
+Ports                          Edge   Layer      Span (um)          Pins
+============================== ====== ========== ================== ======
+``link_slot_valid``,           west   M4 and M6  152.53 to 241.45   516
+``link_slot_data``
+``clk``                        west   M4         189.18             1
+``rst_n``                      west   M6         189.01             1
+``link_credit_*``              west   M4 and M6  150.48 to 152.36   12
+``scan_en``                    west   M4         150.30             1
+``scan_in``                    west   M4 and M6  143.44 to 150.16   40
+``scan_out``                   west   M4 and M6  136.57 to 143.25   40
+``mc_wdata[255:0]``,           east   M4 and M6  354.83 to 376.96   258
+``mc_wdata_slice``
+``mc0_*``                      east   M4         281.44 to 352.62   260
+``mc1_*``                      east   M4         196.00 to 267.18   260
+``ce_*``                       east   M6         172.11 to 205.65   263
+``mc2_*``                      east   M4         110.56 to 181.74   260
+``mc3_*``                      east   M4         25.12 to 96.30     260
+``mc_wdata[511:256]``          east   M4 and M6  1.04 to 22.96      256
+============================== ====== ========== ================== ======
+
+Where two layers are given, neighbouring pins alternate between them.
+``clk`` and ``rst_n`` stand in the middle of the link pins. Each memory
+controller's pins stand in front of its own slice, request ports above
+write ports, and the CE's pins on M6 at the channel between slices 1 and 2
+overlap the ends of the ``mc1_*`` and ``mc2_*`` groups on M4. The exact
+places are in ``dmx_top.lef``.
+
+3 Clock
+=======
+
+``clk`` is one domain at 889 ps in ``func`` and 10 ns in ``shift``. Its pin
+is on M4 at the middle of the west edge. The constraints and the sign-off
+configuration take every input, ``clk`` included, as driven by a
+``BUFx2_ASAP7_75t_R``, and the block's timing figures hold for a chip
+driver at least that strong. The transition at the pin behind that driver
+is given in the following table (run ``top_route_2``,
+``dmx_clock_latency.txt``). Most of the load is the wire from the pin to
+the root buffer of the tree, which stands 128 um away, so the chip should
+drive the pin harder than the constraints assume.
+
+====== ================= ================
+Corner Transition (ps)   ``clk`` net (fF)
+====== ================= ================
+SS     244.6             29.0 to 30.2
+FF     107.5             29.9 to 31.1
+====== ================= ================
+
+The Liberty views carry the block's latency from its pin in their arcs,
+and the chip's tree must balance against it. The latency to every flop and
+SRAM clock pin of both levels, behind that driver, is given in the
+following table (run ``top_route_2``, ``dmx_clock_latency.txt``).
+
+======================================== ============ ============ ===========
+Figure                                   SS (ps)      FF (ps)      Limit (ps)
+======================================== ============ ============ ===========
+Earliest sink                            508.1        307.4
+Latest sink                              756.0        536.0        600
+Skew over both levels                    247.9        228.6        100
+Mean latency of the top's flops          617.2        371.8
+Spread of the partition clock pins       28.5         29.1         25
+======================================== ============ ============ ===========
+
+The insertion delay, the skew and the match of the partition clock pins
+miss the limits of the Specification, section 11. The top's tree is being
+built again as a trunk with its budget in the Specification, section 11.3,
+and the next routed run will change every figure in this section.
+
+4 Reset and Enable
+==================
+
+``rst_n`` is synchronous and active low, with no synchronizer inside. It
+must be generated in the ``clk`` domain and meet its port budget (section
+6). The block is in reset from the second edge after ``rst_n`` is sampled
+low until the second edge after it is sampled high, and a low level at one
+edge is enough. Both copies of the block may share one reset or have their
+own, because they do not talk to each other.
+
+A reset drops every transfer in flight, and write-entry indices and BITags
+are reused after it. The link layer, the memory controllers and the CE must
+therefore drain or discard all their work from before the reset before the
+enable bit is set (Interface Specification, section 7). No port of the block
+transfers while it is in reset, and none but the register port before the
+enable bit is set.
+
+5 Neighbours
 ============
 
-The link layer delivers four slots a cycle with a valid bit for each, and
-cannot be stalled. It starts with no credits, and after the enable write the
-block returns each channel's full depth, at most four credits a cycle per
-channel. The link layer must be able to use a credit for a slot within two
-cycles of the cycle in which ``link_credit_*`` shows it. The ingress depths
-are sized for that turnaround, and a slower one lowers the rate below four
-slots a cycle. BIConflict has its own credits and must never be sent on
-request credits. The four data slots of a write are the next four valid
-slots after its header.
+5.1 Link Layer
+--------------
 
-4 Coherence Engine
-==================
+The link layer delivers four slots a cycle with a valid bit for each, and
+cannot be stalled. It starts with no credits, and after the enable write
+the block returns each channel's full depth, at most four credits a cycle
+per channel. The link layer must be able to use a credit for a slot within
+two cycles of the cycle in which ``link_credit_*`` shows it. The ingress
+depths are sized for that turnaround, and a slower one lowers the rate
+below four slots a cycle. BIConflict has its own credits and must never be
+sent on request credits. The four data slots of a write are the next four
+valid slots after its header.
+
+5.2 Memory Controllers
+----------------------
+
+Each memory controller takes request and RwD headers on its own valid/ready
+streams. A write's line is on ``mc_wdata`` in the cycle in which it is
+taken, and ``mc_wdata_slice`` names its slice. A controller that holds
+``mcN_rwd_ready`` low stalls the write bus for every slice, so ready should
+be low only for short periods. ``mcN_req_ready`` and ``mcN_rwd_ready``
+reach the slice's output stages through at most one gate, without a
+register at the block's edge.
+
+A write-done is reported on ``ce_wdone_*`` with the slice and the
+write-entry index from bits 13:8 of the write's header, once the write is in
+memory, so that a later read of the line returns its data. The write-dones
+of the four controllers reach the block at most one a cycle and cannot be
+stalled. A slice holds at most ``CT_ENTRIES`` less 4 writes (20 with its
+24 entries) between its input and their write-dones, so a slow write-done
+round trip lowers its write rate.
+
+5.3 Coherence Engine
+--------------------
 
 The CE must meet the following obligations:
 
@@ -66,91 +186,188 @@ The CE must meet the following obligations:
 * Drain or discard its work from before a reset, and only then set the
   enable bit.
 
-5 Memory Controllers
-====================
-
-Each memory controller takes request and RwD headers on its own valid/ready
-streams. A write's line is on ``mc_wdata`` in the cycle in which it is taken,
-and ``mc_wdata_slice`` names its slice. A controller that holds
-``mcN_rwd_ready`` low stalls the write bus for every slice, so ready should
-be low only for short periods.
-
-A write-done is reported on ``ce_wdone_*`` with the slice and the
-write-entry index from bits 13:8 of the write's header, once the write is in
-memory, so that a later read of the line returns its data. The write-dones
-of the four controllers reach the block at most one a cycle and cannot be
-stalled. A slice holds at most ``CT_ENTRIES`` less 4 writes (28 with the
-planned 32 entries) between its input and their write-dones, so a slow
-write-done round trip lowers its write rate.
-
 6 Port Budgets
 ==============
 
-The block's own share of each path is given in the Specification, section
-13. The chip's share, counted from the mean clock arrival, is the rest of the
-889 ps period and is given in the following table.
+The block's share of each path is derived in the Specification, section
+13. The chip's share is the rest of the period, counted from the mean clock
+arrival at the block's registers, and is given in the following table with
+the driver and load that the constraints assume. Shift mode keeps the same
+shares of its 10 ns period.
 
-================================= ====== ===============
-Ports                             Edge   Chip side (ps)
-================================= ====== ===============
-``link_*``                        west   579
-``ce_*``                          east   489
-``mcN_*``, ``mc_wdata*``          east   444
-``rst_n``, ``scan_*``             west   444
-================================= ====== ===============
+================================= ====== ============== ================== =========
+Ports                             Edge   Chip (ps)      Driver             Load (fF)
+================================= ====== ============== ================== =========
+``link_*``                        west   579            BUFx2_ASAP7_75t_R  5
+``ce_*``                          east   489            BUFx2_ASAP7_75t_R  10
+``mcN_*``, ``mc_wdata*``          east   444            BUFx2_ASAP7_75t_R  10
+``rst_n``, ``scan_*``             west   444            BUFx2_ASAP7_75t_R  10
+================================= ====== ============== ================== =========
 
-Note that ``mcN_req_ready`` and ``mcN_rwd_ready`` reach the slice's output
-stages through at most one gate, without a register at the block's edge.
+The constraints set a minimum external delay of 0 ps at every port, counted
+from the same mean clock arrival. The block's hold figures therefore hold
+only if the chip clocks its registers on these paths together with that
+arrival (section 3). The partitions' own budgets are internal to the
+block, and their measured figures are in ``dmx_slice_budgets.txt``.
 
-7 Floorplan and Abutment
-========================
-
-The block is a rectangle about 210 x 315 um, an estimate until the trial
-synthesis. Its west edge abuts the link layer, with ``link_*``, ``clk``,
-``rst_n`` and the scan ports at the middle of that edge. Its east edge abuts
-the memory controllers, with ``mc0_*`` at the north to ``mc3_*`` at the
-south, ``mc_wdata`` spread between them and ``ce_*`` at the middle. The
-north and south edges have no pins. Signals use M1 to M7 inside the block,
-and M8 and M9 carry its power grid.
-
-8 Power
+7 Power
 =======
 
-The block's grid uses M8 and M9 and must be fed from the chip grid at M9 on
-a 50 um pitch for each rail. The static IR drop limit of 3% per rail is
-divided as 2.0% for the top level and 1.0% for each partition, measured
-from the block's M9 feed points, so the chip grid's own drop comes on top.
-The SRAM power taken for IR is 48 mW for the block (Specification,
-section 12).
+7.1 Landing of the Chip Grid
+----------------------------
 
-9 Scan
+The chip grid feeds each rail at M9 through pads that land on the block's
+M9 straps. The pad lattice is fixed to the block's lower left corner, so
+the chip floorplan must place the block on it. The requirements are
+derived in the Specification, section 12.1, and given in the following
+table.
+
+=============================== ==============================================
+Requirement                     Value
+=============================== ==============================================
+Pad size                        16 x 16 um at least
+VDD pad centres                 x = 9 + 50i um, y = 14 + 50j um
+VSS pad centres                 x = 9 + 50i um, y = 39 + 50j um
+Pads on the block               40 VDD, 35 VSS
+Contact                         every M9 strap of the pad's rail under it
+=============================== ==============================================
+
+These requirements belong to the top's new grid (Specification, section
+12.3), which the routed top of ``top_route_2`` does not have yet. Its grid
+ends in vertical M9 straps 1.6 um wide, ten for each rail on a 25 um pitch,
+running from y = 1.07 to 376.93 um, with ``VDD`` centred at
+x = 9.28 + 25k um and ``VSS`` at x = 6.08 + 25k um (k = 0 to 9). Its
+sign-off run fed every other strap of each rail at y = 25 + 50j um. The
+next routed run will replace these straps, and its ``dmx_top.lef`` gives
+them.
+
+7.2 IR Drop
+-----------
+
+The static IR drop limit of the Specification is 3% per rail, shared
+between the levels because their drops add: 2.0% for the top, from the pads
+to the partitions' M6 pins, and 1.0% for each partition from those pins.
+The whole 3% is spent inside the block and counted from ideal sources at
+the pads, so the chip may take none of it, and the chip grid's drop to the
+pads must come from the chip's own budget. The SRAM power taken for IR is
+48 mW for the block (Specification, section 12). The drops are given in
+the following table.
+
+============================== ======= ================ ===================================
+Level                          Share   VDD, VSS         Run
+============================== ======= ================ ===================================
+Chip grid to the pads          none    not measured
+``dmx_top``, routed grid       2.0%    7.84%, 9.85%     ``top_signoff_1``
+``dmx_top``, new grid          2.0%    1.20%, 1.48%     ``top_grid_5`` (Specification, 12.4)
+``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_2``
+Both levels, new grid          3.0%    1.71%, 2.08%     ``top_grid_5`` and ``slice_signoff_2``
+============================== ======= ================ ===================================
+
+8 Scan
 ======
 
-``scan_en`` high shifts every chain at up to 100 MHz. ``scan_in`` and
-``scan_out`` are 40 bits wide, one bit per chain, with at most 1,000 flops a
-chain. Bits 0 to 15 are the top level's chains and bits 16 + 6k to 21 + 6k
-are those of slice k. ``scan_en`` must be held low in functional mode.
+``scan_en`` high shifts every chain at up to 100 MHz, and it must be held
+low in functional mode. ``scan_in`` and ``scan_out`` are 40 bits wide, one
+bit per chain. The chains are given in the following table (runs
+``top_route_2`` and ``slice_route_2``).
 
-10 Hand-Off Views
-=================
+=================== ============= ======== ================= ===========
+Bits                Level         Chains   Flops a chain     Flops
+=================== ============= ======== ================= ===========
+0 to 15             ``dmx_top``   16       945 or 946        15,129
+16 + 6k to 21 + 6k  slice k       6        646 or 647        3,880
+=================== ============= ======== ================= ===========
 
-The views are built from the checkout by the Makefile and the sign-off run,
-and none of them is kept in the repository. Their places are given in the
-following table.
+The chains hold 30,649 flops, at most 1,000 a chain, and every chain begins
+and ends at the west edge. A chain passes some flops through their inverted
+output, so a bit is inverted at each of them on its way to ``scan_out``.
+The order and sense of every flop are given in ``dmx_top_scan_chains.txt``
+and ``dmx_slice_scan_chains.txt``.
 
-======== ======================================================== ===========================
-View     File                                                     Use
-======== ======================================================== ===========================
-GDS      ``build/dmx_top/6_final.gds``                            chip assembly
-LEF      ``build/dmx_top/dmx_top.lef``                            chip placement and routing
-Liberty  ``build/dmx_top/dmx_top_SS.lib``, ``dmx_top_FF.lib``     chip timing, setup and hold
-Netlist  ``build/signoff/dmx_top/layout/final.v``                 chip netlist and LVS
-SPEF     ``build/signoff/dmx_top/parasitics/<corner>.spef``       chip timing with parasitics
-SDC      ``constraints/dmx_top.sdc``                              modes and port budgets
-======== ======================================================== ===========================
+9 Hand-Off Views
+================
 
-The Liberty views are written one corner a session from the constraints
-without a driving cell, so that the chip's own driver is not counted twice.
-The netlist and SPEF are written by the sign-off run, which empties its
-folder at the start of every run. The partition's views are written the same
-way under ``build/dmx_slice/``.
+``make views`` builds both levels to GDS and writes the views into
+``build/handoff``. ``make views-only`` writes them from layouts already
+built, and its variables can name other netlists, parasitics or databases
+(``flow/checks.mk``), such as those of a sign-off run. None of the views is
+kept in the repository. They are given in the following table.
+
+======================================= ================================================
+File                                    Content
+======================================= ================================================
+``dmx_top.gds``                         top layout with the partition's layout merged in
+``dmx_top.lef``                         top abstract, every layer blocked
+``dmx_top_SS.lib``, ``_FF.lib``         top timing views for the chip
+``dmx_top.v``                           top netlist, partitions as instances
+``dmx_top_CORNER.spef``                 top parasitics at SS, TT and FF
+``dmx_top_func.sdc``, ``_shift.sdc``    top constraints of each mode, resolved
+``dmx_slice.gds``, ``.lef``             partition layout and abstract
+``dmx_slice_SS.lib``, ``_FF.lib``       partition timing views
+``dmx_slice.v``                         partition netlist
+``dmx_slice_CORNER.spef``               partition parasitics at SS, TT and FF
+``dmx_slice_func.sdc``, ``_shift.sdc``  partition constraints of each mode, resolved
+``dmx_slice_budgets.txt``               partition port budgets as measured flat
+``dmx_clock_latency.txt``               clock latency of every placement and level
+``dmx_flat_timing.txt``                 flat setup and hold of both levels by path class
+``dmx_*_scan_chains.txt``               scan chain order and sense of every flop
+======================================= ================================================
+
+Each Liberty view is written in a session of its own corner, from the
+constraints without a driving cell, so that the chip's driver is not
+counted twice. The constraint files are written out by the timer from the
+project's constraints on the routed level, so that they need nothing beyond
+the standard commands. Their port delays refer to the clock pin of the
+register nearest the mean clock arrival. The three text tables are made
+from the routed levels by the project's flat timing sessions, and each
+says in its header which script made it, from which files and which runs.
+
+10 Limits of the Views
+======================
+
+The block is not signed off. The whole sign-off run of the top
+(``top_signoff_1``) fails on setup and hold, clock skew and slew, signal
+slew, IR drop, 8 shorts, 121 DRC markers, the partition LEF's supply pins
+and the comparison of the netlist with its RTL. That of the partition
+(``slice_signoff_2``) fails on setup (-55.2 ps) and one hold path (-4.8 ps)
+at SS. Flat timing of both levels gives the following slack (run
+``top_route_2``, ``dmx_flat_timing.txt``).
+
+====== ====== ============== ============== =============== ===============
+Mode   Corner Setup WNS (ps) Setup TNS (ns) Hold WNS (ps)   Hold TNS (ns)
+====== ====== ============== ============== =============== ===============
+func   SS     -198.1         -165.6         -137.8          -119.0
+func   FF     -8.9           -0.02          -144.6          -120.2
+shift  SS     met            0              -137.8          -118.9
+shift  FF     met            0              -144.6          -119.2
+====== ====== ============== ============== =============== ===============
+
+No hold repair has run on the routed top. The worst classes of paths are
+listed in ``dmx_flat_timing.txt`` and discussed in Run Record: Flat Timing
+of the Routed Levels.
+
+The following was not checked or rests on estimates:
+
+* The register files have a typical-only Liberty view, derated by 10% at
+  every corner, so every timing, power and IR figure that passes through
+  them is an estimate. Their cells in both GDS files are empty, because the
+  kit has no layout for them, so the chip must merge real register files
+  and run DRC and LVS with them.
+* The top's Liberty views are abstractions written by the timer at SS and
+  FF, with the partitions as their own Liberty views. They were not
+  compared with flat timing, and there is no TT view. They are written with
+  an ideal edge at ``clk``, so the latency in their arcs is shorter than
+  in section 3. The session that wrote them measured the top's flops at
+  388.2 to 555.4 ps at SS and 266.1 to 397.4 ps at FF (run
+  ``top_route_2``).
+* In the sessions that wrote the top's Liberty views and constraints, 12
+  nets of 6 copied clock gates of the write bus and the request ingress
+  found no parasitics, because their names differ between the database and
+  the SPEF. The flow's own final report of ``top_route_2`` shows the same.
+  Flat timing, which reads the netlist, annotates every loaded net.
+* The kit has one set of extraction rules, so the SS, TT and FF parasitics
+  of each level are the same extraction.
+* The kit's LEF has no antenna rules, so no antenna check ran, and the
+  views carry no antenna figures.
+* Dynamic IR drop, electromigration, crosstalk and the chip grid's own drop
+  were not analysed.

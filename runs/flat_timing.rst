@@ -1,0 +1,124 @@
+.. ============================================================================
+.. flat_timing.rst
+.. Flat timing of both routed levels at hand-off
+.. ============================================================================
+
+=============================================
+Run Record: Flat Timing of the Routed Levels
+=============================================
+
+1 Run
+=====
+
+Both routed levels were timed flat for the hand-off views: the top of run
+``top_route_2`` with the partition of run ``slice_route_2`` linked into
+each of its four instances, on the netlists and parasitics that the
+sign-off runs ``top_signoff_1`` and ``slice_signoff_2`` extracted. Each
+mode and corner had a session of its own, with the clocks propagated and
+the partition's SPEF read for each instance. The figures below are quoted
+from ``dmx_flat_timing.txt``, which the hand-off rule writes:
+
+.. code-block:: text
+
+   make views-only THREADS=2 \
+     VIEWS_RUN="top_route_2 and slice_route_2, with the sign-off extraction of top_signoff_1 and slice_signoff_2" \
+     TOP_NETLIST=build/signoff/dmx_top/layout/final.v \
+     SLICE_NETLIST=build/signoff/dmx_slice/layout/final.v \
+     TOP_SPEF_SS=build/signoff/dmx_top/parasitics/SS.spef \
+     TOP_SPEF_TT=build/signoff/dmx_top/parasitics/TT.spef \
+     TOP_SPEF_FF=build/signoff/dmx_top/parasitics/FF.spef \
+     SLICE_SPEF_SS=build/signoff/dmx_slice/parasitics/SS.spef \
+     SLICE_SPEF_TT=build/signoff/dmx_slice/parasitics/TT.spef \
+     SLICE_SPEF_FF=build/signoff/dmx_slice/parasitics/FF.spef
+
+The sessions load the levels with the code of ``scripts/flat_timing.tcl``,
+so their slack equals that of ``make check-flat`` on the same inputs, and
+every session took 6 to 10 minutes at about 4.5 GB.
+
+2 Slack
+=======
+
+The slack of both levels is given in the following table, in ps. Failing
+counts the endpoints with negative slack.
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS    Setup TNS  Failing   Hold WNS     Hold TNS  Failing
+   func   SS         -198.1    -165591.9     5661     -137.8    -118996.8     3033
+   func   FF           -8.9        -17.0        2     -144.6    -120246.3     4551
+   shift  SS         1893.6          0.0        0     -137.8    -118886.3     3033
+   shift  FF         2713.7          0.0        0     -144.6    -119174.6     4550
+
+3 Setup by Class
+================
+
+A class holds the failing endpoints between two units, a unit being a port
+or an instance one level below the top or a partition, with the four
+partitions taken as one. The worst setup classes in ``func`` at SS are:
+
+.. code-block:: text
+
+   Class                                        Paths    Worst      Total
+   u_ce -> u_ce                                    96   -198.1   -14941.6
+   u_req_ingress -> u_req_ingress                 612   -148.8   -24235.7
+   u_wbus -> mc_wdata                             476   -144.3   -29360.4
+   mc0_rwd_ready -> u_wbus                         13   -138.9    -1384.2
+   mc0_rwd_ready -> u_slice*/u_rwd_out            257   -111.7   -22110.3
+   u_decoder -> u_conflict_ingress                 26   -109.5    -1015.9
+   u_wbus -> mc_wdata_slice                         2   -104.6     -183.7
+   u_slice* -> scan_out                             3    -95.1     -112.8
+   32 more classes                               4176
+
+The first class is the CE port's buffer counts into its output register
+pair, and the third is the write-bus lane selects into ``mc_wdata``, as in
+the sign-off run ``top_signoff_1``. The placement ``top_place_8`` moves
+both and fixes the handshake registers at the east edge, but it is not yet
+routed. The readies of the memory controllers reach the slices' output
+stages through the taken strobe (``wbus_taken``) and miss by 27.9 to
+111.7 ps, ``mc0_rwd_ready`` the most. Inside the partitions, the snoop line
+into the conflict table's entries misses by 47.8 ps (2,178 endpoints over
+the four copies), against -55.2 ps in the partition's own sign-off run. At
+FF only ``mc0_rwd_ready`` into the write-bus stage fails (2 endpoints,
+-8.9 ps). Shift mode meets setup at both corners.
+
+4 Hold by Class
+===============
+
+The worst hold classes in ``func`` at FF are:
+
+.. code-block:: text
+
+   Class                                        Paths    Worst      Total
+   u_wbus -> u_wbus                               599   -144.6   -15086.0
+   u_req_ingress -> u_wbus                         15   -123.4    -1000.3
+   u_wbus -> u_pool                                26    -99.8    -1249.8
+   u_req_ingress -> u_req_ingress                1796    -93.8   -48612.9
+   ce_cfg_req_addr -> u_registers                  10    -83.5     -827.9
+   ce_cfg_req_wdata -> u_registers                  8    -83.2     -662.1
+   ce_cfg_req_write -> u_registers                  1    -82.9      -82.9
+   u_req_ingress -> u_crossbar                     53    -72.0    -1243.5
+   83 more classes                               2043
+
+They are the classes that the hold table of ``top_route_1`` found on the
+global routes (Run Record: Top-Level Routing, section 4), since no hold
+repair ran on this layout: the write-bus lane behind the cloned clock
+gate, the scan paths between request ingress entries, and
+``link_slot_data`` into the link register (512 endpoints, -67.4 ps).
+Shift mode shows the same hold classes with the same worst slack. Why the
+functional paths stay timed with scan enable held high was not examined.
+
+Across the partition ports, hold fails at FF on the BIRsp outputs into
+the CE logic (75 endpoints, -12.1 ps), on one ``mc0_req_ready`` input
+(-7.9 ps) and on one error output into the register block (-4.0 ps). The
+worst setup across them is ``wbus_taken`` (-111.7 ps at SS). The figures
+of every port group are in ``dmx_slice_budgets.txt``.
+
+5 Not Checked
+=============
+
+The SRAM timing rests on typical-only views derated by 10%, so the pool
+and queue paths are estimates. The routed top had no hold repair
+(``top_route_1`` skipped it), so its hold figures show the layout before
+any repair. The sign-off run ``top_signoff_1`` of the same top gave the
+same setup and hold figures. Shift-mode budgets of the partition's scan
+ports and the TT corner were not tabled.
