@@ -219,3 +219,269 @@ bench case shows them.
        so a snoop to the line is held without bound (O5 taken literally).
      - low
      - Open. The CE's issue port stalls while the writes go on.
+
+3 Clock Distribution and Power Grid
+===================================
+
+The top's placed clock trunk (Specification, section 11) and its rebuilt
+power grid (Specification, section 12) were reviewed against the
+requirements and the plan, on the databases and sign-off runs that the
+records name. Each case below is settled by a run record or by one of the
+analyses given in the following table, which read those databases and
+wrote nothing into them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What was run
+   * - review_clock_1
+     - OpenROAD on the global-routed database of ``top_grt_7``, with its
+       stored routes, parasitics estimated from them, the ``func``
+       constraints with their 5% derate and the partition's Liberty views,
+       at SS. It reports the arrival at every flop, SRAM, gate and
+       partition clock pin and at each trunk net, the setup and hold checks
+       of every clock gate's enable, the whole level's setup and hold, the
+       same again with the derate taken off the clock paths, and the
+       power of the balance delay buffers at the tool's default activity.
+   * - review_clock_2
+     - As review_clock_1, at FF.
+   * - review_clock_3
+     - A netlist check of the reordered chains of the tree stage of
+       ``top_cts_11`` (its netlist after setup repair). For every chain it
+       compares the flops with those of the stitched chain, and traces the
+       scan input of every flop back through buffers to the previous flop
+       of the chain file, or to ``scan_in`` for the first. The same check
+       was run once with the stitched chain file in place of the
+       reordered one.
+   * - review_grid_1
+     - The branch currents that the sign-off's IR check wrote for
+       ``top_grid_7``, read for the largest current on each layer and
+       through each via layer, and divided by the strap width of the
+       Specification, section 12.3.
+   * - review_grid_2
+     - A count of the M7 tracks across one partition that keep the deck's
+       72 nm to a wide strap, with the straps of ``pdn_top.tcl`` over the
+       partition and the platform's M7 tracks (64 nm pitch, 16 nm offset).
+   * - review_grid_3
+     - Arithmetic on the pad lattice of the Specification, section 12.1,
+       for the block mirrored about each axis.
+
+The arrivals of the following table were measured by review_clock_1 and
+review_clock_2 on global routes. The partition's flops and SRAM clock pins
+are its clock pin arrival plus its own latency from the Specification,
+section 11.3.
+
+=============================== ================== ==================
+Point                           SS (ps)            FF (ps)
+=============================== ================== ==================
+Half nets (north, south)        117.5, 123.9       78.5, 80.7
+Band nets                       150.2 to 162.4     99.7 to 103.5
+Partition clock pins            187.9 to 200.6     124.3 to 132.2
+Top flops                       381.1 to 501.6     243.3 to 297.9
+Top SRAM clock pins             405.7 to 436.4     255.8 to 268.1
+Clock gates                     299.7 to 442.0     196.8 to 270.8
+Partition flops                 418.1 to 465.7     268.9 to 301.0
+Partition SRAM clock pins       417.1 to 477.3     271.1 to 311.0
+Window of both levels           120.5              67.7
+=============================== ================== ==================
+
+The cases are given in the following table. A case marked open is not
+settled, and its status says what would settle it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Case
+     - Case and evidence
+     - Severity
+     - Fix or status
+     - Run
+   * - T1
+     - The trunk is planned with the same cells on every path from the
+       root to a band buffer. In the database of ``top_grt_7`` the root,
+       middle, north half and band 0 buffers, and one east feed of band 0,
+       are SLVT, and the south half and bands 1 to 3 are LVT. The band nets
+       then differ by 12.2 ps at SS (3.8 ps at FF) on global routes,
+       against the 4.1 ps of the Specification, section 11.3. The swap was
+       made by the setup repair of the tree stage, whose log has no line
+       of held clock cells, so that run predates the hold of clock
+       buffers. In ``cts_repair.tcl`` the electrical repair still runs
+       before ``hold_clock_cells`` and resized 33 cells in that run, which
+       were not identified.
+     - medium
+     - Open. The next tree run must show the trunk's masters unchanged
+       after repair, with the clock cells held before the electrical
+       repair as well.
+     - review_clock_1, review_clock_2
+   * - T2
+     - The four partition clock pins must match within 25 ps at both
+       corners. On global routes they span 12.7 ps at SS (slices 0 and 1
+       early, on the SLVT half of T1) and 7.9 ps at FF. At SS they lie 4.6
+       to 17.3 ps after their target, the top's mean flop latency of
+       427.1 ps less the partition's 243.8 ps.
+     - none
+     - Met at both corners on global routes. Detailed routes were not
+       run on this tree.
+     - review_clock_1, review_clock_2
+   * - T3
+     - The window of both levels must be 100 ps at most and end by 600 ps
+       at SS. On global routes it runs from 381.1 to 501.6 ps, so the
+       skew is 120.5 ps. 634 flops come before 400 ps, the earliest of them
+       write-bus line registers on the east taps, and 20 after 481 ps, the
+       latest of them request-ingress head registers. The window was lost at the tree stage and
+       not by routing: ``top_cts_11`` (east taps every 50 um) clocked the
+       top's flops at 399.9 to 507.4 ps on estimates (107.5 ps), and its
+       setup repair left 380.1 to 494.9 ps. The Specification, section
+       11.3, gives only ``top_cts_10`` (95.3 ps). The insertion delay of
+       501.6 ps leaves 98 ps to the limit, and at FF the window is 67.7 ps.
+     - high
+     - Open. The east taps of the write-bus lines must come about 20 ps
+       later, or the tree of ``top_cts_10`` be kept, and the window be
+       measured again on global routes and then on detailed routes.
+     - review_clock_1, review_clock_2, ``top_cts_11``
+   * - T4
+     - The window at FF of the Specification, section 11.3 (52.7 ps)
+       leaves out the partition's SRAM clock pins. With the pin arrival of
+       136.3 ps and their latency of up to 178.8 ps they come at 315.1 ps,
+       so the window of ``top_cts_10`` at FF is 253.4 to 315.1 ps, or
+       61.7 ps.
+     - low
+     - Figure to be corrected. It stays under the limit.
+     - ``top_cts_10``
+   * - T5
+     - The 5% derate is applied to the clock paths with reconvergence
+       pessimism removed (for example 9.0 ps back on a path that shares
+       band 2). Taking it off the clock paths moves the worst hold slack
+       from -77.7 to -44.8 ps at SS and from -49.3 to -25.5 ps at FF, the
+       hold endpoints that fail from 789 to 562 at SS and from 1,451 to
+       841 at FF, and the worst setup slack from -511.4 to -481.1 ps at
+       SS. The derate on the tree below the common point therefore costs
+       24 to 33 ps of hold and 30 ps of setup on the worst paths. These
+       figures are before hold repair.
+     - medium
+     - Open. The hold stage must be run on this tree and its added cells
+       held against 10% of the cell area, at this level and in total.
+     - review_clock_1, review_clock_2
+   * - T6
+     - The balance added 390 BUFx4 delay buffers (39.8 um2), which draw
+       1.2 mW at the default activity against 33.0 mW for the whole clock
+       network, so their power is small. They cost hold where a late leaf
+       captures from an early one. The worst hold path at SS without the
+       clock derate is a scan shift pair in the request ingress, launched
+       through a gate at 377.4 ps and captured behind three delay buffers
+       at 475.1 ps. At FF the worst hold path is ``ce_wdone_index[0]``,
+       captured behind four delay buffers at 275.8 ps.
+     - medium
+     - Repaired by the hold stage, whose share of the cell area is the
+       open figure of T5.
+     - review_clock_1, review_clock_2
+   * - T7
+     - A clock gate is clocked before its registers by its own delay and
+       the tree below it, on average 88 ps at SS (gates at 338.9 ps
+       against flops at 427.1 ps). On global routes 238 of the 970 gate
+       enables fail setup at SS, the worst by -423.3 ps, and 17 fail at
+       FF (-127.6 ps). The worst path runs from ``u_wbus/write_left[2]``,
+       clocked at 432.1 ps on band 2, through 651 ps of wire buffers on the
+       enable net to a copy of a write-bus line's gate on an east tap of
+       band 0, clocked at 260.3 ps, with 117 ps of gate setup at that slew. After the setup repair of
+       the tree stage the same endpoint read -109.2 ps on placement
+       estimates, and the top's repair on global routes is skipped. The
+       enables' hold slack is at least 37.2 ps.
+     - high
+     - Open. The enables of gate copies far from their source need a
+       budget in the Specification, section 11.1, and a buffered net or a
+       register of their own, judged on global routes.
+     - review_clock_1, review_clock_2
+   * - T8
+     - The reorder by clock leaf must keep every chain. On the netlist of
+       ``top_cts_11`` the 16 chains hold 945 or 946 flops each, every chain
+       holds the flops it was stitched with, and every scan input is fed by
+       the previous flop of the reordered file, or by ``scan_in`` for the
+       first, without an inversion (0 errors). The same check with the
+       stitched file finds 13,522 errors. The scan input is timed for hold
+       in ``func`` (the worst path of T6 is one), so the hold repair also
+       covers the reordered shift paths. The scan shift simulation passed
+       on ``top_cts_10`` and was not run on ``top_cts_11``.
+     - none
+     - Chains correct.
+     - review_clock_3, ``top_cts_10``
+   * - T9
+     - The hand-off copies the stitched chain file of the top as
+       ``dmx_top_scan_chains.txt``, while the netlist after the tree
+       follows the reordered file that the scan simulation reads. The
+       Integration Notes give that file as the order of every flop, and
+       it names the wrong flop at 15,064 of 15,129 positions.
+     - high
+     - The hand-off must take the reordered file of the top. Not changed
+       in this review.
+     - review_clock_3
+   * - G1
+     - The top's drop must stay within its 2.0% share. The sign-off's IR
+       check on the final grid reads 1.20% (VDD) and 1.48% (VSS), so
+       0.52 points are left on VSS, and the current may rise about 35%
+       before it reaches the share. With the partition the sum is 2.08%
+       of 3%. The power is that of ``top_signoff_1`` with an earlier tree,
+       and the routed copy keeps signal wires under the new straps.
+     - none
+     - Met. A top placed and routed with this grid is still to be
+       signed off.
+     - ``top_grid_7``
+   * - G2
+     - The top's share rests on the chip grid's pads. The Specification,
+       section 12.1, and the Integration Notes, sections 7.1 and 7.2, give
+       the pad size, centres and counts, the contact with every strap under
+       a pad, and that the chip's own drop to the pads is outside the 3%.
+       A landing on one strap a pad reads 1.5% and 1.8% in the stand-in
+       analysis.
+     - none
+     - Stated for integration. The chip's acceptance is open.
+     - ``top_grid_4``
+   * - G3
+     - The block is placed twice on the expander. The pad lattice holds for
+       the block as drawn and mirrored about the x axis (378 - 14 = 364 and
+       378 - 39 = 339, both on the 50 um rows). Mirrored about the y axis,
+       its VDD straps stand at 245.742 - 5k um from the new lower left
+       corner, so the pad columns must move to x = 41.992 + 50i um, which
+       the Integration Notes do not say.
+     - low
+     - The Integration Notes should give the lattice for each allowed
+       orientation.
+     - review_grid_3
+   * - G4
+     - The top's wires cross a partition north to south on M7, under M7
+       straps of 0.544 um with 2.7 um pitch for each rail. These leave
+       1,098 of the 2,336 M7 tracks across a partition (47%). The top ran
+       5.4 mm of M7 over the partitions and channels in ``top_route_2``,
+       at most 74 crossings of a partition's 73.44 um height.
+     - none
+     - Enough tracks. Not confirmed by a routed top with this grid.
+     - review_grid_2, ``top_route_2``
+   * - G5
+     - V6 cuts of 32 nm at a 78 nm pitch stand 46 nm apart against 45 nm
+       (V6.S.1-2-3), V8 cuts of 40 nm at 114 nm stand 74 nm apart against
+       57 nm (V8.S.1-2), and V7 keeps the LEF's 46 nm. The kit's deck on
+       M4 to M9 of the final grid found only V4.M5.AUX.2 (70,290),
+       V5.M6.AUX.2 (10,498), V6.M7.AUX.2 (246,120) and V7.M8.AUX.2
+       (1,171,149), the via widths under wide straps that stock blocks
+       also break.
+     - none
+     - Cut spacing clean. M1 to M3 were not checked again, and the
+       sign-off's DRC of a whole top with this grid was not run.
+     - ``top_grid_6``
+   * - G6
+     - ASAP7 gives no current-density rule: the technology LEF and every
+       cell and macro LEF of the platform lack any DC or AC current
+       density or maximum current, so electromigration cannot be checked
+       against a limit. The largest branch currents on the final grid are
+       5.88 mA on M9 (3.9 mA/um), 4.52 mA on M8 (3.0 mA/um), 2.19 mA on
+       M7 (4.0 mA/um), 0.33 mA on the banks' M5 (2.7 mA/um) and 0.04 mA on
+       the M1 and M2 rails (2.2 mA/um). The largest via current is 4.02 mA
+       through one V6 array where a partition's M6 pin meets the top's M7
+       near x = 169 um.
+     - low
+     - Open. Without a rule from the kit, only these densities can be
+       stated.
+     - review_grid_1

@@ -612,8 +612,9 @@ wires, the window must end by about 520 ps. The trunk, the top's subtrees
 and the partition's own tree share it as given in the following table,
 with every time counted from ``clk``. The measured figures are from run
 ``top_cts_10`` on estimated wires (top placement ``top_place_8``), with the
-partition's own latency from its views of run ``slice_route_2`` (230.2 to
-265.1 ps at SS, 144.6 to 168.8 ps at FF).
+partition's own latency from its views of run ``slice_route_2`` (flops
+230.2 to 265.1 ps at SS and 144.6 to 168.8 ps at FF, SRAM pins 229.2 to
+276.7 ps and 146.8 to 178.8 ps).
 
 ========================================= ========================== ================== ==================
 Point                                     Budget at SS               Measured, SS (ps)  Measured, FF (ps)
@@ -624,7 +625,8 @@ Partition clock pins                      200 to 230 ps, within 25   209.9 to 21
 Partition flops                           inside the window          440.1 to 476.0     280.0 to 305.1
 Top flops                                 inside the window          401.2 to 496.5     253.4 to 306.1
 Top SRAM clock pins                       inside the window          434.7 to 470.1     263.9 to 294.3
-Window of all flops and SRAM pins         100 ps, ending by 520 ps   95.3               52.7
+Partition SRAM clock pins                 inside the window          439.1 to 487.6     282.2 to 315.1
+Window of all flops and SRAM pins         100 ps, ending by 520 ps   95.3               61.7
 ========================================= ========================== ================== ==================
 
 The partition must hold its own flop latency to a spread of 25 ps, which

@@ -29,6 +29,7 @@ if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER)} {
 # fan-out before setup can be judged. Scan enable is freed for the
 # electrical repair, since the copies take it without a buffer and case
 # analysis hides their loads.
+hold_clock_cells $block
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design {*}[wire_length_limit]
@@ -37,7 +38,6 @@ detailed_placement
 estimate_parasitics -placement
 # No gate cloning: at the top it cloned a write-bus lane's clock gate
 # (top_place_7), and the tree clocked the clone's lane 290 ps late.
-hold_clock_cells $block
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_PASSES) -skip_last_gasp -verbose -skip_gate_cloning
 detailed_placement
 optimize_mirroring
