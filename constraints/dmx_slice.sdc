@@ -85,13 +85,21 @@ set scale [expr {$period / 889.0}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc set_port_budget {patterns budget period scale outside} {
+# PORT_HOLD_MARGIN moves the minimum input delay earlier for the flow's hold
+# repair alone. The wire estimates of global routing read the nets from the
+# input buffers to their registers up to 31 ps slower than extraction.
+set input_min 0
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set input_min [expr {-$::env(PORT_HOLD_MARGIN)}]
+}
+
+proc set_port_budget {patterns budget period scale outside input_min} {
   set external [expr {$period - $budget * $scale}]
   set inputs  [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $external $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $input_min $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $external $outputs
@@ -102,18 +110,18 @@ proc set_port_budget {patterns budget period scale outside} {
 # Crossbar, BIRsp, snoop, write-done, write-bus request, register bus and
 # reset, west. A top register faces each of these ports, and the partition
 # keeps 35% of the cycle between it and its own edge register.
-set_port_budget {hdr_req_* hdr_rwd_* birsp_in_* birsp_out_*} 311 $period $scale $outside
-set_port_budget {snoop_* wdone_* reg_*}                      311 $period $scale $outside
-set_port_budget {wbus_req wbus_pool rst_n}                   311 $period $scale $outside
+set_port_budget {hdr_req_* hdr_rwd_* birsp_in_* birsp_out_*} 311 $period $scale $outside $input_min
+set_port_budget {snoop_* wdone_* reg_*}                      311 $period $scale $outside $input_min
+set_port_budget {wbus_req wbus_pool rst_n}                   311 $period $scale $outside $input_min
 
 # Memory controller, east. These ports reach the top's mcN_ ports through
 # a port buffer alone, so the partition keeps the top's 445 ps less 60 ps.
-set_port_budget mc_*                                         385 $period $scale $outside
+set_port_budget mc_*                                         385 $period $scale $outside $input_min
 
 # Write-bus taken strobe, east. The top ANDs its port mcN_rwd_ready with
 # the write-bus head, so the gate takes another 30 ps of the 445 ps.
-set_port_budget wbus_taken                                   355 $period $scale $outside
+set_port_budget wbus_taken                                   355 $period $scale $outside $input_min
 
 # Scan, west. The top gives its scan ports half the cycle, and its buffer
 # and wire to this edge take 60 ps of that.
-set_port_budget {scan_en scan_in scan_out}                   385 $period $scale $outside
+set_port_budget {scan_en scan_in scan_out}                   385 $period $scale $outside $input_min

@@ -603,6 +603,17 @@ is repaired at SS and FF together after global routing, with a margin of
 the tree each chain is reordered so that consecutive flops share a clock
 leaf where they can, which keeps skew out of the shift paths.
 
+In the partition, the snoop line and tag registers are clocked 40 ps ahead
+of the level's mean. The snoop line is compared with every conflict-table
+entry and then loaded into the chosen one in the same cycle, and these
+registers load only from the snoop port, whose 311 ps budget has room.
+Their gate is moved to the net of the ungated tree that gives the lead,
+and the tree's buffers are held through repair. The
+partition's hold repair takes its inputs 15 ps earlier than the
+constraints do, because the wire estimates of global routing read the nets
+from its input buffers to their registers up to 31 ps slower than
+extraction.
+
 11.3 Budget
 -----------
 
@@ -648,20 +659,22 @@ SLVT cells, each level and in total                        28% at most
 
 The partition's latency from its clock pin is given in the following table,
 stated separately for flops and SRAM clock pins. It was measured on the
-routed partition of run ``slice_route_2`` with its extracted parasitics,
-one corner a session, and the same figures are in the partition's Liberty
-views and in ``dmx_slice_latency_CORNER.txt`` beside them. The top drives
-each partition's clock pin early by the mean flop latency at SS.
+routed partition of run ``slice_route_3`` (146.880 x 73.440 um) with its
+extracted parasitics, one corner a session, and the same figures are in
+the partition's Liberty views and in ``dmx_slice_latency_CORNER.txt``
+beside them. The earliest flops are the 56 snoop registers with their
+lead. The top drives each partition's clock pin early by the mean flop
+latency at SS.
 
 =================== ============ ============ ============ ==========
 Sinks               Minimum (ps) Mean (ps)    Maximum (ps) Corner
 =================== ============ ============ ============ ==========
-Flops               230.2        243.8        265.1        SS
-Flops               175.7        190.3        204.1        TT
-Flops               144.6        159.7        168.8        FF
-SRAM clock pins     229.2        240.8        276.7        SS
-SRAM clock pins     176.8        185.9        214.3        TT
-SRAM clock pins     146.8        154.4        178.8        FF
+Flops               179.6        228.2        254.0        SS
+Flops               143.3        178.6        199.8        TT
+Flops               121.8        149.8        168.5        FF
+SRAM clock pins     210.0        216.7        225.0        SS
+SRAM clock pins     162.1        167.5        173.0        TT
+SRAM clock pins     134.2        138.9        142.9        FF
 =================== ============ ============ ============ ==========
 
 12 Power and IR Drop

@@ -128,14 +128,25 @@ SLICE_ROUTE_ENV := TOP_LAYER=M6 REPAIR_TNS=0 REPAIR_PASSES=300
 $(SLICE_OUT)/6_cts_tree.odb: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts.tcl,5_place.odb,6_cts_tree,$(SLICE_ROUTE_ENV))
 
-$(SLICE_OUT)/6_cts.odb: $(SLICE_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts_repair.tcl,6_cts_tree.odb,6_cts,$(SLICE_ROUTE_ENV))
+# The snoop input registers are clocked ahead of the mean, because the
+# snoop line crosses the conflict table twice in its cycle.
+SNOOP_CLOCK_LEAD ?= 40
 
+$(SLICE_OUT)/6_cts_snoop.odb: $(SLICE_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/slice_snoop_clock.tcl $(FLOW_SCRIPTS)/clock_util.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),slice_snoop_clock.tcl,6_cts_tree.odb,6_cts_snoop,$(SLICE_ROUTE_ENV) SNOOP_CLOCK_LEAD=$(SNOOP_CLOCK_LEAD))
+
+$(SLICE_OUT)/6_cts.odb: $(SLICE_OUT)/6_cts_snoop.odb $(FLOW_SCRIPTS)/cts_repair.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts_repair.tcl,6_cts_snoop.odb,6_cts,$(SLICE_ROUTE_ENV))
+
+# On global routes, setup is repaired on every failing endpoint and with a
+# 20 ps margin for the routed wires of the conflict table.
 $(SLICE_OUT)/7_grt.odb: $(SLICE_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),grt.tcl,6_cts.odb,7_grt,$(SLICE_ROUTE_ENV))
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),grt.tcl,6_cts.odb,7_grt,$(SLICE_ROUTE_ENV) REPAIR_TNS=100 GRT_SETUP_MARGIN=20)
 
+# The wire estimates read the partition's input nets up to 31 ps slower than
+# extraction (slice_route_2), so hold is repaired with the inputs 15 ps early.
 $(SLICE_OUT)/7_hold.odb: $(SLICE_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),hold.tcl,7_grt.odb,7_hold,$(SLICE_ROUTE_ENV) TIMING_CORNERS="SS FF")
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),hold.tcl,7_grt.odb,7_hold,$(SLICE_ROUTE_ENV) TIMING_CORNERS="SS FF" PORT_HOLD_MARGIN=15)
 
 $(SLICE_OUT)/8_droute.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),route.tcl,7_hold.odb,8_droute,$(SLICE_ROUTE_ENV))
@@ -175,10 +186,17 @@ slice-abstract: $(SLICE_OUT)/dmx_slice.lef $(SLICE_OUT)/dmx_slice_SS.lib $(SLICE
 # with ideal clocks, enough for the top's synthesis and early sign-off.
 ABSTRACT_SOURCE ?= 8_route
 
-$(SLICE_OUT)/dmx_slice.lef: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(FLOW_SCRIPTS)/abstract_lef.tcl
+# Routed views are written after the partition's GDS, so that a new layout
+# always brings new views. The top's sign-off of top_route_2 failed on a
+# partition LEF older than the GDS beside it.
+ABSTRACT_GDS := $(if $(filter 8_route,$(ABSTRACT_SOURCE)),$(SLICE_OUT)/8_route.gds)
+
+$(SLICE_OUT)/dmx_slice.lef: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_GDS) $(FLOW_SCRIPTS)/abstract_lef.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lef.tcl,$(ABSTRACT_SOURCE).odb,abstract_lef)
 
-$(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(FLOW_SCRIPTS)/abstract_lib.tcl
+# Each corner is written in a session of its own, from the constraints
+# without a driving cell, and abstract_lib.tcl stops on either.
+$(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_GDS) $(FLOW_SCRIPTS)/abstract_lib.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lib.tcl,$(ABSTRACT_SOURCE).odb,abstract_lib_$*,TIMING_CORNER=$* PORT_DRIVER=none)
 
 # ------------------------------------------------------------------------------

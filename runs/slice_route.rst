@@ -270,3 +270,285 @@ partition's latency table stays within 0.5 ps; that closed one of the
 three ``hdr_rwd_valid`` enables (-11.1 to +7.9 ps), while the one that
 holds the earliest flops stays at -13.7 ps. These are estimates, not
 routed figures.
+
+9 Runs slice_place_3 and slice_place_fence
+==========================================
+
+The outline goal of the specification is now 10,800 um2 at most, with 54%
+utilization within one point. The floorplan keeps the core height of
+71.28 um, which the top's floorplan stacks, and derives the width from the
+synthesized area grown by 12.4%, the growth measured from the scan netlist
+to the routed ``slice_route_2``. The partition is now 146.880 x 73.440 um
+(10,786.9 um2), with its pin sides and order unchanged. Run
+``slice_place_3`` placed the netlist of ``slice_route_2`` in that outline
+with the flow as committed, and was taken through the tree and a global
+routing probe.
+
+The sign-off miss of ``slice_route_2`` is one cycle that crosses the table
+twice. The snoop line register at the west edge fans out to the compare of
+every entry, the hits are reduced to ``snoop_allocate``, and that decision
+fans out again to the line and tag registers of every entry. The launch
+was also late, since the snoop registers sit behind their input gate on the
+gates' own root of the tree, so their clock path shares nothing with the
+entries' and carries the full derate:
+
+.. code-block:: text
+
+   0.2449 ^ u_snoop_input_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   0.3089 ^ snoop_line[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   0.6158 ^ u_table/_18494_/Y (XOR2x2_ASAP7_75t_R)     23 loads, 169 ps
+   1.0465 v u_table/_29368_/Y (AND2x4_ASAP7_75t_L)     76 loads, 128 ps
+   1.1557 ^ u_table/g_entry[11].line_q[43]$_DFFE_PP_/CLK (capture, 266.7 ps)
+  -0.0552   slack (VIOLATED)
+
+The first remedy tried was a fence (``slice_place_fence``): the 56 snoop
+line and tag registers in an exclusive region of 6.4 x 6.5 um at the
+centre of the entries' line registers, found from the placement of the
+scan stage. It made the snoop paths worse at every stage and was dropped.
+
+============================ ================== ==================
+Figure at SS (estimated)     slice_place_3      slice_place_fence
+============================ ================== ==================
+Placement WNS (ideal clock)  +28.3 ps           +17.6 ps
+Worst snoop path, placement  +51.6 ps           +28.9 ps
+Tree, WNS                    -32.4 ps           -45.4 ps
+Tree, worst snoop path       -10.6 ps           -29.4 ps
+============================ ================== ==================
+
+With the committed tree the flops of ``slice_place_3`` were within 30.5 ps
+(281.8 to 312.3 ps on estimated wires), and the repair after the tree left
+-2.5 ps. Global routing then read -57.4 ps before its repair, and each of
+the 20 worst endpoints was a snoop line into an entry's line register.
+
+10 Snoop Clock Lead
+===================
+
+The snoop registers load only from the snoop port, whose 311 ps budget has
+room, so they may be clocked early. A new stage (``slice_snoop_clock.tcl``,
+between the tree and its repair) moves each copy of the snoop input gate to
+the net of the ungated tree that clocks its registers 40 ps before the
+level's mean. After the tree, the worst snoop path went from -10.6 ps to
++47.5 ps, and only 12 endpoints behind the snoop registers (scan inputs)
+came within 10 ps of a hold miss.
+
+The first repair after that stage ended at -27.0 ps, on the enables of the
+request and RwD input gates. The repair had swapped three buffers of the
+gates' tree (``clkbuf_0_clk``, ``clkbuf_1_1__f_clk``, ``clkbuf_leaf_3_clk``)
+to SLVT to launch the snoop registers earlier, which clocked every other
+gate early as well. For ``slice_route_3`` the stage held every buffer and
+gate of the tree (``dont_touch``), and the repair then ended at -7.3 ps
+(TNS -18.7 ps). Held cells are skipped by ``global_connect`` (ODB-0383), and
+the 330 tree cells of that run had no supply until a one-off step joined
+them on its global-route database. Since commit f66c93d the repair stages
+hold the tree's buffers themselves (``hold_clock_cells``), and holding the
+gates as well stopped their electrical repair on the scan enable
+(RSZ-3006, a gate's SE pin held), so the stage now only joins the tree's
+cells to the supplies before those stages hold them. It also ends each gate
+on the nearest net it measured, because a 30 ps lead fell between two
+nets' arrivals and one gate swapped between them every round.
+
+11 Hold Repair
+==============
+
+The hold miss of ``slice_route_2`` (-4.8 ps at SS, ``hdr_req_header[119]``
+into ``req_header[119]``) passed the flow's hold repair at +18.5 ps. Every
+path from a port was compared on that database between the global-route
+estimate of the hold stage and the extracted SPEF, each session reading
+the constraints again after its parasitics. Of 2,950 endpoints the SPEF
+read 1.8 ps less slack on average, but 74 were more than 8 ps worse, and
+almost all of those were input ports into their registers, whose nets run
+from the port buffer at the west edge to registers placed up to 115 um
+east.
+
+================================= ============= ========== ==========
+Endpoint                          Global route  Placement  SPEF
+================================= ============= ========== ==========
+``req_header[119]`` D             +18.5 ps      +17.7 ps   -4.4 ps
+``req_header[111]`` D             +32.1 ps      +36.4 ps   +2.9 ps
+``req_header[121]`` D             +50.9 ps      not read   +20.0 ps
+``rwd_header[107]`` D             +50.2 ps      not read   +19.4 ps
+================================= ============= ========== ==========
+
+A margin of 10 ps covered nothing of a 23 ps error. The partition's SDC now
+takes ``PORT_HOLD_MARGIN``, which moves the minimum input delay that much
+earlier, and only the slice's hold stage sets it. ``hold.tcl`` reads the
+constraints again without it before its reports. With 25 ps the repair put
+up to seven buffers on ``birsp_in_data`` inputs and their setup failed by
+34.8 ps at the hold stage. With 15 ps it still failed there by 37.9 ps,
+because these inputs needed about 60 ps of delay at FF before any margin
+(-76.4 ps at the start of the repair with 15 ps, -86.4 ps with 25 ps). The
+cause of that need was not found. Routed, the input paths miss setup by
+41.7 ps (``birsp_in_data``), 26.3 ps (``hdr_rwd_header``), 3.0 ps
+(``hdr_rwd_valid`` into the RwD input gates) and 2.7 ps
+(``hdr_req_header``).
+
+12 Run slice_route_3
+====================
+
+Run ``slice_route_3`` took the placement and tree of ``slice_place_3``
+through the snoop clock stage, the repair after the tree, global routing
+with its repair on every failing endpoint and a 20 ps margin
+(``GRT_SETUP_MARGIN``, new in ``grt.tcl``; its first form, on the worst
+endpoint alone, left -35.4 ps and -955.0 ps of TNS after the incremental
+routing), hold repair with the 15 ps input margin, and detailed routing on
+six threads. The stage figures at SS are given in the following table.
+
+=============== ========== ============ ========= ======== ===========
+Stage           WNS (ps)   TNS (ps)     Hold      Cells    Utilization
+=============== ========== ============ ========= ======== ===========
+placement       +28.3      0            not timed 30,507   51.9%
+tree repair     -7.3       -18.7        not timed 30,863   52.8%
+global route    -4.3       -15.4        not timed 30,921   52.9%
+hold repair     -37.9      -329.0       +8.4 (FF) 32,823   54.2%
+routed          -69.8      -10,196.7    see 13    32,823   54.2%
+=============== ========== ============ ========= ======== ===========
+
+Hold repair added 937 buffers (2.5% of the area). Its setup misses are
+``birsp_in_data`` into ``birsp_data`` (-37.9 ps), where the repair needed
+about 60 ps of delay at FF on ports whose registers the tree clocks 27 ps
+before the mean at SS, and the RwD header into the RwD queue head and the
+entries (-17.6 ps).
+
+The routed partition misses setup by more than ``slice_route_2``, and again
+on the snoop line into the entries. The lead held (the snoop register is
+clocked at 264.9 ps and the entry at 275.1 ps, both with the port's driving
+cell), but two nets of the table cost far more routed than their estimates.
+The buffer that takes the snoop line to nine compares is an SLVT BUFx2 with
+a 127 ps slew, and the allocation net is one BUFx24 driving 105 loads
+across the table, whose farthest buffer sees a 399 ps slew:
+
+.. code-block:: text
+
+     9   22.8617  0.1271  0.0962  0.4930 ^ u_table/place5680/Y (BUFx2_ASAP7_75t_SL)
+     1    0.8262  0.0174  0.0872  0.5802 v u_table/_17196_/Y (XNOR2x2_ASAP7_75t_R)
+   105   94.3009  0.0210  0.0358  0.8817 v u_table/place4285/Y (BUFx24_ASAP7_75t_L)
+     2    2.2448  0.0300  0.1893  1.0710 v u_table/place4283/Y (BUFx12f_ASAP7_75t_SL)
+                                 -0.0698   slack (VIOLATED)
+
+On the global routes after hold repair this path had +4.3 ps, with 83 ps
+of wire to the far end of the allocation net and a 249 ps slew there.
+Routed, the same net has 130 ps and 391 ps, so the estimate was 74 ps short
+on this path and the 20 ps margin did not cover it. The allocation
+reaches every entry's line and tag registers (1,344 enables) from one point,
+which no placement of the table keeps short. A tree of buffers on that net,
+one a group of entries, and the line register copied by entry group
+(Architecture Plan, section 5, and the known risk of the one-cycle check)
+remain the fixes that act on the cause; neither was run.
+
+Detailed routing ended with no violation in 59.5 minutes on six threads
+(5 h 28 min of CPU), against 2 h 24 min on four threads (8 h 36 min of CPU)
+for ``slice_route_2`` and 43 minutes on ten (6 h 18 min) for
+``slice_route_1``. Pin access took four minutes. The first iteration left
+15,923 violations, 8,012 of them on M2 (4,374 end-of-line keep-out, 1,846
+to recheck, 1,792 shorts), against 12,611 in ``slice_route_2`` at 52.9%.
+The time of ``slice_route_2`` came from its four threads and from its last
+twenty markers on M3 and M4, which took 24 minutes (1 h 25 min of CPU); this
+run cleared its last eight in six. The last iteration held 19.4 GB, over
+the 16 GB that the run was allowed, so the partition should route on five
+threads at most.
+
+13 Sign-off of slice_route_3
+============================
+
+The whole ``signoff run`` on the layout of ``slice_route_3`` (configuration
+outside the repository with its files pointed at the run) is SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 52 pins over; worst u_table/place4283/A 0.3992 ns (at most 0.32)
+   FAIL  slack        35 of 38 items passed
+         fail setup/func/SS: -0.06984 ns, snoop_line[10]$_DFF_P_/QN to
+         u_table/g_entry[8].line_q[29]$_DFFE_PP_/D; 764 of 8145 endpoints miss, by 10.36 ns in all
+         fail pending/hold/func/SS: nothing fails under the pending row dmx_slice:slack:hold/func/SS: remove the row
+   FAIL  clocks       9 of 10 items passed
+         fail port_skew/func/SS/clk: 0.044757 ns (at most 0.04445), snoop_bitag[7]$_DFF_P_/CLK at 0.2441, mean 0.2888
+   SIGNOFF FAIL dmx_slice (not signed off): 26 passed; failed: slack, clocks, electrical
+
+The figures against ``slice_route_2`` are given in the following table.
+
+=============================== ================== ==================
+Figure                          slice_route_2      slice_route_3
+=============================== ================== ==================
+Die                             149.472 x 73.440   146.880 x 73.440
+Die area (goal 10,800 um2)      10,977 um2         10,787 um2
+Utilization, routed             52.9%              54.2%
+Setup at SS                     -55.2 ps           -69.8 ps
+Failing endpoints, TNS          1,015, -15.27 ns   764, -10.36 ns
+Hold, worst (SS, TT, FF)        -4.8 ps (SS)       +7.9, +7.1, +2.5 ps
+Slew over the limit             none               52 pins (SS)
+Port register skew              within 44.45 ps    44.8 ps
+Hold buffers                    539 (1.9%)         937 (2.5%)
+SLVT share                      5.3%               5.1%
+IR drop, worst rail             0.60%              0.60%
+Detailed routing                2 h 24 min, 4 thr. 59.5 min, 6 thr.
+Flops from the clock pin, SS    230.2 to 265.1 ps  179.6 to 254.0 ps
+Flops without the snoop lead    230.2 to 265.1 ps  212.8 to 254.0 ps
+=============================== ================== ==================
+
+The hold miss is closed at every corner, partly at the cost of setup on
+the inputs (section 11). Bench, gate-level runs, coverage,
+mutants (29 of 30), equivalence, RTL comparison, crossings, power, IR,
+DRC, LVS and routing pass. The port-register check fails because the 40 ps
+lead puts ``snoop_bitag[7]`` 44.8 ps ahead of the mean, against the 5% of
+the period that sign-off allows at ports, so the lead can be 35 ps at most.
+The flops outside the snoop registers spread over 41.2 ps, more than the
+34.9 ps of ``slice_route_2``. The two hold rows in ``signoff/pending`` now
+cover nothing and must go.
+
+The partition's views (LEF, and Liberty at SS, TT and FF, each corner in a
+session of its own with ``PORT_DRIVER=none``) were written from this
+layout after its GDS. ``abstract_lib.tcl`` now stops when a Liberty of
+another corner is loaded or when the constraints as read carry a
+``set_driving_cell``. Each stop was seen once on a bad input, on the
+database of ``slice_route_2``: a session with ``TIMING_CORNERS="FF SS"``
+stopped on ``asap7sc7p5t_AO_LVT_SS_nldm_211120 is loaded in the FF
+session``, and one without ``PORT_DRIVER=none`` on ``the inputs carry a
+driving cell``.
+
+14 Next Steps
+=============
+
+The following changes follow from the report above. None was run.
+
+- Put repeaters on the table's long nets before global routing, with a
+  fanout bound or a wire limit under 50 um (section 15), so that the
+  allocation net is a tree with a buffer for each group of entries.
+- Lower the snoop lead to 30 ps, inside the port-register limit, with a
+  delay buffer at the gate's clock pin (section 15).
+- Find why the gated input registers need about 60 ps of hold delay at FF
+  on their ports, and repair hold on the ports with that known, since the
+  hold buffers now take the ports' setup budget.
+- Route on five threads at most, to stay under 16 GB.
+- Copy the snoop line register by entry group in the RTL if the above does
+  not close the path, with the bench, equivalence and mutants run again.
+
+The flow of this run used the tree scripts of commit 4c2e649 (copied at the
+start), not the clock trunk and balance of commit f66c93d, which also hold
+the tree's cells through repair.
+
+15 Probe slice_place_4
+======================
+
+Probe ``slice_place_4`` took the first two steps above to global routing
+with the flow as it now stands (the shared scripts of commit f66c93d and
+this record's slice stages), ``MAX_WIRE_LENGTH=50`` and a 30 ps lead. It
+was not routed. The figures on global routes at SS are given in the
+following table.
+
+=================================== ================== ==================
+Figure                              slice_route_3      slice_place_4
+=================================== ================== ==================
+Tree repair, WNS and TNS            -7.3, -18.7 ps     -1.8, -14.3 ps
+Global routes before repair         -43.0 ps           -61.7 ps
+Global routes after repair          -4.3, -15.4 ps     -2.3, -10.5 ps
+Snoop registers before the mean     40 ps (asked 40)   42.5 ps (asked 30)
+Allocation nets on the worst path   86 and 46 loads    86 and 46 loads
+=================================== ================== ==================
+
+A wire limit of 50 um left the allocation nets whole, since no branch of
+them reaches 50 um, so it needs a fanout bound or a shorter limit. The
+nets of the ungated tree near the snoop gates arrive about 43 ps or about
+0 ps before the mean, and no lead between them can be had by moving the
+gate alone. A lead within the port-register limit needs a delay buffer at
+the gate's clock pin.

@@ -21,6 +21,26 @@ if {$routed} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# ------------------------------------------------------------------------------
+# Session checks
+# ------------------------------------------------------------------------------
+# A second corner's Liberty or a driving cell on the inputs would go into
+# every arc of the view, so the view is not written with either.
+foreach lib [get_libs *] {
+  if {[regexp {_(SS|TT|FF)_} [$lib name] -> lib_corner] && $lib_corner ne $corner} {
+    error "[$lib name] is loaded in the $corner session"
+  }
+}
+
+set session_sdc $reports/abstract_$corner.sdc
+write_sdc $session_sdc
+set sdc_file [open $session_sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {[string match *set_driving_cell* $sdc_text]} {
+  error "the inputs carry a driving cell; write the view with PORT_DRIVER=none"
+}
+
 # The latency from the clock pin to the flops and to the register files goes
 # into the partition's budget and sets the top's offset for its clock pin.
 report_clock_sinks [ord::get_db_block] $results/${design}_latency_$corner.txt

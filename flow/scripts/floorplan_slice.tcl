@@ -13,14 +13,16 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 lassign [cell_areas $block] cell_area macro_area scan_area
 
-# The partition must reach 54% at the routed end. Cells grow from the scan
-# netlist to routing by taps, the clock tree, hold buffers and repair.
+# The partition must reach 54% on the routed database. Cells grow from the
+# scan netlist to routing by taps, the clock tree, hold buffers and repair,
+# 12.4% in slice_route_2. The core height stays at 71.28 um (264 rows), since
+# the top's floorplan stacks the four partitions and their channels on it, and
+# the width follows from the area.
 set routed_utilization 0.54
-set routed_growth      1.15
-set aspect             [expr {145.0 / 70.0}]
+set routed_growth      1.124
+set core_height        71.28
 
 set core_area   [expr {(($cell_area + $scan_area) * $routed_growth + $macro_area) / $routed_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect)}] 2.16]
 set core_width  [snap_up [expr {$core_area / $core_height}] 0.432]
 
 set margin      1.08

@@ -19,12 +19,21 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 # Both corners are loaded, so that a buffer for FF is also checked at SS. The
 # margin covers flat timing, which read hold inside a partition 4 to 6 ps
-# worse than the partition alone.
+# worse than the partition alone. A level whose constraints take
+# PORT_HOLD_MARGIN is repaired with its inputs that much earlier, because the
+# estimates below read the long nets from the input buffers up to 31 ps
+# slower than extraction (slice_route_2).
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_hold_congestion.rpt
+
+# The reports use the constraints as sign-off reads them
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  unset ::env(PORT_HOLD_MARGIN)
+  read_sdc $::env(SDC_FILE)
+}
 
 # ------------------------------------------------------------------------------
 # Antennas

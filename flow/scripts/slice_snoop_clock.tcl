@@ -1,0 +1,121 @@
+# ==============================================================================
+# slice_snoop_clock.tcl
+# Snoop input registers clocked ahead of the table
+# ==============================================================================
+
+set started [clock seconds]
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/report_util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Snoop gates
+# ------------------------------------------------------------------------------
+# The snoop line is compared with every entry and then loaded into the chosen
+# one in the same cycle. Its registers sit behind the snoop input gate, whose
+# branch the tree builder clocked 23 ps after the mean and on a root of its
+# own, so the path also lost the derate on the whole clock path
+# (slice_route_2, -55.2 ps). Each copy of that gate is moved to the net of
+# the ungated tree that clocks its registers SNOOP_CLOCK_LEAD ps before the
+# level's mean. Their inputs come from the snoop port, whose 311 ps budget
+# has room, and the earlier clock only adds hold margin there.
+set lead $::env(SNOOP_CLOCK_LEAD)
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_snoop_input_gate/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list $inst [gate_flop_pins $inst]]
+  }
+}
+if {![llength $gates]} {
+  error "no snoop input gate found"
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival [flop_clock_pins]] - $lead}]
+
+  set candidates {}
+  foreach net [free_clock_nets $block] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend candidates [list $net [get_property $pin arrival_max_rise] {*}[iterm_location $driver]]
+  }
+
+  set moved 0
+  foreach entry $gates {
+    lassign $entry gate pins
+    set arrival [mean_arrival $pins]
+    set error [expr {$arrival - $target}]
+    puts [format "round %d  %s: registers at %.1f ps, target %.1f ps" $round [$gate getName] $arrival $target]
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {![info exists best_error($gate)] || abs($error) < abs($best_error($gate))} {
+      set best_error($gate) $error
+      set best_net($gate) $clock_net
+    }
+    if {abs($error) <= 5.0} {
+      continue
+    }
+    set clock [$gate findITerm CLK]
+    set wanted [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $error}]
+    lassign [iterm_location $clock] x y
+
+    # A wire of more than 20 um to the gate costs more than its estimate
+    set best ""
+    set best_cost 1e18
+    foreach candidate $candidates {
+      lassign $candidate net net_arrival cx cy
+      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+      set cost [expr {abs($net_arrival + 0.5 * $distance - $wanted) + 2.0 * max(0.0, $distance - 20.0)}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best eq "" || [lindex $best 0] eq [$clock getNet]} {
+      continue
+    }
+    $clock disconnect
+    $clock connect [lindex $best 0]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
+
+# A target between two nets' arrivals made a gate swap between them each
+# round, so every gate ends on the net that came nearest.
+foreach entry $gates {
+  set gate [lindex $entry 0]
+  set clock [$gate findITerm CLK]
+  if {[$clock getNet] ne $best_net($gate)} {
+    $clock disconnect
+    $clock connect $best_net($gate)
+  }
+  puts [format "%s: %.1f ps from the target" [$gate getName] $best_error($gate)]
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+# The tree's new cells are joined to the supplies here. The repair stages
+# hold every clock buffer, and global_connect skips a held cell.
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports at SS
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_sinks $block $reports/6_snoop_clock_latency.txt
+report_stage_timing $reports/6_snoop_clock.rpt
+report_stage_summary $reports/6_snoop_clock_summary.txt [expr {[clock seconds] - $started}]
+
+write_db $results/6_cts_snoop.odb
