@@ -373,8 +373,10 @@ proc split_clock_gates {block max_sinks {max_span 0}} {
 # ------------------------------------------------------------------------------
 # Setup repair swapped the trunk's buffers to SLVT, which moved the balance
 # that the tree stage had set. Every buffer and inverter on a clock net is
-# held as it is.
+# held as it is. global_connect skips held cells, so the supplies are
+# connected first.
 proc hold_clock_cells {block} {
+  global_connect
   set cells {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
