@@ -271,7 +271,7 @@ three ``hdr_rwd_valid`` enables (-11.1 to +7.9 ps), while the one that
 holds the earliest flops stays at -13.7 ps. These are estimates, not
 routed figures.
 
-9 Runs slice_place_3 and slice_place_fence
+9 Runs slice_place_5 and slice_place_fence
 ==========================================
 
 The outline goal of the specification is now 10,800 um2 at most, with 54%
@@ -280,7 +280,7 @@ utilization within one point. The floorplan keeps the core height of
 synthesized area grown by 12.4%, the growth measured from the scan netlist
 to the routed ``slice_route_2``. The partition is now 146.880 x 73.440 um
 (10,786.9 um2), with its pin sides and order unchanged. Run
-``slice_place_3`` placed the netlist of ``slice_route_2`` in that outline
+``slice_place_5`` placed the netlist of ``slice_route_2`` in that outline
 with the flow as committed, and was taken through the tree and a global
 routing probe.
 
@@ -307,7 +307,7 @@ centre of the entries' line registers, found from the placement of the
 scan stage. It made the snoop paths worse at every stage and was dropped.
 
 ============================ ================== ==================
-Figure at SS (estimated)     slice_place_3      slice_place_fence
+Figure at SS (estimated)     slice_place_5      slice_place_fence
 ============================ ================== ==================
 Placement WNS (ideal clock)  +28.3 ps           +17.6 ps
 Worst snoop path, placement  +51.6 ps           +28.9 ps
@@ -315,7 +315,7 @@ Tree, WNS                    -32.4 ps           -45.4 ps
 Tree, worst snoop path       -10.6 ps           -29.4 ps
 ============================ ================== ==================
 
-With the committed tree the flops of ``slice_place_3`` were within 30.5 ps
+With the committed tree the flops of ``slice_place_5`` were within 30.5 ps
 (281.8 to 312.3 ps on estimated wires), and the repair after the tree left
 -2.5 ps. Global routing then read -57.4 ps before its repair, and each of
 the 20 worst endpoints was a snoop line into an entry's line register.
@@ -385,7 +385,7 @@ cause of that need was not found. Routed, the input paths miss setup by
 12 Run slice_route_3
 ====================
 
-Run ``slice_route_3`` took the placement and tree of ``slice_place_3``
+Run ``slice_route_3`` took the placement and tree of ``slice_place_5``
 through the snoop clock stage, the repair after the tree, global routing
 with its repair on every failing endpoint and a 20 ps margin
 (``GRT_SETUP_MARGIN``, new in ``grt.tcl``; its first form, on the worst
@@ -527,17 +527,17 @@ The flow of this run used the tree scripts of commit 4c2e649 (copied at the
 start), not the clock trunk and balance of commit f66c93d, which also hold
 the tree's cells through repair.
 
-15 Probe slice_place_4
+15 Probe slice_place_6
 ======================
 
-Probe ``slice_place_4`` took the first two steps above to global routing
+Probe ``slice_place_6`` took the first two steps above to global routing
 with the flow as it now stands (the shared scripts of commit f66c93d and
 this record's slice stages), ``MAX_WIRE_LENGTH=50`` and a 30 ps lead. It
 was not routed. The figures on global routes at SS are given in the
 following table.
 
 =================================== ================== ==================
-Figure                              slice_route_3      slice_place_4
+Figure                              slice_route_3      slice_place_6
 =================================== ================== ==================
 Tree repair, WNS and TNS            -7.3, -18.7 ps     -1.8, -14.3 ps
 Global routes before repair         -43.0 ps           -61.7 ps
