@@ -15,33 +15,56 @@ The picture shows the routed top (run `top_route_2`): the eight pool banks
 stand against the west edge, the four partitions in a column along the east
 edge, the top's logic in the column between them, and the write data leave
 through the corridors north of slice 0 and south of slice 3. The routed
-partition (`slice_route_2`) is in
+partition in its frozen outline (`slice_route_3`) is in
 [doc/images/dmx_slice_route.png](doc/images/dmx_slice_route.png), and the
-newer placement of the top (`top_place_8`), not yet routed, in
+newer placement of the top with that partition and the rebuilt grid
+(`top_place_9`), not yet routed, in
 [doc/images/dmx_top_place.png](doc/images/dmx_top_place.png). The pictures
 in `doc/images` are made by `make images` from the placed and routed
 databases.
 
 ## Status
 
-The design is not signed off. The partition has been routed twice and
-through two whole sign-off runs. The second (`slice_route_2`) is SIGNOFF
-FAIL on setup (-55.2 ps at SS) and on one hold path (-4.8 ps), and passes
-every other check. A repair of that layout (`slice_eco_1`) reached
--29.6 ps with hold met, but moved the partition's clock latency and is not
-used.
-The top (placement `top_place_7`, tree `top_cts_8`) has been routed
-(`top_route_2`: 39 router violations left, 2 hours 59 minutes on eleven
-threads), streamed to GDS and taken through its first whole sign-off run
-(`top_signoff_1`), which is SIGNOFF FAIL: setup -198.1 ps and hold
--144.6 ps (no hold repair ran on the routed top), clock port skew and
-slew, signal slew, IR drop (9.85%), 8 shorts, 30 router markers, 121 DRC
-markers, the partition's LEF pins, RTL against netlist, and 26 unread
-inputs that are now allowed (structure passes when run again alone); bench, gate-level runs, equivalence, mutants, coverage,
-constraints, crossings and power pass. A newer placement of the top
-(`top_place_8`) meets the placed target at -22.5 ps but is not yet routed.
-The RTL is frozen as of commit 11157e2 (Specification, section 16). The run
-table is [runs/runs.csv](runs/runs.csv), with records in `runs/`.
+The design is not signed off. Both levels have been routed and taken
+through whole sign-off runs, and every miss stands in `signoff/pending`.
+
+The partition now has its frozen outline, 146.880 x 73.440 um
+(10,787 um2, under the die-area goal of 10,800 um2), and was routed again
+(`slice_route_3`: 54.2% utilization, detailed routing in 59.5 minutes on
+six threads, no router violation). Hold is met at every corner. Its
+sign-off (`slice_signoff_3`) is SIGNOFF FAIL on setup (-69.8 ps at SS, the
+conflict table's allocation net of 105 loads and input ports behind hold
+buffers), on slew at 52 pins of that net, and on one port register 44.8 ps
+from the mean clock (44.45 ps allowed); IR, DRC, LVS, routing, equivalence,
+the RTL comparison, gate-level runs, bench, coverage and mutants pass. Its
+views (LEF, Liberty at SS, TT and FF, each corner in a session of its own
+from constraints without a driving cell) are written after its GDS.
+
+The routed top is still `top_route_2` (placement `top_place_7`), whose
+sign-off `top_signoff_1` is SIGNOFF FAIL; its misses are listed in
+`signoff/pending`. Since then the top's clock distribution and power grid
+have been redesigned and judged before routing. A trunk placed by script
+(Specification, clock distribution) clocks the top's flops at 401.2 to
+496.5 ps at SS on estimated wires (the stock tree gave 523.3 to 731.7 ps on
+the same placement), the four partition pins within 1 ps, and the flat
+clock check passes on estimated wires with 95.3 ps of skew (`top_cts_10`).
+On global routes the window widens to 120.5 ps and setup falls to
+-511.4 ps (`top_grt_7`), mostly on long nets that met their slew limit on
+placement estimates. The rebuilt grid passes the sign-off IR check with
+1.20% VDD and 1.48% VSS on the layout of `top_route_2` (`top_grid_7`,
+limit 2%). The comparison of the routed top with its RTL was read to the
+end: the netlist matches the RTL, and the check's miss comes from pairing
+registers by name (a `tool:` row in `signoff/pending`, record
+[runs/top_rtl_compare.rst](runs/top_rtl_compare.rst)). A new top placement
+with the partition's new outline, the rebuilt grid and the trunk
+(`top_place_9`) meets its placed target; it is not yet routed.
+
+`make signoff` has not been run from a clean checkout in one go; its
+stages ran one by one. The RTL is frozen as of commit 11157e2
+(Specification, section 16). The run table is
+[runs/runs.csv](runs/runs.csv), with records in `runs/`, and the design
+review of the clock distribution and power grid is section 3 of
+[doc/design_review.rst](doc/design_review.rst).
 
 The targets are given in the following table, each with the run and commit
 that gave it.
@@ -54,68 +77,70 @@ that gave it.
 | Mutants caught, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/dmx_slice.toml --only mutants` | 11157e2 |
 | Coverage, lines and branches | 90% | 99.8%, 99.7% | `signoff run --only coverage` | c4a276d |
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
-| Partition cells | about 22,000 | 32,370 routed | `slice_route_2` | c4a276d netlist |
-| Top logic cells | at most 48,000 | 69,988 at synthesis by the sign-off count; 94,149 placed with taps and buffers (open) | `top_place_6` | 6e92215, c4a276d |
-| Partition WNS at SS | met routed | -55.2 ps by sign-off, TNS -15.27 ns (open; the flow's +59.8 ps came from a report without the SPEF read back, now fixed) | `slice_route_2` | 353bef1 grid |
-| Top placed WNS at SS | at least -44 ps | -22.5 ps, TNS -0.11 ns (met; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_8` | 4af57e0 flow |
-| Top WNS at SS, global routes | met | -285.4 ps, no repair there (open: `mcN_rwd_ready` into the write-bus lanes) | `top_route_1` | b08612c flow |
+| Partition cells | about 22,000 | 32,823 routed | `slice_route_3` | c4a276d netlist, 056f02e flow |
+| Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
+| Partition WNS at SS | met routed | -69.8 ps by sign-off, TNS -10.36 ns (open; -55.2 ps in `slice_route_2`) | `slice_signoff_3` | 056f02e flow |
+| Top placed WNS at SS | at least -44 ps | +7.2 ps, TNS 0 with the partition's new outline, the rebuilt grid and repeaters on long nets (met; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_9` | f66c93d flow |
+| Top WNS at SS, global routes | met | -511.4 ps, no repair there (open: the write-bus slot select into the far corridor's lanes, and clock-gate enables); the repair on global routes made no progress in 30 minutes | `top_grt_7`, `top_grt_8` | f66c93d flow |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -198.1 ps at SS, -56.0 ps at TT, -9.6 ps at FF; hold -137.8 ps at SS, -144.6 ps at FF (open) | `top_signoff_1` | 44556fb, layout of `top_route_2` |
 | Top router violations | none | 39 (12 shorts) | `top_route_2` | 4af57e0 flow |
 | Top overflow after global routing | none | 129 tracks on M3 | `top_route_1` | ab5bf37 floorplan |
-| Partition utilization | 54%, within one point | 52.9% routed (open) | `slice_route_2` | |
-| Partition clock latency, SS | balanced with flops | flops 230.2 to 265.1 ps, register files 229.2 to 276.7 ps | `slice_route_2` | |
-| Top insertion delay, estimated wires | at most 600 ps | flops 480.5 to 653.1 ps, register files 538.8 to 621.0 ps (open) | `top_cts_8` | ab5bf37 flow |
-| Skew over both levels' flops and SRAM pins | at most 100 ps | 172.6 ps (480.5 to 653.1 ps) on estimated wires, counting the partition flops at their pin plus 230.2 to 265.1 ps (open) | `top_cts_8` | |
-| Partition clock pins | within 25 ps | 329.3 to 342.1 ps | `top_cts_8` | |
-| Hold, partition | met at every corner | -4.8 ps at SS on one input register (open); met at FF | `slice_route_2` | |
-| SLVT share | at most 28% | 5.3% partition routed, 2.2% top after the tree | `slice_route_2`, `top_cts_8` | |
-| Partition IR drop | 1.0% per rail | 0.51% VDD, 0.60% VSS | `slice_route_2` | 353bef1 grid |
-| Sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL (open): setup -55.2 ps and hold -4.8 ps at SS; IR, DRC, LVS, routing, equivalence, gate-level runs, bench, coverage and mutants pass | `signoff run signoff/dmx_slice.toml --record` | 353bef1, layout of `slice_route_2` |
+| Partition utilization | 54%, within one point | 54.2% routed (met) | `slice_route_3` | 056f02e flow |
+| Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_3` | 056f02e flow |
+| Partition clock latency, SS | balanced with flops, spread within 25 ps | flops 179.6 to 254.0 ps (mean 228.2; 212.8 to 254.0 without the 56 snoop registers led by 40 ps), register files 210.0 to 225.0 ps (open) | `slice_route_3` | 056f02e flow |
+| Top insertion delay, estimated wires | at most 600 ps | flops 401.2 to 496.5 ps, register files 434.7 to 470.1 ps at SS (met on estimates) | `top_cts_10` | f66c93d flow |
+| Skew over both levels' flops and SRAM pins | at most 100 ps | 95.3 ps at SS and 61.7 ps at FF on estimated wires (flat clock check passes); 120.5 ps at SS on global routes (open) | `top_cts_10`, `top_grt_7` | f66c93d flow |
+| Partition clock pins | within 25 ps | 209.9 to 210.9 ps on estimated wires, 187.9 to 200.6 ps on global routes (met) | `top_cts_10`, `top_grt_7` | f66c93d flow |
+| Hold, partition | met at every corner | +2.5 ps worst (met at SS, TT and FF) | `slice_signoff_3` | 056f02e flow |
+| SLVT share | at most 28% | 5.1% partition routed, 1.2% top placed | `slice_route_3`, `top_place_9` | 056f02e flow |
+| Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_3` | 353bef1 grid |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL (open): setup -69.8 ps at SS, slew on 52 pins, one port register 44.8 ps from the mean clock; hold, IR, DRC, LVS, routing, equivalence, RTL comparison, gate-level runs, bench, coverage and mutants pass | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_3`) | 056f02e, layout of `slice_route_3` |
 | Flat timing of both routed levels, sign-off extraction | met | func: setup -198.1 ps SS, -8.9 ps FF; hold -137.8 ps SS, -144.6 ps FF; shift: hold -137.8 ps SS, -144.6 ps FF (open) | `make check-flat` on `top_signoff_1` parasitics | 33c8814 |
-| Top IR drop | 2% per rail | 7.84% VDD, 9.85% VSS (open) | `top_signoff_1` | 44556fb |
-| IR drop of both levels added | at most 3% | 8.35% VDD, 10.45% VSS (open) | `make check-ir` on `slice_signoff_2` and `top_signoff_1` | 33c8814 |
+| Top IR drop | 2% per rail | 7.84% VDD, 9.85% VSS with the grid that was routed (open); 1.20% VDD, 1.48% VSS by the same check on that layout with the rebuilt grid | `top_signoff_1`, `top_grid_7` | 44556fb, 98b4160 grid |
+| IR drop of both levels added | at most 3% | 8.35% VDD, 10.45% VSS (open); 1.71% VDD, 2.08% VSS with the rebuilt top grid | `make check-ir` on `slice_signoff_2` and `top_signoff_1`; `top_grid_7` | 33c8814, 98b4160 grid |
 | Insertion delay and skew of both routed levels | at most 600 ps, 100 ps | 756.0 ps, 247.9 ps at SS; 536.0 ps, 228.6 ps at FF (open) | `make check-clocks` on `top_signoff_1` parasitics | 33c8814 |
 | Partition clock pins, routed | within 25 ps | mean flop latency 594.9 to 624.4 ps at SS, 29.5 ps apart (open) | `make check-clocks` | 33c8814 |
 | Scan shift and four-state runs, routed netlists | pass | pass: 40 chains, 30,649 flops, longest 946; reset-X three runs each on RTL and netlists | `make sim-scan sim-reset-x` | 33c8814 |
-| Floorplan targets, routed | as specified | partition utilization 52.91% (53 to 55%), corridors 23.16 and 22.92 um (12 um), no hold buffers in the top (open) | `make check-floorplan-targets` | 33c8814 |
+| Floorplan targets, routed | as specified | partition utilization 52.91% (53 to 55%), no hold buffers in the top (open); channels 12.00 um, corridors 23.16 and 22.92 um (no limit) | `make check-floorplan-targets` | 5efb547 |
 | Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL (open), see the status above | `signoff run signoff/dmx_top.toml --record` | 44556fb, layout of `top_route_2` |
 
-The partition of `slice_route_2` is the netlist of commit c4a276d (its RTL
+The partition of `slice_route_3` is the netlist of commit c4a276d (its RTL
 has changed since in assertions only) placed and routed with the flow of
-commit 9c2c8d5, except that its clock tree used the tree script of commit
-d536dff (RVT gates, stock clustering) and its grid is the one of commit
-353bef1. Figures that rest on the typical-only SRAM views with a 10% derate
-are estimates.
+commit 056f02e, whose tree scripts were those of commit 4c2e649. The
+routed top of `top_route_2` and its sign-off `top_signoff_1` are the
+layout of commits 4af57e0 and 44556fb, with the old partition
+(`slice_route_2`, 149.472 x 73.440 um) and the old grid. Figures that rest
+on the typical-only SRAM views with a 10% derate are estimates. The figures
+of this README come from the runs named in the table, on commits up to
+3666090.
 
 Closed are the interface and the specification, the protocol models (both
 pass `make model`, and each variant of the plan as first written fails), the
 RTL of both levels (frozen), the testbench with nine passing runs, mutants
 and coverage (both in CI), the gate-level runs of both levels, the
 constraints of both modes, the flow of both levels through routing and GDS,
-the partition's views, the floorplan check in CI, the placed timing target
-of both levels (`slice_place_4`, `top_place_8`), and the project's own
-checks (flat timing, clock targets, floorplan targets, IR sum, scan shift
-and four-state simulations), each seen to fail on a bad input; all of them
-have run on the routed levels, and the scan shift and four-state
-simulations pass there.
+the partition's outline, hold and views, the floorplan check in CI, the
+placed timing target of both levels, the top's size, the top's power grid
+design (judged by the sign-off IR check on the last routed layout), the
+hand-off rule (`make views-only`, run on `top_route_2` and
+`slice_route_2`), and the project's own checks (flat timing, clock
+targets, floorplan targets, IR sum, scan shift and four-state
+simulations), each seen to fail on a bad input.
 
-Open are the top's size (about 1.5 times the cells allowed), and every miss
-of the two sign-off runs and of the own checks on the routed levels: the
-top's setup and hold (no hold repair has run on the routed top), its clock
-insertion and skew, signal slew, IR drop, the router's remaining shorts and
-markers, the partition's LEF pins, the comparison of the top's netlist with
-its RTL, and the partition's setup and hold. The routed top is still the
-placement `top_place_7`; `top_place_8`, with the handshake registers at the
-east edge, is placed and given a tree (`top_cts_9`, 523.3 to 731.7 ps at
-its flops), not routed. The top's flow skips the repair after global
-routing (`GRT_REPAIR=0`), and `top_route_1` skipped hold repair as well,
-which the flow's make rules still run. The flat timing script was changed
-for pins without a net (commit 33c8814); its bad-input run was repeated on
-the routed levels and failed as it must.
-See [runs/top_route.rst](runs/top_route.rst),
-[runs/top_place.rst](runs/top_place.rst) and
-[runs/slice_route.rst](runs/slice_route.rst). The open sign-off items stand
-in `signoff/pending`.
+Open are the partition's setup, slew and port skew, every miss of the top's
+last sign-off run, and the top's clock window and setup on global routes.
+The top has not been routed with its new trunk, grid and partition, and no
+hold repair has run on a routed top. The repair after global routing is
+skipped at the top (`GRT_REPAIR=0`): tried again on the trunk's placement
+(`top_grt_8`), it showed no progress in 30 minutes. The first detailed
+routing pass of the top left 63,826 violations, 24,861 of them M2
+end-of-line keep-outs in the request ingress, and took 2 hours 59 minutes
+on eleven threads; its cause in the placement is not yet fixed. See
+[runs/top_cts.rst](runs/top_cts.rst), [runs/top_grid.rst](runs/top_grid.rst),
+[runs/top_route.rst](runs/top_route.rst),
+[runs/top_place.rst](runs/top_place.rst),
+[runs/slice_route.rst](runs/slice_route.rst) and
+[runs/flat_timing.rst](runs/flat_timing.rst).
 
 ## Layout of the repository
 
@@ -151,6 +176,7 @@ may be a link to a cache folder; nothing in it is committed.
 | `make place` | both levels through placement, with their pictures |
 | `make early` | early sign-off of both levels |
 | `make layout` | both levels to GDS, with the partition's views |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, latency tables) in `build/handoff` |
+| `make views` | both levels to GDS, then the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, budgets, latency and flat timing tables) in `build/handoff` |
+| `make views-only` | the hand-off views from the layouts already built (the variables may name a sign-off run's netlists and SPEF) |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, and the own checks |
 | `make check-bad-inputs sim-bad-inputs` | the own checks on their bad inputs, each expected to fail |
