@@ -153,7 +153,7 @@ proc drive_macro_clock_pins {block held partition_latency} {
       set feed [add_clock_feed $block $buffer $buffer_master $index]
     }
 
-    set source [pick_clock_source [macro_candidates $candidates $master] $x $y $target $dbu [expr {$feed ne ""}]]
+    set source [pick_clock_source [macro_candidates $candidates $master $x $y $dbu] $x $y $target $dbu [expr {$feed ne ""}]]
     connect_clock_source $buffer $feed $source
     lappend drives [list $name $master $buffer $iterms $target $x $y $source $feed]
     incr index
@@ -175,14 +175,14 @@ proc drive_macro_clock_pins {block held partition_latency} {
       if {abs($error) > 8.0} {
         set settled 0
         set bias [expr {max(-60.0, min(60.0, $arrival - [predicted_arrival $source $x $y $dbu $fed]))}]
-        set next_source [pick_clock_source [macro_candidates $candidates $master] $x $y [expr {$target - $bias}] $dbu $fed]
+        set next_source [pick_clock_source [macro_candidates $candidates $master $x $y $dbu] $x $y [expr {$target - $bias}] $dbu $fed]
 
         # A register file that only late leaves pass near (pool bank 4 in the
         # die's corner stayed at 644.7 ps, top_cts_7) gets a feed as well.
         if {!$fed && [lindex $next_source 0] eq [lindex $source 0] && $error > 0} {
           set buffer_index [lindex [split [$buffer getName] _] end]
           set feed [add_clock_feed $block $buffer [$buffer getMaster] $buffer_index]
-          set next_source [pick_clock_source [macro_candidates $candidates $master] $x $y $target $dbu 1]
+          set next_source [pick_clock_source [macro_candidates $candidates $master $x $y $dbu] $x $y $target $dbu 1]
         }
         set source $next_source
         connect_clock_source $buffer $feed $source
@@ -199,9 +199,9 @@ proc drive_macro_clock_pins {block held partition_latency} {
 # With a placed trunk, a partition is fed from a trunk net of its own half
 # of the column: the half's net or the net of its own band, which runs at
 # the height of its clock pin.
-proc macro_candidates {candidates master} {
+proc macro_candidates {candidates master x y dbu} {
   if {$master ne "dmx_slice"} {
-    return $candidates
+    return [near_candidates $candidates $x $y $dbu 80.0]
   }
   set band_nets {}
   foreach candidate $candidates {
@@ -210,6 +210,21 @@ proc macro_candidates {candidates master} {
     }
   }
   return [expr {[llength $band_nets] ? $band_nets : $candidates}]
+}
+
+# A register file takes its clock from a net whose driver stands within
+# the given distance: with the whole level to choose from, pool bank 0 in
+# the north-west corner was fed from the south band's tap over 300 um of
+# wire and came 121 ps late (top_cts_12).
+proc near_candidates {candidates x y dbu limit} {
+  set near {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival cx cy
+    if {(abs($cx - $x) + abs($cy - $y)) / double($dbu) <= $limit} {
+      lappend near $candidate
+    }
+  }
+  return [expr {[llength $near] ? $near : $candidates}]
 }
 
 proc add_clock_feed {block buffer master index} {
