@@ -65,3 +65,6 @@ slice_place_fence,2026-12-21,c4a276d netlist with the flow of 4c2e649 and this r
 slice_route_3,2026-12-21,c4a276d netlist with the flow of this record's commit (tree scripts of 4c2e649),dmx_slice,route,-69.8,-10196.7,,0,0,4554.8,32823,54.2,flow's own extraction at SS; snoop registers clocked 40 ps early; 937 hold buffers; detailed routing 59.5 minutes on six threads (19.4 GB peak); allocation net of 105 loads at 399 ps slew
 slice_signoff_3,2026-12-21,this record's commit (layout of slice_route_3),dmx_slice,sign-off,-69.8,-10360.0,2.5,,0,4497.2,32823,54.2,SIGNOFF FAIL: setup (764 endpoints; snoop_line into the entries and the inputs behind hold buffers); slew 52 pins (allocation net); port-register skew 44.8 ps (snoop lead); hold met at SS TT FF; die 10787 um2; ir 0.60%; DRC LVS routing bench gatesim mutants pass
 slice_place_6,2026-12-21,c4a276d netlist with the flow of f66c93d and this record's slice stages,dmx_slice,global route,-2.3,-10.5,,0,,,,,probe: MAX_WIRE_LENGTH=50 and a 30 ps snoop lead; the gate's nearest net gave 42.5 ps; the allocation nets stayed at 86 and 46 loads; not routed
+top_place_9,2026-12-22,c4a276d with the flow of f66c93d (grid of 98b4160; partition views of slice_route_3),dmx_top,place,7.2,0.0,,,,14407.5,94414,64.8,die 249.264 x 375.840 um for the partition's new outline; rebuilt grid; repeaters on nets over 100 um (2341 buffers in 1998 nets); 42 minutes on six threads
+top_cts_12,2026-12-22,c4a276d with the flow of f66c93d on top_place_9,dmx_top,clock tree,-67.0,-2392.7,,,,,,,placed trunk; top flops 384.7-495.2 ps on estimated wires; partition pins 213.5-214.1 ps; pool bank 0 at 552.2 ps (fed from the south band; fixed in 461c113); 16 chains reordered by leaf; WNS after the repair that follows the tree
+top_grt_9,2026-12-22,c4a276d with the flow of f66c93d on top_cts_12,dmx_top,global route,-394.1,-182923.4,-63.9,770,,,,,no repair; clock nets on M4-M7: flops 384.6-500.3 ps and partition pins 208.4-216.4 ps at SS; worst read_slot (south corridor) into the north corridor's lane registers; hold at FF -63.9 ps on about 1570 endpoints (input ports) before hold repair

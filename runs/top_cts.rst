@@ -225,3 +225,47 @@ placement. Hold on the global routes of ``top_grt_7`` at FF is -49.3 ps
 (TNS -31.9 ns) on 1,456 endpoints, led by input-port registers
 (``u_ce/wdone_index``, ``u_registers/u_request``, ``u_link``); the hold
 stage repairs them (no hold repair ran here).
+
+6 Placement top_place_9 with the Partition's New Outline
+=========================================================
+
+The top was placed again with the partition of ``slice_route_3``
+(146.880 x 73.440 um), the rebuilt grid and repeaters on nets longer than
+100 um (``top_place_9``: die 249.264 x 375.840 um, 64.8% utilization,
++7.2 ps at SS, 42 minutes on six threads). Its tree and global routes were
+built with the flow of commit f66c93d, on six and eight threads.
+
+============ ======================================= ================= ================ ==================
+Run          Stage                                   Top flops (ps)    SRAM pins (ps)   Partition pins (ps)
+============ ======================================= ================= ================ ==================
+top_cts_12   tree, estimated wires, after repair     384.7 to 495.2    421.5 to 552.2   213.5 to 214.1
+top_grt_9    global routes, no repair                384.6 to 500.3    423.9 to 461.7   208.4 to 216.4
+============ ======================================= ================= ================ ==================
+
+With the partition's new latency at SS (flops 179.6 to 254.0 ps), the
+flops of both levels lie within 115.7 ps on global routes, against 100 ps.
+Setup after the tree's repair is -67.0 ps (TNS -2.39 ns, against -143.9 ps
+and -91.8 ns in ``top_cts_9``), and -394.1 ps on global routes without
+repair (TNS -182.9 ns, against -511.4 ps in ``top_grt_7``). The worst class
+is still the write-bus slot select in the south corridor into the lane
+registers of the north corridor, now behind repeaters whose wires read
+300 to 420 ps of slew on global routes; the select registers sit about
+350 um from their far loads. Their clock also came late behind three delay
+buffers of the leaf balance:
+
+.. code-block:: text
+
+     3    1.9   15.5   37.0  441.8 ^ clock_delay_107294/Y (BUFx4_ASAP7_75t_L)
+     3   33.8   27.2   49.9  742.4 v u_wbus/wire24367/Y (BUFx16f_ASAP7_75t_SL)
+               300.3   99.8  842.2 v u_wbus/place16388/A (BUFx5_ASAP7_75t_SL)
+                            -394.1   slack (VIOLATED)
+
+Global routing left 770 overflowing edges (M3 640, M5 129, M4 1). Hold at
+FF on these routes is -63.9 ps on about 1,570 endpoints, led by the
+register port's request registers behind input ports; no hold repair ran.
+Pool bank 0 came at 552.2 ps on the tree because its driver took the south
+band's tap over 300 um of wire; the bank drivers now choose among nets
+within 80 um (commit 461c113, not yet run in a tree stage).
+
+Not run on this placement: hold repair, detailed routing, the sign-off
+extraction and the flat checks.
