@@ -63,7 +63,7 @@ top_grt_8,2026-12-21,f66c93d flow on top_cts_11,dmx_top,global route,,,,387,,,,,
 slice_place_5,2026-12-21,c4a276d netlist with the flow of 4c2e649 and this record's floorplan,dmx_slice,global route (probe),-57.4,-7120.5,,0,,4406.2,30863,52.8,outline 146.880 x 73.440 um for the die-area goal; committed tree 281.8-312.3 ps on estimated wires and -2.5 ps after its repair; global routes before repair: the 20 worst endpoints are snoop_line into the entries
 slice_place_fence,2026-12-21,c4a276d netlist with the flow of 4c2e649 and this record's floorplan,dmx_slice,cts,-45.4,-11071.4,,,,,,,56 snoop registers fenced at the entries' centre; worst snoop path -29.4 ps after the tree against -10.6 ps without the fence; dropped
 slice_route_3,2026-12-21,c4a276d netlist with the flow of this record's commit (tree scripts of 4c2e649),dmx_slice,route,-69.8,-10196.7,,0,0,4554.8,32823,54.2,flow's own extraction at SS; snoop registers clocked 40 ps early; 937 hold buffers; detailed routing 59.5 minutes on six threads (19.4 GB peak); allocation net of 105 loads at 399 ps slew
-slice_signoff_3,2026-12-21,this record's commit (layout of slice_route_3),dmx_slice,sign-off,-69.8,-10360.0,2.5,,0,4497.2,32823,54.2,SIGNOFF FAIL: setup (764 endpoints; snoop_line into the entries and the inputs behind hold buffers); slew 52 pins (allocation net); port-register skew 44.8 ps (snoop lead); hold met at SS TT FF; die 10787 um2; ir 0.60%; DRC LVS routing bench gatesim mutants pass
+slice_signoff_3,2026-12-21,this record's commit (layout of slice_route_3),dmx_slice,sign-off,-69.8,-10360.0,2.5,,0,4497.2,32823,54.2,SIGNOFF OPEN in the recorded run with the pending rows of commit 056f02e (FAIL before them): setup (764 endpoints; snoop_line into the entries and the inputs behind hold buffers); slew 52 pins (allocation net); port-register skew 44.8 ps (snoop lead); hold met at SS TT FF; die 10787 um2; ir 0.60%; DRC LVS routing bench gatesim mutants pass
 slice_place_6,2026-12-21,c4a276d netlist with the flow of f66c93d and this record's slice stages,dmx_slice,global route,-2.3,-10.5,,0,,,,,probe: MAX_WIRE_LENGTH=50 and a 30 ps snoop lead; the gate's nearest net gave 42.5 ps; the allocation nets stayed at 86 and 46 loads; not routed
 top_place_9,2026-12-22,c4a276d with the flow of f66c93d (grid of 98b4160; partition views of slice_route_3),dmx_top,place,7.2,0.0,,,,14407.5,94414,64.8,die 249.264 x 375.840 um for the partition's new outline; rebuilt grid; repeaters on nets over 100 um (2341 buffers in 1998 nets); 42 minutes on six threads
 top_cts_12,2026-12-22,c4a276d with the flow of f66c93d on top_place_9,dmx_top,clock tree,-67.0,-2392.7,,,,,,,placed trunk; top flops 384.7-495.2 ps on estimated wires; partition pins 213.5-214.1 ps; pool bank 0 at 552.2 ps (fed from the south band; fixed in 461c113); 16 chains reordered by leaf; WNS after the repair that follows the tree

@@ -32,7 +32,8 @@ The partition now has its frozen outline, 146.880 x 73.440 um
 (10,787 um2, under the die-area goal of 10,800 um2), and was routed again
 (`slice_route_3`: 54.2% utilization, detailed routing in 59.5 minutes on
 six threads, no router violation). Hold is met at every corner. Its
-sign-off (`slice_signoff_3`) is SIGNOFF FAIL on setup (-69.8 ps at SS, the
+recorded sign-off (`slice_signoff_3`) is SIGNOFF OPEN: every failure stands
+in `signoff/pending`. It fails on setup (-69.8 ps at SS, the
 conflict table's allocation net of 105 loads and input ports behind hold
 buffers), on slew at 52 pins of that net, and on one port register 44.8 ps
 from the mean clock (44.45 ps allowed); IR, DRC, LVS, routing, equivalence,
@@ -94,7 +95,7 @@ that gave it.
 | Hold, partition | met at every corner | +2.5 ps worst (met at SS, TT and FF) | `slice_signoff_3` | 056f02e flow |
 | SLVT share | at most 28% | 5.1% partition routed, 1.2% top placed | `slice_route_3`, `top_place_9` | 056f02e flow |
 | Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_3` | 353bef1 grid |
-| Sign-off of the partition | SIGNOFF PASS | SIGNOFF FAIL (open): setup -69.8 ps at SS, slew on 52 pins, one port register 44.8 ps from the mean clock; hold, IR, DRC, LVS, routing, equivalence, RTL comparison, gate-level runs, bench, coverage and mutants pass | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_3`) | 056f02e, layout of `slice_route_3` |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN, every failure pending: setup -69.8 ps at SS, slew on 52 pins, one port register 44.8 ps from the mean clock; hold, IR, DRC, LVS, routing, equivalence, RTL comparison, gate-level runs, bench, coverage and mutants pass | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_3`) | 056f02e, layout of `slice_route_3` |
 | Flat timing of both routed levels, sign-off extraction | met | func: setup -198.1 ps SS, -8.9 ps FF; hold -137.8 ps SS, -144.6 ps FF; shift: hold -137.8 ps SS, -144.6 ps FF (open) | `make check-flat` on `top_signoff_1` parasitics | 33c8814 |
 | Top IR drop | 2% per rail | 7.84% VDD, 9.85% VSS with the grid that was routed (open); 1.20% VDD, 1.48% VSS by the same check on that layout with the rebuilt grid | `top_signoff_1`, `top_grid_7` | 44556fb, 98b4160 grid |
 | IR drop of both levels added | at most 3% | 8.35% VDD, 10.45% VSS (open); 1.71% VDD, 2.08% VSS with the rebuilt top grid | `make check-ir` on `slice_signoff_2` and `top_signoff_1`; `top_grid_7` | 33c8814, 98b4160 grid |
