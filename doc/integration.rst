@@ -42,6 +42,13 @@ the block (the partitions M1 to M6), and M8 and M9 carry its grid. The LEF
 blocks every layer over the whole outline, so no chip wire may cross the
 block.
 
+The partition has since been given its frozen outline of 146.880 x
+73.440 um (run ``slice_route_3``), and the next top placement with it
+(``top_place_9``, not yet routed) is 249.264 x 375.840 um, with the
+partitions' origins at x = 95.232 um and y = 279.36, 193.92, 108.48 and
+23.04 um. The pin edges and order are unchanged. The figures of this
+section will be taken from the top that is routed with that partition.
+
 2.2 Pin Map
 -----------
 
