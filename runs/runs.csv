@@ -68,3 +68,6 @@ slice_place_6,2026-12-21,c4a276d netlist with the flow of f66c93d and this recor
 top_place_9,2026-12-22,c4a276d with the flow of f66c93d (grid of 98b4160; partition views of slice_route_3),dmx_top,place,7.2,0.0,,,,14407.5,94414,64.8,die 249.264 x 375.840 um for the partition's new outline; rebuilt grid; repeaters on nets over 100 um (2341 buffers in 1998 nets); 42 minutes on six threads
 top_cts_12,2026-12-22,c4a276d with the flow of f66c93d on top_place_9,dmx_top,clock tree,-67.0,-2392.7,,,,,,,placed trunk; top flops 384.7-495.2 ps on estimated wires; partition pins 213.5-214.1 ps; pool bank 0 at 552.2 ps (fed from the south band; fixed in 461c113); 16 chains reordered by leaf; WNS after the repair that follows the tree
 top_grt_9,2026-12-22,c4a276d with the flow of f66c93d on top_cts_12,dmx_top,global route,-394.1,-182923.4,-63.9,770,,,,,no repair; clock nets on M4-M7: flops 384.6-500.3 ps and partition pins 208.4-216.4 ps at SS; worst read_slot (south corridor) into the north corridor's lane registers; hold at FF -63.9 ps on about 1570 endpoints (input ports) before hold repair
+top_place_10,2026-12-22,c4a276d with the flow of this record's commit (read slot anchored in the east strip),dmx_top,place,-11.8,-26.5,,,,,,64.8,as top_place_9 with u_wbus/read_slot fixed beside the write-bus handshake registers at the middle of the east edge; 42 minutes on eight threads
+top_cts_13,2026-12-22,c4a276d with the flow of this record's commit on top_place_10,dmx_top,clock tree,-49.3,-4124.5,,,,,,,top flops 401.7-489.0 ps; register files 427.7-454.9 ps (bank drivers within 80 um); partition pins 213.4-214.2 ps on estimated wires; WNS after the repair that follows the tree
+top_grt_10,2026-12-22,c4a276d with the flow of this record's commit on top_cts_13,dmx_top,global route,-263.5,-92437.0,,774,,,,,no repair; flops 399.2-497.3 ps and partition pins 208.1-216.6 ps at SS (window of both levels 109.6 ps); worst now the write-bus write_left strobes into the line data's clock-gate enables; the read-slot class gone from the top of the list

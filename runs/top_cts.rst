@@ -269,3 +269,25 @@ within 80 um (commit 461c113, not yet run in a tree stage).
 
 Not run on this placement: hold repair, detailed routing, the sign-off
 extraction and the flat checks.
+
+The write-bus read slot (``u_wbus/read_slot``, a one-hot pointer that
+selects the queued data of all eight lanes) was then fixed on sites in the
+east strip beside the write-bus handshake registers, halfway between the
+two corridors (``top_place_10``, -11.8 ps placed). Its tree and global
+routes, with the bank drivers held to nets within 80 um:
+
+============ ======================================= ================= ================ ==================
+Run          Stage                                   Top flops (ps)    SRAM pins (ps)   Partition pins (ps)
+============ ======================================= ================= ================ ==================
+top_cts_13   tree, estimated wires, after repair     401.7 to 489.0    427.7 to 454.9   213.4 to 214.2
+top_grt_10   global routes, no repair                399.2 to 497.3    429.5 to 459.5   208.1 to 216.6
+============ ======================================= ================= ================ ==================
+
+On global routes the flops of both levels now lie within 109.6 ps (387.7
+to 497.3 ps with the partition's own latency), and setup without repair is
+-263.5 ps, TNS -92.4 ns (against -394.1 ps and -182.9 ns in
+``top_grt_9``). The worst class is now the write strobes
+(``u_wbus/write_left``) into the enables of the write-bus line data's
+clock gates, the class that the design review also found (238 gate
+enables failing on ``top_grt_7``). Global routing left 774 overflowing
+edges. No hold repair or detailed routing ran on this placement.

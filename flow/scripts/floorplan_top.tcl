@@ -187,7 +187,10 @@ tapcell -distance 25 \
 # (top_place_7). The valid registers, strobes and select stand in the east
 # strip at the middle of the edge, and the lane selects at the east end of
 # their corridor, so no ready crosses more than half the edge and then one
-# corridor's height. Each is fixed on a site, spaced for the scan flop that
+# corridor's height. The queue's one-hot read slot, which selects the data
+# of all eight lanes, stands there as well: from the south corridor its
+# wires to the north corridor's lanes read -394.1 ps on global routes
+# (top_grt_9). Each is fixed on a site, spaced for the scan flop that
 # replaces it.
 set flop SDFHx1_ASAP7_75t_L
 set slice_east  [expr {$slice_x + $slice_width}]
@@ -195,7 +198,7 @@ set fence_x0    [expr {$slice_east + $halo + 0.2}]
 set fence_x1    [expr {$core_x1 - 1.0}]
 anchor_instances $block wbus_handshake \
   [list $fence_x0 [expr {$ce_middle - 8.0}] $fence_x1 [expr {$ce_middle + 8.0}]] \
-  {u_wbus/select* u_wbus/mc_rwd_valid* u_wbus/write_left*} $flop
+  {u_wbus/select* u_wbus/mc_rwd_valid* u_wbus/write_left* u_wbus/read_slot*} $flop
 set lane_x0 [expr {$slice_east - 20.0}]
 anchor_instances $block wbus_lanes_north \
   [list $lane_x0 [expr {$stack_north + $halo + 0.5}] $fence_x1 [expr {$stack_north + $halo + 6.5}]] \
