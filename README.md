@@ -49,16 +49,16 @@ have been redesigned and judged before routing. A trunk placed by script
 496.5 ps at SS on estimated wires (the stock tree gave 523.3 to 731.7 ps on
 the same placement), the four partition pins within 1 ps, and the flat
 clock check passes on estimated wires with 95.3 ps of skew (`top_cts_10`).
-On global routes the window widens to 120.5 ps and setup falls to
--511.4 ps (`top_grt_7`), mostly on long nets that met their slew limit on
-placement estimates. The rebuilt grid passes the sign-off IR check with
+On global routes the window widens to 109.6 ps and setup falls to
+-263.5 ps without repair (`top_grt_10`), mostly on long nets that met
+their slew limit on placement estimates. The rebuilt grid passes the sign-off IR check with
 1.20% VDD and 1.48% VSS on the layout of `top_route_2` (`top_grid_7`,
 limit 2%). The comparison of the routed top with its RTL was read to the
 end: the netlist matches the RTL, and the check's miss comes from pairing
 registers by name (a `tool:` row in `signoff/pending`, record
 [runs/top_rtl_compare.rst](runs/top_rtl_compare.rst)). A new top placement
 with the partition's new outline, the rebuilt grid and the trunk
-(`top_place_9`) meets its placed target; it is not yet routed.
+(`top_place_10`, -11.8 ps) meets its placed target; it is not yet routed.
 
 `make signoff` has not been run from a clean checkout in one go; its
 stages ran one by one. The RTL is frozen as of commit 11157e2
@@ -81,8 +81,8 @@ that gave it.
 | Partition cells | about 22,000 | 32,823 routed | `slice_route_3` | c4a276d netlist, 056f02e flow |
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
 | Partition WNS at SS | met routed | -69.8 ps by sign-off, TNS -10.36 ns (open; -55.2 ps in `slice_route_2`) | `slice_signoff_3` | 056f02e flow |
-| Top placed WNS at SS | at least -44 ps | +7.2 ps, TNS 0 with the partition's new outline, the rebuilt grid and repeaters on long nets (met; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_9` | f66c93d flow |
-| Top WNS at SS, global routes | met | -511.4 ps, no repair there (open: the write-bus slot select into the far corridor's lanes, and clock-gate enables); the repair on global routes made no progress in 30 minutes | `top_grt_7`, `top_grt_8` | f66c93d flow |
+| Top placed WNS at SS | at least -44 ps | -11.8 ps, TNS -26.5 ps with the partition's new outline, the rebuilt grid, repeaters on long nets and the read slot in the east strip (met; +7.2 ps without that anchor in `top_place_9`; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_10` | c7b2022 flow |
+| Top WNS at SS, global routes | met | -263.5 ps, TNS -92.4 ns, no repair there (open: write strobes into the line data's clock-gate enables); the repair on global routes made no progress in 30 minutes (`top_grt_8`) | `top_grt_10` | c7b2022 flow |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -198.1 ps at SS, -56.0 ps at TT, -9.6 ps at FF; hold -137.8 ps at SS, -144.6 ps at FF (open) | `top_signoff_1` | 44556fb, layout of `top_route_2` |
 | Top router violations | none | 39 (12 shorts) | `top_route_2` | 4af57e0 flow |
 | Top overflow after global routing | none | 129 tracks on M3 | `top_route_1` | ab5bf37 floorplan |
@@ -90,8 +90,8 @@ that gave it.
 | Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_3` | 056f02e flow |
 | Partition clock latency, SS | balanced with flops, spread within 25 ps | flops 179.6 to 254.0 ps (mean 228.2; 212.8 to 254.0 without the 56 snoop registers led by 40 ps), register files 210.0 to 225.0 ps (open) | `slice_route_3` | 056f02e flow |
 | Top insertion delay, estimated wires | at most 600 ps | flops 401.2 to 496.5 ps, register files 434.7 to 470.1 ps at SS (met on estimates) | `top_cts_10` | f66c93d flow |
-| Skew over both levels' flops and SRAM pins | at most 100 ps | 95.3 ps at SS and 61.7 ps at FF on estimated wires (flat clock check passes); 120.5 ps at SS on global routes (open) | `top_cts_10`, `top_grt_7` | f66c93d flow |
-| Partition clock pins | within 25 ps | 209.9 to 210.9 ps on estimated wires, 187.9 to 200.6 ps on global routes (met) | `top_cts_10`, `top_grt_7` | f66c93d flow |
+| Skew over both levels' flops and SRAM pins | at most 100 ps | 95.3 ps at SS and 61.7 ps at FF on estimated wires (flat clock check passes); 109.6 ps at SS on global routes (open) | `top_cts_10`, `top_grt_10` | f66c93d, c7b2022 flow |
+| Partition clock pins | within 25 ps | 209.9 to 210.9 ps on estimated wires, 208.1 to 216.6 ps on global routes (met) | `top_cts_10`, `top_grt_10` | f66c93d, c7b2022 flow |
 | Hold, partition | met at every corner | +2.5 ps worst (met at SS, TT and FF) | `slice_signoff_3` | 056f02e flow |
 | SLVT share | at most 28% | 5.1% partition routed, 1.2% top placed | `slice_route_3`, `top_place_9` | 056f02e flow |
 | Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_3` | 353bef1 grid |
@@ -113,7 +113,7 @@ layout of commits 4af57e0 and 44556fb, with the old partition
 (`slice_route_2`, 149.472 x 73.440 um) and the old grid. Figures that rest
 on the typical-only SRAM views with a 10% derate are estimates. The figures
 of this README come from the runs named in the table, on commits up to
-3666090.
+c7b2022.
 
 Closed are the interface and the specification, the protocol models (both
 pass `make model`, and each variant of the plan as first written fails), the
