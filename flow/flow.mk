@@ -239,8 +239,11 @@ top-gds: $(TOP_OUT)/8_route.gds
 
 SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
 # The repair after global routing is skipped at the top (GRT_REPAIR=0, see
-# grt.tcl).
-TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=24 GRT_REPAIR=0 \
+# grt.tcl); the hold stage repairs ties, long nets and slew on the global
+# routes instead (GRT_DESIGN_REPAIR=1, see hold.tcl). Detailed routing stops
+# after 12 passes: in top_route_2 the passes after the fifth took 3 to 4
+# minutes each and took the violations only from 98 to 39.
+TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=12 GRT_REPAIR=0 GRT_DESIGN_REPAIR=1 \
                    CLOCK_TRUNK=1 SCAN_ORDER=1 CLOCK_LAYERS=M4-M7 MAX_WIRE_LENGTH=100
 
 $(SLICE_LATENCY): $(SLICE_OUT)/dmx_slice_SS.lib

@@ -71,3 +71,5 @@ top_grt_9,2026-12-22,c4a276d with the flow of f66c93d on top_cts_12,dmx_top,glob
 top_place_10,2026-12-22,c4a276d with the flow of this record's commit (read slot anchored in the east strip),dmx_top,place,-11.8,-26.5,,,,,,64.8,as top_place_9 with u_wbus/read_slot fixed beside the write-bus handshake registers at the middle of the east edge; 42 minutes on eight threads
 top_cts_13,2026-12-22,c4a276d with the flow of this record's commit on top_place_10,dmx_top,clock tree,-49.3,-4124.5,,,,,,,top flops 401.7-489.0 ps; register files 427.7-454.9 ps (bank drivers within 80 um); partition pins 213.4-214.2 ps on estimated wires; WNS after the repair that follows the tree
 top_grt_10,2026-12-22,c4a276d with the flow of this record's commit on top_cts_13,dmx_top,global route,-263.5,-92437.0,,774,,,,,no repair; flops 399.2-497.3 ps and partition pins 208.1-216.6 ps at SS (window of both levels 109.6 ps); worst now the write-bus write_left strobes into the line data's clock-gate enables; the read-slot class gone from the top of the list
+slice_release_1,2026-12-22,2df3bad (layout of slice_route_3),dmx_slice,sign-off (release),-69.8,-10360.0,2.5,,0,4497.2,,54.2,signoff run --release: SIGNOFF FAIL on slack (setup -69.8 ps SS; 764 endpoints); clocks (port skew 44.8 ps against 44.45 ps); electrical (slew 52 pins at SS); the other 26 checks pass; 27 minutes on four cores
+rtl_retry,2026-12-22,2df3bad (netlist of top_route_2),dmx_top,sign-off (rtl only),,,,,,,,,signoff 1.6d rtl check on the same netlist: same 4 outputs (mcN_rwd_valid); 3725 of 15045 next states; 88 and 81 unpaired registers; the tool: row stands

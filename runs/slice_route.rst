@@ -552,3 +552,22 @@ nets of the ungated tree near the snoop gates arrive about 43 ps or about
 0 ps before the mean, and no lead between them can be had by moving the
 gate alone. A lead within the port-register limit needs a delay buffer at
 the gate's clock pin.
+
+16 Release Run of slice_route_3
+===============================
+
+``signoff run signoff/dmx_slice.toml --release -j 4`` on the layout of
+``slice_route_3`` (run ``slice_release_1``, 27 minutes on four cores) gave
+SIGNOFF FAIL, as a release run must while items are open: 26 checks pass,
+and slack, clocks and electrical fail on the items of the pending list.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed   slew/func/SS: 52 pins over; worst u_table/place4283/A 0.3992 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed  setup/func/SS: -0.06984 ns; 764 of 8145 endpoints miss, by 10.36 ns in all
+   FAIL  clocks       9 of 10 items passed   port_skew/func/SS/clk: 0.044757 ns (at most 0.04445), snoop_bitag[7]
+   SIGNOFF FAIL dmx_slice (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Hold is +2.5 ps (``hold_slack_ns`` 0.002465). IR, DRC (36 of 120
+windows, the deck's sampled draw), LVS, routing, equivalence, the RTL
+comparison, gate-level runs, bench, coverage and mutants pass.

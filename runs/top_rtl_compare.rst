@@ -189,3 +189,22 @@ and ``equiv`` checks proved clocks and resets), power-up values before the
 first reset, and the scan mode, which the scan shift simulation covers.
 The proof compared the frozen RTL of the working tree, which differs from
 c4a276d only in checks that synthesis drops.
+
+6 The Check of signoff 1.6d
+===========================
+
+The ``rtl`` check was run again with signoff 1.6d on the same routed
+netlist of ``top_route_2`` (``signoff run signoff/dmx_top.toml --only rtl
+-j 2``, run ``rtl_retry``, 467 s). It reported the same items as the run
+of section 1:
+
+.. code-block:: text
+
+   fail outputs: 4 of 1704 outputs differ from the RTL: mc0_rwd_valid, mc1_rwd_valid, mc2_rwd_valid, mc3_rwd_valid
+   fail registers: 3725 of 15045 registers' next states differ from the RTL
+   fail macros: 4 of 2748 macro inputs differ from the RTL: u_slice3/wbus_taken, ...
+   note: 88 registers of the RTL have no partner
+   note: 81 registers of the final netlist have no partner
+
+The cause of section 2 stands, and the row stays a ``tool:`` row with this
+run added to it.
