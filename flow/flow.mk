@@ -239,11 +239,12 @@ top-gds: $(TOP_OUT)/8_route.gds
 
 SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
 # The repair after global routing is skipped at the top (GRT_REPAIR=0, see
-# grt.tcl); the hold stage repairs ties, long nets and slew on the global
-# routes instead (GRT_DESIGN_REPAIR=1, see hold.tcl). Detailed routing stops
+# grt.tcl); ties, long nets and slew are repaired on the global routes by a
+# stage of their own (electrical.tcl), and hold by chains before each
+# failing endpoint (HOLD_CHAINS=1, see hold.tcl). Detailed routing stops
 # after 12 passes: in top_route_2 the passes after the fifth took 3 to 4
 # minutes each and took the violations only from 98 to 39.
-TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=12 GRT_REPAIR=0 GRT_DESIGN_REPAIR=1 \
+TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=12 GRT_REPAIR=0 HOLD_CHAINS=1 \
                    CLOCK_TRUNK=1 SCAN_ORDER=1 CLOCK_LAYERS=M4-M7 MAX_WIRE_LENGTH=100
 
 $(SLICE_LATENCY): $(SLICE_OUT)/dmx_slice_SS.lib
@@ -261,8 +262,11 @@ $(TOP_OUT)/6_scan_chains.txt: $(TOP_OUT)/6_cts.odb
 $(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),grt.tcl,6_cts.odb,7_grt,$(TOP_ROUTE_ENV))
 
-$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),hold.tcl,7_grt.odb,7_hold,$(TOP_ROUTE_ENV) TIMING_CORNERS="SS FF")
+$(TOP_OUT)/7_electrical.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/electrical.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),electrical.tcl,7_grt.odb,7_electrical,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(FLOW_SCRIPTS)/hold.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),hold.tcl,7_electrical.odb,7_hold,$(TOP_ROUTE_ENV) TIMING_CORNERS="SS FF")
 
 $(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_hold.odb,8_droute,$(TOP_ROUTE_ENV))

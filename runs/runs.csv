@@ -73,3 +73,5 @@ top_cts_13,2026-12-22,c4a276d with the flow of this record's commit on top_place
 top_grt_10,2026-12-22,c4a276d with the flow of this record's commit on top_cts_13,dmx_top,global route,-263.5,-92437.0,,774,,,,,no repair; flops 399.2-497.3 ps and partition pins 208.1-216.6 ps at SS (window of both levels 109.6 ps); worst now the write-bus write_left strobes into the line data's clock-gate enables; the read-slot class gone from the top of the list
 slice_release_1,2026-12-22,2df3bad (layout of slice_route_3),dmx_slice,sign-off (release),-69.8,-10360.0,2.5,,0,4497.2,,54.2,signoff run --release: SIGNOFF FAIL on slack (setup -69.8 ps SS; 764 endpoints); clocks (port skew 44.8 ps against 44.45 ps); electrical (slew 52 pins at SS); the other 26 checks pass; 27 minutes on four cores
 rtl_retry,2026-12-22,2df3bad (netlist of top_route_2),dmx_top,sign-off (rtl only),,,,,,,,,signoff 1.6d rtl check on the same netlist: same 4 outputs (mcN_rwd_valid); 3725 of 15045 next states; 88 and 81 unpaired registers; the tool: row stands
+top_grt_11,2026-12-22,2df3bad flow and a probe script on top_grt_10,dmx_top,global route,-214.5,-90076.7,,,,,,,probe: repair_design with the wire limit on the global routes (737 buffers on 697 nets; 2 min) took setup from -263.5 ps; tie-low net of the crossbar at 1288 ps slew not yet split
+top_hold_1,2026-12-22,this record's commit on top_grt_10,dmx_top,hold,-217.1,-98811.8,-1.9,,,16988.8,108192,67.6,electrical stage (845 tie cells; 737 repeaters) -217.0 ps; hold chains 6350 BUFx2 before 2902 endpoints in 400 s (2832 met; 67 setup-bound; 3 at 8 buffers); 52 scan-enable pins of the line gates left at 650.6 ps slew

@@ -346,3 +346,95 @@ which is not yet routed; the others have not been run.
   LEF is written again from the layout that the top uses; and the
   comparison of the top's netlist with its RTL is read register by
   register before any fix.
+
+7 Ties, Long Nets and Hold on the Global Routes of top_grt_10
+=============================================================
+
+The global routes of ``top_grt_10`` (placement ``top_place_10``, the
+partition of ``slice_route_3``) read -263.5 ps at SS without repair. The
+worst path is a write strobe in the south (``u_wbus/write_left[3]``)
+into the enables of the line-data clock gates of ``g_line[2]`` in the
+north, whose enable net crosses the die behind repeaters placed on
+placement estimates; on the global routes two of its stages read 380.0
+and 450.9 ps of slew and 126.3 and 148.5 ps of wire:
+
+.. code-block:: text
+
+   wire25868/Y (BUFx4f_ASAP7_75t_SL)        10   37.3   39.0   26.7   950.5 v
+   load_slew25865/A (BUFx4f_ASAP7_75t_SL)        380.0  126.3  1076.8 v
+   load_slew25865/Y (BUFx4f_ASAP7_75t_SL)    7   42.0   60.7   74.3  1151.1 v
+   wire25862/A (BUFx6f_ASAP7_75t_SL)             450.9  148.5  1299.6 v
+   u_wbus/g_line[2].u_data/u_gate/u_icg_part32/ENA                 1376.4 v
+   slack (VIOLATED)                                                -263.5
+
+The slew report on the same routes also showed one tie-low cell of the
+crossbar (``u_crossbar/_1719_``) driving the data pins of constant
+registers of all four slices along the column, 1,288 ps at its far pins.
+No stage of the flow splits tie nets.
+
+Probe ``top_grt_11`` ran ``repair_design`` with the wire limit on these
+global routes inside an incremental routing: 737 buffers on 697 nets
+longer than the limit, eight slew repairs, two minutes, and 1.3 minutes to
+route the changed nets. Setup went from -263.5 to -214.5 ps (TNS -92.4 to
+-90.1 ns); the worst path is the same, with its slew under 150 ps. The
+repair after global routing had stopped in ``top_grt_8`` in its setup
+part, not in this electrical part.
+
+Hold on the same routes: ``repair_timing -hold`` at SS and FF (the stage
+as it stood) ran for an hour without printing its first line after the
+initial one (2,899 endpoints, -114.1 ps) and was stopped. An FF-only report
+of the routes (1,530 endpoints) splits the misses into the input-port
+registers of the link slots (528 of them), scan inputs of neighbouring
+registers on different leaves, and the write pins of the pool banks, which
+want about 50 ps at every corner. The partition's repair had placed 937
+buffers in ten minutes; the top needs about seven times as many, each
+costing a timing update of both corners.
+
+The flow now has two stages between global routing and detailed routing
+at the top:
+
+* ``electrical.tcl`` (stage ``7_electrical``): one tie cell near each
+  load (313 tie-low and 532 tie-high cells), then ``repair_design`` with
+  the wire limit on the global routes, the clock cells held, in an
+  incremental routing.
+* ``hold.tcl`` with ``HOLD_CHAINS=1``: for each endpoint under the 10 ps
+  target at SS or FF, buffers (BUFx2, RVT) are put one at a time before
+  its pin, at the pin, until its hold slack meets the target or its setup
+  slack falls under 40 ps, at most eight; then antenna repair and the
+  reports. ``repair_timing -hold`` is not run at the top.
+
+Run ``top_hold_1`` (global routes of ``top_grt_10``, this flow) gave the
+following figures at each stage.
+
+================================ ============= ============= =============
+Figure                           7_grt         7_electrical  7_hold
+================================ ============= ============= =============
+Setup WNS at SS                  -263.5 ps     -217.0 ps     -217.1 ps
+Setup TNS at SS                  -92.44 ns     -91.93 ns     -98.81 ns
+Worst hold (SS and FF)           -114.1 ps     not reported  -1.9 ps
+Standard cells                   100,284       101,842       108,192
+Cell area with taps              16,307.9 um2  16,525.9 um2  16,988.8 um2
+Utilization                      66.8%         67.1%         67.6%
+Stage time                       357 s         324 s         606 s
+================================ ============= ============= =============
+
+The chains placed 6,350 buffers before 2,902 endpoints in 400 s: 2,832
+met the target, 67 stopped at the setup bound and three at eight buffers
+(the scan inputs of ``u_wbus/g_line[2]``, from -114.1 to -6.2 ps). 1,774
+endpoints took one buffer. By pin, 1,885 chains stand before scan inputs,
+604 before data inputs and 413 before the pool banks' pins. The hold
+buffers add 462.9 um2, 2.8% of the cell area. The TNS lost (6.9 ns) is the
+port paths of the link slots, whose setup slack fell to 9 to 29 ps.
+
+Two faults were met and are written in the scripts' comments. In the
+session of the electrical repair, the chains placed about 30 endpoints a
+minute, against 400 a second in a session of their own; the cause was not
+found. With the chains first, ``repair_design`` stopped with RSZ-0074 (a
+net's global route reached 13 of its 14 pins). So the electrical repair
+runs first, in a stage of its own.
+
+Left after ``7_electrical``: 58 pins over the slew limit, 52 of them the
+scan-enable pins of the write-bus line gates (650.6 ps). Case analysis
+holds ``scan_en`` at 0 in this session, so the repair skips its net; the
+tree stage frees it for its repair (``cts_repair.tcl``), and this stage
+does not yet.
