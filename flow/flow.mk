@@ -145,14 +145,28 @@ $(SLICE_OUT)/7_grt.odb: $(SLICE_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
 
 # The wire estimates read the partition's input nets up to 31 ps slower than
 # extraction (slice_route_2), so hold is repaired with the inputs 15 ps early.
-$(SLICE_OUT)/7_hold.odb: $(SLICE_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl
+$(SLICE_OUT)/7_hold.odb: $(SLICE_OUT)/7_grt.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/hold_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),hold.tcl,7_grt.odb,7_hold,$(SLICE_ROUTE_ENV) TIMING_CORNERS="SS FF" PORT_HOLD_MARGIN=15)
 
 $(SLICE_OUT)/8_droute.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),route.tcl,7_hold.odb,8_droute,$(SLICE_ROUTE_ENV))
 
-$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/finish.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,8_droute.odb,8_route,$(SLICE_ROUTE_ENV))
+# The ECO on the routed partition: load splits on failing nets of many loads,
+# hold buffers beyond the need swapped to SLVT on paths that fail setup,
+# setup repair for 60 passes and hold chains, then detailed routing of the
+# changed nets. With the electrical repair as well (ECO_DESIGN=1), which
+# buffered the scan enable, the router stopped with DRT-1231 on a register's
+# scan-enable pin.
+SLICE_ECO_ENV := REPAIR_PASSES=60 ECO_SPLIT=1 ECO_TRIM_HOLD=1 ECO_HOLD_CHAINS=1 ECO_DESIGN=0
+
+$(SLICE_OUT)/8_droute.spef: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),extract.tcl,8_droute.odb,8_droute_spef,$(SLICE_ROUTE_ENV))
+
+$(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_droute.odb $(SLICE_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco.tcl,8_droute.odb,8_eco,$(SLICE_ROUTE_ENV) $(SLICE_ECO_ENV) TIMING_CORNERS="SS FF")
+
+$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/8_eco.odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,8_eco.odb,8_route,$(SLICE_ROUTE_ENV))
 
 # The platform's stream-out runs on a copy of the routed DEF in a folder of
 # its own, since the layer file finds the LEFs relative to the DEF.
@@ -265,7 +279,7 @@ $(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
 $(TOP_OUT)/7_electrical.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/electrical.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),electrical.tcl,7_grt.odb,7_electrical,$(TOP_ROUTE_ENV))
 
-$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(FLOW_SCRIPTS)/hold.tcl
+$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/hold_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),hold.tcl,7_electrical.odb,7_hold,$(TOP_ROUTE_ENV) TIMING_CORNERS="SS FF")
 
 $(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl

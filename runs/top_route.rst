@@ -438,3 +438,27 @@ scan-enable pins of the write-bus line gates (650.6 ps). Case analysis
 holds ``scan_en`` at 0 in this session, so the repair skips its net; the
 tree stage frees it for its repair (``cts_repair.tcl``), and this stage
 does not yet.
+
+8 Detailed Routing of top_hold_1, Stopped
+=========================================
+
+Detailed routing started from ``top_hold_1`` on ten threads (``route.tcl``,
+12 passes at most). Its first pass was stopped 36 minutes in (pin access
+took the first 15), past 30% of the die, since the route could not end
+inside the working session:
+
+.. code-block:: text
+
+   Completing 20% with 45018 violations.
+       elapsed time = 00:14:27, memory = 30069.61 (MB).
+   Completing 30% with 45937 violations.
+       elapsed time = 00:20:17, memory = 30266.99 (MB).
+
+At the same points ``top_route_2`` had 14,890 violations after 7 minutes
+20 seconds and 14,923 after 10 minutes 58 seconds. The hold chains (6,350 cells, most of them before the link
+slots' registers and the scan inputs of dense register groups) and the
+845 tie cells stand in the same rows as the request ingress, where the
+first pass of ``top_route_2`` already left 24,861 M2 end-of-line
+keep-outs. The markers of this pass were not written, since the router
+writes them only at its end; a first pass alone, with its markers, is the
+next step before any change to the placement.

@@ -1,14 +1,30 @@
 # ==============================================================================
 # eco.tcl
-# Timing ECO on the routed partition
+# Timing and electrical ECO on a routed level (stage 8_eco, before finish.tcl)
 # ==============================================================================
+# Switches (1 or 0): ECO_GATE_SWAP and ECO_SPLIT (the partition's clock-gate
+# Vt swaps and load splits, default 0), ECO_SETUP (default 1), ECO_HOLD_CHAINS
+# (hold by chains before each failing endpoint, hold_util.tcl, default 0:
+# repair_timing -hold), ECO_TRIM_HOLD (hold buffers beyond the need swapped
+# to SLVT on paths that fail setup, hold_util.tcl, default 0) and ECO_DESIGN
+# (electrical repair with scan enable freed, default 0); ECO_ROUTE=0 stops
+# before detailed routing.
 
 set started [clock seconds]
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/report_util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+source $::env(FLOW_SCRIPTS)/hold_util.tcl
 
 set block [ord::get_db_block]
+
+proc eco_switch {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
 
 if {![grt::have_routes]} {
   error "the database holds no global routes"
@@ -17,11 +33,17 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
-# The extraction rules hold one corner, so the routed SPEF serves SS and FF
-# alike, as it does at sign-off.
+# The extraction rules hold one corner, so one SPEF serves SS and FF alike,
+# as it does at sign-off. The routed input is extracted in a session of its
+# own (extract.tcl): extraction drops the router's patch shapes from the
+# wires, and an ECO that extracted in its own session left the partition's
+# router 518,184 violations to mend.
 set spef [file rootname $results/$::env(STAGE_INPUT)].spef
 if {[info exists ::env(ECO_SPEF)]} {
   set spef $::env(ECO_SPEF)
+}
+if {![file exists $spef]} {
+  error "no extracted parasitics $spef"
 }
 
 proc read_corner_spef {corners file} {
@@ -98,7 +120,6 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 # more than the tolerance below and the branch stays inside the latency
 # table's range, which the top's tree was built to. Both cells keep their
 # outlines and their wires.
-source $::env(FLOW_SCRIPTS)/clock_util.tcl
 set gate_tolerance 5.0
 if {[info exists ::env(ECO_GATE_TOLERANCE)]} {
   set gate_tolerance $::env(ECO_GATE_TOLERANCE)
@@ -145,64 +166,66 @@ proc pin_arrivals {pins} {
   return $arrivals
 }
 
-set table_pins [concat [flop_clock_pins] [clock_pins_of fakeregfile* wclk] [clock_pins_of fakeregfile* rclk]]
-set table [lsort -real [pin_arrivals $table_pins]]
-set earliest [expr {[lindex $table 0] - 0.5}]
-set latest   [expr {[lindex $table end] + 0.5}]
-
 set gate_swaps {}
-foreach gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
-  set name [get_full_name $gate]
-  set enable [get_pins -quiet $name/ENA]
-  set slack [get_property $enable slack_max]
-  if {![string is double -strict $slack] || $slack >= 0} {
-    continue
-  }
-  set faster [other_vt [get_property $gate ref_name] -1]
-  set roots {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction==input"] {
-    set root [get_cells -of_objects $pin]
-    set slower [other_vt [get_property $root ref_name] 1]
-    if {![string match BUF* [get_property $root ref_name]] || $slower eq ""} {
-      set roots {}
-      break
-    }
-    lappend roots [list $root [get_property $root ref_name] $slower]
-  }
-  if {$faster eq "" || ![llength $roots]} {
-    continue
-  }
+if {[eco_switch ECO_GATE_SWAP 0]} {
+  set table_pins [concat [flop_clock_pins] [clock_pins_of fakeregfile* wclk] [clock_pins_of fakeregfile* rclk]]
+  set table [lsort -real [pin_arrivals $table_pins]]
+  set earliest [expr {[lindex $table 0] - 0.5}]
+  set latest   [expr {[lindex $table end] + 0.5}]
 
-  set sinks [gated_sinks $name]
-  set before [pin_arrivals $sinks]
-  set master [get_property $gate ref_name]
-  replace_cell $gate [lindex [get_lib_cells $faster] 0]
-  foreach entry $roots {
-    replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 2]] 0]
-  }
-  set after [pin_arrivals $sinks]
-  set shift 0.0
-  foreach early $before late $after {
-    if {abs($late - $early) > abs($shift)} {
-      set shift [expr {$late - $early}]
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
+    set name [get_full_name $gate]
+    set enable [get_pins -quiet $name/ENA]
+    set slack [get_property $enable slack_max]
+    if {![string is double -strict $slack] || $slack >= 0} {
+      continue
     }
-  }
-  set after [lsort -real $after]
-  set inside [expr {[lindex $after 0] >= $earliest && [lindex $after end] <= $latest}]
-  set new_slack [get_property $enable slack_max]
-  set line [format "%-36s enable %.1f -> %.1f ps, branch %+.1f ps" $name $slack $new_slack $shift]
-  if {$new_slack <= $slack || abs($shift) > $gate_tolerance || !$inside} {
-    replace_cell $gate [lindex [get_lib_cells $master] 0]
+    set faster [other_vt [get_property $gate ref_name] -1]
+    set roots {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction==input"] {
+      set root [get_cells -of_objects $pin]
+      set slower [other_vt [get_property $root ref_name] 1]
+      if {![string match BUF* [get_property $root ref_name]] || $slower eq ""} {
+        set roots {}
+        break
+      }
+      lappend roots [list $root [get_property $root ref_name] $slower]
+    }
+    if {$faster eq "" || ![llength $roots]} {
+      continue
+    }
+
+    set sinks [gated_sinks $name]
+    set before [pin_arrivals $sinks]
+    set master [get_property $gate ref_name]
+    replace_cell $gate [lindex [get_lib_cells $faster] 0]
     foreach entry $roots {
-      replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 1]] 0]
+      replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 2]] 0]
     }
-    if {!$inside} {
-      append line ", outside the latency table"
+    set after [pin_arrivals $sinks]
+    set shift 0.0
+    foreach early $before late $after {
+      if {abs($late - $early) > abs($shift)} {
+        set shift [expr {$late - $early}]
+      }
     }
-    puts "gate kept: $line"
-  } else {
-    puts "gate swapped: $line"
-    lappend gate_swaps $line
+    set after [lsort -real $after]
+    set inside [expr {[lindex $after 0] >= $earliest && [lindex $after end] <= $latest}]
+    set new_slack [get_property $enable slack_max]
+    set line [format "%-36s enable %.1f -> %.1f ps, branch %+.1f ps" $name $slack $new_slack $shift]
+    if {$new_slack <= $slack || abs($shift) > $gate_tolerance || !$inside} {
+      replace_cell $gate [lindex [get_lib_cells $master] 0]
+      foreach entry $roots {
+        replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 1]] 0]
+      }
+      if {!$inside} {
+        append line ", outside the latency table"
+      }
+      puts "gate kept: $line"
+    } else {
+      puts "gate swapped: $line"
+      lappend gate_swaps $line
+    }
   }
 }
 
@@ -214,12 +237,13 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
 # partition's latency table.
 set clock_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {(^|/)(clkbuf_|delaybuf_|clkload|macro_clock_buffer_)} [$inst getName]]
+  if {[regexp {(^|/)(clkbuf_|delaybuf_|clkload|macro_clock_buffer_|clock_trunk_|clock_tap_|clock_delay_)} [$inst getName]]
       || [string match ICG* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
     lappend clock_cells $inst
   }
 }
+hold_clock_cells $block
 
 # On a routed database repair_timing builds its buffer trees from global
 # routes, and it stopped with RSZ-0074 where a resized driver's pin had left
@@ -306,78 +330,80 @@ proc cluster_loads {points count} {
   return [list $groups $seeds]
 }
 
-set split_loads  20
-set split_span   40
-set split_reach  15
-set split_group  12
-set split_buffer BUFx6f_ASAP7_75t_L
-
-set dbu [$block getDbUnitsPerMicron]
 set split_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver NULL
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "NULL" || [llength $loads] < $split_loads || [[[$driver getInst] getMaster] isBlock]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [pin_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$span < $split_span} {
-    continue
-  }
-  set slack [get_property [sta_pin $driver] slack_max]
-  if {![string is double -strict $slack] || $slack >= 0} {
-    continue
-  }
+if {[eco_switch ECO_SPLIT 0]} {
+  set split_loads  20
+  set split_span   40
+  set split_reach  15
+  set split_group  12
+  set split_buffer BUFx6f_ASAP7_75t_L
 
-  lassign [pin_location $driver] dx dy
-  set far {}
-  foreach iterm $loads x $xs y $ys {
-    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $split_reach} {
-      lappend far [list $iterm $x $y]
-    }
-  }
-  if {[llength $far] < 2} {
-    continue
-  }
-  set name [$net getName]
-  lassign [cluster_loads $far [expr {int(ceil([llength $far] / double($split_group)))}]] groups seeds
-  set buffers 0
-  foreach group $groups seed $seeds {
-    if {[llength $group] < 2} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
       continue
     }
-    set pins {}
-    foreach point $group {
-      lappend pins [sta_pin [lindex $point 0]]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
     }
-    lassign $seed sx sy
-    insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $split_buffer \
-      -buffer_name split_buffer -net_name split_net \
-      -location [list [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
-    incr buffers
+    if {$driver eq "NULL" || [llength $loads] < $split_loads || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [pin_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span < $split_span} {
+      continue
+    }
+    set slack [get_property [sta_pin $driver] slack_max]
+    if {![string is double -strict $slack] || $slack >= 0} {
+      continue
+    }
+
+    lassign [pin_location $driver] dx dy
+    set far {}
+    foreach iterm $loads x $xs y $ys {
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $split_reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {[llength $far] < 2} {
+      continue
+    }
+    set name [$net getName]
+    lassign [cluster_loads $far [expr {int(ceil([llength $far] / double($split_group)))}]] groups seeds
+    set buffers 0
+    foreach group $groups seed $seeds {
+      if {[llength $group] < 2} {
+        continue
+      }
+      set pins {}
+      foreach point $group {
+        lappend pins [sta_pin [lindex $point 0]]
+      }
+      lassign $seed sx sy
+      insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $split_buffer \
+        -buffer_name split_buffer -net_name split_net \
+        -location [list [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
+      incr buffers
+    }
+    set line [format "%-24s %3d loads over %3.0f um, %.1f ps, %d far, %d buffers" \
+      $name [llength $loads] $span $slack [llength $far] $buffers]
+    puts "split: $line"
+    lappend split_nets $line
   }
-  set line [format "%-24s %3d loads over %3.0f um, %.1f ps, %d far, %d buffers" \
-    $name [llength $loads] $span $slack [llength $far] $buffers]
-  puts "split: $line"
-  lappend split_nets $line
 }
 
 # ------------------------------------------------------------------------------
@@ -386,9 +412,55 @@ foreach net [$block getNets] {
 # The enable of the RwD input clock gates comes from a port with little
 # left of its budget, and the repair found no move on it in 150 passes, so
 # each endpoint gets a bounded number of passes.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -max_passes 30 -max_iterations $::env(REPAIR_PASSES) -verbose
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+# insert_buffer at a location needs the placer's grid (it stopped with a
+# floating-point fault in pointOffMacro without it); every cell is locked
+# while the grid is built, so nothing moves.
+if {[eco_switch ECO_HOLD_CHAINS 0]} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    lappend statuses [list $inst [$inst getPlacementStatus]]
+    if {![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $statuses {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
+if {[eco_switch ECO_TRIM_HOLD 0]} {
+  trim_hold_buffers BUFx2_ASAP7_75t_SL $hold_margin $reports/8_eco_hold_trim.txt
+}
+if {[eco_switch ECO_SETUP 1]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_passes 30 -max_iterations $::env(REPAIR_PASSES) -verbose
+}
+if {[eco_switch ECO_HOLD_CHAINS 0]} {
+  hold_chains BUFx2_ASAP7_75t_R $hold_margin 40 8 $reports/8_eco_hold_chains.txt
+} else {
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+}
+
+# Scan enable is held at 0 by case analysis in this session, so the repair
+# skips its net; it is freed here as in cts_repair.tcl. At the top, after
+# routing, the scan-enable pins of the write-bus line gates read 650 ps of
+# slew (top_hold_1).
+# The clock gates are loads of that net, so they are released meanwhile:
+# held, their enable pins cannot take a buffer (RSZ-3006).
+if {[eco_switch ECO_DESIGN 0]} {
+  foreach inst $clock_cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}[wire_length_limit]
+  set_case_analysis 0 [get_ports scan_en]
+  foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+  }
+}
 
 rename design_is_routed {}
 rename routed_design_check design_is_routed
@@ -501,59 +573,16 @@ close $out
 report_stage_timing $reports/8_eco_grt.rpt
 report_worst_slack -min -digits 1 >> $reports/8_eco_grt.rpt
 
-# The detailed route of the whole block needs 8 to 13 GB, and a run stopped
-# there can start again from this database and its guides.
+# A detailed route stopped there can start again from this database and its
+# guides.
 write_db $results/8_eco_grt.odb
-
-# ------------------------------------------------------------------------------
-# Detailed routing and antennas
-# ------------------------------------------------------------------------------
-detailed_route \
-  -output_drc $reports/8_eco_drc.rpt \
-  -output_maze $reports/8_eco_maze.log \
-  -droute_end_iter 64 \
-  -verbose 1
-
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route \
-    -output_drc $reports/8_eco_drc.rpt \
-    -droute_end_iter 64
-  incr rounds
+if {![eco_switch ECO_ROUTE 1]} {
+  puts "ECO stopped before detailed routing (ECO_ROUTE=0)"
+  exit
 }
-check_antennas -report_file $reports/8_eco_antennas.rpt
 
 # ------------------------------------------------------------------------------
-# Fill
+# Detailed routing and antennas (eco_route.tcl, which can also start alone
+# from 8_eco_grt.odb)
 # ------------------------------------------------------------------------------
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# ------------------------------------------------------------------------------
-# Final database
-# ------------------------------------------------------------------------------
-# Extraction drops the router's patch shapes from the wires, so the database,
-# DEF and netlist are written before it.
-write_db $results/8_route.odb
-write_def $results/8_route.def
-write_verilog $results/8_route.v
-
-# ------------------------------------------------------------------------------
-# Extraction and reports
-# ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/8_route.spef
-read_corner_spef $corners $results/8_route.spef
-
-report_stage_timing $reports/8_route.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/8_route.rpt
-report_stage_summary $reports/8_route_summary.txt [expr {[clock seconds] - $started}]
+source $::env(FLOW_SCRIPTS)/eco_route.tcl

@@ -1,0 +1,71 @@
+# ==============================================================================
+# eco_route.tcl
+# Detailed routing of an ECO's changed nets (sourced by eco.tcl, or run alone
+# on 8_eco_grt.odb)
+# ==============================================================================
+
+if {![info exists block]} {
+  set started [clock seconds]
+  set ::clock_tree_built 1
+  source $::env(FLOW_SCRIPTS)/open.tcl
+  source $::env(FLOW_SCRIPTS)/report_util.tcl
+  set block [ord::get_db_block]
+}
+
+# The router stopped ten minutes in with DRT-1231 (a pin without an access
+# point) on a scan-enable pin of a register whose own nets kept their wires
+# while a neighbouring net was rerouted (slice_route_4). Every signal net of
+# a cell that touches an unrouted net loses its wire too and is routed again
+# on its guides; clock nets keep theirs.
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $net
+  }
+}
+set cells [dict create]
+foreach net $unrouted {
+  foreach iterm [$net getITerms] {
+    dict set cells [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set widened 0
+dict for {name inst} $cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr widened
+    }
+  }
+}
+puts "ECO routing: [llength $unrouted] unrouted nets on [dict size $cells] cells; $widened more nets unrouted"
+
+set iterations 64
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
+detailed_route \
+  -output_drc $reports/8_eco_drc.rpt \
+  -output_maze $reports/8_eco_maze.log \
+  -droute_end_iter $iterations \
+  -verbose 1
+
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route \
+    -output_drc $reports/8_eco_drc.rpt \
+    -droute_end_iter $iterations
+  incr rounds
+}
+check_antennas -report_file $reports/8_eco_antennas.rpt
+
+report_stage_summary $reports/8_eco_summary.txt [expr {[clock seconds] - $started}]
+
+# Fill, the final database and extraction follow in finish.tcl
+write_db $results/8_eco.odb
