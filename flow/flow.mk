@@ -165,8 +165,15 @@ $(SLICE_OUT)/8_droute.spef: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tc
 $(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_droute.odb $(SLICE_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco.tcl,8_droute.odb,8_eco,$(SLICE_ROUTE_ENV) $(SLICE_ECO_ENV) TIMING_CORNERS="SS FF")
 
-$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/8_eco.odb $(FLOW_SCRIPTS)/finish.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,8_eco.odb,8_route,$(SLICE_ROUTE_ENV))
+# The ECO's routing stopped with DRT-1231 on a scan-enable pin
+# (slice_route_4), so the final database is finished from the detailed
+# route until the ECO routes; SLICE_FINISH_INPUT=8_eco takes the ECO's.
+.PHONY: slice-eco
+slice-eco: $(SLICE_OUT)/8_eco.odb
+SLICE_FINISH_INPUT ?= 8_droute
+
+$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/$(SLICE_FINISH_INPUT).odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,$(SLICE_FINISH_INPUT).odb,8_route,$(SLICE_ROUTE_ENV))
 
 # The platform's stream-out runs on a copy of the routed DEF in a folder of
 # its own, since the layer file finds the LEFs relative to the DEF.

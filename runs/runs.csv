@@ -76,3 +76,4 @@ rtl_retry,2026-12-22,2df3bad (netlist of top_route_2),dmx_top,sign-off (rtl only
 top_grt_11,2026-12-22,2df3bad flow and a probe script on top_grt_10,dmx_top,global route,-214.5,-90076.7,,,,,,,probe: repair_design with the wire limit on the global routes (737 buffers on 697 nets; 2 min) took setup from -263.5 ps; tie-low net of the crossbar at 1288 ps slew not yet split
 top_hold_1,2026-12-22,this record's commit on top_grt_10,dmx_top,hold,-217.1,-98811.8,-1.9,,,16988.8,108192,67.6,electrical stage (845 tie cells; 737 repeaters) -217.0 ps; hold chains 6350 BUFx2 before 2902 endpoints in 400 s (2832 met; 67 setup-bound; 3 at 8 buffers); 52 scan-enable pins of the line gates left at 650.6 ps slew
 top_route_3,2026-12-22,this record's commit on top_hold_1,dmx_top,route (stopped),,,,,,,,,first detailed-routing pass stopped after 36 min at 30% of the die with 45937 violations (top_route_2: 14923 at 11 min); not routed
+slice_route_4,2026-12-22,8c4cfb3 on slice_route_3 (8_droute.odb),dmx_slice,ECO (routing not finished),-6.0,-66.3,10.0,,,,,,ECO before routing: 6 load splits (allocation net 105 loads); 77 hold buffers to SLVT on 577 failing endpoints; setup repair (338 resized; 16 buffers); 82 hold chains; figures on placement estimates of changed nets; detailed routing of the changed nets 14821 then 1606 violations after two passes; the third pass stopped with DRT-1231 on a scan-enable pin; not routed

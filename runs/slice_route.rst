@@ -571,3 +571,87 @@ and slack, clocks and electrical fail on the items of the pending list.
 Hold is +2.5 ps (``hold_slack_ns`` 0.002465). IR, DRC (36 of 120
 windows, the deck's sampled draw), LVS, routing, equivalence, the RTL
 comparison, gate-level runs, bench, coverage and mutants pass.
+
+17 Cause of the Input Ports' Hold Need
+======================================
+
+A timing session of the routed partition of ``slice_route_3`` (its
+extraction, the constraints of the func mode, one corner a session)
+traced the worst input path, ``birsp_in_data[8]`` into
+``birsp_data[8]``, at SS (setup) and at FF (hold). The register is
+clocked behind the input clock gate ``u_birsp_input_gate``, which hangs on
+a leaf of the tree that also feeds the register files (``clkbuf_leaf_0_clk``),
+not on the register tree (``clk_regs``) whose pins set the mean:
+
+================================ ============ ============
+Figure                           SS           FF
+================================ ============ ============
+Reference pin (mean) clocked at  309.7 ps     153.2 ps
+Input register clocked at        282.7 ps     190.9 ps
+Register against the mean        -27.0 ps     +37.7 ps
+Hold buffers on the path         7 (255 ps)   7 (100 ps)
+Setup slack                      -41.7 ps
+Hold slack                                    +66.0 ps
+================================ ============ ============
+
+The gated branch is made of fewer and lighter stages than the register
+tree, and its delay changes much less between the corners (1.48 times
+from FF to SS, against 2.02 for the register tree), so its registers move
+65 ps against the mean between SS and FF. The hold repair, which ran on
+global-route estimates with the inputs 15 ps early and a 10 ps margin,
+gave these registers hold for the FF position, and setup pays for it at
+SS. The fix at the cause is in the tree: the input gates on the register
+tree at the depth of its leaves, so that the gated registers keep their
+place against the mean at both corners; it needs the tree stage run
+again and was not made here.
+
+18 ECO of slice_route_3 (slice_route_4)
+=======================================
+
+``eco.tcl`` ran on the routed partition of ``slice_route_3``
+(``8_droute.odb``, with its parasitics extracted in a session of their own
+by ``extract.tcl``), at SS and FF, with ``ECO_SPLIT=1 ECO_TRIM_HOLD=1
+ECO_HOLD_CHAINS=1 REPAIR_PASSES=60`` (``SLICE_ECO_ENV`` in ``flow.mk``).
+Its edits, in order:
+
+* Load splits on failing nets of 20 loads or more over 40 um: six nets,
+  among them the table's allocation net ``u_table/net4285`` (105 loads over
+  51 um, -69.8 ps, six buffers for its 72 far loads).
+* Hold buffers beyond the need swapped to SLVT, nearest the endpoint
+  first, while hold stays at 10 ps: 77 buffers on the 577 endpoints that
+  failed setup. ``birsp_data[8]`` went from -38.7 to +1.8 ps of setup with
+  52.2 ps of hold left.
+* Setup repair with a 20 ps margin: 338 cells resized (284 of them to
+  another threshold), 16 buffers, 6 gates cloned, 17 pin swaps; WNS -6.0
+  ps and TNS -66.3 ps on the changed nets' placement estimates and the
+  extraction of the rest (``8_eco_grt.rpt``), against -69.8 ps and
+  -10.20 ns before.
+* Hold chains: 82 endpoints under 10 ps, 82 buffers; worst hold 10.0 ps.
+
+In all, 124 cells were added, 38 resized and 345 swapped to another
+threshold, and 213 nets lost their wires. Three routing attempts followed:
+
+* The first ECO extracted its input in its own session. Extraction drops
+  the router's patch shapes, and the router then began with 518,184
+  violations; it was stopped, and extraction became a stage of its own.
+* With the electrical repair as well (``ECO_DESIGN=1``, which buffered the
+  scan enable), and again without it, the router stopped after about ten
+  minutes with DRT-1231 on ``u_birsp_queue/g_side.side_memory[9][3]``'s
+  scan-enable pin.
+* ``eco_route.tcl`` now unroutes every signal net of a cell that touches an
+  unrouted net (1,118 unrouted nets on 3,368 cells, 5,629 more nets) and
+  routes them on their guides, from ``8_eco_grt.odb``: 14,821 violations
+  after the first pass (16.6 minutes on six threads, 13.0 GB at most),
+  1,606 after the second (15.7 minutes). The third pass stopped after 1.7
+  minutes with DRT-1231 on another scan-enable pin,
+  ``u_req_queue/spare_data[35]``, so the unrouting of neighbours does not
+  remove the cause.
+
+Both stopped pins are scan-enable pins of registers, whose nets the ECO
+did not change in the second and third attempts; the cause (an access
+point lost to a new neighbouring cell, or the router's pin-access update
+on a routed block) was not found. The partition of ``slice_route_4`` is
+therefore not routed, and the partition's figures stay those of
+``slice_route_3``. Next: find which ECO cell stands beside the two
+registers, and keep new cells a site away from scan-enable pins, or run
+the pin-access step again for the cells beside new ones.

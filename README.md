@@ -39,7 +39,20 @@ buffers), on slew at 52 pins of that net, and on one port register 44.8 ps
 from the mean clock (44.45 ps allowed); IR, DRC, LVS, routing, equivalence,
 the RTL comparison, gate-level runs, bench, coverage and mutants pass. Its
 views (LEF, Liberty at SS, TT and FF, each corner in a session of its own
-from constraints without a driving cell) are written after its GDS.
+from constraints without a driving cell) are written after its GDS. Its
+release run (`signoff run --release`, `slice_release_1`) is SIGNOFF FAIL
+on the same three items. An ECO stage on the routed partition
+(`slice_route_4`, record [runs/slice_route.rst](runs/slice_route.rst),
+section 18) splits the allocation net by load group, swaps the hold
+buffers beyond the need on failing paths to SLVT, repairs setup and adds
+hold chains: -6.0 ps and TNS -66.3 ps at SS before its routing (from
+-69.8 ps and -10.20 ns), hold 10 ps at SS and FF. Its routing of the
+changed nets stopped in its third pass with DRT-1231 (a scan-enable pin
+without an access point), so the figures of the partition above and in
+the table are still those of `slice_route_3`. The
+input ports' hold need was traced to the input clock gates, which hang
+on the register files' tree and move 65 ps against the mean clock between
+SS and FF (section 17 of that record).
 
 The routed top is still `top_route_2` (placement `top_place_7`), whose
 sign-off `top_signoff_1` is SIGNOFF FAIL; its misses are listed in
@@ -58,7 +71,18 @@ end: the netlist matches the RTL, and the check's miss comes from pairing
 registers by name (a `tool:` row in `signoff/pending`, record
 [runs/top_rtl_compare.rst](runs/top_rtl_compare.rst)). A new top placement
 with the partition's new outline, the rebuilt grid and the trunk
-(`top_place_10`, -11.8 ps) meets its placed target; it is not yet routed.
+(`top_place_10`, -11.8 ps) meets its placed target. On its global routes
+two new stages before detailed routing (record
+[runs/top_route.rst](runs/top_route.rst), section 7) split a tie net that
+fed constant registers in all four slices, put repeaters on 697 nets
+longer than the wire limit, and repair hold by chains of buffers before
+each failing endpoint (6,350 buffers before 2,902 endpoints in 400 s,
+where `repair_timing -hold` had run an hour without progress): setup
+-217.1 ps at SS and hold -1.9 ps on global routes (`top_hold_1`). Its
+detailed routing was started and stopped after 36 minutes, since its first
+pass (45,937 violations at 30% of the die) could not end within the
+session; the top is not yet routed with the new trunk, grid and
+partition.
 
 `make signoff` has not been run from a clean checkout in one go; its
 stages ran one by one. The RTL is frozen as of commit 11157e2
@@ -82,7 +106,8 @@ that gave it.
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
 | Partition WNS at SS | met routed | -69.8 ps by sign-off, TNS -10.36 ns (open; -55.2 ps in `slice_route_2`) | `slice_signoff_3` | 056f02e flow |
 | Top placed WNS at SS | at least -44 ps | -11.8 ps, TNS -26.5 ps with the partition's new outline, the rebuilt grid, repeaters on long nets and the read slot in the east strip (met; +7.2 ps without that anchor in `top_place_9`; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_10` | c7b2022 flow |
-| Top WNS at SS, global routes | met | -263.5 ps, TNS -92.4 ns, no repair there (open: write strobes into the line data's clock-gate enables); the repair on global routes made no progress in 30 minutes (`top_grt_8`) | `top_grt_10` | c7b2022 flow |
+| Top WNS at SS, global routes | met | -217.1 ps, TNS -98.8 ns after ties, repeaters on long nets and hold chains (open: write strobes into the line data's clock-gate enables); -263.5 ps before them (`top_grt_10`) | `top_hold_1` | 032ec17 flow |
+| Top hold, global routes | met at SS and FF | -1.9 ps worst after the hold chains (from -114.1 ps, 2,902 endpoints); hold buffers 2.8% of the cell area | `top_hold_1` | 032ec17 flow |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -198.1 ps at SS, -56.0 ps at TT, -9.6 ps at FF; hold -137.8 ps at SS, -144.6 ps at FF (open) | `top_signoff_1` | 44556fb, layout of `top_route_2` |
 | Top router violations | none | 39 (12 shorts) | `top_route_2` | 4af57e0 flow |
 | Top overflow after global routing | none | 129 tracks on M3 | `top_route_1` | ab5bf37 floorplan |
@@ -113,7 +138,7 @@ layout of commits 4af57e0 and 44556fb, with the old partition
 (`slice_route_2`, 149.472 x 73.440 um) and the old grid. Figures that rest
 on the typical-only SRAM views with a 10% derate are estimates. The figures
 of this README come from the runs named in the table, on commits up to
-c7b2022.
+8c4cfb3.
 
 Closed are the interface and the specification, the protocol models (both
 pass `make model`, and each variant of the plan as first written fails), the
@@ -128,15 +153,19 @@ hand-off rule (`make views-only`, run on `top_route_2` and
 targets, floorplan targets, IR sum, scan shift and four-state
 simulations), each seen to fail on a bad input.
 
-Open are the partition's setup, slew and port skew, every miss of the top's
-last sign-off run, and the top's clock window and setup on global routes.
-The top has not been routed with its new trunk, grid and partition, and no
-hold repair has run on a routed top. The repair after global routing is
-skipped at the top (`GRT_REPAIR=0`): tried again on the trunk's placement
-(`top_grt_8`), it showed no progress in 30 minutes. The first detailed
-routing pass of the top left 63,826 violations, 24,861 of them M2
-end-of-line keep-outs in the request ingress, and took 2 hours 59 minutes
-on eleven threads; its cause in the placement is not yet fixed. See
+Open are the partition's misses listed in `signoff/pending`, every miss of
+the top's last sign-off run, and the top's clock window and setup on global
+routes. The top has not been routed with its new trunk, grid and
+partition, and no hold repair has run on a routed top. The setup repair
+after global routing is skipped at the top (`GRT_REPAIR=0`): tried again
+on the trunk's placement (`top_grt_8`), it showed no progress in 30
+minutes. The first detailed routing pass of the top left 63,826 violations
+in `top_route_2`, 24,861 of them M2 end-of-line keep-outs in the request
+ingress, and took 2 hours 59 minutes on eleven threads; on `top_hold_1`,
+with the hold chains, that pass was slower still (45,937 violations at 30%
+after 20 minutes), and its cause in the placement is not yet fixed. The
+RTL comparison's miss was run again with signoff 1.6d on the same netlist
+and gave the same items (`rtl_retry`); its row stays a `tool:` row. See
 [runs/top_cts.rst](runs/top_cts.rst), [runs/top_grid.rst](runs/top_grid.rst),
 [runs/top_route.rst](runs/top_route.rst),
 [runs/top_place.rst](runs/top_place.rst),
