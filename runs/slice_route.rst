@@ -647,10 +647,15 @@ threshold, and 213 nets lost their wires. Three routing attempts followed:
   ``u_req_queue/spare_data[35]``, so the unrouting of neighbours does not
   remove the cause.
 
-Both stopped pins are scan-enable pins of registers, whose nets the ECO
-did not change in the second and third attempts; the cause (an access
-point lost to a new neighbouring cell, or the router's pin-access update
-on a routed block) was not found. The partition of ``slice_route_4`` is
+Both stopped pins are scan-enable pins of registers, whose nets kept
+their wires. In ``8_eco_grt.odb`` the first register
+(``u_req_queue/spare_data[35]``, x 112.644 um, row at y 45.63 um) stands
+between two NAND2x1 cells, one of them on the LVT cell
+(``u_req_queue/_3782_``), and the second register
+(``u_birsp_queue/g_side.side_memory[9][3]``) at the row's east end beside a
+tap cell. Whether a threshold swap beside a register (the repair made 284
+of them, and the trim 77) takes away an access point that the router had
+used was not checked; the cause was not found. The partition of ``slice_route_4`` is
 therefore not routed, and the partition's figures stay those of
 ``slice_route_3``. Next: find which ECO cell stands beside the two
 registers, and keep new cells a site away from scan-enable pins, or run
