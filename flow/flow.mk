@@ -56,7 +56,7 @@ $(TOP_OUT)/1_2_yosys.v: flow/dmx_top/config.mk flow/dmx_top/canonicalize.tcl $(w
 	$(call orfs_synth,dmx_top,$(TOP_OUT),$(TOP_WORK),do-yosys-canonicalize do-yosys)
 
 $(TOP_OUT)/1_synth.odb: $(TOP_OUT)/1_2_yosys.v $(SLICE_OUT)/dmx_slice.lef
-	$(call orfs_synth,dmx_top,$(TOP_OUT),$(TOP_WORK),do-1_synth)
+	$(call orfs_synth,dmx_top,$(TOP_OUT),$(TOP_WORK),do-1_synth SLICE_DIR=$(abspath $(SLICE_OUT)))
 	cp $(TOP_OUT)/1_2_yosys.v $(TOP_OUT)/1_synth.v
 
 # ------------------------------------------------------------------------------
@@ -129,8 +129,11 @@ $(SLICE_OUT)/6_cts_tree.odb: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/cts.tcl $(
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts.tcl,5_place.odb,6_cts_tree,$(SLICE_ROUTE_ENV))
 
 # The snoop input registers are clocked ahead of the mean, because the
-# snoop line crosses the conflict table twice in its cycle.
-SNOOP_CLOCK_LEAD ?= 40
+# snoop line crosses the conflict table twice in its cycle. A lead of 40 ps
+# came out at 44.8 ps in sign-off (slice_signoff_3), over the port-register
+# limit of 44.45 ps, so the lead is 30 ps, made with a delay cell at the
+# gate's clock pin where no net of the tree gives it.
+SNOOP_CLOCK_LEAD ?= 30
 
 $(SLICE_OUT)/6_cts_snoop.odb: $(SLICE_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/slice_snoop_clock.tcl $(FLOW_SCRIPTS)/clock_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),slice_snoop_clock.tcl,6_cts_tree.odb,6_cts_snoop,$(SLICE_ROUTE_ENV) SNOOP_CLOCK_LEAD=$(SNOOP_CLOCK_LEAD))
@@ -223,7 +226,12 @@ $(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_GDS
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-TOP_ENV := BLOCK_LIBS=$(abspath $(SLICE_OUT))/dmx_slice_%CORNER%.lib
+# Every cell of the top keeps TOP_PLACE_PAD free sites on each side in every
+# legalization (PLACE_PAD, see open.tcl), for pin access in the dense rows
+# of the request ingress.
+TOP_PLACE_PAD     ?= 0
+TOP_PLACE_DENSITY ?= 0.60
+TOP_ENV := BLOCK_LIBS=$(abspath $(SLICE_OUT))/dmx_slice_%CORNER%.lib PLACE_PAD=$(TOP_PLACE_PAD)
 
 .PHONY: top-floorplan top-pdn top-scan top-place
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
@@ -244,7 +252,7 @@ $(TOP_OUT)/4_scan.odb: $(TOP_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
 # from its RTL, so setup repair there works on the worst quarter of them to
 # bound the run time.
 $(TOP_OUT)/5_place.odb: $(TOP_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=0.60 REPAIR_TNS=25 SETUP_MARGIN=40 MAX_WIRE_LENGTH=100)
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),place.tcl,4_scan.odb,5_place,$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) REPAIR_TNS=25 SETUP_MARGIN=40 MAX_WIRE_LENGTH=100)
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and GDS of the top

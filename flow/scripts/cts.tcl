@@ -40,7 +40,6 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
   }
 }
-set_placement_padding -global -left 0 -right 0
 detailed_placement
 
 # The tree builder sizes its wires from these estimates

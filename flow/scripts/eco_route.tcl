@@ -45,6 +45,21 @@ dict for {name inst} $cells {
 }
 puts "ECO routing: [llength $unrouted] unrouted nets on [dict size $cells] cells; $widened more nets unrouted"
 
+# With the neighbours unrouted as well, the third pass still stopped with
+# DRT-1231 on another scan-enable pin (slice_route_4). ECO_ROUTE_ALL=1
+# unroutes every signal net and routes the whole level again on its global
+# guides; clock and supply nets keep their wires.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set all 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  puts "ECO routing: every signal net unrouted ($all more nets)"
+}
+
 set iterations 64
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)

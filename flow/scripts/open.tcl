@@ -81,3 +81,17 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# ------------------------------------------------------------------------------
+# Placement padding
+# ------------------------------------------------------------------------------
+# PLACE_PAD sites are kept free east and west of every cell in each
+# legalization, so that the M1 pins of neighbouring cells do not meet in
+# the same M2 tracks. Without it the first detailed-routing pass of the top
+# left 24,861 M2 end-of-line keep-outs in the dense rows of the request
+# ingress (top_route_2). place.tcl pads global placement the same way.
+set place_pad 0
+if {[info exists ::env(PLACE_PAD)]} {
+  set place_pad $::env(PLACE_PAD)
+}
+set_placement_padding -global -left $place_pad -right $place_pad

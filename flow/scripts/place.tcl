@@ -10,7 +10,8 @@ source $::env(FLOW_SCRIPTS)/report_util.tcl
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $place_pad -pad_right $place_pad
 
 estimate_parasitics -placement
 report_stage_timing $reports/5_place_global.rpt

@@ -24,10 +24,17 @@ set iterations 64
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
+# ROUTE_DRC_STEP writes the router's markers every that many passes
+# (8_route_drc.rpt-N.rpt), so that a long route can be read while it runs.
+set step_args {}
+if {[info exists ::env(ROUTE_DRC_STEP)]} {
+  set step_args [list -drc_report_iter_step $::env(ROUTE_DRC_STEP)]
+}
 detailed_route \
   -output_drc $reports/8_route_drc.rpt \
   -output_maze $reports/8_route_maze.log \
   -droute_end_iter $iterations \
+  {*}$step_args \
   -verbose 1
 
 # Antenna repair reroutes the nets it touches

@@ -25,6 +25,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # has room, and the earlier clock only adds hold margin there.
 set lead $::env(SNOOP_CLOCK_LEAD)
 
+# The net is chosen for a lead 15 ps longer than asked, so that a gate far
+# from the early nets still reaches one (with a 30 ps target, the second
+# copy of the gate found no net nearer than the one it had, 27.7 ps late),
+# and the delay cell below takes the registers back to the asked lead.
+set search_lead [expr {$lead + 15.0}]
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match u_snoop_input_gate/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -37,7 +43,7 @@ if {![llength $gates]} {
 
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  set target [expr {[mean_arrival [flop_clock_pins]] - $lead}]
+  set target [expr {[mean_arrival [flop_clock_pins]] - $search_lead}]
 
   set candidates {}
   foreach net [free_clock_nets $block] {
@@ -102,6 +108,69 @@ foreach entry $gates {
   }
   puts [format "%s: %.1f ps from the target" [$gate getName] $best_error($gate)]
 }
+
+# ------------------------------------------------------------------------------
+# Delay cells
+# ------------------------------------------------------------------------------
+# The nets of the ungated tree near the gates arrive about 43 ps or about
+# 0 ps before the mean (slice_place_6), so a lead within the port-register
+# limit (5% of the period, 44.45 ps, at sign-off) cannot be had by choosing
+# a net. A gate whose registers still stand more than 5 ps before the target
+# gets a buffer at its clock pin, of the size and threshold among the
+# candidates that brings them nearest the target; the buffer stays out if
+# none does better. The second copy of the gate stands about 20 um from any
+# net earlier than its own and keeps no lead (it is late, not early).
+set delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set db [ord::get_db]
+set index 0
+foreach entry $gates {
+  lassign $entry gate pins
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival [flop_clock_pins]] - $lead}]
+  set error [expr {[mean_arrival $pins] - $target}]
+  if {$error >= -5.0} {
+    continue
+  }
+  set clock [$gate findITerm CLK]
+  set source [$clock getNet]
+  lassign [iterm_location $clock] x y
+  set delay_cell [odb::dbInst_create $block [$db findMaster [lindex $delay_masters 0]] "snoop_clock_delay_$index"]
+  set delay_net [odb::dbNet_create $block "snoop_clock_delay_net_$index"]
+  incr index
+  $delay_net setSigType CLOCK
+  [$delay_cell findITerm A] connect $source
+  [$delay_cell findITerm Y] connect $delay_net
+  $clock disconnect
+  $clock connect $delay_net
+  $delay_cell setLocation [expr {int($x)}] [expr {int($y)}]
+  $delay_cell setPlacementStatus PLACED
+
+  set best_master ""
+  set best_cell_error $error
+  foreach master $delay_masters {
+    $delay_cell swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival [flop_clock_pins]] - $lead}]
+    set cell_error [expr {[mean_arrival $pins] - $target}]
+    puts [format "%s through %s: %.1f ps from the target" [$gate getName] $master $cell_error]
+    if {abs($cell_error) < abs($best_cell_error)} {
+      set best_master $master
+      set best_cell_error $cell_error
+    }
+  }
+  if {$best_master eq ""} {
+    $clock disconnect
+    $clock connect $source
+    [$delay_cell findITerm A] disconnect
+    odb::dbInst_destroy $delay_cell
+    odb::dbNet_destroy $delay_net
+    puts [format "%s: no delay cell, %.1f ps from the target" [$gate getName] $error]
+  } else {
+    $delay_cell swapMaster [$db findMaster $best_master]
+    puts [format "%s: %s at its clock pin, %.1f ps from the target" [$gate getName] $best_master $best_cell_error]
+  }
+}
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Supplies
