@@ -77,3 +77,6 @@ top_grt_11,2026-12-22,2df3bad flow and a probe script on top_grt_10,dmx_top,glob
 top_hold_1,2026-12-22,this record's commit on top_grt_10,dmx_top,hold,-217.1,-98811.8,-1.9,,,16988.8,108192,67.6,electrical stage (845 tie cells; 737 repeaters) -217.0 ps; hold chains 6350 BUFx2 before 2902 endpoints in 400 s (2832 met; 67 setup-bound; 3 at 8 buffers); 52 scan-enable pins of the line gates left at 650.6 ps slew
 top_route_3,2026-12-22,this record's commit on top_hold_1,dmx_top,route (stopped),,,,,,,,,first detailed-routing pass stopped after 36 min at 30% of the die with 45937 violations (top_route_2: 14923 at 11 min); not routed
 slice_route_4,2026-12-22,8c4cfb3 on slice_route_3 (8_droute.odb),dmx_slice,ECO (routing not finished),-6.0,-66.3,10.0,,,,,,ECO before routing: 6 load splits (allocation net 105 loads); 77 hold buffers to SLVT on 577 failing endpoints; setup repair (338 resized; 16 buffers); 82 hold chains; figures on placement estimates of changed nets; detailed routing of the changed nets 14821 then 1606 violations after two passes; the third pass stopped with DRT-1231 on a scan-enable pin; not routed
+slice_route_5,2026-12-22,dea0f3e flow (c4a276d netlist),dmx_slice,route,-36.6,-6872.6,,,0,4577.4,33005,54.1,whole rebuild from the committed files on a new machine; snoop lead 30 ps by a BUFx2 SLVT delay cell at u_snoop_input_gate/u_icg (0.7 ps from the target); the second gate copy u_icg_part1 keeps no lead and its registers head the worst path (snoop_line[28] into entry 18); detailed routing 63.5 min on six threads (12.3 GB peak; 0 violations); die 147.744 x 73.440 um from the committed floorplan (10,850 um2; not yet explained against the 146.880 um of slice_route_3); flow's own extraction at SS; not signed off
+top_place_11,2026-12-22,dea0f3e flow with PLACE_PAD=1 (partition views of the placed slice_route_5),dmx_top,place (failed),,,,,,,,,one site of padding each side in global and detailed placement at density 0.60; global placement ended; check_placement failed with 133 padding violations on pre-placed registers (u_conflict_ingress/u_first and u_wbus write_left); not judged; TOP_PLACE_PAD left at 0
+top_place_12,2026-12-22,dea0f3e flow with PLACE_PAD=1 and density 0.50,dmx_top,place (failed),,,,,,,,,as top_place_11 at density 0.50; same 133 padding violations

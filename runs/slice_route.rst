@@ -660,3 +660,44 @@ therefore not routed, and the partition's figures stay those of
 ``slice_route_3``. Next: find which ECO cell stands beside the two
 registers, and keep new cells a site away from scan-enable pins, or run
 the pin-access step again for the cells beside new ones.
+
+19 Rebuild and Snoop Lead (slice_route_5)
+=========================================
+
+The partition was built again from the committed files on a new machine
+(synthesis through detailed routing and the final stage, flow of commit
+dea0f3e), with the snoop lead at 30 ps. ``slice_snoop_clock.tcl`` now
+chooses the tree net for a lead 15 ps longer than asked and adds a delay
+buffer at the gate's clock pin (log ``6_cts_snoop.log``):
+
+.. code-block:: text
+
+   u_snoop_input_gate/u_icg through BUFx2_ASAP7_75t_SL: 0.7 ps from the target
+   u_snoop_input_gate/u_icg through BUFx3_ASAP7_75t_SL: -2.4 ps from the target
+   u_snoop_input_gate/u_icg through BUFx2_ASAP7_75t_L: 6.3 ps from the target
+   u_snoop_input_gate/u_icg: BUFx2_ASAP7_75t_SL at its clock pin, 0.7 ps from the target
+   u_snoop_input_gate/u_icg_part1: 42.7 ps from the target
+
+The second copy of the gate, ``u_icg_part1``, found no net earlier than
+its own within reach (the nearest ungated leaves arrive at 290 to 296 ps,
+the early branch nets at 250 ps stand 27 um and more away) and keeps no
+lead; its registers head the worst path of the final stage
+(``snoop_line[28]`` into ``u_table/g_entry[18].line_q[26]``). Detailed
+routing ended with no violation in 63.5 minutes on six threads (12.3 GB
+peak). The final stage reads (``8_route_summary.txt``, the flow's own
+extraction at SS):
+
+.. code-block:: text
+
+   die                        147.744 x 73.440 um
+   standard cells             33005
+   utilization                54.1 %
+   SLVT share of cells        6.2 %
+   worst setup slack, SS      -36.6 ps
+   total negative slack, SS   -6872.6 ps
+
+The die is 147.744 um wide, not the 146.880 um of ``slice_route_3``
+(10,850 um2 against the goal of 10,800 um2); the cause was not found in
+this run. No sign-off run, ECO, GDS or views were made from this layout.
+Next: the ECO with every signal net routed again (``ECO_ROUTE_ALL=1``),
+a lead for ``u_icg_part1``, the outline, then ``signoff run``.
