@@ -54,6 +54,14 @@ input ports' hold need was traced to the input clock gates, which hang
 on the register files' tree and move 65 ps against the mean clock between
 SS and FF (section 17 of that record).
 
+A rebuild of the partition from the committed files (flow of commit
+dea0f3e, `slice_route_5`, record section 19) sets the snoop lead to 30 ps
+with a delay cell at the snoop gate's clock pin, inside the port-register
+limit, and routes with no violation in 63.5 minutes on six threads; its
+final stage gives -36.6 ps at SS by the flow's own extraction. It was not
+signed off, and its die came out 147.744 um wide (10,850 um2, over the
+goal), a difference from `slice_route_3` not yet explained.
+
 The routed top is still `top_route_2` (placement `top_place_7`), whose
 sign-off `top_signoff_1` is SIGNOFF FAIL; its misses are listed in
 `signoff/pending`. Since then the top's clock distribution and power grid
