@@ -701,3 +701,7 @@ The die is 147.744 um wide, not the 146.880 um of ``slice_route_3``
 this run. No sign-off run, ECO, GDS or views were made from this layout.
 Next: the ECO with every signal net routed again (``ECO_ROUTE_ALL=1``),
 a lead for ``u_icg_part1``, the outline, then ``signoff run``.
+
+The routed layout of ``slice_route_5`` is drawn in
+``doc/images/dmx_slice_route_5.png``, made by ``image.tcl`` through
+``make build/dmx_slice/8_route.png`` from its final database.
