@@ -26,6 +26,17 @@ set core_area   [expr {(($cell_area + $scan_area) * $routed_growth + $macro_area
 set core_width  [snap_up [expr {$core_area / $core_height}] 0.432]
 
 set margin      1.08
+
+# The outline goal of the partition's sign-off limits (die_area_um2) caps the
+# width: slice_route_5 grew to 147.744 um (10,850 um2) from a larger
+# synthesized area, where 146.880 um (10,787 um2) routed clean in
+# slice_route_3 at 54.2%. The cap costs under half a point of utilization.
+set die_area_goal 10800.0
+set max_core_width [expr {floor(($die_area_goal / ($core_height + 2 * $margin) - 2 * $margin) / 0.432) * 0.432}]
+if {$core_width > $max_core_width} {
+  puts "floorplan: core width [format %.3f $core_width] um capped at [format %.3f $max_core_width] um by the die-area goal"
+  set core_width $max_core_width
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

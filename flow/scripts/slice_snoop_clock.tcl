@@ -110,17 +110,25 @@ foreach entry $gates {
 }
 
 # ------------------------------------------------------------------------------
-# Delay cells
+# Delay and feed cells
 # ------------------------------------------------------------------------------
 # The nets of the ungated tree near the gates arrive about 43 ps or about
 # 0 ps before the mean (slice_place_6), so a lead within the port-register
 # limit (5% of the period, 44.45 ps, at sign-off) cannot be had by choosing
-# a net. A gate whose registers still stand more than 5 ps before the target
-# gets a buffer at its clock pin, of the size and threshold among the
-# candidates that brings them nearest the target; the buffer stays out if
-# none does better. The second copy of the gate stands about 20 um from any
-# net earlier than its own and keeps no lead (it is late, not early).
+# a net. A gate whose registers stand more than 5 ps from the target gets a
+# buffer at its clock pin, of the size and threshold among the candidates
+# that brings them nearest the target; the buffer stays out if none does
+# better.
+# An early gate keeps its net and takes the buffer as a delay. A late gate
+# has no early net within reach (in slice_route_5 the second copy of the gate
+# found the early branch nets 27 um and more away, at about 250 ps, and kept
+# no lead): its buffer is fed from one of the early nets within
+# feed_reach um, and stands either beside the gate or halfway to the net's
+# driver. Every source, position and master is measured on the placement
+# estimate, and the nearest to the target is kept.
 set delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set feed_reach   60.0
+set feed_sources 4
 set db [ord::get_db]
 set index 0
 foreach entry $gates {
@@ -128,46 +136,102 @@ foreach entry $gates {
   estimate_parasitics -placement
   set target [expr {[mean_arrival [flop_clock_pins]] - $lead}]
   set error [expr {[mean_arrival $pins] - $target}]
-  if {$error >= -5.0} {
+  if {abs($error) <= 5.0} {
     continue
   }
   set clock [$gate findITerm CLK]
   set source [$clock getNet]
   lassign [iterm_location $clock] x y
+
+  # Sources: the gate's own net when it is early; when it is late, the
+  # nets that arrive before it by more than its error less a buffer's
+  # delay, nearest first
+  set sources {}
+  if {$error < 0} {
+    lappend sources [list $source $x $y]
+  } else {
+    set source_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set early {}
+    foreach net [free_clock_nets $block] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || $net eq $source} {
+        continue
+      }
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      set net_arrival [get_property $pin arrival_max_rise]
+      lassign [iterm_location $driver] cx cy
+      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+      if {$distance > $feed_reach || $net_arrival > $source_arrival - $error + 10.0} {
+        continue
+      }
+      lappend early [list $net $cx $cy $distance $net_arrival]
+    }
+    foreach candidate [lrange [lsort -real -index 3 $early] 0 [expr {$feed_sources - 1}]] {
+      lassign $candidate net cx cy distance net_arrival
+      puts [format "%s: feed source %s at %.1f ps, %.1f um away" [$gate getName] [$net getName] $net_arrival $distance]
+      lappend sources [list $net $cx $cy]
+    }
+  }
+  if {![llength $sources]} {
+    puts [format "%s: no feed source within %.0f um, %.1f ps from the target" [$gate getName] $feed_reach $error]
+    continue
+  }
+
   set delay_cell [odb::dbInst_create $block [$db findMaster [lindex $delay_masters 0]] "snoop_clock_delay_$index"]
   set delay_net [odb::dbNet_create $block "snoop_clock_delay_net_$index"]
   incr index
   $delay_net setSigType CLOCK
-  [$delay_cell findITerm A] connect $source
   [$delay_cell findITerm Y] connect $delay_net
   $clock disconnect
   $clock connect $delay_net
-  $delay_cell setLocation [expr {int($x)}] [expr {int($y)}]
   $delay_cell setPlacementStatus PLACED
 
-  set best_master ""
+  set best ""
   set best_cell_error $error
-  foreach master $delay_masters {
-    $delay_cell swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set target [expr {[mean_arrival [flop_clock_pins]] - $lead}]
-    set cell_error [expr {[mean_arrival $pins] - $target}]
-    puts [format "%s through %s: %.1f ps from the target" [$gate getName] $master $cell_error]
-    if {abs($cell_error) < abs($best_cell_error)} {
-      set best_master $master
-      set best_cell_error $cell_error
+  foreach candidate $sources {
+    lassign $candidate net cx cy
+    set input [$delay_cell findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    set positions [list [list $x $y]]
+    if {$net ne $source} {
+      lappend positions [list [expr {($x + $cx) / 2.0}] [expr {($y + $cy) / 2.0}]]
+    }
+    foreach position $positions {
+      lassign $position px py
+      $delay_cell setLocation [expr {int($px)}] [expr {int($py)}]
+      foreach master $delay_masters {
+        $delay_cell swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set target [expr {[mean_arrival [flop_clock_pins]] - $lead}]
+        set cell_error [expr {[mean_arrival $pins] - $target}]
+        puts [format "%s through %s from %s at (%.1f, %.1f): %.1f ps from the target" \
+          [$gate getName] $master [$net getName] [expr {$px / $dbu}] [expr {$py / $dbu}] $cell_error]
+        if {abs($cell_error) < abs($best_cell_error)} {
+          set best [list $net $px $py $master]
+          set best_cell_error $cell_error
+        }
+      }
     }
   }
-  if {$best_master eq ""} {
+  set input [$delay_cell findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  if {$best eq ""} {
     $clock disconnect
     $clock connect $source
-    [$delay_cell findITerm A] disconnect
     odb::dbInst_destroy $delay_cell
     odb::dbNet_destroy $delay_net
     puts [format "%s: no delay cell, %.1f ps from the target" [$gate getName] $error]
   } else {
-    $delay_cell swapMaster [$db findMaster $best_master]
-    puts [format "%s: %s at its clock pin, %.1f ps from the target" [$gate getName] $best_master $best_cell_error]
+    lassign $best net px py master
+    $input connect $net
+    $delay_cell setLocation [expr {int($px)}] [expr {int($py)}]
+    $delay_cell swapMaster [$db findMaster $master]
+    puts [format "%s: %s fed from %s, %.1f ps from the target" [$gate getName] $master [$net getName] $best_cell_error]
   }
 }
 detailed_placement
