@@ -159,8 +159,14 @@ $(SLICE_OUT)/8_droute.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
 # setup repair for 60 passes and hold chains, then detailed routing of the
 # changed nets. With the electrical repair as well (ECO_DESIGN=1), which
 # buffered the scan enable, the router stopped with DRT-1231 on a register's
-# scan-enable pin.
-SLICE_ECO_ENV := REPAIR_PASSES=60 ECO_SPLIT=1 ECO_TRIM_HOLD=1 ECO_HOLD_CHAINS=1 ECO_DESIGN=0
+# scan-enable pin. The ECO therefore unroutes every signal net and routes
+# the partition again on its global guides (ECO_ROUTE_ALL=1, eco_route.tcl),
+# as the sign-off command's closing guide advises for DRT-1231.
+# With every net routed again, the electrical repair runs too (ECO_DESIGN=1:
+# the scan-enable pins of two request gate copies read 370.5 ps of slew in
+# slice_signoff_4), and the clock leaves of the failing paths are swapped by
+# slack first (ECO_CLOCK_SKEW=1, eco.tcl).
+SLICE_ECO_ENV := REPAIR_PASSES=60 ECO_SPLIT=1 ECO_TRIM_HOLD=1 ECO_HOLD_CHAINS=1 ECO_DESIGN=1 ECO_ROUTE_ALL=1 ECO_CLOCK_SKEW=1
 
 $(SLICE_OUT)/8_droute.spef: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),extract.tcl,8_droute.odb,8_droute_spef,$(SLICE_ROUTE_ENV))

@@ -80,3 +80,5 @@ slice_route_4,2026-12-22,8c4cfb3 on slice_route_3 (8_droute.odb),dmx_slice,ECO (
 slice_route_5,2026-12-22,dea0f3e flow (c4a276d netlist),dmx_slice,route,-36.6,-6872.6,,,0,4577.4,33005,54.1,whole rebuild from the committed files on a new machine; snoop lead 30 ps by a BUFx2 SLVT delay cell at u_snoop_input_gate/u_icg (0.7 ps from the target); the second gate copy u_icg_part1 keeps no lead and its registers head the worst path (snoop_line[28] into entry 18); detailed routing 63.5 min on six threads (12.3 GB peak; 0 violations); die 147.744 x 73.440 um from the committed floorplan (10,850 um2; not yet explained against the 146.880 um of slice_route_3); flow's own extraction at SS; not signed off
 top_place_11,2026-12-22,dea0f3e flow with PLACE_PAD=1 (partition views of the placed slice_route_5),dmx_top,place (failed),,,,,,,,,one site of padding each side in global and detailed placement at density 0.60; global placement ended; check_placement failed with 133 padding violations on pre-placed registers (u_conflict_ingress/u_first and u_wbus write_left); not judged; TOP_PLACE_PAD left at 0
 top_place_12,2026-12-22,dea0f3e flow with PLACE_PAD=1 and density 0.50,dmx_top,place (failed),,,,,,,,,as top_place_11 at density 0.50; same 133 padding violations
+slice_route_6,2026-12-22,4d2768b flow (c4a276d netlist),dmx_slice,route,-32.5,-4341.0,,,0,4532.1,33140,54.6,whole rebuild; core width capped by the die-area goal (146.880 x 73.440 um; 10786.9 um2); both snoop gate copies led 30 ps by BUFx3 SLVT from clknet_1_0__leaf_clk; detailed routing 67 min on six threads (12.2 GB; 0 violations); flow's own extraction at SS; worst path RwD header registers (late gated branch 318.3 ps) into the RwD queue (leaf at 262.1 ps)
+slice_signoff_4,2026-12-22,this record's commit (layout of slice_route_6 without ECO),dmx_slice,sign-off,-32.5,-4112.0,1.7,,0,4532.1,33140,54.6,SIGNOFF FAIL only on the stale port-skew pending row (port skew now 30.2 ps against 44.45); open setup -32.5 ps (400 endpoints) and slew on 4 pins at SS (scan-enable pins of u_req_input_gate copies 370.5 ps); hold +6.7 SS +1.7 FF; die 10786.9 um2 (goal met); ir 0.60%; DRC LVS routing equivalence rtl gatesim bench mutants pass

@@ -705,3 +705,69 @@ a lead for ``u_icg_part1``, the outline, then ``signoff run``.
 The routed layout of ``slice_route_5`` is drawn in
 ``doc/images/dmx_slice_route_5.png``, made by ``image.tcl`` through
 ``make build/dmx_slice/8_route.png`` from its final database.
+
+20 Outline Cap, Both Snoop Gates Led (slice_route_6, slice_signoff_4)
+=====================================================================
+
+Cause of the wider die in ``slice_route_5``: ``floorplan_slice.tcl``
+derives the core width from the synthesized cell area, snapped to
+0.432 um, so a slightly larger netlist moved it up two steps (145.584 um
+of core, 147.744 um of die, 10,850 um2). The script now caps the width at
+the largest that keeps the die within the outline goal of the partition's
+limits (10,800 um2). Log ``2_floorplan.log``:
+
+.. code-block:: text
+
+   floorplan: core width 145.584 um capped at 144.720 um by the die-area goal
+
+``slice_snoop_clock.tcl`` can now feed a gate that is late on its net
+from an early net within 60 um through the delay buffer (four nearest
+sources, beside the gate or halfway, five masters, each measured on the
+placement estimate). In this build the net-choice rounds already found a
+net for both gate copies, so that branch was not exercised; both copies
+took a BUFx3 SLVT from ``clknet_1_0__leaf_clk`` (log ``6_cts_snoop.log``):
+
+.. code-block:: text
+
+   u_snoop_input_gate/u_icg: BUFx3_ASAP7_75t_SL fed from clknet_1_0__leaf_clk, 0.8 ps from the target
+   u_snoop_input_gate/u_icg_part1: BUFx3_ASAP7_75t_SL fed from clknet_1_0__leaf_clk, 0.0 ps from the target
+
+Full rebuild from synthesis on six threads (flow of commit 4d2768b):
+floorplan 18 s, grid 40 s, scan 46 s, placement 321 s, tree 79 s, snoop
+clock 123 s, tree repair 379 s, global route 1,019 s, hold 681 s,
+detailed route 4,019 s (0 violations, 12.2 GB peak), final stage 90 s.
+The flow's own figures at SS (``*_summary.txt``):
+
+.. code-block:: text
+
+   stage        cells   utilization   WNS       TNS
+   6_cts        31416   53.3 %         -1.5 ps     -2.1 ps
+   7_grt        31480   53.4 %        -21.8 ps   -583.4 ps
+   7_hold       33140   54.6 %        -21.2 ps  -1141.6 ps
+   8_route      33140   54.6 %        -32.5 ps  -4341.0 ps
+
+Sign-off of this layout without an ECO (``signoff run
+signoff/dmx_slice.toml --record -j 4``, run ``slice_signoff_4``):
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 11 items passed
+         fail pending/port_skew/func/SS/clk: nothing fails under the pending row ...: remove the row
+   fail setup/func/SS: -0.032515 ns (at least 0), rwd_header[36]$_DFF_P_/QN to u_rwd_queue/spare_data[58]$_DFFE_PP_/D; 400 of 8145 endpoints miss, by 4.112 ns in all
+   fail slew/func/SS: 4 pins over; worst u_req_input_gate/u_icg_part3/SE 0.3705 ns (at most 0.32)
+   PASS  goals        1 of 1 items passed
+   SIGNOFF FAIL dmx_slice (not signed off): 25 passed; failed: clocks; open: slack, electrical
+
+Figures of ``report.json``: die 146.880 x 73.440 um (10,786.9 um2, within
+the goal), utilization 54.56%, hold +6.7 ps at SS, +6.2 ps at TT, +1.7 ps
+at FF, setup +60.1 ps at TT and +91.5 ps at FF, port-register skew
+30.2 ps (limit 44.45 ps: the 30 ps lead closed the old miss, and its
+pending row is removed), flop skew 51.6 ps, mean latency 289.5 ps at SS,
+IR 0.60%, 0 DRC, LVS, routing, equivalence, RTL, gate-level, bench and
+mutants pass. The only failure was the stale pending row.
+
+The worst path now launches from the RwD header registers behind the RwD
+input gate, clocked at 318.3 ps, into a queue register whose leaf arrives
+at 262.1 ps (``8_route.rpt``): 56 ps of skew against the path. The slew
+misses are the scan-enable pins of two request gate copies, which the ECO
+leaves alone while its electrical repair is off.

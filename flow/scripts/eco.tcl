@@ -230,6 +230,95 @@ if {[eco_switch ECO_GATE_SWAP 0]} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock leaves swapped by slack (ECO_CLOCK_SKEW, default 0)
+# ------------------------------------------------------------------------------
+# After routing, the worst setup paths of the partition ran from registers
+# of a late gated branch into registers of an early leaf (slice_route_6:
+# rwd_header[36] clocked at 318.3 ps into u_rwd_queue/spare_data[58] at
+# 262.1 ps, -32.5 ps). The leaf buffers that clock the failing endpoints
+# are tried one threshold slower, and those that clock their startpoints one
+# threshold faster. A swap keeps the cell's outline, pins and wires, and is
+# kept only where it lowers the total negative setup slack by more than
+# 0.5 ps, leaves the worst setup slack no worse and the worst hold slack
+# (all loaded corners) at ECO_SKEW_HOLD_FLOOR ps or better; the hold chains
+# below mend endpoints under their margin.
+proc leaf_buffer_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+set skew_swaps {}
+if {[eco_switch ECO_CLOCK_SKEW 0]} {
+  set skew_started [clock seconds]
+  set hold_floor -5.0
+  if {[info exists ::env(ECO_SKEW_HOLD_FLOOR)]} {
+    set hold_floor $::env(ECO_SKEW_HOLD_FLOOR)
+  }
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+    set end_pin   [get_property $path endpoint]
+    set start_pin [get_property $path startpoint]
+    set capture [get_property $path endpoint_clock_pin]
+    if {$capture ne ""} {
+      set buffer [leaf_buffer_of $capture]
+      if {$buffer ne "" && ![dict exists $candidates [get_full_name $buffer]]} {
+        dict set candidates [get_full_name $buffer] 1
+      }
+    }
+    if {[get_property $start_pin direction] eq "input" && [string match */CLK [get_full_name $start_pin]]} {
+      set buffer [leaf_buffer_of $start_pin]
+      if {$buffer ne "" && ![dict exists $candidates [get_full_name $buffer]]} {
+        dict set candidates [get_full_name $buffer] -1
+      }
+    }
+  }
+  set tns   [total_negative_slack -max]
+  set wns   [worst_slack -max]
+  set whold [worst_slack -min]
+  puts [format "Clock leaves: %d candidates, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [dict size $candidates] $wns $tns $whold]
+  dict for {name step} $candidates {
+    set cell   [get_cells $name]
+    set master [get_property $cell ref_name]
+    set other  [other_vt $master $step]
+    if {$other eq "" || [get_lib_cells -quiet $other] eq ""} {
+      continue
+    }
+    # The tree's cells are held since the tree stage
+    set inst [$block findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell [lindex [get_lib_cells $other] 0]
+    set new_tns   [total_negative_slack -max]
+    set new_wns   [worst_slack -max]
+    set new_hold  [worst_slack -min]
+    set line [format "%-40s %s -> %s: TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps, hold %.1f ps" \
+      $name $master $other $tns $new_tns $wns $new_wns $new_hold]
+    if {$new_tns > $tns + 0.5 && $new_wns >= $wns - 0.05 && $new_hold >= min($whold, $hold_floor)} {
+      puts "leaf swapped: $line"
+      lappend skew_swaps $line
+      set tns $new_tns
+      set wns $new_wns
+      set whold $new_hold
+    } else {
+      replace_cell $cell [lindex [get_lib_cells $master] 0]
+    }
+    $inst setDoNotTouch $held
+  }
+  puts [format "Clock leaves: %d swapped, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d s" \
+    [llength $skew_swaps] $wns $tns $whold [expr {[clock seconds] - $skew_started}]]
+}
+
+# ------------------------------------------------------------------------------
 # Clock tree held
 # ------------------------------------------------------------------------------
 # The clock tree keeps its cells. A repair without this swapped four of its

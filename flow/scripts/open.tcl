@@ -96,15 +96,16 @@ if {[info exists ::env(PLACE_PAD)]} {
 }
 set_placement_padding -global -left $place_pad -right $place_pad
 # Cells fixed by the floorplan (the handshake anchors of the top, see
-# floorplan_top.tcl) stand on sites spaced for their scan flops, closer than
-# the padding, and failed check_placement with it (top_place_11): they keep
-# none of their own.
+# floorplan_top.tcl, and the taps) stand on sites spaced for their scan
+# flops, closer than the padding, and failed check_placement with it
+# (top_place_11: 133 anchors; top_place_14, taps still padded: 5 anchors
+# beside a tap): they keep none of their own.
 if {$place_pad > 0 && [ord::get_db_block] ne "NULL"} {
   # dpl::set_padding_inst takes the database instance: get_cells missed
   # every name with an escaped bracket (143 of 146 in top_place_13).
   set anchored 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
       dpl::set_padding_inst $inst 0 0
       incr anchored
     }
