@@ -174,12 +174,12 @@ $(SLICE_OUT)/8_droute.spef: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tc
 $(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_droute.odb $(SLICE_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco.tcl,8_droute.odb,8_eco,$(SLICE_ROUTE_ENV) $(SLICE_ECO_ENV) TIMING_CORNERS="SS FF")
 
-# The ECO's routing stopped with DRT-1231 on a scan-enable pin
-# (slice_route_4), so the final database is finished from the detailed
-# route until the ECO routes; SLICE_FINISH_INPUT=8_eco takes the ECO's.
+# The final database is finished from the ECO's, which routes every signal
+# net again (slice_route_7); SLICE_FINISH_INPUT=8_droute finishes the
+# detailed route without the ECO.
 .PHONY: slice-eco
 slice-eco: $(SLICE_OUT)/8_eco.odb
-SLICE_FINISH_INPUT ?= 8_droute
+SLICE_FINISH_INPUT ?= 8_eco
 
 $(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/$(SLICE_FINISH_INPUT).odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,$(SLICE_FINISH_INPUT).odb,8_route,$(SLICE_ROUTE_ENV))

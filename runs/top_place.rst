@@ -256,3 +256,49 @@ worst from lane 4's select into ``mc_wdata``. The tree, whose root stands
 at the ``clk`` pin on the west edge, is the open item of this placement:
 the fixed registers at the east edge need their clock no later than the
 rest.
+
+11 Placement Padding (top_place_11 to top_place_15)
+===================================================
+
+The first detailed-routing pass of ``top_route_2`` left 24,861 M2
+end-of-line keep-outs in the dense rows of the request ingress, and that
+of ``top_hold_1`` 45,018 violations by 20% of the die. One free site east
+and west of every cell (``PLACE_PAD=1``, ``open.tcl`` for every
+legalization and ``place.tcl`` for global placement) keeps the M1 pins of
+neighbouring cells out of the same M2 tracks. The top's core has room for
+it: global placement read 92,822 um2 of core, 50,344 um2 of it fixed and
+16,040 um2 of movable cells, 9.4 sites wide on average.
+
+All five runs placed the top with the partition views of the placed
+partition (``ABSTRACT_SOURCE=5_place``) in a folder of their own.
+
+================ ========================================= ================================
+Run              Change                                    check_placement
+================ ========================================= ================================
+top_place_11     padding 1, density 0.60                   133 padding failures
+top_place_12     padding 1, density 0.50                   133 padding failures
+top_place_13     fixed cells given no padding (get_cells)  132 padding failures
+top_place_14     the same through dpl::set_padding_inst     5 padding failures
+top_place_15     taps given no padding as well             passed
+================ ========================================= ================================
+
+The failures were the handshake registers that ``floorplan_top.tcl``
+fixes on sites spaced for their scan flops (``u_conflict_ingress/u_first``,
+``u_wbus/write_left`` and the rest): their neighbours stand closer than
+the padding. ``get_cells`` found only 3 of the 146 fixed cells, since
+their names carry escaped brackets; ``dpl::set_padding_inst`` takes the
+database instance. The five left in ``top_place_14`` were anchors beside a
+tap cell, which kept the global padding.
+
+``top_place_15`` (flow of this record's commit, six threads beside the
+partition's runs, 2,437 s) reads, at SS with the placed partition's views
+(``5_place_summary.txt``):
+
+.. code-block:: text
+
+   die                        249.696 x 375.840 um
+   standard cells             97210
+   utilization                65.0 %
+   SLVT share of cells        1.5 %
+   worst setup slack, SS      3.6 ps
+   total negative slack, SS   0.0 ps
