@@ -174,12 +174,19 @@ $(SLICE_OUT)/8_droute.spef: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tc
 $(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_droute.odb $(SLICE_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco.tcl,8_droute.odb,8_eco,$(SLICE_ROUTE_ENV) $(SLICE_ECO_ENV) TIMING_CORNERS="SS FF")
 
-# The final database is finished from the ECO's, which routes every signal
-# net again (slice_route_7); SLICE_FINISH_INPUT=8_droute finishes the
-# detailed route without the ECO.
+# The ECO's routed database is extracted again, and a last stage repairs
+# setup by threshold swaps alone, which keep every wire (eco_vt.tcl). The
+# final database is finished from it; SLICE_FINISH_INPUT=8_eco or 8_droute
+# finishes an earlier stage.
+$(SLICE_OUT)/8_eco.spef: $(SLICE_OUT)/8_eco.odb $(FLOW_SCRIPTS)/extract.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),extract.tcl,8_eco.odb,8_eco_spef,$(SLICE_ROUTE_ENV))
+
+$(SLICE_OUT)/8_eco_vt.odb: $(SLICE_OUT)/8_eco.odb $(SLICE_OUT)/8_eco.spef $(FLOW_SCRIPTS)/eco_vt.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco_vt.tcl,8_eco.odb,8_eco_vt,$(SLICE_ROUTE_ENV) TIMING_CORNERS="SS FF")
+
 .PHONY: slice-eco
-slice-eco: $(SLICE_OUT)/8_eco.odb
-SLICE_FINISH_INPUT ?= 8_eco
+slice-eco: $(SLICE_OUT)/8_eco_vt.odb
+SLICE_FINISH_INPUT ?= 8_eco_vt
 
 $(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/$(SLICE_FINISH_INPUT).odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,$(SLICE_FINISH_INPUT).odb,8_route,$(SLICE_ROUTE_ENV))

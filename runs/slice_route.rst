@@ -771,3 +771,61 @@ input gate, clocked at 318.3 ps, into a queue register whose leaf arrives
 at 262.1 ps (``8_route.rpt``): 56 ps of skew against the path. The slew
 misses are the scan-enable pins of two request gate copies, which the ECO
 leaves alone while its electrical repair is off.
+
+21 ECO with Every Net Routed Again and Threshold Swaps (slice_route_7)
+======================================================================
+
+The ECO stage (``eco.tcl``) ran on ``8_droute.odb`` of ``slice_route_6``
+with its extraction, now with three changes (flow of this record's
+commit): the clock leaves of the failing paths swapped by slack
+(``ECO_CLOCK_SKEW=1``), the electrical repair with the scan enable freed
+(``ECO_DESIGN=1``), and every signal net unrouted and routed again on its
+global guides (``ECO_ROUTE_ALL=1``), which the closing guide of the
+sign-off command gives for DRT-1231.
+
+The leaf step takes the capture leaves of the 400 worst failing
+endpoints one threshold slower and the launch leaves one threshold
+faster, each kept only where the total negative slack falls by more than
+0.5 ps, the worst slack is no worse and hold stays at -5 ps or better
+(log ``8_eco.log``):
+
+.. code-block:: text
+
+   Clock leaves: 81 candidates, setup WNS -32.5 ps, TNS -4341.0 ps, hold WNS 3.5 ps
+   leaf swapped: clkbuf_leaf_128_clk_regs  BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_R: TNS -4341.0 -> -4282.2 ps, WNS -32.5 -> -31.2 ps, hold 3.5 ps
+   ...
+   Clock leaves: 80 swapped, setup WNS -23.8 ps, TNS -1413.4 ps, hold WNS 0.1 ps, 208 s
+
+76 BUFx8 leaves and 4 BUFx24 branch buffers went from LVT to RVT; no
+launch leaf was kept one threshold faster. The rest of the ECO: two
+load splits (3 buffers), 8 hold buffers to SLVT on failing paths, setup
+repair (377 cells resized, 342 of them threshold swaps, 16 buffers; +4.8 ps
+on the estimate), 119 hold chains of one buffer, 2 slew buffers on the
+scan enable. Routing of all 24,484 signal nets took 44.5 minutes on eight
+threads (14.4 GB peak) and ended with 0 violations; the stage took 57
+minutes. Routed and extracted, the partition read -3.6 ps and TNS
+-12.6 ps at SS on the table's line registers (``u_table/g_entry[1]
+.line_q[0]`` from ``u_table/birsp_increment_index[0]``).
+
+A last stage (``eco_vt.tcl``, ``8_eco_vt``) repairs setup on the
+extracted parasitics by threshold swaps alone and routes the swapped
+cells' nets again. Its first version kept the wires, on the belief that the
+flavours share their pins; the final database then failed LVS with 29
+nets of the 12 swapped cells open (sign-off run stopped, not recorded), so
+the nets of the swapped cells and of their neighbours are now unrouted
+and routed on their guides (29 + 466 nets, four passes, 0 violations,
+16 minutes on eight threads). Log ``8_eco_vt.log``:
+
+.. code-block:: text
+
+   Before: setup WNS -3.6 ps, TNS -12.6 ps, hold WNS 6.1 ps
+   After: 12 threshold swaps, setup WNS 0.7 ps, TNS 0.0 ps, hold WNS 6.1 ps
+
+The final stage reads (``8_route_summary.txt``, the flow's own
+extraction at SS): 33,280 cells, utilization 54.7%, SLVT 7.1%, WNS
++1.0 ps, TNS 0. The latency table written with the SS view (no driving
+cell) gives flops 192.4 to 254.0 ps (mean 230.5 ps, the 30 ps snoop lead
+included), register files 210.4 to 237.2 ps and clock gates 114.6 to
+160.5 ps; at FF flops 128.1 to 166.3 ps (mean 150.1 ps). The layout is
+drawn in ``doc/images/dmx_slice_route_7.png`` (``image.tcl`` through
+``make build/dmx_slice/8_route.png``, reduced to 900 pixels).

@@ -60,13 +60,16 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   puts "ECO routing: every signal net unrouted ($all more nets)"
 }
 
+if {![info exists eco_stage]} {
+  set eco_stage 8_eco
+}
 set iterations 64
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
 detailed_route \
-  -output_drc $reports/8_eco_drc.rpt \
-  -output_maze $reports/8_eco_maze.log \
+  -output_drc $reports/${eco_stage}_drc.rpt \
+  -output_maze $reports/${eco_stage}_maze.log \
   -droute_end_iter $iterations \
   -verbose 1
 
@@ -74,13 +77,17 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route \
-    -output_drc $reports/8_eco_drc.rpt \
+    -output_drc $reports/${eco_stage}_drc.rpt \
     -droute_end_iter $iterations
   incr rounds
 }
-check_antennas -report_file $reports/8_eco_antennas.rpt
+check_antennas -report_file $reports/${eco_stage}_antennas.rpt
 
-report_stage_summary $reports/8_eco_summary.txt [expr {[clock seconds] - $started}]
+# The stage that sources this file may name its output (eco_vt.tcl)
+if {![info exists eco_stage]} {
+  set eco_stage 8_eco
+}
+report_stage_summary $reports/${eco_stage}_summary.txt [expr {[clock seconds] - $started}]
 
 # Fill, the final database and extraction follow in finish.tcl
-write_db $results/8_eco.odb
+write_db $results/${eco_stage}.odb
