@@ -82,3 +82,9 @@ top_place_11,2026-12-22,dea0f3e flow with PLACE_PAD=1 (partition views of the pl
 top_place_12,2026-12-22,dea0f3e flow with PLACE_PAD=1 and density 0.50,dmx_top,place (failed),,,,,,,,,as top_place_11 at density 0.50; same 133 padding violations
 slice_route_6,2026-12-22,4d2768b flow (c4a276d netlist),dmx_slice,route,-32.5,-4341.0,,,0,4532.1,33140,54.6,whole rebuild; core width capped by the die-area goal (146.880 x 73.440 um; 10786.9 um2); both snoop gate copies led 30 ps by BUFx3 SLVT from clknet_1_0__leaf_clk; detailed routing 67 min on six threads (12.2 GB; 0 violations); flow's own extraction at SS; worst path RwD header registers (late gated branch 318.3 ps) into the RwD queue (leaf at 262.1 ps)
 slice_signoff_4,2026-12-22,this record's commit (layout of slice_route_6 without ECO),dmx_slice,sign-off,-32.5,-4112.0,1.7,,0,4532.1,33140,54.6,SIGNOFF FAIL only on the stale port-skew pending row (port skew now 30.2 ps against 44.45); open setup -32.5 ps (400 endpoints) and slew on 4 pins at SS (scan-enable pins of u_req_input_gate copies 370.5 ps); hold +6.7 SS +1.7 FF; die 10786.9 um2 (goal met); ir 0.60%; DRC LVS routing equivalence rtl gatesim bench mutants pass
+slice_route_7,2026-12-22,7c3a8df flow on slice_route_6 (8_droute.odb),dmx_slice,ECO and route,1.0,0.0,6.1,,0,4544.8,33280,54.7,ECO: 80 clock leaves one threshold slower by slack (TNS -4341 to -1413 ps); two load splits; 8 hold buffers to SLVT; setup repair (377 resized; 16 buffers); 119 hold chains; 2 slew buffers on the scan enable; every signal net routed again in 44.5 min on eight threads (0 violations; -3.6 ps routed); then 12 threshold swaps with their nets routed again (0 violations; 16 min); flow's own extraction +1.0 ps at SS
+slice_signoff_6,2026-12-22,this record's commit (layout of slice_route_7),dmx_slice,sign-off,1.0,0.0,6.1,,0,4544.8,33280,54.7,SIGNOFF PASS (28 checks; no pending row): setup +1.0 SS +86.7 TT +118.0 FF; hold +21.4 SS +6.1 FF; flop skew 55.3 ps; port skew 34.9 ps; ir 0.60%; die 10786.9 um2; DRC LVS routing equivalence rtl gatesim bench coverage mutants pass
+top_place_13,2026-12-22,4d2768b flow with PLACE_PAD=1 (partition views of the placed slice_route_6),dmx_top,place (failed),,,,,,,,,fixed cells given no padding through get_cells; 143 of 146 names not found (escaped brackets); check_placement failed with 132 padding violations
+top_place_14,2026-12-22,4d2768b flow with dpl::set_padding_inst,dmx_top,place (failed),,,,,,,,,fixed cells given no padding on the database instance; check_placement failed with 5 padding violations on anchors beside tap cells
+top_place_15,2026-12-22,bfa7a3e flow with PLACE_PAD=1 (partition views of the placed slice_route_6),dmx_top,place,3.6,0.0,,,,14713.0,97210,65.0,taps and fixed cells keep no padding; check_placement passed; 41 min on six threads beside the partition's runs; timing with the placed partition's views (ideal clocks)
+top_route_4,2026-12-22,bfa7a3e flow on top_place_15 (7_electrical.odb; no hold repair),dmx_top,route (stopped),,,,,,,,,first detailed-routing pass alone (ROUTE_ITERATIONS=1) on eight threads; 28782 violations at 30% and 53381 at 50% of the die; stopped unfinished at the end of the session; padding not shown to help

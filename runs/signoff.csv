@@ -1,18 +1,18 @@
 name,figure,value
 dmx_slice,bench_idle_latency_cycles,9
 dmx_slice,bench_slots_per_cycle,4
-dmx_slice,cell_area_um2,4532.08
+dmx_slice,cell_area_um2,4544.82
 dmx_slice,core_area_um2,10315.6
 dmx_slice,die_area_um2,10786.9
 dmx_slice,excepted_endpoints,0
 dmx_slice,exceptions,1
-dmx_slice,hold_slack_ns,0.001681
+dmx_slice,hold_slack_ns,0.00608
 dmx_slice,period_ns,0.889
-dmx_slice,power_mw,48.0324
-dmx_slice,setup_slack_ns,-0.032515
+dmx_slice,power_mw,48.019
+dmx_slice,setup_slack_ns,0.001
 dmx_slice,synth_cells,28709
 dmx_slice,timed_endpoints,17004
-dmx_slice,wire_length_um,237699
+dmx_slice,wire_length_um,236530
 dmx_top,bench_idle_latency_cycles,9
 dmx_top,bench_slots_per_cycle,4
 dmx_top,cell_area_um2,15250.3

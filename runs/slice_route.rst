@@ -829,3 +829,46 @@ included), register files 210.4 to 237.2 ps and clock gates 114.6 to
 160.5 ps; at FF flops 128.1 to 166.3 ps (mean 150.1 ps). The layout is
 drawn in ``doc/images/dmx_slice_route_7.png`` (``image.tcl`` through
 ``make build/dmx_slice/8_route.png``, reduced to 900 pixels).
+
+22 Sign-off of slice_route_7 (slice_signoff_6): SIGNOFF PASS
+============================================================
+
+``signoff run signoff/dmx_slice.toml --record -j 4 --out
+build/signoff/slice_signoff_6`` on the final database, GDS and synthesis
+netlist of ``slice_route_7``, with the partition's pending rows removed
+(a first run, stopped after its timing groups, had found setup and slew
+met and asked for both rows to go). It took 32 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 224 s
+   PASS  electrical   13 of 13 items passed, 583 s
+   PASS  slack        36 of 36 items passed, 584 s
+   PASS  clocks       10 of 10 items passed, 1529 s
+   PASS  ir           2 of 2 items passed, 1553 s
+   PASS  gatesim      16 of 16 items passed, 1835 s
+   PASS  drc          3 of 3 items passed, 1879 s
+   PASS  mutants      2 of 2 items passed, 1928 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS dmx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of its ``report.json``:
+
+.. code-block:: text
+
+   die                      146.880 x 73.440 um, 10,786.9 um2
+   cells, utilization       33,280, 54.68 %
+   setup, func              +1.0 ps SS, +86.7 ps TT, +118.0 ps FF
+   hold, func and shift     +21.4 ps SS, +16.8 ps TT, +6.1 ps FF
+   clock latency (mean)     291.1 ps SS; flop skew 55.3 ps; port-register skew 34.9 ps
+   clock slew               33.4 ps
+   IR drop                  0.60 %
+   power                    48.0 mW
+   DRC, router violations   0, 0
+
+The setup margin at SS is 1.0 ps. The partition's flop skew (55.3 ps)
+stays above the 25 ps spread that the clock budget of the Specification
+gives the partition; the leaf swaps of the ECO delay 80 leaves by one
+threshold step. The partition's views were written from this layout
+(``make slice-abstract``: LEF, and Liberty at SS, TT and FF, each corner
+in a session of its own from the constraints without a driving cell).

@@ -302,3 +302,30 @@ partition's runs, 2,437 s) reads, at SS with the placed partition's views
    SLVT share of cells        1.5 %
    worst setup slack, SS      3.6 ps
    total negative slack, SS   0.0 ps
+
+The tree, its repair, global routing and the electrical stage followed
+(755 s, 274 s, 942 s and 292 s on four threads). The hold stage was
+stopped: with the placed partition's views (ideal clocks, a mean
+partition latency of 32.8 ps where the routed partition gives 230.5 ps)
+its chains put 17,666 buffers before 4,321 endpoints, 1,468 of them at the
+limit of eight, which says nothing of the routed top. The padding was
+judged instead by a first detailed-routing pass alone from the electrical
+stage (``top_route_4``, ``route.tcl`` with ``ROUTE_ITERATIONS=1`` on eight
+threads), the same stage as ``top_route_2``'s first pass, which had no
+hold repair either:
+
+.. code-block:: text
+
+   Completing 20% with 28114 violations.
+   Completing 30% with 28782 violations.
+   Completing 40% with 28782 violations.
+   Completing 50% with 53381 violations.
+
+``top_route_2`` had 14,923 at the same stage of its first pass, on the
+older partition and grid, and 63,826 at its end. The pass was stopped
+unfinished at the end of the working session, so its markers were not
+written and the classes of its violations were not read. One site of
+padding has not shown that it makes the request ingress routable, and the
+top's default stays at ``TOP_PLACE_PAD=0``. Next: the pass to its end with
+markers, and the request ingress's local density and M2 pin access read
+from them.

@@ -15,8 +15,8 @@ The picture shows the routed top (run `top_route_2`): the eight pool banks
 stand against the west edge, the four partitions in a column along the east
 edge, the top's logic in the column between them, and the write data leave
 through the corridors north of slice 0 and south of slice 3. The routed
-partition in its frozen outline (`slice_route_3`) is in
-[doc/images/dmx_slice_route.png](doc/images/dmx_slice_route.png), and the
+partition that passes sign-off (`slice_route_7`) is in
+[doc/images/dmx_slice_route_7.png](doc/images/dmx_slice_route_7.png), and the
 newer placement of the top with that partition and the rebuilt grid
 (`top_place_9`), not yet routed, in
 [doc/images/dmx_top_place.png](doc/images/dmx_top_place.png). The pictures
@@ -25,42 +25,28 @@ databases.
 
 ## Status
 
-The design is not signed off. Both levels have been routed and taken
-through whole sign-off runs, and every miss stands in `signoff/pending`.
+The partition `dmx_slice` is signed off (SIGNOFF PASS); the top
+`dmx_top` is not. Both levels have been routed and taken through whole
+sign-off runs, and every miss of the top stands in `signoff/pending`.
 
-The partition now has its frozen outline, 146.880 x 73.440 um
-(10,787 um2, under the die-area goal of 10,800 um2), and was routed again
-(`slice_route_3`: 54.2% utilization, detailed routing in 59.5 minutes on
-six threads, no router violation). Hold is met at every corner. Its
-recorded sign-off (`slice_signoff_3`) is SIGNOFF OPEN: every failure stands
-in `signoff/pending`. It fails on setup (-69.8 ps at SS, the
-conflict table's allocation net of 105 loads and input ports behind hold
-buffers), on slew at 52 pins of that net, and on one port register 44.8 ps
-from the mean clock (44.45 ps allowed); IR, DRC, LVS, routing, equivalence,
-the RTL comparison, gate-level runs, bench, coverage and mutants pass. Its
-views (LEF, Liberty at SS, TT and FF, each corner in a session of its own
-from constraints without a driving cell) are written after its GDS. Its
-release run (`signoff run --release`, `slice_release_1`) is SIGNOFF FAIL
-on the same three items. An ECO stage on the routed partition
-(`slice_route_4`, record [runs/slice_route.rst](runs/slice_route.rst),
-section 18) splits the allocation net by load group, swaps the hold
-buffers beyond the need on failing paths to SLVT, repairs setup and adds
-hold chains: -6.0 ps and TNS -66.3 ps at SS before its routing (from
--69.8 ps and -10.20 ns), hold 10 ps at SS and FF. Its routing of the
-changed nets stopped in its third pass with DRT-1231 (a scan-enable pin
-without an access point), so the figures of the partition above and in
-the table are still those of `slice_route_3`. The
-input ports' hold need was traced to the input clock gates, which hang
-on the register files' tree and move 65 ps against the mean clock between
-SS and FF (section 17 of that record).
-
-A rebuild of the partition from the committed files (flow of commit
-dea0f3e, `slice_route_5`, record section 19) sets the snoop lead to 30 ps
-with a delay cell at the snoop gate's clock pin, inside the port-register
-limit, and routes with no violation in 63.5 minutes on six threads; its
-final stage gives -36.6 ps at SS by the flow's own extraction. It was not
-signed off, and its die came out 147.744 um wide (10,850 um2, over the
-goal), a difference from `slice_route_3` not yet explained.
+The partition was rebuilt from the committed files and taken through an
+ECO on its routed database (`slice_route_7`, records
+[runs/slice_route.rst](runs/slice_route.rst), sections 20 and 21): the
+core width is capped by the die-area goal (146.880 x 73.440 um,
+10,787 um2), both copies of the snoop gate clock their registers 30 ps
+ahead of the mean through a delay buffer, and the ECO swaps the clock
+leaves of failing paths by slack, repairs setup, hold and slew, and routes
+every signal net again (0 violations), followed by a threshold-only setup
+stage that routes the swapped cells' nets again. Its recorded sign-off
+run (`signoff run signoff/dmx_slice.toml --record`, `slice_signoff_6`)
+is SIGNOFF PASS: setup +1.0 ps at SS, +86.7 ps at TT and +118.0 ps at FF,
+hold +21.4 ps at SS and +6.1 ps at FF, utilization 54.7%, flop skew
+55.3 ps, port-register skew 34.9 ps (limit 44.45 ps), IR 0.60%, and DRC,
+LVS, routing, equivalence, RTL comparison, gate-level runs, bench,
+coverage and mutants pass. Its views (LEF, Liberty at SS, TT and FF, each
+corner in a session of its own from constraints without a driving cell)
+were written from this layout. The top has not yet been placed and
+routed with them.
 
 The routed top is still `top_route_2` (placement `top_place_7`), whose
 sign-off `top_signoff_1` is SIGNOFF FAIL; its misses are listed in
@@ -110,25 +96,25 @@ that gave it.
 | Mutants caught, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/dmx_slice.toml --only mutants` | 11157e2 |
 | Coverage, lines and branches | 90% | 99.8%, 99.7% | `signoff run --only coverage` | c4a276d |
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
-| Partition cells | about 22,000 | 32,823 routed | `slice_route_3` | c4a276d netlist, 056f02e flow |
+| Partition cells | about 22,000 | 33,280 routed | `slice_route_7` | c4a276d netlist, 7c3a8df flow |
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
-| Partition WNS at SS | met routed | -69.8 ps by sign-off, TNS -10.36 ns (open; -55.2 ps in `slice_route_2`) | `slice_signoff_3` | 056f02e flow |
+| Partition WNS at SS | met routed | +1.0 ps by sign-off, TNS 0 (met; -32.5 ps before the ECO, `slice_signoff_4`) | `slice_signoff_6` | 7c3a8df flow |
 | Top placed WNS at SS | at least -44 ps | -11.8 ps, TNS -26.5 ps with the partition's new outline, the rebuilt grid, repeaters on long nets and the read slot in the east strip (met; +7.2 ps without that anchor in `top_place_9`; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_10` | c7b2022 flow |
 | Top WNS at SS, global routes | met | -217.1 ps, TNS -98.8 ns after ties, repeaters on long nets and hold chains (open: write strobes into the line data's clock-gate enables); -263.5 ps before them (`top_grt_10`) | `top_hold_1` | 032ec17 flow |
 | Top hold, global routes | met at SS and FF | -1.9 ps worst after the hold chains (from -114.1 ps, 2,902 endpoints); hold buffers 2.8% of the cell area | `top_hold_1` | 032ec17 flow |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -198.1 ps at SS, -56.0 ps at TT, -9.6 ps at FF; hold -137.8 ps at SS, -144.6 ps at FF (open) | `top_signoff_1` | 44556fb, layout of `top_route_2` |
 | Top router violations | none | 39 (12 shorts) | `top_route_2` | 4af57e0 flow |
 | Top overflow after global routing | none | 129 tracks on M3 | `top_route_1` | ab5bf37 floorplan |
-| Partition utilization | 54%, within one point | 54.2% routed (met) | `slice_route_3` | 056f02e flow |
-| Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_3` | 056f02e flow |
-| Partition clock latency, SS | balanced with flops, spread within 25 ps | flops 179.6 to 254.0 ps (mean 228.2; 212.8 to 254.0 without the 56 snoop registers led by 40 ps), register files 210.0 to 225.0 ps (open) | `slice_route_3` | 056f02e flow |
+| Partition utilization | 54%, within one point | 54.7% routed (met) | `slice_signoff_6` | 7c3a8df flow |
+| Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_6` | 7c3a8df flow |
+| Partition clock latency, SS | balanced with flops, spread within 25 ps | flops 192.4 to 254.0 ps (mean 230.5 ps, the 30 ps snoop lead included), register files 210.4 to 237.2 ps, from the SS view without a driving cell; flop skew 55.3 ps by sign-off (open against the 25 ps spread) | `slice_route_7`, `slice_signoff_6` | 7c3a8df flow |
 | Top insertion delay, estimated wires | at most 600 ps | flops 401.2 to 496.5 ps, register files 434.7 to 470.1 ps at SS (met on estimates) | `top_cts_10` | f66c93d flow |
 | Skew over both levels' flops and SRAM pins | at most 100 ps | 95.3 ps at SS and 61.7 ps at FF on estimated wires (flat clock check passes); 109.6 ps at SS on global routes (open) | `top_cts_10`, `top_grt_10` | f66c93d, c7b2022 flow |
 | Partition clock pins | within 25 ps | 209.9 to 210.9 ps on estimated wires, 208.1 to 216.6 ps on global routes (met) | `top_cts_10`, `top_grt_10` | f66c93d, c7b2022 flow |
-| Hold, partition | met at every corner | +2.5 ps worst (met at SS, TT and FF) | `slice_signoff_3` | 056f02e flow |
-| SLVT share | at most 28% | 5.1% partition routed, 1.2% top placed | `slice_route_3`, `top_place_9` | 056f02e flow |
-| Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_3` | 353bef1 grid |
-| Sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN, every failure pending: setup -69.8 ps at SS, slew on 52 pins, one port register 44.8 ps from the mean clock; hold, IR, DRC, LVS, routing, equivalence, RTL comparison, gate-level runs, bench, coverage and mutants pass | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_3`) | 056f02e, layout of `slice_route_3` |
+| Hold, partition | met at every corner | +21.4 ps at SS, +16.8 ps at TT, +6.1 ps at FF (met) | `slice_signoff_6` | 7c3a8df flow |
+| SLVT share | at most 28% | 7.1% partition routed, 1.5% top placed | `slice_route_7`, `top_place_15` | 7c3a8df flow |
+| Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_6` | 353bef1 grid |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none pending | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_6`) | 7c3a8df flow, layout of `slice_route_7` |
 | Flat timing of both routed levels, sign-off extraction | met | func: setup -198.1 ps SS, -8.9 ps FF; hold -137.8 ps SS, -144.6 ps FF; shift: hold -137.8 ps SS, -144.6 ps FF (open) | `make check-flat` on `top_signoff_1` parasitics | 33c8814 |
 | Top IR drop | 2% per rail | 7.84% VDD, 9.85% VSS with the grid that was routed (open); 1.20% VDD, 1.48% VSS by the same check on that layout with the rebuilt grid | `top_signoff_1`, `top_grid_7` | 44556fb, 98b4160 grid |
 | IR drop of both levels added | at most 3% | 8.35% VDD, 10.45% VSS (open); 1.71% VDD, 2.08% VSS with the rebuilt top grid | `make check-ir` on `slice_signoff_2` and `top_signoff_1`; `top_grid_7` | 33c8814, 98b4160 grid |
@@ -146,9 +132,10 @@ layout of commits 4af57e0 and 44556fb, with the old partition
 (`slice_route_2`, 149.472 x 73.440 um) and the old grid. Figures that rest
 on the typical-only SRAM views with a 10% derate are estimates. The figures
 of this README come from the runs named in the table, on commits up to
-8c4cfb3.
+7c3a8df; the partition's figures come from `slice_route_7` and
+`slice_signoff_6` (flow of commit 7c3a8df, netlist of commit c4a276d).
 
-Closed are the interface and the specification, the protocol models (both
+Closed are the partition's sign-off (SIGNOFF PASS, `slice_signoff_6`), the interface and the specification, the protocol models (both
 pass `make model`, and each variant of the plan as first written fails), the
 RTL of both levels (frozen), the testbench with nine passing runs, mutants
 and coverage (both in CI), the gate-level runs of both levels, the
@@ -161,9 +148,16 @@ hand-off rule (`make views-only`, run on `top_route_2` and
 targets, floorplan targets, IR sum, scan shift and four-state
 simulations), each seen to fail on a bad input.
 
-Open are the partition's misses listed in `signoff/pending`, every miss of
-the top's last sign-off run, and the top's clock window and setup on global
-routes. The top has not been routed with its new trunk, grid and
+Open are every miss of the top's last sign-off run, the partition's flop
+spread against the 25 ps of its clock budget, and the top's clock window
+and setup on global routes. One free site beside every movable cell of the
+top (`TOP_PLACE_PAD=1`; fixed cells and taps keep none) now passes
+check_placement (`top_place_15`, +3.6 ps placed with the placed
+partition's views), but its first detailed-routing pass, run from the
+stage before hold repair, read 28,782 violations at 30% and 53,381 at 50%
+of the die (`top_route_4`, stopped), so padding alone has not made the
+request ingress routable and the top's default stays at 0 (record
+[runs/top_place.rst](runs/top_place.rst), section 11). The top has not been routed with its new trunk, grid and
 partition, and no hold repair has run on a routed top. The setup repair
 after global routing is skipped at the top (`GRT_REPAIR=0`): tried again
 on the trunk's placement (`top_grt_8`), it showed no progress in 30
