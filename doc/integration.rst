@@ -18,10 +18,14 @@ partitions are part of the macro and need nothing from the chip. Ports,
 formats, registers and ordering are given in the Interface Specification,
 and the design and its budgets in the Specification.
 
-The block is not signed off. The figures below come from the routed top of
-run ``top_route_2`` with the partitions of run ``slice_route_2``, timed on
-the extraction of their sign-off runs (``top_signoff_1``,
-``slice_signoff_2``). A figure given with its run will change with the next
+The block is not signed off. The partition is (SIGNOFF PASS, runs
+``slice_signoff_6`` and ``slice_release_2`` on the layout of
+``slice_route_7``); the top is not. The outline, pin map and supply straps
+(sections 2 and 7.1) come from the top built with that partition's views
+(``top_place_16``), which is placed but not yet routed. The timing, clock
+and IR figures come from the last routed top, run ``top_route_2`` with the
+partitions of run ``slice_route_2``, timed on the extraction of their
+sign-off runs (``top_signoff_1``, ``slice_signoff_2``). A figure given with its run will change with the next
 routed run, and the hand-off views (section 9) then carry the new one.
 Section 10 lists what fails and what was not checked.
 
@@ -31,23 +35,19 @@ Section 10 lists what fails and what was not checked.
 2.1 Outline
 -----------
 
-The block is a rectangle of 250.992 x 378.0 um (run ``top_route_2``, as
-are the other figures of this section). The partitions stand in one
-column along the east edge, each 149.472 x 73.44 um, with their origins at
-x = 94.272 um and y = 280.32 (slice 0), 194.88, 109.44 and 24.0 um (slice
-3). The three channels between them are 12 um wide, the corridors north of
-slice 0 and south of slice 3 are 24.24 and 24.0 um, and a strip of 7.25 um
-lies between the partitions and the east edge. Signals use M1 to M7 inside
-the block (the partitions M1 to M6), and M8 and M9 carry its grid. The LEF
-blocks every layer over the whole outline, so no chip wire may cross the
-block.
-
-The partition has since been given its frozen outline of 146.880 x
-73.440 um (run ``slice_route_3``), and the next top placement with it
-(``top_place_9``, not yet routed) is 249.264 x 375.840 um, with the
-partitions' origins at x = 95.232 um and y = 279.36, 193.92, 108.48 and
-23.04 um. The pin edges and order are unchanged. The figures of this
-section will be taken from the top that is routed with that partition.
+The block is a rectangle of 249.696 x 375.840 um (93,844.7 um2, against
+the goal of 95,000 um2). The figures of this section are read from the
+floorplan of the build with the signed-off partition (``top_place_16``,
+database ``3_pdn.odb``); the last routed top (``top_route_2``) had the older
+partition and an outline of 250.992 x 378.0 um. The four partitions stand
+in one column along the east edge, each 146.880 x 73.440 um, unrotated,
+with their origins at x = 95.616 um and y = 279.36 (slice 0), 193.92,
+108.48 and 23.04 um (slice 3). The three channels between them are 12 um
+wide, the corridors north of slice 0 and south of slice 3 are 23.04 um
+(both), and a strip of 7.2 um lies between the partitions and the east
+edge. Signals use M1 to M7 inside the block (the partitions M1 to M6), and
+M8 and M9 carry its grid. The LEF blocks every layer over the whole
+outline, so no chip wire may cross the block.
 
 2.2 Pin Map
 -----------
@@ -59,22 +59,22 @@ measured from the south edge.
 ============================== ====== ========== ================== ======
 Ports                          Edge   Layer      Span (um)          Pins
 ============================== ====== ========== ================== ======
-``link_slot_valid``,           west   M4 and M6  152.53 to 241.45   516
+``link_slot_valid``,           west   M4 and M6  152.21 to 239.29   516
 ``link_slot_data``
-``clk``                        west   M4         189.18             1
-``rst_n``                      west   M6         189.01             1
-``link_credit_*``              west   M4 and M6  150.48 to 152.36   12
-``scan_en``                    west   M4         150.30             1
-``scan_in``                    west   M4 and M6  143.44 to 150.16   40
-``scan_out``                   west   M4 and M6  136.57 to 143.25   40
-``mc_wdata[255:0]``,           east   M4 and M6  354.83 to 376.96   258
-``mc_wdata_slice``
-``mc0_*``                      east   M4         281.44 to 352.62   260
-``mc1_*``                      east   M4         196.00 to 267.18   260
-``ce_*``                       east   M6         172.11 to 205.65   263
-``mc2_*``                      east   M4         110.56 to 181.74   260
-``mc3_*``                      east   M4         25.12 to 96.30     260
-``mc_wdata[511:256]``          east   M4 and M6  1.04 to 22.96      256
+``clk``                        west   M4         188.08             1
+``rst_n``                      west   M6         187.92             1
+``link_credit_*``              west   M4 and M6  150.22 to 152.08   12
+``scan_en``                    west   M4         150.01             1
+``scan_in``                    west   M4 and M6  143.29 to 149.84   40
+``scan_out``                   west   M4 and M6  136.57 to 143.12   40
+``mc_wdata[255:0]``            east   M4 and M6  353.87 to 374.80   256
+``mc0_*``                      east   M4         280.48 to 351.66   260
+``mc1_*``                      east   M4         195.04 to 266.22   260
+``ce_*``                       east   M6         171.15 to 204.69   263
+``mc2_*``                      east   M4         109.60 to 180.78   260
+``mc3_*``                      east   M4         24.16 to 95.34     260
+``mc_wdata_slice``             east   M4 and M6  21.90 to 22.00     2
+``mc_wdata[511:256]``          east   M4 and M6  1.04 to 21.85      256
 ============================== ====== ========== ================== ======
 
 Where two layers are given, neighbouring pins alternate between them.
@@ -240,13 +240,14 @@ Contact                         every M9 strap of the pad's rail under it
 =============================== ==============================================
 
 These requirements belong to the top's new grid (Specification, section
-12.3), which the routed top of ``top_route_2`` does not have yet. Its grid
-ends in vertical M9 straps 1.6 um wide, ten for each rail on a 25 um pitch,
-running from y = 1.07 to 376.93 um, with ``VDD`` centred at
-x = 9.28 + 25k um and ``VSS`` at x = 6.08 + 25k um (k = 0 to 9). Its
-sign-off run fed every other strap of each rail at y = 25 + 50j um. The
-next routed run will replace these straps, and its ``dmx_top.lef`` gives
-them.
+12.3). In the build with the signed-off partition (``top_place_16``,
+database ``3_pdn.odb``) the grid ends in vertical M9 straps 1.5 um wide
+running from y = 1.07 to 374.77 um: 49 ``VDD`` straps centred at
+x = 5.25 + 5k um (k = 0 to 48) and 50 ``VSS`` straps at x = 2.75 + 5k um
+(k = 0 to 49). The routed top of ``top_route_2`` had the older grid (ten
+straps of each rail on a 25 um pitch), on which its sign-off run read the
+drop given below. ``dmx_top.lef`` of the hand-off views gives the straps of
+the routed database.
 
 7.2 IR Drop
 -----------

@@ -88,3 +88,9 @@ top_place_13,2026-12-22,4d2768b flow with PLACE_PAD=1 (partition views of the pl
 top_place_14,2026-12-22,4d2768b flow with dpl::set_padding_inst,dmx_top,place (failed),,,,,,,,,fixed cells given no padding on the database instance; check_placement failed with 5 padding violations on anchors beside tap cells
 top_place_15,2026-12-22,bfa7a3e flow with PLACE_PAD=1 (partition views of the placed slice_route_6),dmx_top,place,3.6,0.0,,,,14713.0,97210,65.0,taps and fixed cells keep no padding; check_placement passed; 41 min on six threads beside the partition's runs; timing with the placed partition's views (ideal clocks)
 top_route_4,2026-12-22,bfa7a3e flow on top_place_15 (7_electrical.odb; no hold repair),dmx_top,route (stopped),,,,,,,,,first detailed-routing pass alone (ROUTE_ITERATIONS=1) on eight threads; 28782 violations at 30% and 53381 at 50% of the die; stopped unfinished at the end of the session; padding not shown to help
+slice_release_2,2026-12-23,176604c (layout of slice_route_7),dmx_slice,sign-off (release),1.0,0.0,6.1,,0,4544.8,33280,54.7,signoff run --release: SIGNOFF PASS (29 checks; record 16 of 16 figures equal); 37 minutes on four cores
+top_place_16,2026-12-23,176604c (partition views of slice_route_7),dmx_top,place,2.9,0.0,,,,14557.0,95861,64.8,whole build from synthesis with the signed-off partition's views; die 249.696 x 375.840 um; 56 minutes on ten threads beside a four-core sign-off run
+top_cts_14,2026-12-23,176604c on top_place_16,dmx_top,clock tree,-42.5,-4784.9,,,,,,,top flops 390.1-513.2 ps on estimated wires (40 flops of write-bus line 2's gated branches at 511-513 ps); register files 408.1-488.5 ps; partition pins 213.7-214.1 ps; tree 740 s and repair 287 s
+top_grt_12,2026-12-23,176604c on top_cts_14,dmx_top,global route,-203.8,-51482.1,,1033,,,,,no repair (-283.5 ps after routing); electrical stage -203.8 ps; flops 388.1-517.7 ps and partition pins 208.3-216.0 ps at SS (window of both levels 129.6 ps); worst u_ce buffer counts into its output register pair; 1030 overflow on M3
+top_hold_2,2026-12-23,176604c on top_grt_12,dmx_top,hold,-203.8,-53022.1,1.5,,,17105.3,109341,67.6,9003 BUFx2 chain buffers before 2869 endpoints (3.8% of cell area; 2579 before the link slot registers; 1322 before pool bank inputs); hold +1.5 ps at FF on global routes; 621 s
+top_route_5,2026-12-23,176604c on top_hold_2,dmx_top,route (stopped),,,,,,,,,first detailed-routing pass on ten threads: 150730 violations after 75 minutes (M2 eolKeepOut 35061; M3 shorts 17582; M2 shorts 14246); peak 43.6 GB; stopped at the start of the second pass; no markers (the router writes them from the second pass on)

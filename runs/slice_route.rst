@@ -872,3 +872,30 @@ gives the partition; the leaf swaps of the ECO delay 80 leaves by one
 threshold step. The partition's views were written from this layout
 (``make slice-abstract``: LEF, and Liberty at SS, TT and FF, each corner
 in a session of its own from the constraints without a driving cell).
+
+23 Release Run of slice_route_7 (slice_release_2): SIGNOFF PASS
+================================================================
+
+``signoff run signoff/dmx_slice.toml --release -j 4 --out
+build/signoff/slice_release_2`` (without ``--record``, which a release run
+refuses) on the same layout, GDS and netlist as ``slice_signoff_6``, with
+the configuration and limits of commit 176604c. It took 37 minutes on four
+cores, beside the top's placement:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 229 s
+   PASS  electrical   13 of 13 items passed, 658 s
+   PASS  slack        36 of 36 items passed, 659 s
+   PASS  clocks       10 of 10 items passed, 1899 s
+   PASS  ir           2 of 2 items passed, 1906 s
+   PASS  gatesim      16 of 16 items passed, 2034 s
+   PASS  drc          3 of 3 items passed, 2192 s
+   PASS  mutants      2 of 2 items passed, 2239 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dmx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars compare the figures with the record (``record``, 16 of 16
+items); the figures are those of ``slice_signoff_6`` (setup +1 ps, hold
++6.08 ps, die 10,787 um2, 48.0 mW).

@@ -291,3 +291,42 @@ to 497.3 ps with the partition's own latency), and setup without repair is
 clock gates, the class that the design review also found (238 gate
 enables failing on ``top_grt_7``). Global routing left 774 overflowing
 edges. No hold repair or detailed routing ran on this placement.
+
+7 Tree and Global Routes of top_place_16 (top_cts_14, top_grt_12)
+==================================================================
+
+The tree of ``top_place_16`` (the placement with the signed-off
+partition's views) was built by the committed flow of commit 176604c, on
+ten threads: the tree stage took 740 s, its repair 287 s, global routing
+579 s and the electrical stage 334 s. The partition latency that the tree
+allows for is the mean of the SS view's flop table, 230.5 ps.
+
+============ ======================================= ================= ================ ==================
+Run          Stage                                   Top flops (ps)    SRAM pins (ps)   Partition pins (ps)
+============ ======================================= ================= ================ ==================
+top_cts_14   tree, estimated wires, after repair     390.1 to 513.2    408.1 to 488.5   213.7 to 214.1
+top_grt_12   global routes, no repair                388.1 to 517.7    410.4 to 491.7   208.3 to 216.0
+============ ======================================= ================= ================ ==================
+
+With the partition's own spread at SS (flops 192.4 to 254.0 ps behind its
+pin) the partition flops lie at 400.7 to 470.0 ps on global routes, inside
+the top's range, so the window of both levels is that of the top's flops,
+129.6 ps on global routes against 100 ps. Its late end is one class: the
+40 flops above 480 ps on estimated wires all hang on eight leaf buffers of
+gated branches of the write-bus line 2 data (``u_wbus/g_line[2].u_data``,
+gate copies 12, 13, 16 and 17, at x = 191 to 211 um, y = 13 to 20 um in
+the south corridor), at 511 to 513 ps, found by a probe session on
+``6_cts.odb`` (``scripts/probe/late_leaves.tcl``). The gate balance moved
+183, 111, 72 and 54 gates in its four rounds and left these branches late;
+the tree was not built again this session.
+
+Setup after the tree's repair is -42.5 ps (TNS -4.78 ns; the worst paths
+into ``scan_out`` ports). On global routes without repair it is -283.5 ps
+(TNS -50.6 ns), and -203.8 ps (TNS -51.5 ns) after the electrical stage.
+The worst class is now the coherence engine's buffer counts
+(``u_ce/g_buffer[3].count``, in the south band) into its output register
+pair (``u_ce/u_first``, ``u_ce/u_second``, clocked from the north band):
+about 1,000 ps of data through 13 repeaters of long nets, the same class
+that led ``top_route_2``. Global routing left 1,033 overflowing edges (1,030
+on M3), most of them single tracks of capacity 0 over the partitions,
+where a net meets a partition pin.

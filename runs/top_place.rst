@@ -329,3 +329,32 @@ padding has not shown that it makes the request ingress routable, and the
 top's default stays at ``TOP_PLACE_PAD=0``. Next: the pass to its end with
 markers, and the request ingress's local density and M2 pin access read
 from them.
+
+12 Run top_place_16: Placement with the Signed-Off Partition's Views
+======================================================================
+
+The top was built again from synthesis with the views of the signed-off
+partition (``slice_route_7``: LEF, and Liberty at SS, TT and FF written from
+the routed database), with the committed flow of commit 176604c and
+``TOP_PLACE_PAD=0`` (``make THREADS=10 build/dmx_top/7_electrical.odb``).
+Synthesis, floorplan, grid and scan took 14 minutes; the placement took
+56 minutes on ten threads, beside a four-core sign-off run of the
+partition. ``5_place_summary.txt``:
+
+.. code-block:: text
+
+   die                        249.696 x 375.840 um
+   standard cells             95861
+   scan flops                 15129
+   clock gates                174
+   cell area with taps        14557.0 um2
+   utilization                64.8 %
+   SLVT share of cells        1.5 %
+   worst setup slack, SS      2.9 ps
+   total negative slack, SS   0.0 ps
+
+The worst path runs from the write-bus lane-select register of lane 3
+through seven repeaters (the repeaters on nets over 100 um) to
+``mc_wdata[263]`` at the south-east corner, with ideal clocks. The picture
+``doc/images/dmx_top_place.png`` is made from this placement
+(``make build/dmx_top/5_place.png``, reduced to 900 pixels).

@@ -462,3 +462,112 @@ first pass of ``top_route_2`` already left 24,861 M2 end-of-line
 keep-outs. The markers of this pass were not written, since the router
 writes them only at its end; a first pass alone, with its markers, is the
 next step before any change to the placement.
+
+9 Hold Chains on top_grt_12 (top_hold_2)
+========================================
+
+The hold stage (``hold.tcl``, chains of ``BUFx2_ASAP7_75t_R`` before each
+failing endpoint, both SS and FF loaded) ran on the electrical stage of
+the top built with the signed-off partition's views, in 621 s on ten
+threads. ``7_hold_chains.txt`` lists 2,869 endpoints and 9,003 buffers
+(656.3 um2 at 0.0729 um2 each, 3.8% of the 17,105.3 um2 of cell area),
+every endpoint met after its chain; by block:
+
+.. code-block:: text
+
+   buffers  block
+      2579  u_link/g_slot[].u_data            link slot registers behind link_slot_data
+      1322  u_pool/g_bank[].u_sram            pool bank inputs
+       719  u_req_ingress/g_entry[].u_data    request ingress entries
+       352  u_wbus/g_line[].u_data            write-bus line data
+       181  u_rwd_ingress/g_entry[].u_data
+       151  u_req_ingress/g_entry[].u_age
+       125  u_registers/u_request
+
+``7_hold_summary.txt``: 109,341 cells, utilization 67.6%, SLVT 2.5%,
+setup -203.8 ps at SS (TNS -53.0 ns), and hold +1.5 ps at FF on global
+routes. The link slot registers take five or six buffers each (up to
+-80.4 ps before the chain), about 500 registers behind input ports whose
+minimum delay is 0 from the mean clock arrival.
+
+The cause of the link class was read in probe sessions on
+``7_electrical.odb`` with global-route parasitics: the hold path at FF
+(``scripts/probe/link_hold.tcl``) and the clock arrival at every flop at
+SS and at FF (``scripts/probe/arrivals.tcl``). The input delays count
+from the pin that the constraints take as the mean clock arrival, here
+``u_req_ingress/behind_rwd[25]``; the link slot registers hang below
+their split clock gates (``u_link/g_slot[0].u_data/u_gate/u_icg_part3``)
+and two buffer levels:
+
+.. code-block:: text
+
+   pin                                   SS late  SS early  FF late  FF early (ps)
+   u_req_ingress/behind_rwd[25]/CLK       410.6    357.3     252.9    221.1
+   u_link/g_slot[0].u_data/q[101]/CLK     447.3    379.5     273.9    234.3
+   all 15,129 top flops, late, mean       440.4              271.4
+   link slot registers (512), late        432.8 to 447.3     263.8 to 274.1
+
+   hold at FF: data at link_slot_data[101] + one input buffer   232.3
+               register clock (late) + uncertainty + hold time   286.6
+               slack                                             -54.3
+
+The hold check launches the input at the reference pin's early arrival
+(221.1 ps at FF) and captures it at the register's late arrival
+(273.9 ps), so the timing derates (0.95 early, 1.05 late) open about
+32 ps at the reference alone, and the register's own leaf adds the rest;
+an input path of 11 ps cannot cover it. The arrivals scale alike at FF
+whatever the clock path holds: the FF/SS ratio of the mean is 0.607 to
+0.626 for flops behind 0 to 4 delay buffers, with and without a gate, so
+the miss is no corner mismatch of the tree. A minimum input delay of 0
+from the mean arrival thus asks for about 55 ps of delay on every input
+path that runs straight into a register, which the chains give with five
+or six ``BUFx2`` each. Not changed this session.
+
+10 Detailed Routing of top_hold_2, Stopped after its First Pass (top_route_5)
+=============================================================================
+
+Detailed routing started from ``top_hold_2`` on ten threads (``route.tcl``,
+12 passes at most, ``ROUTE_DRC_STEP=1``). Pin access took 8 minutes. The
+first pass took 75 minutes and ended with 150,730 violations, in up to
+43.6 GB:
+
+.. code-block:: text
+
+   Completing 30% with 39767 violations.     elapsed 00:18:13
+   Completing 50% with 70550 violations.     elapsed 00:29:18
+   Completing 90% with 111974 violations.    elapsed 01:11:01
+   Number of violations = 150730.            elapsed 01:15:17, peak 43644.75 MB
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0   4258      0   2129      0
+   EOL                  0   7165      0   4938      0   1779      0    443
+   Metal Spacing      155   3823      0   9549      0   1285      0    698
+   Recheck             18   4539      0   3652      0   1396      0    315
+   Short                0  14246   1319  17582    255   3277    156   2630
+   eolKeepOut           0  35061      0  15954      0  10261      0   2678
+
+``top_route_2`` left 63,826 after the same pass (41 minutes on eleven
+threads), on a placement without hold chains, ties near their loads or
+the electrical stage's repeaters (65.9% against 67.6%). The route was
+stopped at the start of its second pass, since at that rate it could not
+end within the working session. The router wrote no markers: with
+``-drc_report_iter_step`` it writes them only after passes whose index is
+above zero, that is after the second pass at the earliest, so the
+classes were read from the pass's table and the placement's density map.
+
+A probe session on ``7_hold.odb`` (``scripts/probe/density.tcl``) binned
+the standard cells into 10 um squares. The request ingress's column
+(x = 10 to 90 um) stands at 50 to 80% cell area over its whole height; the
+strip along the west edge between the two pool-bank groups (x = 0 to
+10 um, y = 130 to 240 um), where the link slot registers stand before
+their pins, reads 70 to 83%, with 250 to 323 hold-chain buffers and up to
+1,876 signal pins in each 100 um2 square:
+
+.. code-block:: text
+
+   bin (um)     area %   cells   pins   hold buffers
+   (0, 160)     82.7     713     1876   278
+   (0, 170)     81.7     649     1621   316
+   (0, 220)     80.9     660     1600   323
+   (70, 190)    81.3     417     1532    25
+   (40, 250)    79.9     407     1495    18

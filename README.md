@@ -17,8 +17,8 @@ edge, the top's logic in the column between them, and the write data leave
 through the corridors north of slice 0 and south of slice 3. The routed
 partition that passes sign-off (`slice_route_7`) is in
 [doc/images/dmx_slice_route_7.png](doc/images/dmx_slice_route_7.png), and the
-newer placement of the top with that partition and the rebuilt grid
-(`top_place_9`), not yet routed, in
+placement of the top with that partition's views and the rebuilt grid
+(`top_place_16`), not routed, in
 [doc/images/dmx_top_place.png](doc/images/dmx_top_place.png). The pictures
 in `doc/images` are made by `make images` from the placed and routed
 databases.
@@ -45,8 +45,28 @@ hold +21.4 ps at SS and +6.1 ps at FF, utilization 54.7%, flop skew
 LVS, routing, equivalence, RTL comparison, gate-level runs, bench,
 coverage and mutants pass. Its views (LEF, Liberty at SS, TT and FF, each
 corner in a session of its own from constraints without a driving cell)
-were written from this layout. The top has not yet been placed and
-routed with them.
+were written from this layout. The release run on the same layout
+(`signoff run signoff/dmx_slice.toml --release`, `slice_release_2`, 37
+minutes on four cores) is SIGNOFF PASS as well (29 checks; the record
+check finds its 16 figures equal).
+
+The top was then built again from synthesis with those views (record
+[runs/top_place.rst](runs/top_place.rst), section 12, and
+[runs/top_route.rst](runs/top_route.rst), sections 9 and 10): placed
++2.9 ps at SS with ideal clocks (`top_place_16`, 95,861 cells, 64.8%);
+on its tree the top's flops arrive at 390.1 to 513.2 ps and the partition
+pins at 213.7 to 214.1 ps on estimated wires (`top_cts_14`), and on global
+routes the window of both levels is 129.6 ps, led late by 40 flops of
+write-bus line 2's gated branches (`top_grt_12`); setup is -203.8 ps at
+SS after the electrical stage, and the hold chains (9,003 buffers before
+2,869 endpoints, 3.8% of the cell area, 2,579 of them before the link
+slot registers) bring hold to +1.5 ps at FF on global routes
+(`top_hold_2`). Its first detailed-routing pass took 75 minutes on ten
+threads and left 150,730 violations (`top_route_5`, against 63,826 in
+`top_route_2`), and the route was stopped there: at that rate it could
+not end within a working session. The top is therefore still not routed
+with the signed-off partition, and its hand-off views cannot be built
+yet.
 
 The routed top is still `top_route_2` (placement `top_place_7`), whose
 sign-off `top_signoff_1` is SIGNOFF FAIL; its misses are listed in
@@ -79,7 +99,14 @@ session; the top is not yet routed with the new trunk, grid and
 partition.
 
 `make signoff` has not been run from a clean checkout in one go; its
-stages ran one by one. The RTL is frozen as of commit 11157e2
+stages ran one by one. It would not fit a working session as the flow
+stands: the partition takes about 3 hours 20 minutes from synthesis to
+its views (detailed routing 67 minutes, its ECO 57 minutes), and the top
+about 1 hour 50 minutes from synthesis to its hold stage (placement 56
+minutes), before a detailed routing whose first pass alone took 75
+minutes (`top_route_5`). The top's detailed routing is the stage that is
+too long, and a placement that routes faster is the fix that is still
+open. The RTL is frozen as of commit 11157e2
 (Specification, section 16). The run table is
 [runs/runs.csv](runs/runs.csv), with records in `runs/`, and the design
 review of the clock distribution and power grid is section 3 of
@@ -99,22 +126,22 @@ that gave it.
 | Partition cells | about 22,000 | 33,280 routed | `slice_route_7` | c4a276d netlist, 7c3a8df flow |
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
 | Partition WNS at SS | met routed | +1.0 ps by sign-off, TNS 0 (met; -32.5 ps before the ECO, `slice_signoff_4`) | `slice_signoff_6` | 7c3a8df flow |
-| Top placed WNS at SS | at least -44 ps | -11.8 ps, TNS -26.5 ps with the partition's new outline, the rebuilt grid, repeaters on long nets and the read slot in the east strip (met; +7.2 ps without that anchor in `top_place_9`; -114.2 ps in `top_place_7`, the placement that was routed) | `top_place_10` | c7b2022 flow |
-| Top WNS at SS, global routes | met | -217.1 ps, TNS -98.8 ns after ties, repeaters on long nets and hold chains (open: write strobes into the line data's clock-gate enables); -263.5 ps before them (`top_grt_10`) | `top_hold_1` | 032ec17 flow |
-| Top hold, global routes | met at SS and FF | -1.9 ps worst after the hold chains (from -114.1 ps, 2,902 endpoints); hold buffers 2.8% of the cell area | `top_hold_1` | 032ec17 flow |
+| Top placed WNS at SS | at least -44 ps | +2.9 ps, TNS 0 with the signed-off partition's views (met); -11.8 ps in `top_place_10` with the placed partition's views | `top_place_16` | 176604c |
+| Top WNS at SS, global routes | met | -203.8 ps, TNS -51.5 ns after ties and repeaters on long nets (open: the CE's buffer counts into its output register pair); -283.5 ps before them | `top_grt_12` | 176604c |
+| Top hold, global routes | met at SS and FF | +1.5 ps at FF after hold chains (9,003 buffers before 2,869 endpoints, 3.8% of the cell area; up to -80.4 ps before them) | `top_hold_2` | 176604c |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -198.1 ps at SS, -56.0 ps at TT, -9.6 ps at FF; hold -137.8 ps at SS, -144.6 ps at FF (open) | `top_signoff_1` | 44556fb, layout of `top_route_2` |
-| Top router violations | none | 39 (12 shorts) | `top_route_2` | 4af57e0 flow |
-| Top overflow after global routing | none | 129 tracks on M3 | `top_route_1` | ab5bf37 floorplan |
+| Top router violations | none | 39 (12 shorts) in `top_route_2`; 150,730 after the first pass with the signed-off partition, route stopped (`top_route_5`) | `top_route_2`, `top_route_5` | 4af57e0 flow, 176604c |
+| Top overflow after global routing | none | 1,033 edges (1,030 on M3, most of them single tracks of capacity 0 over the partitions where a net meets a partition pin; open); 129 on M3 in `top_route_1` | `top_grt_12` | 176604c |
 | Partition utilization | 54%, within one point | 54.7% routed (met) | `slice_signoff_6` | 7c3a8df flow |
 | Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_6` | 7c3a8df flow |
 | Partition clock latency, SS | balanced with flops, spread within 25 ps | flops 192.4 to 254.0 ps (mean 230.5 ps, the 30 ps snoop lead included), register files 210.4 to 237.2 ps, from the SS view without a driving cell; flop skew 55.3 ps by sign-off (open against the 25 ps spread) | `slice_route_7`, `slice_signoff_6` | 7c3a8df flow |
-| Top insertion delay, estimated wires | at most 600 ps | flops 401.2 to 496.5 ps, register files 434.7 to 470.1 ps at SS (met on estimates) | `top_cts_10` | f66c93d flow |
-| Skew over both levels' flops and SRAM pins | at most 100 ps | 95.3 ps at SS and 61.7 ps at FF on estimated wires (flat clock check passes); 109.6 ps at SS on global routes (open) | `top_cts_10`, `top_grt_10` | f66c93d, c7b2022 flow |
-| Partition clock pins | within 25 ps | 209.9 to 210.9 ps on estimated wires, 208.1 to 216.6 ps on global routes (met) | `top_cts_10`, `top_grt_10` | f66c93d, c7b2022 flow |
+| Top insertion delay, estimated wires | at most 600 ps | flops 390.1 to 513.2 ps, register files 408.1 to 488.5 ps at SS (met on estimates) | `top_cts_14` | 176604c |
+| Skew over both levels' flops and SRAM pins | at most 100 ps | 123.1 ps at SS on estimated wires, 129.6 ps on global routes (open; the late end is 40 flops of write-bus line 2's gated branches) | `top_cts_14`, `top_grt_12` | 176604c |
+| Partition clock pins | within 25 ps | 213.7 to 214.1 ps on estimated wires, 208.3 to 216.0 ps on global routes (met) | `top_cts_14`, `top_grt_12` | 176604c |
 | Hold, partition | met at every corner | +21.4 ps at SS, +16.8 ps at TT, +6.1 ps at FF (met) | `slice_signoff_6` | 7c3a8df flow |
-| SLVT share | at most 28% | 7.1% partition routed, 1.5% top placed | `slice_route_7`, `top_place_15` | 7c3a8df flow |
+| SLVT share | at most 28% | 7.1% partition routed, 2.5% top on global routes | `slice_route_7`, `top_hold_2` | 7c3a8df, 176604c |
 | Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_6` | 353bef1 grid |
-| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none pending | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_6`) | 7c3a8df flow, layout of `slice_route_7` |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none pending; the release run passes 29 checks | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_6`), `--release` (`slice_release_2`) | 7c3a8df flow, layout of `slice_route_7` |
 | Flat timing of both routed levels, sign-off extraction | met | func: setup -198.1 ps SS, -8.9 ps FF; hold -137.8 ps SS, -144.6 ps FF; shift: hold -137.8 ps SS, -144.6 ps FF (open) | `make check-flat` on `top_signoff_1` parasitics | 33c8814 |
 | Top IR drop | 2% per rail | 7.84% VDD, 9.85% VSS with the grid that was routed (open); 1.20% VDD, 1.48% VSS by the same check on that layout with the rebuilt grid | `top_signoff_1`, `top_grid_7` | 44556fb, 98b4160 grid |
 | IR drop of both levels added | at most 3% | 8.35% VDD, 10.45% VSS (open); 1.71% VDD, 2.08% VSS with the rebuilt top grid | `make check-ir` on `slice_signoff_2` and `top_signoff_1`; `top_grid_7` | 33c8814, 98b4160 grid |
@@ -132,8 +159,10 @@ layout of commits 4af57e0 and 44556fb, with the old partition
 (`slice_route_2`, 149.472 x 73.440 um) and the old grid. Figures that rest
 on the typical-only SRAM views with a 10% derate are estimates. The figures
 of this README come from the runs named in the table, on commits up to
-7c3a8df; the partition's figures come from `slice_route_7` and
-`slice_signoff_6` (flow of commit 7c3a8df, netlist of commit c4a276d).
+176604c; the partition's figures come from `slice_route_7`,
+`slice_signoff_6` and `slice_release_2` (flow of commit 7c3a8df, netlist
+of commit c4a276d), and the top's newest from the build of commit 176604c
+with that partition (`top_place_16` to `top_route_5`).
 
 Closed are the partition's sign-off (SIGNOFF PASS, `slice_signoff_6`), the interface and the specification, the protocol models (both
 pass `make model`, and each variant of the plan as first written fails), the
@@ -149,8 +178,11 @@ targets, floorplan targets, IR sum, scan shift and four-state
 simulations), each seen to fail on a bad input.
 
 Open are every miss of the top's last sign-off run, the partition's flop
-spread against the 25 ps of its clock budget, and the top's clock window
-and setup on global routes. One free site beside every movable cell of the
+spread against the 25 ps of its clock budget, the top's clock window
+and setup on global routes, the top's routing with the signed-off
+partition (its first detailed pass left 150,730 violations in 75 minutes,
+`top_route_5`), and with it the top's hand-off views and release 1.0,
+which need a routed top. Release 1.0 is not declared. One free site beside every movable cell of the
 top (`TOP_PLACE_PAD=1`; fixed cells and taps keep none) now passes
 check_placement (`top_place_15`, +3.6 ps placed with the placed
 partition's views), but its first detailed-routing pass, run from the
