@@ -77,7 +77,7 @@ top_grt_11,2026-12-22,2df3bad flow and a probe script on top_grt_10,dmx_top,glob
 top_hold_1,2026-12-22,this record's commit on top_grt_10,dmx_top,hold,-217.1,-98811.8,-1.9,,,16988.8,108192,67.6,electrical stage (845 tie cells; 737 repeaters) -217.0 ps; hold chains 6350 BUFx2 before 2902 endpoints in 400 s (2832 met; 67 setup-bound; 3 at 8 buffers); 52 scan-enable pins of the line gates left at 650.6 ps slew
 top_route_3,2026-12-22,this record's commit on top_hold_1,dmx_top,route (stopped),,,,,,,,,first detailed-routing pass stopped after 36 min at 30% of the die with 45937 violations (top_route_2: 14923 at 11 min); not routed
 slice_route_4,2026-12-22,8c4cfb3 on slice_route_3 (8_droute.odb),dmx_slice,ECO (routing not finished),-6.0,-66.3,10.0,,,,,,ECO before routing: 6 load splits (allocation net 105 loads); 77 hold buffers to SLVT on 577 failing endpoints; setup repair (338 resized; 16 buffers); 82 hold chains; figures on placement estimates of changed nets; detailed routing of the changed nets 14821 then 1606 violations after two passes; the third pass stopped with DRT-1231 on a scan-enable pin; not routed
-slice_route_5,2026-12-22,dea0f3e flow (c4a276d netlist),dmx_slice,route,-36.6,-6872.6,,,0,4577.4,33005,54.1,whole rebuild from the committed files on a new machine; snoop lead 30 ps by a BUFx2 SLVT delay cell at u_snoop_input_gate/u_icg (0.7 ps from the target); the second gate copy u_icg_part1 keeps no lead and its registers head the worst path (snoop_line[28] into entry 18); detailed routing 63.5 min on six threads (12.3 GB peak; 0 violations); die 147.744 x 73.440 um from the committed floorplan (10,850 um2; not yet explained against the 146.880 um of slice_route_3); flow's own extraction at SS; not signed off
+slice_route_5,2026-12-22,dea0f3e flow (c4a276d netlist),dmx_slice,route,-36.6,-6872.6,,,0,4577.4,33005,54.1,whole rebuild from the committed files on a new machine; snoop lead 30 ps by a BUFx2 SLVT delay cell at u_snoop_input_gate/u_icg (0.7 ps from the target); the second gate copy u_icg_part1 keeps no lead and its registers head the worst path (snoop_line[28] into entry 18); detailed routing 63.5 min on six threads (12.3 GB peak; 0 violations); die 147.744 x 73.440 um from the committed floorplan (10850 um2; not yet explained against the 146.880 um of slice_route_3); flow's own extraction at SS; not signed off
 top_place_11,2026-12-22,dea0f3e flow with PLACE_PAD=1 (partition views of the placed slice_route_5),dmx_top,place (failed),,,,,,,,,one site of padding each side in global and detailed placement at density 0.60; global placement ended; check_placement failed with 133 padding violations on pre-placed registers (u_conflict_ingress/u_first and u_wbus write_left); not judged; TOP_PLACE_PAD left at 0
 top_place_12,2026-12-22,dea0f3e flow with PLACE_PAD=1 and density 0.50,dmx_top,place (failed),,,,,,,,,as top_place_11 at density 0.50; same 133 padding violations
 slice_route_6,2026-12-22,4d2768b flow (c4a276d netlist),dmx_slice,route,-32.5,-4341.0,,,0,4532.1,33140,54.6,whole rebuild; core width capped by the die-area goal (146.880 x 73.440 um; 10786.9 um2); both snoop gate copies led 30 ps by BUFx3 SLVT from clknet_1_0__leaf_clk; detailed routing 67 min on six threads (12.2 GB; 0 violations); flow's own extraction at SS; worst path RwD header registers (late gated branch 318.3 ps) into the RwD queue (leaf at 262.1 ps)
@@ -92,5 +92,8 @@ slice_release_2,2026-12-23,176604c (layout of slice_route_7),dmx_slice,sign-off 
 top_place_16,2026-12-23,176604c (partition views of slice_route_7),dmx_top,place,2.9,0.0,,,,14557.0,95861,64.8,whole build from synthesis with the signed-off partition's views; die 249.696 x 375.840 um; 56 minutes on ten threads beside a four-core sign-off run
 top_cts_14,2026-12-23,176604c on top_place_16,dmx_top,clock tree,-42.5,-4784.9,,,,,,,top flops 390.1-513.2 ps on estimated wires (40 flops of write-bus line 2's gated branches at 511-513 ps); register files 408.1-488.5 ps; partition pins 213.7-214.1 ps; tree 740 s and repair 287 s
 top_grt_12,2026-12-23,176604c on top_cts_14,dmx_top,global route,-203.8,-51482.1,,1033,,,,,no repair (-283.5 ps after routing); electrical stage -203.8 ps; flops 388.1-517.7 ps and partition pins 208.3-216.0 ps at SS (window of both levels 129.6 ps); worst u_ce buffer counts into its output register pair; 1030 overflow on M3
-top_hold_2,2026-12-23,176604c on top_grt_12,dmx_top,hold,-203.8,-53022.1,1.5,,,17105.3,109341,67.6,9003 BUFx2 chain buffers before 2869 endpoints (3.8% of cell area; 2579 before the link slot registers; 1322 before pool bank inputs); hold +1.5 ps at FF on global routes; 621 s
+top_hold_2,2026-12-23,176604c on top_grt_12,dmx_top,hold,-203.8,-53022.1,1.5,,,17105.3,109341,67.6,6135 BUFx2 chain buffers before 2868 endpoints (2.6% of cell area; 2579 before the link slot registers; 1322 before pool bank inputs); hold +1.5 ps at FF on global routes; 621 s
 top_route_5,2026-12-23,176604c on top_hold_2,dmx_top,route (stopped),,,,,,,,,first detailed-routing pass on ten threads: 150730 violations after 75 minutes (M2 eolKeepOut 35061; M3 shorts 17582; M2 shorts 14246); peak 43.6 GB; stopped at the start of the second pass; no markers (the router writes them from the second pass on)
+top_route_6,2026-12-23,176604c on top_grt_12 (7_electrical.odb; no hold chains),dmx_top,route (stopped),,,,,,,,,control: first detailed pass alone on ten threads stopped after 30% with 33435 violations (19:39 elapsed; top_route_5 with hold chains 39767 at that point)
+top_route_7,2026-12-23,176604c on top_cts_14 (7_grt.odb; no electrical stage or hold chains),dmx_top,route (stopped),,,,,,,,,control: first detailed pass alone on ten threads stopped after 30% with 16348 violations (15:07 elapsed); the electrical stage doubles the count there
+top_route_8,2026-12-23,trial electrical stage (ties of macro pins merged 8 to 1) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: 64 ties kept and 448 merged at the pool banks' wmask_in pins; first pass 33484 violations at 30% against 33435 without the merge (no gain; trial not kept in the flow)

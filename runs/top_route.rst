@@ -469,8 +469,8 @@ next step before any change to the placement.
 The hold stage (``hold.tcl``, chains of ``BUFx2_ASAP7_75t_R`` before each
 failing endpoint, both SS and FF loaded) ran on the electrical stage of
 the top built with the signed-off partition's views, in 621 s on ten
-threads. ``7_hold_chains.txt`` lists 2,869 endpoints and 9,003 buffers
-(656.3 um2 at 0.0729 um2 each, 3.8% of the 17,105.3 um2 of cell area),
+threads. ``7_hold_chains.txt`` lists 2,868 endpoints and 6,135 buffers
+(447.2 um2 at 0.0729 um2 each, 2.6% of the 17,105.3 um2 of cell area),
 every endpoint met after its chain; by block:
 
 .. code-block:: text
@@ -571,3 +571,53 @@ their pins, reads 70 to 83%, with 250 to 323 hold-chain buffers and up to
    (0, 220)     80.9     660     1600   323
    (70, 190)    81.3     417     1532    25
    (40, 250)    79.9     407     1495    18
+
+11 First Routing Passes of the Stages before Hold (top_route_6, top_route_7)
+===========================================================================
+
+To find which stage made the first pass of ``top_route_5`` so much worse
+than that of ``top_route_2``, the first pass was run alone
+(``ROUTE_ITERATIONS=1``, ten threads, same flow and placement) from the
+two stages before the hold chains, each stopped after the 30% point. The
+router works through the die in the same order in each run, so the counts
+at one point compare the same region.
+
+============ ================================= ================== ==========
+Run          Stage routed                      Violations at 30%  Elapsed
+============ ================================= ================== ==========
+top_route_7  ``7_grt`` (no ties, repeaters)    16,348             15:07
+top_route_6  ``7_electrical``                  33,435             19:39
+top_route_5  ``7_hold`` (with hold chains)     39,767             18:13
+top_route_2  older placement, no such stages   14,923             10:58
+============ ================================= ================== ==========
+
+The electrical stage doubles the count with 1,487 cells (845 ties and the
+repeaters of long nets, 205 um2, per ``scripts/probe/density.tcl`` on the
+two databases), and the hold chains (6,135 cells) add a sixth more. Of the
+845 ties, 512 are ``TIEHIx1`` cells, one for each ``wmask_in`` pin of the
+eight pool banks, 64 of them against the pin edge of each bank (bins of
+10 um beside the banks hold 40 to 63 ties each), where the bank's own pins
+need the same tracks; the rest tie constant register inputs (313
+``TIELOx1`` and 20 ``TIEHIx1`` cells for standard-cell loads).
+
+12 Ties of the Pool Banks Merged (top_route_8), No Gain
+=======================================================
+
+A trial version of the electrical stage merged the ties of each macro's
+pins into one tie for every eight pins along the pin edge (64 ``TIEHIx1``
+kept, 448 removed; the slew report unchanged, setup -194.7 ps), run on
+``7_grt`` of the same placement, and its first routing pass was run as
+in section 11:
+
+.. code-block:: text
+
+   Macro ties: 64 kept, 448 merged into them
+   Completing 20% with 32624 violations.     elapsed 00:12:01
+   Completing 30% with 33484 violations.     elapsed 00:17:19
+
+Against 33,435 at 30% with one tie a pin (``top_route_6``), the merge
+changes nothing in this part of the die, so the ties at the banks are not
+what the electrical stage adds there, and the trial was not kept in the
+flow. The stage's other changes remain to be separated: the repeaters of
+long nets, the resizing of ``repair_design``, the detailed placement that
+follows, and the incremental global routes that the router then follows.

@@ -58,15 +58,21 @@ on its tree the top's flops arrive at 390.1 to 513.2 ps and the partition
 pins at 213.7 to 214.1 ps on estimated wires (`top_cts_14`), and on global
 routes the window of both levels is 129.6 ps, led late by 40 flops of
 write-bus line 2's gated branches (`top_grt_12`); setup is -203.8 ps at
-SS after the electrical stage, and the hold chains (9,003 buffers before
-2,869 endpoints, 3.8% of the cell area, 2,579 of them before the link
+SS after the electrical stage, and the hold chains (6,135 buffers before
+2,868 endpoints, 2.6% of the cell area, 2,579 of them before the link
 slot registers) bring hold to +1.5 ps at FF on global routes
 (`top_hold_2`). Its first detailed-routing pass took 75 minutes on ten
 threads and left 150,730 violations (`top_route_5`, against 63,826 in
 `top_route_2`), and the route was stopped there: at that rate it could
-not end within a working session. The top is therefore still not routed
-with the signed-off partition, and its hand-off views cannot be built
-yet.
+not end within a working session. The same first pass, run alone to 30%
+of the die from the stages before hold (record
+[runs/top_route.rst](runs/top_route.rst), sections 11 and 12), read
+16,348 violations from the global routes (`top_route_7`), 33,435 after the
+electrical stage (`top_route_6`) and 39,767 with the hold chains: the
+electrical stage doubles them with 1,487 cells, and merging its 512 ties
+at the pool banks' pins into 64 changed nothing there (`top_route_8`, not
+kept). The top is therefore still not routed with the signed-off
+partition, and its hand-off views cannot be built yet.
 
 The routed top is still `top_route_2` (placement `top_place_7`), whose
 sign-off `top_signoff_1` is SIGNOFF FAIL; its misses are listed in
@@ -128,7 +134,7 @@ that gave it.
 | Partition WNS at SS | met routed | +1.0 ps by sign-off, TNS 0 (met; -32.5 ps before the ECO, `slice_signoff_4`) | `slice_signoff_6` | 7c3a8df flow |
 | Top placed WNS at SS | at least -44 ps | +2.9 ps, TNS 0 with the signed-off partition's views (met); -11.8 ps in `top_place_10` with the placed partition's views | `top_place_16` | 176604c |
 | Top WNS at SS, global routes | met | -203.8 ps, TNS -51.5 ns after ties and repeaters on long nets (open: the CE's buffer counts into its output register pair); -283.5 ps before them | `top_grt_12` | 176604c |
-| Top hold, global routes | met at SS and FF | +1.5 ps at FF after hold chains (9,003 buffers before 2,869 endpoints, 3.8% of the cell area; up to -80.4 ps before them) | `top_hold_2` | 176604c |
+| Top hold, global routes | met at SS and FF | +1.5 ps at FF after hold chains (6,135 buffers before 2,868 endpoints, 2.6% of the cell area; up to -80.4 ps before them) | `top_hold_2` | 176604c |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -198.1 ps at SS, -56.0 ps at TT, -9.6 ps at FF; hold -137.8 ps at SS, -144.6 ps at FF (open) | `top_signoff_1` | 44556fb, layout of `top_route_2` |
 | Top router violations | none | 39 (12 shorts) in `top_route_2`; 150,730 after the first pass with the signed-off partition, route stopped (`top_route_5`) | `top_route_2`, `top_route_5` | 4af57e0 flow, 176604c |
 | Top overflow after global routing | none | 1,033 edges (1,030 on M3, most of them single tracks of capacity 0 over the partitions where a net meets a partition pin; open); 129 on M3 in `top_route_1` | `top_grt_12` | 176604c |
