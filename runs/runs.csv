@@ -97,3 +97,4 @@ top_route_5,2026-12-23,176604c on top_hold_2,dmx_top,route (stopped),,,,,,,,,fir
 top_route_6,2026-12-23,176604c on top_grt_12 (7_electrical.odb; no hold chains),dmx_top,route (stopped),,,,,,,,,control: first detailed pass alone on ten threads stopped after 30% with 33435 violations (19:39 elapsed; top_route_5 with hold chains 39767 at that point)
 top_route_7,2026-12-23,176604c on top_cts_14 (7_grt.odb; no electrical stage or hold chains),dmx_top,route (stopped),,,,,,,,,control: first detailed pass alone on ten threads stopped after 30% with 16348 violations (15:07 elapsed); the electrical stage doubles the count there
 top_route_8,2026-12-23,trial electrical stage (ties of macro pins merged 8 to 1) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: 64 ties kept and 448 merged at the pool banks' wmask_in pins; first pass 33484 violations at 30% against 33435 without the merge (no gain; trial not kept in the flow)
+top_route_9,2026-12-23,trial electrical stage without repair_design (ties only) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: ties alone give 30133 violations at 30% of the first pass (16348 without the stage; 33435 with it); setup -221.2 ps; not kept

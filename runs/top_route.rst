@@ -621,3 +621,23 @@ what the electrical stage adds there, and the trial was not kept in the
 flow. The stage's other changes remain to be separated: the repeaters of
 long nets, the resizing of ``repair_design``, the detailed placement that
 follows, and the incremental global routes that the router then follows.
+
+A second trial separated the stage's parts: the electrical stage without
+``repair_design`` (ties, detailed placement and incremental global routes
+only; probe copy of ``electrical.tcl``, not kept), on the same
+``7_grt`` (``top_route_9``):
+
+.. code-block:: text
+
+   Inserted 313 tie TIELOx1_ASAP7_75t_L instances.
+   Inserted 532 tie TIEHIx1_ASAP7_75t_L instances.
+   worst setup slack, SS      -221.2 ps     (80 slew violators)
+   Completing 30% with 30133 violations.     elapsed 00:18:11
+
+So the ties and what follows their insertion give 13,785 of the 17,087
+violations that the stage adds at 30%, and ``repair_design`` the other
+3,302. Since the 512 ties at the pool banks' pins are not the cause
+(``top_route_8``), the suspects left are the 333 ties of standard-cell
+loads, 122 of which stand in one 10 um bin of the channel between slices
+1 and 2, and the detailed placement and incremental routes that follow
+them; they have not been separated yet.

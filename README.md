@@ -71,7 +71,9 @@ of the die from the stages before hold (record
 electrical stage (`top_route_6`) and 39,767 with the hold chains: the
 electrical stage doubles them with 1,487 cells, and merging its 512 ties
 at the pool banks' pins into 64 changed nothing there (`top_route_8`, not
-kept). The top is therefore still not routed with the signed-off
+kept), while the ties alone, without the stage's repair, read 30,133
+(`top_route_9`): the remaining suspects are the 333 ties of standard-cell
+loads, 122 of them in one 10 um bin of a channel. The top is therefore still not routed with the signed-off
 partition, and its hand-off views cannot be built yet.
 
 The routed top is still `top_route_2` (placement `top_place_7`), whose
