@@ -143,7 +143,7 @@ $(SLICE_OUT)/6_cts.odb: $(SLICE_OUT)/6_cts_snoop.odb $(FLOW_SCRIPTS)/cts_repair.
 
 # On global routes, setup is repaired on every failing endpoint and with a
 # 20 ps margin for the routed wires of the conflict table.
-$(SLICE_OUT)/7_grt.odb: $(SLICE_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
+$(SLICE_OUT)/7_grt.odb: $(SLICE_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),grt.tcl,6_cts.odb,7_grt,$(SLICE_ROUTE_ENV) REPAIR_TNS=100 GRT_SETUP_MARGIN=20)
 
 # The wire estimates read the partition's input nets up to 31 ps slower than
@@ -171,7 +171,7 @@ SLICE_ECO_ENV := REPAIR_PASSES=60 ECO_SPLIT=1 ECO_TRIM_HOLD=1 ECO_HOLD_CHAINS=1 
 $(SLICE_OUT)/8_droute.spef: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),extract.tcl,8_droute.odb,8_droute_spef,$(SLICE_ROUTE_ENV))
 
-$(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_droute.odb $(SLICE_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl
+$(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_droute.odb $(SLICE_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco.tcl,8_droute.odb,8_eco,$(SLICE_ROUTE_ENV) $(SLICE_ECO_ENV) TIMING_CORNERS="SS FF")
 
 # The ECO's routed database is extracted again, and a last stage repairs
@@ -301,17 +301,23 @@ $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl $
 
 $(TOP_OUT)/6_scan_chains.txt: $(TOP_OUT)/6_cts.odb
 
-$(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl
+$(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),grt.tcl,6_cts.odb,7_grt,$(TOP_ROUTE_ENV))
 
-$(TOP_OUT)/7_electrical.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/electrical.tcl
+$(TOP_OUT)/7_electrical.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/electrical.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),electrical.tcl,7_grt.odb,7_electrical,$(TOP_ROUTE_ENV))
 
-$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/hold_util.tcl
+$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),hold.tcl,7_electrical.odb,7_hold,$(TOP_ROUTE_ENV) TIMING_CORNERS="SS FF")
 
-$(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_hold.odb,8_droute,$(TOP_ROUTE_ENV))
+# The final placement is routed globally again (guides.tcl), since the
+# incremental routes of the two stages before put the rerouted nets on M2
+# and M3.
+$(TOP_OUT)/7_guides.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/grt_util.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),guides.tcl,7_hold.odb,7_guides,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_guides.odb $(FLOW_SCRIPTS)/route.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_guides.odb,8_droute,$(TOP_ROUTE_ENV))
 
 $(TOP_OUT)/8_route.odb: $(TOP_OUT)/8_droute.odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),finish.tcl,8_droute.odb,8_route,$(TOP_ROUTE_ENV))

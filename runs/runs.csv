@@ -98,3 +98,5 @@ top_route_6,2026-12-23,176604c on top_grt_12 (7_electrical.odb; no hold chains),
 top_route_7,2026-12-23,176604c on top_cts_14 (7_grt.odb; no electrical stage or hold chains),dmx_top,route (stopped),,,,,,,,,control: first detailed pass alone on ten threads stopped after 30% with 16348 violations (15:07 elapsed); the electrical stage doubles the count there
 top_route_8,2026-12-23,trial electrical stage (ties of macro pins merged 8 to 1) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: 64 ties kept and 448 merged at the pool banks' wmask_in pins; first pass 33484 violations at 30% against 33435 without the merge (no gain; trial not kept in the flow)
 top_route_9,2026-12-23,trial electrical stage without repair_design (ties only) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: ties alone give 30133 violations at 30% of the first pass (16348 without the stage; 33435 with it); setup -221.2 ps; not kept
+top_route_10,2026-12-23,d0a33b6 with unloaded cells removed and the routing reserve set in the electrical and hold stages (7_hold.odb),dmx_top,route (stopped),-194.5,-50243.2,,,,17063.6,108730,67.5,418 unloaded cells removed; 123 TIELO and 532 TIEHI ties; 6132 hold-chain buffers; first pass 39041 violations at 30% (39767 before); stopped 34 min in
+top_route_11,2026-12-23,7_guides.odb (global routes made again on the final placement after top_route_10's stages),dmx_top,route,,,,518,,,,,overflow 518 edges (M3 516; 1033 in top_grt_12); guide layer shares as in 7_grt; first pass 16367 violations at 30% (39041 on the incremental routes)

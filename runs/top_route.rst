@@ -641,3 +641,75 @@ violations that the stage adds at 30%, and ``repair_design`` the other
 loads, 122 of which stand in one 10 um bin of the channel between slices
 1 and 2, and the detailed placement and incremental routes that follow
 them; they have not been separated yet.
+
+13 Cause of the Doubled First Pass: Incremental Global Routes
+=============================================================
+
+Probe sessions read the databases of the trial stages of section 12
+(``scripts/probe/unloaded.tcl``, ``scripts/probe/guides.tcl`` and
+``scripts/probe/guide_layers.py``).
+
+Cells that drive nothing. The top's netlist holds 329 combinational cells
+whose outputs have no load, from synthesis (212 ``BUFx2`` and 55 ``INVx1``
+among them; the count is the same on ``2_floorplan.odb`` and on
+``7_grt.odb``). With nothing to pull them the placer left 170 of them at
+the middle of the die, in the channel between slices 1 and 2, and tie
+insertion gave each of the 190 unloaded buffers with a constant input a
+tie of its own beside it (167 buffers and their ties in two 10 um bins
+there). The electrical stage now removes such cells first, and those that
+then drive nothing (418 cells in all); the tree's 950-odd balancing loads
+(``clkload*``, on clock nets) are kept. Ties inserted: 123 ``TIELOx1`` and
+532 ``TIEHIx1`` (313 and 532 before).
+
+Guides. The guides of every net were compared between ``7_grt.odb`` and
+the ties-only trial of section 12 (``top_route_9``): 36,911 of the 103,405
+nets had new guides although none of them had changed its pin count (the
+845 tie nets are new), and the rerouted nets had gone down from M4 to M7
+to M2 and M3:
+
+.. code-block:: text
+
+   guide length of the nets rerouted incrementally (um)
+   layer     7_grt   ties trial
+   M2       244475     299892    +23%
+   M3       263127     327538    +24%
+   M4       146205      98852    -32%
+   M5       116748      51064    -56%
+   M6        20293       1905
+   M7        26444        934
+
+A run of the electrical and hold stages with the global router's layer
+reserve and clock layers set again before their incremental routes (as
+``grt.tcl`` sets them; ``grt_util.tcl``) and with the unloaded cells
+removed read 39,041 violations at 30% of the first pass (``top_route_10``,
+stopped 34 minutes in), against 39,767 before: the reserve alone is not
+what the incremental routes lose. The flow now routes the final placement
+globally once more, with the settings of the first global routes, in a
+stage of its own before detailed routing (``guides.tcl``, ``7_guides``;
+5 minutes 6 seconds of routing on ten threads): its guides have the layer
+shares of the first global routes, and overflow fell from 1,033 edges to
+518 (M3 516):
+
+.. code-block:: text
+
+   guide length of all nets (um)
+   layer     7_grt    ties trial  7_guides
+   M2       557678     614151     571605
+   M3       602282     666554     612281
+   M4       348990     302515     364449
+   M5       288098     222267     293990
+   M6        72622      54233      73080
+   M7        98368      72857     101557
+
+The route of the new stage (``top_route_11``, ten threads, 12 passes at
+most, ``ROUTE_DRC_STEP=1``), with the hold chains in place:
+
+.. code-block:: text
+
+   Completing 20% with 15574 violations.     elapsed 00:09:20
+   Completing 30% with 16367 violations.     elapsed 00:13:50, 30.4 GB
+
+against 39,041 at the same point on the incremental routes
+(``top_route_10``) and 16,348 on the first global routes without ties,
+repeaters or chains (``top_route_7``): the stages between the first global
+routes and detailed routing no longer add violations there.

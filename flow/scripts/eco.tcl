@@ -91,9 +91,8 @@ set cells_before [instance_state $block]
 set pins_before  [net_pins $block]
 
 # Same reserve as the first global route, so that rerouted nets keep to it
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.10
+source $::env(FLOW_SCRIPTS)/grt_util.tcl
+set_routing_reserve
 
 # ------------------------------------------------------------------------------
 # Repair settings

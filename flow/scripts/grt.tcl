@@ -15,10 +15,12 @@ set block [ord::get_db_block]
 # Global routing
 # ------------------------------------------------------------------------------
 # M2 and M3 carry the pin access of the dense rows, so they keep more
-# reserve than the upper layers.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.10
+# reserve than the upper layers. At the top, clock nets take M4 to M7, whose
+# resistance is near the M5 that the tree was built for; on the default
+# layers the trunk's east branches ran on M2 and M3 and reached 187 ps of
+# slew. Both are set by set_routing_reserve (grt_util.tcl).
+source $::env(FLOW_SCRIPTS)/grt_util.tcl
+set_routing_reserve
 
 # The tree builder gives double spacing to the root net of every gated
 # branch too (about 580 at the top). With overflow left, global routing
@@ -29,13 +31,6 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && ![string match clock_trunk_* [$net getName]]} {
     $net setNonDefaultRule NULL
   }
-}
-
-# At the top, clock nets take M4 to M7, whose resistance is near the M5
-# that the tree was built for. On the default layers the trunk's east
-# branches ran on M2 and M3 and reached 187 ps of slew.
-if {[info exists ::env(CLOCK_LAYERS)]} {
-  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 }
 
 # Pin access is left to the detailed router: at the top it took 11.5 minutes

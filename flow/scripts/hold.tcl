@@ -20,6 +20,8 @@ if {![grt::have_routes]} {
 source $::env(FLOW_SCRIPTS)/hold_util.tcl
 if {[info exists ::env(HOLD_CHAINS)] && $::env(HOLD_CHAINS)} {
   # The placer's grid must exist before a buffer is inserted at a location
+  source $::env(FLOW_SCRIPTS)/grt_util.tcl
+  set_routing_reserve
   detailed_placement
   estimate_parasitics -global_routing
   global_route -start_incremental
