@@ -330,6 +330,13 @@ top's default stays at ``TOP_PLACE_PAD=0``. Next: the pass to its end with
 markers, and the request ingress's local density and M2 pin access read
 from them.
 
+This trial was judged on the electrical stage's incremental global routes,
+whose guides put the rerouted nets on M2 and M3 (record
+``runs/top_route.rst``, section 13); the first pass on such guides read
+twice the violations of one on fresh global routes of the same placement.
+The padding has therefore not been judged on guides of its own, and the
+trial is to be run again with the guides stage (``7_guides``).
+
 12 Run top_place_16: Placement with the Signed-Off Partition's Views
 ======================================================================
 

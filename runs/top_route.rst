@@ -713,3 +713,56 @@ against 39,041 at the same point on the incremental routes
 (``top_route_10``) and 16,348 on the first global routes without ties,
 repeaters or chains (``top_route_7``): the stages between the first global
 routes and detailed routing no longer add violations there.
+
+14 Detailed Routing on the Remade Guides (top_route_11)
+=======================================================
+
+The route went on from the first pass of section 13 (ten threads, 12
+passes at most, ``ROUTE_DRC_STEP=1``; an 8 GB swap file was added to the
+machine, outside the project, after the second pass passed 45 GB):
+
+.. code-block:: text
+
+   pass 1   Number of violations = 68400.   elapsed 00:59:15, peak 42.9 GB
+   pass 2   Number of violations = 22458.   elapsed 01:14:01, peak 46.3 GB
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   (pass 1)
+   CutSpcTbl            0      0      0      0    947      0    990      0
+   EOL                  0   4160      0   1352      0    615      0    104
+   Metal Spacing      134   1644      0   3998      0    892      0    305
+   Recheck             13   4406      0   3498      0   1406      0    395
+   Short                0   4892    261   2306     57   1539     94   1307
+   eolKeepOut           0  23988      0   4174      0   3089      0    763
+
+The markers after the second pass (``8_route_drc.rpt-1.rpt``, 20,841 of
+them) were binned by ``scripts/probe/markers.py`` against the density map
+of ``top_hold_2`` (``scripts/probe/density.tcl``; the placement differs
+from this one only by the removed and added cells of section 13):
+
+.. code-block:: text
+
+   markers 20841
+      6796 Lef58EolKeepOut      M2
+      2514 Metal Spacing        M3
+      1570 Lef58SpacingEndOfLine M2
+      1512 Lef58EolKeepOut      M3
+      1353 Lef58EolKeepOut      M4
+      1275 Short                M2
+   top bins: markers, area %, signal pins, hold buffers, bin (x, y in 10 um)
+   (352, 75.8, 1769, 4, (6, 25))
+   (330, 69.98, 1724, 2, (3, 25))
+   (316, 55.29, 1584, 12, (5, 25))
+   (285, 68.79, 1595, 9, (7, 23))
+   (282, 76.76, 1730, 20, (6, 20))
+   correlation markers~area 0.58, markers~pins 0.64
+
+12,758 of the 20,841 markers (61%) lie in the upper half of the request
+ingress's column (x = 20 to 95 um, y = 195 to 340 um), in bins of 1,550 to
+1,770 signal pins per 100 um2, where ``top_signoff_1`` also found its
+routing markers; the link strip along the west edge, whose hold chains
+section 10 suspected, holds few (one bin of 224 at (0, 190) um). The
+markers follow the pin count more than the cell area, so the fix is to
+spread the request ingress's upper half (padding or a lower target
+density for its cells only) rather than more router passes. The route
+went on into its third pass.

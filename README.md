@@ -52,29 +52,31 @@ check finds its 16 figures equal).
 
 The top was then built again from synthesis with those views (record
 [runs/top_place.rst](runs/top_place.rst), section 12, and
-[runs/top_route.rst](runs/top_route.rst), sections 9 and 10): placed
+[runs/top_route.rst](runs/top_route.rst), sections 9 to 13): placed
 +2.9 ps at SS with ideal clocks (`top_place_16`, 95,861 cells, 64.8%);
 on its tree the top's flops arrive at 390.1 to 513.2 ps and the partition
 pins at 213.7 to 214.1 ps on estimated wires (`top_cts_14`), and on global
 routes the window of both levels is 129.6 ps, led late by 40 flops of
-write-bus line 2's gated branches (`top_grt_12`); setup is -203.8 ps at
-SS after the electrical stage, and the hold chains (6,135 buffers before
-2,868 endpoints, 2.6% of the cell area, 2,579 of them before the link
-slot registers) bring hold to +1.5 ps at FF on global routes
-(`top_hold_2`). Its first detailed-routing pass took 75 minutes on ten
-threads and left 150,730 violations (`top_route_5`, against 63,826 in
-`top_route_2`), and the route was stopped there: at that rate it could
-not end within a working session. The same first pass, run alone to 30%
-of the die from the stages before hold (record
-[runs/top_route.rst](runs/top_route.rst), sections 11 and 12), read
-16,348 violations from the global routes (`top_route_7`), 33,435 after the
-electrical stage (`top_route_6`) and 39,767 with the hold chains: the
-electrical stage doubles them with 1,487 cells, and merging its 512 ties
-at the pool banks' pins into 64 changed nothing there (`top_route_8`, not
-kept), while the ties alone, without the stage's repair, read 30,133
-(`top_route_9`): the remaining suspects are the 333 ties of standard-cell
-loads, 122 of them in one 10 um bin of a channel. The top is therefore still not routed with the signed-off
-partition, and its hand-off views cannot be built yet.
+write-bus line 2's gated branches (`top_grt_12`); setup is -194.5 ps at
+SS after the electrical stage, and the hold chains (6,132 buffers before
+2,864 endpoints) bring hold to +1.3 ps on global routes (the hold stage of
+`top_route_10`). The first detailed-routing
+pass on those stages had left 150,730 violations in 75 minutes
+(`top_route_5`). Its cause was found (record
+[runs/top_route.rst](runs/top_route.rst), section 13): the incremental
+global routes of the electrical and hold stages had given a third of the
+nets new guides on M2 and M3 (M2 +23%, M3 +24%, M5 -56% of guide length
+on those nets), and 329 cells from synthesis that drive nothing stood,
+each unloaded buffer with a tie of its own, at the middle of the die in
+the channel between slices 1 and 2. The flow now removes cells that drive
+nothing before the ties are inserted, and routes the final placement
+globally again before detailed routing (stage `7_guides`; overflow 518
+edges, 1,033 before). On those guides the first pass read 16,367
+violations at 30% of the die (39,041 on the incremental routes,
+`top_route_10`) and ended with 68,400 after 59 minutes on ten threads
+(`top_route_11`, against 150,730); ROUTE_PASSES. The route could not end
+within the working session, so the top is still not routed with the
+signed-off partition, and its hand-off views cannot be built yet.
 
 The routed top is still `top_route_2` (placement `top_place_7`), whose
 sign-off `top_signoff_1` is SIGNOFF FAIL; its misses are listed in
