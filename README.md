@@ -74,7 +74,9 @@ globally again before detailed routing (stage `7_guides`; overflow 518
 edges, 1,033 before). On those guides the first pass read 16,367
 violations at 30% of the die (39,041 on the incremental routes,
 `top_route_10`) and ended with 68,400 after 59 minutes on ten threads
-(`top_route_11`, against 150,730); ROUTE_PASSES. The route could not end
+(`top_route_11`, against 150,730), and 22,458 after the second pass (74
+minutes), 61% of them in the upper half of the request ingress, in bins
+of 1,550 to 1,770 signal pins per 100 um2. The route could not end
 within the working session, so the top is still not routed with the
 signed-off partition, and its hand-off views cannot be built yet.
 
