@@ -115,10 +115,11 @@ stages ran one by one. It would not fit a working session as the flow
 stands: the partition takes about 3 hours 20 minutes from synthesis to
 its views (detailed routing 67 minutes, its ECO 57 minutes), and the top
 about 1 hour 50 minutes from synthesis to its hold stage (placement 56
-minutes), before a detailed routing whose first pass alone took 75
-minutes (`top_route_5`). The top's detailed routing is the stage that is
-too long, and a placement that routes faster is the fix that is still
-open. The RTL is frozen as of commit 11157e2
+minutes), before a detailed routing whose first two passes took 59 and
+74 minutes on ten threads (`top_route_11`). The top's detailed routing is
+the stage that is too long, and a placement that routes faster (the upper
+half of the request ingress spread out, where 61% of the markers after the
+second pass lie) is the fix that is still open. The RTL is frozen as of commit 11157e2
 (Specification, section 16). The run table is
 [runs/runs.csv](runs/runs.csv), with records in `runs/`, and the design
 review of the clock distribution and power grid is section 3 of
@@ -139,11 +140,11 @@ that gave it.
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
 | Partition WNS at SS | met routed | +1.0 ps by sign-off, TNS 0 (met; -32.5 ps before the ECO, `slice_signoff_4`) | `slice_signoff_6` | 7c3a8df flow |
 | Top placed WNS at SS | at least -44 ps | +2.9 ps, TNS 0 with the signed-off partition's views (met); -11.8 ps in `top_place_10` with the placed partition's views | `top_place_16` | 176604c |
-| Top WNS at SS, global routes | met | -203.8 ps, TNS -51.5 ns after ties and repeaters on long nets (open: the CE's buffer counts into its output register pair); -283.5 ps before them | `top_grt_12` | 176604c |
-| Top hold, global routes | met at SS and FF | +1.5 ps at FF after hold chains (6,135 buffers before 2,868 endpoints, 2.6% of the cell area; up to -80.4 ps before them) | `top_hold_2` | 176604c |
+| Top WNS at SS, global routes | met | -194.5 ps, TNS -48.7 ns after the electrical stage with unloaded cells removed (open: the CE's buffer counts into its output register pair); -203.8 ps in `top_grt_12`, -283.5 ps before ties and repeaters | electrical stage of `top_route_10` | f00b38e |
+| Top hold, global routes | met at SS and FF | +1.3 ps after hold chains, SS and FF loaded (6,132 buffers before 2,864 endpoints; up to -80.7 ps before them); +1.5 ps at FF in `top_hold_2` | hold stage of `top_route_10` | f00b38e |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -198.1 ps at SS, -56.0 ps at TT, -9.6 ps at FF; hold -137.8 ps at SS, -144.6 ps at FF (open) | `top_signoff_1` | 44556fb, layout of `top_route_2` |
-| Top router violations | none | 39 (12 shorts) in `top_route_2`; 150,730 after the first pass with the signed-off partition, route stopped (`top_route_5`) | `top_route_2`, `top_route_5` | 4af57e0 flow, 176604c |
-| Top overflow after global routing | none | 1,033 edges (1,030 on M3, most of them single tracks of capacity 0 over the partitions where a net meets a partition pin; open); 129 on M3 in `top_route_1` | `top_grt_12` | 176604c |
+| Top router violations | none | 39 (12 shorts) in `top_route_2`; with the signed-off partition 68,400 after the first pass and 22,458 after the second on remade guides, route not ended (`top_route_11`; 150,730 after the first pass on incremental guides, `top_route_5`) | `top_route_2`, `top_route_11` | 4af57e0 flow, f00b38e |
+| Top overflow after global routing | none | 518 edges on the final placement's remade routes (516 on M3; open); 1,033 in `top_grt_12`, most of them single tracks of capacity 0 over the partitions where a net meets a partition pin | `7_guides` of `top_route_11` | f00b38e |
 | Partition utilization | 54%, within one point | 54.7% routed (met) | `slice_signoff_6` | 7c3a8df flow |
 | Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_6` | 7c3a8df flow |
 | Partition clock latency, SS | balanced with flops, spread within 25 ps | flops 192.4 to 254.0 ps (mean 230.5 ps, the 30 ps snoop lead included), register files 210.4 to 237.2 ps, from the SS view without a driving cell; flop skew 55.3 ps by sign-off (open against the 25 ps spread) | `slice_route_7`, `slice_signoff_6` | 7c3a8df flow |
@@ -171,10 +172,12 @@ layout of commits 4af57e0 and 44556fb, with the old partition
 (`slice_route_2`, 149.472 x 73.440 um) and the old grid. Figures that rest
 on the typical-only SRAM views with a 10% derate are estimates. The figures
 of this README come from the runs named in the table, on commits up to
-176604c; the partition's figures come from `slice_route_7`,
+f00b38e; the partition's figures come from `slice_route_7`,
 `slice_signoff_6` and `slice_release_2` (flow of commit 7c3a8df, netlist
 of commit c4a276d), and the top's newest from the build of commit 176604c
-with that partition (`top_place_16` to `top_route_5`).
+with that partition (`top_place_16` to `top_grt_12`) and its stages after
+global routing with the flow of commit f00b38e (`top_route_10`,
+`top_route_11`).
 
 Closed are the partition's sign-off (SIGNOFF PASS, `slice_signoff_6`), the interface and the specification, the protocol models (both
 pass `make model`, and each variant of the plan as first written fails), the
@@ -192,16 +195,20 @@ simulations), each seen to fail on a bad input.
 Open are every miss of the top's last sign-off run, the partition's flop
 spread against the 25 ps of its clock budget, the top's clock window
 and setup on global routes, the top's routing with the signed-off
-partition (its first detailed pass left 150,730 violations in 75 minutes,
-`top_route_5`), and with it the top's hand-off views and release 1.0,
+partition (its route on remade guides left 68,400 violations after the
+first pass and 22,458 after the second, `top_route_11`, and did not end
+within the session), and with it the top's hand-off views and release 1.0,
 which need a routed top. Release 1.0 is not declared. One free site beside every movable cell of the
 top (`TOP_PLACE_PAD=1`; fixed cells and taps keep none) now passes
 check_placement (`top_place_15`, +3.6 ps placed with the placed
 partition's views), but its first detailed-routing pass, run from the
 stage before hold repair, read 28,782 violations at 30% and 53,381 at 50%
-of the die (`top_route_4`, stopped), so padding alone has not made the
-request ingress routable and the top's default stays at 0 (record
-[runs/top_place.rst](runs/top_place.rst), section 11). The top has not been routed with its new trunk, grid and
+of the die (`top_route_4`, stopped), so the top's default stays at 0
+(record [runs/top_place.rst](runs/top_place.rst), section 11); that pass
+ran on the electrical stage's incremental guides, which doubled the
+violations of every such trial (record
+[runs/top_route.rst](runs/top_route.rst), section 13), so padding has not
+yet been judged on guides of its own. The top has not been routed with its new trunk, grid and
 partition, and no hold repair has run on a routed top. The setup repair
 after global routing is skipped at the top (`GRT_REPAIR=0`): tried again
 on the trunk's placement (`top_grt_8`), it showed no progress in 30
