@@ -99,4 +99,4 @@ top_route_7,2026-12-23,176604c on top_cts_14 (7_grt.odb; no electrical stage or 
 top_route_8,2026-12-23,trial electrical stage (ties of macro pins merged 8 to 1) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: 64 ties kept and 448 merged at the pool banks' wmask_in pins; first pass 33484 violations at 30% against 33435 without the merge (no gain; trial not kept in the flow)
 top_route_9,2026-12-23,trial electrical stage without repair_design (ties only) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: ties alone give 30133 violations at 30% of the first pass (16348 without the stage; 33435 with it); setup -221.2 ps; not kept
 top_route_10,2026-12-23,d0a33b6 with unloaded cells removed and the routing reserve set in the electrical and hold stages (7_hold.odb),dmx_top,route (stopped),-194.5,-50243.2,,,,17063.6,108730,67.5,418 unloaded cells removed; 123 TIELO and 532 TIEHI ties; 6132 hold-chain buffers; first pass 39041 violations at 30% (39767 before); stopped 34 min in
-top_route_11,2026-12-23,7_guides.odb (global routes made again on the final placement after top_route_10's stages),dmx_top,route,,,,518,,,,,overflow 518 edges (M3 516; 1033 in top_grt_12); guide layer shares as in 7_grt; first pass 16367 violations at 30% (39041 on the incremental routes)
+top_route_11,2026-12-23,f00b38e (7_guides.odb: global routes made again on the final placement after top_route_10's stages),dmx_top,route (stopped),,,,518,,,,,overflow 518 edges (M3 516; 1033 in top_grt_12); guide layer shares as in 7_grt; first pass 16367 violations at 30% (39041 on the incremental routes) and 68400 at its end (59 min; M2 eolKeepOut 23988); pass 2 22458 (74 min); pass 3 19723 (50 min); 61 to 66% of the markers in the upper half of the request ingress (x 20 to 95 um; y 195 to 340 um); peak 46.3 GB; stopped at the start of pass 4 (3 h 4 min in); no routed database

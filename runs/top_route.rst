@@ -764,5 +764,21 @@ routing markers; the link strip along the west edge, whose hold chains
 section 10 suspected, holds few (one bin of 224 at (0, 190) um). The
 markers follow the pin count more than the cell area, so the fix is to
 spread the request ingress's upper half (padding or a lower target
-density for its cells only) rather than more router passes. The route
-went on into its third pass.
+density for its cells only) rather than more router passes.
+
+The third pass left 19,723 violations after 50 minutes, 12% fewer than the
+second; its 19,265 markers (``8_route_drc.rpt-2.rpt``) lie as before, 66%
+of them in the same window of the request ingress (worst bin (60, 250) um
+with 486 markers, 1,769 signal pins per 100 um2). At that rate the twelve
+passes could not end within the working session, so the route was
+stopped at the start of its fourth pass, 3 hours 4 minutes after pin
+access began, and no routed database was written:
+
+.. code-block:: text
+
+   pass 3   Number of violations = 19723.   elapsed 00:50:28, peak 46.3 GB
+
+The next trial spreads the request ingress by placement: the padding of
+``top_place_15`` (``TOP_PLACE_PAD=1``) run again with the signed-off
+partition's views and judged on remade guides (section 13), by the first
+pass at 40% of the die, which covers the ingress's column.

@@ -74,9 +74,10 @@ globally again before detailed routing (stage `7_guides`; overflow 518
 edges, 1,033 before). On those guides the first pass read 16,367
 violations at 30% of the die (39,041 on the incremental routes,
 `top_route_10`) and ended with 68,400 after 59 minutes on ten threads
-(`top_route_11`, against 150,730), and 22,458 after the second pass (74
-minutes), 61% of them in the upper half of the request ingress, in bins
-of 1,550 to 1,770 signal pins per 100 um2. The route could not end
+(`top_route_11`, against 150,730), 22,458 after the second pass (74
+minutes) and 19,723 after the third (50 minutes), 61 to 66% of them in the
+upper half of the request ingress, in bins of 1,550 to 1,770 signal pins
+per 100 um2; the route was stopped at the start of its fourth pass. The route could not end
 within the working session, so the top is still not routed with the
 signed-off partition, and its hand-off views cannot be built yet.
 
@@ -196,8 +197,8 @@ Open are every miss of the top's last sign-off run, the partition's flop
 spread against the 25 ps of its clock budget, the top's clock window
 and setup on global routes, the top's routing with the signed-off
 partition (its route on remade guides left 68,400 violations after the
-first pass and 22,458 after the second, `top_route_11`, and did not end
-within the session), and with it the top's hand-off views and release 1.0,
+first pass, 22,458 after the second and 19,723 after the third,
+`top_route_11`, and was stopped), and with it the top's hand-off views and release 1.0,
 which need a routed top. Release 1.0 is not declared. One free site beside every movable cell of the
 top (`TOP_PLACE_PAD=1`; fixed cells and taps keep none) now passes
 check_placement (`top_place_15`, +3.6 ps placed with the placed
