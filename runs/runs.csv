@@ -100,3 +100,4 @@ top_route_8,2026-12-23,trial electrical stage (ties of macro pins merged 8 to 1)
 top_route_9,2026-12-23,trial electrical stage without repair_design (ties only) on 7_grt.odb of top_cts_14,dmx_top,route (stopped),,,,,,,,,trial: ties alone give 30133 violations at 30% of the first pass (16348 without the stage; 33435 with it); setup -221.2 ps; not kept
 top_route_10,2026-12-23,d0a33b6 with unloaded cells removed and the routing reserve set in the electrical and hold stages (7_hold.odb),dmx_top,route (stopped),-194.5,-50243.2,,,,17063.6,108730,67.5,418 unloaded cells removed; 123 TIELO and 532 TIEHI ties; 6132 hold-chain buffers; first pass 39041 violations at 30% (39767 before); stopped 34 min in
 top_route_11,2026-12-23,f00b38e (7_guides.odb: global routes made again on the final placement after top_route_10's stages),dmx_top,route (stopped),,,,518,,,,,overflow 518 edges (M3 516; 1033 in top_grt_12); guide layer shares as in 7_grt; first pass 16367 violations at 30% (39041 on the incremental routes) and 68400 at its end (59 min; M2 eolKeepOut 23988); pass 2 22458 (74 min); pass 3 19723 (50 min); 61 to 66% of the markers in the upper half of the request ingress (x 20 to 95 um; y 195 to 340 um); peak 46.3 GB; stopped at the start of pass 4 (3 h 4 min in); no routed database
+top_place_17,2026-12-23,f00b38e flow with TOP_PLACE_PAD=1 (signed-off partition's views; synthesis to scan of top_place_16),dmx_top,place,-18.3,-508.3,,,,,97078,65.0,one site of padding beside every movable cell; 2263 s on ten threads; not yet taken through the tree and remade guides; meant to be judged by the first routing pass at 40% of the die against 16367 at 30% in top_route_11

@@ -365,3 +365,23 @@ through seven repeaters (the repeaters on nets over 100 um) to
 ``mc_wdata[263]`` at the south-east corner, with ideal clocks. The picture
 ``doc/images/dmx_top_place.png`` is made from this placement
 (``make build/dmx_top/5_place.png``, reduced to 900 pixels).
+
+13 Run top_place_17: Padding Again, with the Signed-Off Partition's Views
+=========================================================================
+
+``make build/dmx_top_pad/5_place.odb TOP_OUT=build/dmx_top_pad
+TOP_WORK=build/top_pad TOP_PLACE_PAD=1 THREADS=10`` placed the netlist of
+``top_place_16`` (synthesis to scan copied from that build) with one free
+site beside every movable cell, in 2,263 s:
+
+.. code-block:: text
+
+   standard cells             97078
+   utilization                65.0 %
+   worst setup slack, SS      -18.3 ps
+   total negative slack, SS   -508.3 ps
+
+against +2.9 ps and 64.8% without padding (``top_place_16``). It has not
+yet been taken through the tree, the electrical, hold and guides stages
+and a first routing pass, so it says nothing yet about routability; its
+density map was not read.
