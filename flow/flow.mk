@@ -241,8 +241,12 @@ $(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_GDS
 # ------------------------------------------------------------------------------
 # Every cell of the top keeps TOP_PLACE_PAD free sites on each side in every
 # legalization (PLACE_PAD, see open.tcl), for pin access in the dense rows
-# of the request ingress.
-TOP_PLACE_PAD     ?= 0
+# of the request ingress. One site takes 12% off the ingress's median
+# signal pins per area (top_place_17 against top_place_16) and gave a first
+# routing pass with 6% fewer violations in 17% less time, on eleven threads
+# against ten (top_route_12 against top_route_11), for about three times
+# the total negative slack on the global routes.
+TOP_PLACE_PAD     ?= 1
 TOP_PLACE_DENSITY ?= 0.60
 TOP_ENV := BLOCK_LIBS=$(abspath $(SLICE_OUT))/dmx_slice_%CORNER%.lib PLACE_PAD=$(TOP_PLACE_PAD)
 
@@ -284,9 +288,16 @@ SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
 # grt.tcl); ties, long nets and slew are repaired on the global routes by a
 # stage of their own (electrical.tcl), and hold by chains before each
 # failing endpoint (HOLD_CHAINS=1, see hold.tcl). Detailed routing stops
-# after 12 passes: in top_route_2 the passes after the fifth took 3 to 4
-# minutes each and took the violations only from 98 to 39.
-TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=12 GRT_REPAIR=0 HOLD_CHAINS=1 \
+# after three passes, with no antenna rounds: with the signed-off partition
+# the first three passes took 3 h 4 min on ten threads and left 19,723
+# violations (top_route_11), and each further pass or antenna round takes
+# most of an hour more, so that a whole rebuild would not fit a working
+# session. The violations left stand in the sign-off run's routing, drc
+# and lvs checks.
+TOP_ROUTE_ITERATIONS ?= 3
+TOP_ANTENNA_ROUNDS   ?= 0
+TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+                   ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) GRT_REPAIR=0 HOLD_CHAINS=1 \
                    CLOCK_TRUNK=1 SCAN_ORDER=1 CLOCK_LAYERS=M4-M7 MAX_WIRE_LENGTH=100
 
 $(SLICE_LATENCY): $(SLICE_OUT)/dmx_slice_SS.lib
@@ -331,7 +342,7 @@ $(TOP_OUT)/8_route.gds: $(TOP_OUT)/8_route.odb $(SLICE_OUT)/8_route.gds
 # save_image draws off screen, so no display is needed.
 .PHONY: slice-image top-image
 slice-image: $(SLICE_OUT)/5_place.png $(SLICE_OUT)/8_route.png
-top-image: $(TOP_OUT)/5_place.png
+top-image: $(TOP_OUT)/5_place.png $(TOP_OUT)/8_route.png
 
 $(SLICE_OUT)/%.png: $(SLICE_OUT)/%.odb $(FLOW_SCRIPTS)/image.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),image.tcl,$*.odb,image_$*,QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.1)

@@ -381,7 +381,45 @@ site beside every movable cell, in 2,263 s:
    worst setup slack, SS      -18.3 ps
    total negative slack, SS   -508.3 ps
 
-against +2.9 ps and 64.8% without padding (``top_place_16``). It has not
-yet been taken through the tree, the electrical, hold and guides stages
-and a first routing pass, so it says nothing yet about routability; its
-density map was not read.
+against +2.9 ps and 64.8% without padding (``top_place_16``).
+
+The density map (``scripts/probe/density.tcl`` on ``5_place.odb`` of both
+builds, 10 um bins, request ingress x = 20 to 95 um) reads:
+
+.. code-block:: text
+
+   bins with cells      cell area %        signal pins per 100 um2
+                        median   p90       median   p90    max
+   upper half  unpadded  51.2    55.7       1428    1569   1745
+               padded    45.0    49.3       1262    1340   1536
+   lower half  unpadded  50.8    56.8       1438    1674   1765
+               padded    44.1    49.2       1244    1391   1489
+
+so the padding takes 12% off the median pin density of the ingress and
+15 to 17% off its densest tenth.
+
+The same build was then taken through the tree, the electrical, hold and
+guides stages (``make build/dmx_top_pad/7_guides.odb TOP_OUT=build/dmx_top_pad
+TOP_WORK=build/top_pad TOP_PLACE_PAD=1 THREADS=14``, flow of f00b38e),
+against the unpadded build of ``top_route_11``:
+
+.. code-block:: text
+
+   stage        time    padded: WNS / TNS SS     unpadded: WNS / TNS SS
+   6_cts_tree   599 s
+   6_cts        380 s   -66.8 ps / -18.4 ns      -42.5 ps / -4.8 ns
+   7_grt        336 s  -191.9 ps / -92.0 ns     -283.5 ps / -50.6 ns
+   7_electrical 323 s  -253.5 ps / -147.7 ns    -194.5 ps / -48.7 ns
+   7_hold       586 s   6,149 chain buffers before 2,851 endpoints
+                        (2,842 met, 8 stopped by setup, 1 at 8 buffers;
+                        6,132 before 2,864, all met, unpadded)
+   7_guides     305 s  -239.0 ps / -126.3 ns    -150.7 ps / -42.2 ns
+                        overflow 129 edges (M5) against 518 (M3 516)
+                        wire 1,814,572 um against 1,688,202 um
+
+The padded top has less overflow on its guides, 7.5% more wire and about
+three times the total negative slack; its worst path runs from the write
+bus's ``write_left`` counter into the clock gate of lane 2 through four
+wire buffers (``7_guides.rpt``), the class of the write bus's clock-gate
+enables that ``top_cts_9`` already showed. Its first routing pass is in
+the routing record, run ``top_route_12``.

@@ -782,3 +782,48 @@ The next trial spreads the request ingress by placement: the padding of
 ``top_place_15`` (``TOP_PLACE_PAD=1``) run again with the signed-off
 partition's views and judged on remade guides (section 13), by the first
 pass at 40% of the die, which covers the ingress's column.
+
+15 Detailed Routing of the Padded Placement (top_route_12)
+==========================================================
+
+The padded placement ``top_place_17`` (one free site beside every movable
+cell), taken through the tree, electrical, hold and guides stages of the
+flow of f00b38e (section 13 of the top's placement record), was routed on
+eleven threads with three passes at most and no antenna rounds:
+
+.. code-block:: text
+
+   ROUTE_DRC_STEP=1 make build/dmx_top_pad/8_route.gds \
+     TOP_OUT=build/dmx_top_pad TOP_WORK=build/top_pad TOP_PLACE_PAD=1 \
+     THREADS=11 TOP_ROUTE_ITERATIONS=3 TOP_ANTENNA_ROUNDS=0
+
+The first pass against that of ``top_route_11`` (unpadded, ten threads):
+
+.. code-block:: text
+
+                  top_route_12 (padded)      top_route_11 (unpadded)
+   20%            14,961   07:22             15,574   09:20
+   30%            15,489   10:41             16,367   13:50
+   50%            27,999   18:54             29,834   23:11
+   80%            44,106   37:09             46,830   46:26
+   end of pass    64,278   49:10             68,400   59:15
+   peak memory    43.9 GB                    42.9 GB
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   (pass 1)
+   CutSpcTbl            0      0      0      0    804      0    971      0
+   EOL                  0   4148      0   1170      0    530      0     73
+   Metal Spacing      151   1496      0   3990      0    826      0    316
+   Recheck             17   4297      0   3117      0   1183      0    361
+   Short                0   4600    209   2053     62   1272     81   1297
+   eolKeepOut           0  23823      0   3630      0   2680      0    527
+
+The padding takes 6% off the first pass's violations and, with one thread
+more, 17% off its time. The M2 end-of-line keep-outs, the largest class,
+are unchanged (23,823 against 23,988), so they do not come from
+neighbouring cells' pins standing closer than one site: padding in x is
+not their cure. The placement picture (``5_place.png``) shows free area
+that the placer leaves at its density target of 0.60: the south-west
+corner of the request ingress's column (x = 10 to 50 um, y = 0 to 60 um),
+the west half of the north corridor and the channels between the
+partitions; a lower target would spread the column into it.
