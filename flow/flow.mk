@@ -288,12 +288,14 @@ SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
 # grt.tcl); ties, long nets and slew are repaired on the global routes by a
 # stage of their own (electrical.tcl), and hold by chains before each
 # failing endpoint (HOLD_CHAINS=1, see hold.tcl). Detailed routing stops
-# after three passes, with no antenna rounds: with the signed-off partition
-# the first three passes took 3 h 4 min on ten threads and left 19,723
-# violations (top_route_11), and each further pass or antenna round takes
-# most of an hour more, so that a whole rebuild would not fit a working
-# session. The violations left stand in the sign-off run's routing, drc
-# and lvs checks.
+# after its fourth pass (the router counts its passes from 0 and ends with
+# the one numbered ROUTE_ITERATIONS), with no antenna rounds: with the
+# signed-off partition the first three passes took 3 h 4 min on ten threads
+# and left 19,723 violations (top_route_11). On the padded placement the
+# four passes took 3 h 2 min on eleven threads, the fourth alone taking
+# 15,986 violations to 807 in 21 minutes (top_route_12); the violations
+# left stand in the sign-off run's routing, drc and lvs checks, and more
+# passes are the next step.
 TOP_ROUTE_ITERATIONS ?= 3
 TOP_ANTENNA_ROUNDS   ?= 0
 TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \

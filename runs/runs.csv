@@ -101,3 +101,5 @@ top_route_9,2026-12-23,trial electrical stage without repair_design (ties only) 
 top_route_10,2026-12-23,d0a33b6 with unloaded cells removed and the routing reserve set in the electrical and hold stages (7_hold.odb),dmx_top,route (stopped),-194.5,-50243.2,,,,17063.6,108730,67.5,418 unloaded cells removed; 123 TIELO and 532 TIEHI ties; 6132 hold-chain buffers; first pass 39041 violations at 30% (39767 before); stopped 34 min in
 top_route_11,2026-12-23,f00b38e (7_guides.odb: global routes made again on the final placement after top_route_10's stages),dmx_top,route (stopped),,,,518,,,,,overflow 518 edges (M3 516; 1033 in top_grt_12); guide layer shares as in 7_grt; first pass 16367 violations at 30% (39041 on the incremental routes) and 68400 at its end (59 min; M2 eolKeepOut 23988); pass 2 22458 (74 min); pass 3 19723 (50 min); 61 to 66% of the markers in the upper half of the request ingress (x 20 to 95 um; y 195 to 340 um); peak 46.3 GB; stopped at the start of pass 4 (3 h 4 min in); no routed database
 top_place_17,2026-12-23,f00b38e flow with TOP_PLACE_PAD=1 (signed-off partition's views; synthesis to scan of top_place_16),dmx_top,place,-18.3,-508.3,,,,,97078,65.0,one site of padding beside every movable cell; 2263 s on ten threads; not yet taken through the tree and remade guides; meant to be judged by the first routing pass at 40% of the die against 16367 at 30% in top_route_11
+top_guides_3,2026-12-23,f00b38e flow with TOP_PLACE_PAD=1 on top_place_17 (6_cts to 7_guides),dmx_top,global route,-239.0,-126298.5,,129,,,110295,67.8,"tree -66.8 ps/-18.4 ns; global routes -191.9 ps, overflow 259; electrical -253.5 ps/-147.7 ns; 6149 hold-chain buffers before 2851 endpoints (2842 met, 8 stopped by setup, 1 at 8 buffers); remade guides overflow 129 (M5), wire 1814572 um; 2529 s from the tree to the guides on 14 threads"
+top_route_12,2026-12-23,f00b38e scripts with TOP_PLACE_PAD=1 TOP_ROUTE_ITERATIONS=3 TOP_ANTENNA_ROUNDS=0 (the defaults of 35afe36) on 7_guides of top_guides_3,dmx_top,route,,,,,807,,,,"four passes in 3 h 2 min on eleven threads: 64278 (49 min), 18424 (67 min), 15986 (45 min), 807 (21 min; 135 shorts, 324 M2 eolKeepOut); peak 47.0 GB; 0 antenna violations; first top routed with the signed-off partition; GDS 288 MB"

@@ -789,7 +789,8 @@ pass at 40% of the die, which covers the ingress's column.
 The padded placement ``top_place_17`` (one free site beside every movable
 cell), taken through the tree, electrical, hold and guides stages of the
 flow of f00b38e (section 13 of the top's placement record), was routed on
-eleven threads with three passes at most and no antenna rounds:
+eleven threads and no antenna rounds, its last pass numbered 3 (the
+router counts from 0, so four passes):
 
 .. code-block:: text
 
@@ -827,3 +828,56 @@ that the placer leaves at its density target of 0.60: the south-west
 corner of the request ingress's column (x = 10 to 50 um, y = 0 to 60 um),
 the west half of the north corridor and the channels between the
 partitions; a lower target would spread the column into it.
+
+The second pass left 18,424 violations after 66 minutes 53 seconds (22,458
+after 74 minutes in ``top_route_11``); memory peaked at 47.0 GB on eleven
+threads:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   (pass 2)
+   CutSpcTbl            0      0      0      0    407      0    243      0
+   EOL                  0   1403      0    477      0    242      0     52
+   Metal Spacing       61    364      0   2387      0    273      0     51
+   Recheck              2    418      0    285      0     31      0      6
+   Short                0    977     33    737      7    370      5     38
+   eolKeepOut           0   6570      0   1508      0   1127      0    255
+
+Of its markers (``8_route_drc.rpt-1.rpt``, binned by
+``scripts/probe/markers.py`` against the padded density map), 10,873 of
+18,424 (59%) lie in the same window of the request ingress as in
+``top_route_11`` (x = 20 to 95 um, y = 195 to 340 um; 61% there), the
+worst bin holding 271 markers (352 before) at 1,341 signal pins per
+100 um2. The lower half of the column has the same pin density (median
+1,244 against 1,262 per 100 um2) and far fewer markers, so pin density
+alone does not explain the window. Nets passing through the upper half
+(to slices 0 and 1, and the write data to the north corridor) may take
+the tracks that its pins need; that share was not measured.
+
+The third pass left 15,986 violations after 44 minutes 33 seconds (19,723
+after 50 minutes in ``top_route_11``). The fourth pass, numbered 3 by the
+router and the last of this run, took them to 807 in 21 minutes 27
+seconds: the router's schedule changes its rip-up at that pass, while each pass before
+it took 45 to 67 minutes for far less. (``ROUTE_ITERATIONS=12`` of
+``top_route_11`` therefore meant thirteen passes, not twelve.)
+
+.. code-block:: text
+
+   pass 3   Number of violations = 15986.   elapsed 00:44:33
+   pass 4   Number of violations = 807.     elapsed 00:21:27
+   route    elapsed 03:02:09, peak 47.0 GB on eleven threads
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6
+   (pass 4)
+   CutSpcTbl            0      0      0     17      0      4      0      0
+   EOL                 57      0     13      0      2      0      0      0
+   Metal Spacing       23      0    116      0     14      0      2      0
+   Recheck             11      0     11      0      6      0      4      1
+   Short               73      3     37      0     16      0      0      6
+   eolKeepOut         324      0     37      0     20      0      0      0
+
+``check_antennas`` found no net or pin violation. This is the first top
+routed with the signed-off partition, its trunk and its rebuilt grid; its
+807 violations (135 shorts) are left as they are, and further passes on
+the routed database are the next step; their time was not measured.
