@@ -20,14 +20,15 @@ and the design and its budgets in the Specification.
 
 The block is not signed off. The partition is (SIGNOFF PASS, runs
 ``slice_signoff_6`` and ``slice_release_2`` on the layout of
-``slice_route_7``); the top is not. The outline, pin map and supply straps
-(sections 2 and 7.1) come from the top built with that partition's views
-(``top_place_16``), which is placed but not yet routed. The timing, clock
-and IR figures come from the last routed top, run ``top_route_2`` with the
-partitions of run ``slice_route_2``, timed on the extraction of their
-sign-off runs (``top_signoff_1``, ``slice_signoff_2``). A figure given with its run will change with the next
-routed run, and the hand-off views (section 9) then carry the new one.
-Section 10 lists what fails and what was not checked.
+``slice_route_7``); the top is not. The top has been routed with that
+partition (run ``top_route_12``, placement ``top_place_17``) and taken
+through a sign-off run (``top_signoff_2``); its flat timing, clock and IR
+figures in sections 3, 7.2 and 10 that name that run come from it, and
+figures that name ``top_route_2`` or ``top_signoff_1`` come from the
+older top with the older partition (``slice_route_2``) and are kept until
+the sections are measured again. The outline, pin map and supply straps
+(sections 2 and 7.1) are those of the routed top. The hand-off views
+(section 9) were written from ``top_route_12``. Section 10 lists what fails and what was not checked.
 
 2 Outline and Pins
 ==================
@@ -333,24 +334,24 @@ says in its header which script made it, from which files and which runs.
 10 Limits of the Views
 ======================
 
-The block is not signed off. The whole sign-off run of the top
-(``top_signoff_1``) fails on setup and hold, clock skew and slew, signal
-slew, IR drop, 8 shorts, 121 DRC markers, the partition LEF's supply pins
-and the comparison of the netlist with its RTL. That of the partition
-(``slice_signoff_2``) fails on setup (-55.2 ps) and one hold path (-4.8 ps)
-at SS. Flat timing of both levels gives the following slack (run
-``top_route_2``, ``dmx_flat_timing.txt``).
+The block is not signed off. The sign-off run of the top
+(``top_signoff_2``, layout of ``top_route_12``) leaves open setup and a
+few hold endpoints, port skew and three clock-slew pins, 74 slew misses,
+85 shorts, 158 DRC markers and the comparison of the netlist with its RTL;
+the partition's (``slice_signoff_6``) passes. Flat timing of both levels
+gives the following slack (run ``top_route_12``, ``dmx_flat_timing.txt``).
 
 ====== ====== ============== ============== =============== ===============
 Mode   Corner Setup WNS (ps) Setup TNS (ns) Hold WNS (ps)   Hold TNS (ns)
 ====== ====== ============== ============== =============== ===============
-func   SS     -198.1         -165.6         -137.8          -119.0
-func   FF     -8.9           -0.02          -144.6          -120.2
-shift  SS     met            0              -137.8          -118.9
-shift  FF     met            0              -144.6          -119.2
+func   SS     -220.6         -147.3         -8.8            -0.03
+func   FF     52.6           0              -20.0           -0.11
+shift  SS     met            0              -8.8            -0.03
+shift  FF     met            0              -20.0           -0.11
 ====== ====== ============== ============== =============== ===============
 
-No hold repair has run on the routed top. The worst classes of paths are
+The top's hold was repaired by buffer chains before routing, and no ECO
+has run on the routed top. The worst classes of paths are
 listed in ``dmx_flat_timing.txt`` and discussed in Run Record: Flat Timing
 of the Routed Levels.
 

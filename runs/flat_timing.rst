@@ -122,3 +122,53 @@ and queue paths are estimates. The routed top had no hold repair
 any repair. The sign-off run ``top_signoff_1`` of the same top gave the
 same setup and hold figures. Shift-mode budgets of the partition's scan
 ports and the TT corner were not tabled.
+
+6 Flat Timing of top_route_12
+=============================
+
+The hand-off rule was run again on the top of ``top_route_12`` with the
+partition of ``slice_route_7``, on the netlists and parasitics of the
+sign-off runs ``top_signoff_2`` and ``slice_signoff_6``:
+
+.. code-block:: text
+
+   make views-only THREADS=2 \
+     VIEWS_RUN="top_route_12 and slice_route_7, with the sign-off extraction of top_signoff_2 and slice_signoff_6" \
+     TOP_NETLIST=build/signoff/top_signoff_2/layout/final.v \
+     SLICE_NETLIST=build/signoff/slice_signoff_6/layout/final.v \
+     TOP_SPEF_SS=build/signoff/top_signoff_2/parasitics/SS.spef \
+     TOP_SPEF_TT=build/signoff/top_signoff_2/parasitics/TT.spef \
+     TOP_SPEF_FF=build/signoff/top_signoff_2/parasitics/FF.spef \
+     SLICE_SPEF_SS=build/signoff/slice_signoff_6/parasitics/SS.spef \
+     SLICE_SPEF_TT=build/signoff/slice_signoff_6/parasitics/TT.spef \
+     SLICE_SPEF_FF=build/signoff/slice_signoff_6/parasitics/FF.spef
+
+From ``dmx_flat_timing.txt`` and ``dmx_clock_latency.txt``:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS    Setup TNS  Failing   Hold WNS     Hold TNS  Failing
+   func   SS         -220.6    -147314.6     2532       -8.8        -29.6        5
+   func   FF           52.6          0.0        0      -20.0       -107.9       13
+   shift  SS         1675.8          0.0        0       -8.8        -29.6        5
+   shift  FF         2494.1          0.0        0      -20.0       -107.9       13
+
+   Setup class (func SS)                 Paths    Worst      Total
+   u_wbus -> u_wbus                        775   -220.6   -78282.3
+   u_req_ingress -> u_req_ingress          428   -131.4   -27400.1
+   u_req_ingress -> u_crossbar             131   -126.8    -7966.0
+   u_ce -> u_ce                             92   -123.3    -6366.0
+   link_slot_data -> u_link                272   -109.9    -7212.1
+
+   Figure                                   SS       FF    Limit
+   insertion, latest sink                512.0    321.8    600.0
+   skew                                  139.8     81.5    100.0
+   partition mean latency spread           6.5      5.2     25.0
+   top flops                   372.2 to 512.0 ps SS, 240.3 to 321.8 ps FF
+   partition clock pins        216.5 to 222.9 ps SS
+
+Hold is met but for 5 endpoints at SS and 13 at FF, most of them in
+the write bus (two at FF in the decoder), where ``top_signoff_1`` had 3,033 and 4,551; the top now has
+its hold chains. Setup is worse than in ``top_route_2`` by 22.5 ps, led by
+the write bus's counters into its lanes' clock-gate enables. The skew
+misses at SS only: the top's flops spread from 372.2 to 512.0 ps.

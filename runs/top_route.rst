@@ -881,3 +881,48 @@ it took 45 to 67 minutes for far less. (``ROUTE_ITERATIONS=12`` of
 routed with the signed-off partition, its trunk and its rebuilt grid; its
 807 violations (135 shorts) are left as they are, and further passes on
 the routed database are the next step; their time was not measured.
+
+16 Sign-off Run top_signoff_2 (layout of top_route_12)
+======================================================
+
+``signoff run signoff/dmx_top.toml -j 12 --record --out
+build/signoff/top_signoff_2`` on the layout of ``top_route_12`` with the
+signed-off partition's views. A first attempt with ``--release --record``
+together stopped at once (``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``), so the release run of
+the top has not been made. The checks as the log gave them after 55
+minutes (the routing check, on tiles of the die, was still running when
+this record was written, so the verdict is not known here):
+
+.. code-block:: text
+
+   PASS  lock, size, placement, bench, structure, design, grid, crossings,
+         equiv, coverage, gatesim, mutants, parasitics, corners, power,
+         exceptions, constrained, sdc
+   FAIL  macros, ir   only because their pending rows no longer fail
+                      (ir: 1.10% VDD, 1.16% VSS against 2%)
+   OPEN  slack        setup -220.6 ps SS, u_wbus/write_left[3] to the ENA
+                      of u_wbus/g_lane[2].u_second/u_gate/u_icg, 2,016 of
+                      33,292 endpoints; output setup -85.8 ps SS
+                      (u_ce/out_select to ce_birsp_data[41]); hold -8.8 ps
+                      SS, -16.6 ps TT, -20.0 ps FF on 5, 5 and 13 endpoints
+                      (u_wbus line registers' scan inputs)
+   OPEN  clocks       port skew 47.5 ps SS (limit 44.45 ps), 19 of 1,952;
+                      clock slew 131.9 ps TT on 3 pins (u_ce/out_select)
+   OPEN  electrical   74 pins over the slew limit at SS, worst
+                      u_req_ingress/_39667_/A2 0.367 ns (0.32 ns)
+   OPEN  lvs          85 shorts
+   OPEN  rtl          4 outputs, 7,537 of 15,070 next states, 4 partition
+                      inputs (the tool: row)
+   OPEN  drc          M4.W.3 110 near (167, 94) um, M4.S.1 24, M4.AUX.3 14,
+                      M4.S.2 4, V3.S.2 4, V3.S.1 2 near (72, 238 to 275) um,
+                      in 190 of 950 windows
+
+Against ``top_signoff_1`` (the older partition, no hold repair), hold went
+from -137.8 ps at SS and -144.6 ps at FF on thousands of endpoints to
+-8.8 and -20.0 ps on 5 and 13, the slew misses from 548 pins to 74, the
+port skew from 130.2 to 47.5 ps, the clock slew from 257.9 to 131.9 ps,
+and the IR drop from 7.84% and 9.85% to 1.10% and 1.16%; setup went from
+-198.1 to -220.6 ps at SS. The DRC markers near x = 72 um lie in the
+request ingress, where the router's violations are; those near
+(167, 94) um were not read further.

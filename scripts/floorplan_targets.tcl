@@ -79,7 +79,8 @@ set top_block   [open_level TARGETS_TOP_DB   dmx_top]
 # ----------------------------------------------------------------------------
 
 # Fill and decap are left out everywhere. Taps count as cell area but not
-# as cells. OpenROAD names the buffers of hold repair holdN.
+# as cells. OpenROAD names the buffers of hold repair holdN, and the top's
+# hold stage names its chain buffers hold_chainN (hold_util.tcl).
 proc census {block} {
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   set counts [dict create cells 0 slvt 0 hold 0 taps 0 macros 0]
@@ -105,7 +106,7 @@ proc census {block} {
     if {[string match *_ASAP7_75t_SL $name]} {
       dict incr counts slvt
     }
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold(_chain)?[0-9]+$} [$inst getName]]} {
       dict incr counts hold
       dict set areas hold [expr {[dict get $areas hold] + $area}]
     }
