@@ -103,3 +103,4 @@ top_route_11,2026-12-23,f00b38e (7_guides.odb: global routes made again on the f
 top_place_17,2026-12-23,f00b38e flow with TOP_PLACE_PAD=1 (signed-off partition's views; synthesis to scan of top_place_16),dmx_top,place,-18.3,-508.3,,,,,97078,65.0,one site of padding beside every movable cell; 2263 s on ten threads; not yet taken through the tree and remade guides; meant to be judged by the first routing pass at 40% of the die against 16367 at 30% in top_route_11
 top_guides_3,2026-12-23,f00b38e flow with TOP_PLACE_PAD=1 on top_place_17 (6_cts to 7_guides),dmx_top,global route,-239.0,-126298.5,,129,,,110295,67.8,"tree -66.8 ps/-18.4 ns; global routes -191.9 ps, overflow 259; electrical -253.5 ps/-147.7 ns; 6149 hold-chain buffers before 2851 endpoints (2842 met, 8 stopped by setup, 1 at 8 buffers); remade guides overflow 129 (M5), wire 1814572 um; 2529 s from the tree to the guides on 14 threads"
 top_route_12,2026-12-23,f00b38e scripts with TOP_PLACE_PAD=1 TOP_ROUTE_ITERATIONS=3 TOP_ANTENNA_ROUNDS=0 (the defaults of 35afe36) on 7_guides of top_guides_3,dmx_top,route,,,,,807,,,,"four passes in 3 h 2 min on eleven threads: 64278 (49 min), 18424 (67 min), 15986 (45 min), 807 (21 min; 135 shorts, 324 M2 eolKeepOut); peak 47.0 GB; 0 antenna violations; first top routed with the signed-off partition; GDS 288 MB"
+top_signoff_2,2026-12-23,93679ec (layout of top_route_12),dmx_top,sign-off,-220.6,,-20.0,,158,17076.4,,,"SIGNOFF FAIL in 82 min on 12 cores: 19 passed; failed macros, ir (1.10% VDD 1.16% VSS) and levels only on pending rows that no longer fail; open slack (hold -8.8 SS -20.0 FF on 5/13 endpoints; output setup -85.8), clocks (port skew 47.5 ps; clock slew 131.9 ps TT on 3 pins), electrical (74 slew pins), lvs (85 shorts), routing (778 markers), drc (158 markers), rtl (tool row)"

@@ -15,15 +15,15 @@ dmx_slice,timed_endpoints,17004
 dmx_slice,wire_length_um,236530
 dmx_top,bench_idle_latency_cycles,9
 dmx_top,bench_slots_per_cycle,4
-dmx_top,cell_area_um2,15250.3
-dmx_top,core_area_um2,93521
-dmx_top,die_area_um2,94875
+dmx_top,cell_area_um2,17076.4
+dmx_top,core_area_um2,92499.3
+dmx_top,die_area_um2,93845.7
 dmx_top,excepted_endpoints,0
 dmx_top,exceptions,1
-dmx_top,hold_slack_ns,-0.144638
+dmx_top,hold_slack_ns,-0.020031
 dmx_top,period_ns,0.889
-dmx_top,power_mw,302.199
-dmx_top,setup_slack_ns,-0.198075
-dmx_top,synth_cells,90581
-dmx_top,timed_endpoints,69140
-dmx_top,wire_length_um,1.38097e+06
+dmx_top,power_mw,309.832
+dmx_top,setup_slack_ns,-0.220546
+dmx_top,synth_cells,91850
+dmx_top,timed_endpoints,70072
+dmx_top,wire_length_um,1.57957e+06

@@ -891,8 +891,7 @@ signed-off partition's views. A first attempt with ``--release --record``
 together stopped at once (``SIGNOFF ERROR: CI and releases compare figures
 with the record; write it in a run of your own``), so the release run of
 the top has not been made. The checks as the log gave them after 55
-minutes (the routing check, on tiles of the die, was still running when
-this record was written, so the verdict is not known here):
+minutes; the routing check, on tiles of the die, ended after 82 minutes:
 
 .. code-block:: text
 
@@ -917,7 +916,14 @@ this record was written, so the verdict is not known here):
    OPEN  drc          M4.W.3 110 near (167, 94) um, M4.S.1 24, M4.AUX.3 14,
                       M4.S.2 4, V3.S.2 4, V3.S.1 2 near (72, 238 to 275) um,
                       in 190 of 950 windows
+   OPEN  routing      778 router markers in 19 rule classes (M2 end-of-line
+                      keep-outs 324), mostly in the request ingress
+   FAIL  levels       only because its pending row no longer fails
+   SIGNOFF FAIL dmx_top (not signed off): 19 passed; failed: macros, ir,
+   levels; open: rtl, routing, drc, lvs, slack, clocks, electrical
 
+The rows of ``macros``, ``ir`` and ``levels`` were removed from the
+pending list after the run; the run was not repeated with that list.
 Against ``top_signoff_1`` (the older partition, no hold repair), hold went
 from -137.8 ps at SS and -144.6 ps at FF on thousands of endpoints to
 -8.8 and -20.0 ps on 5 and 13, the slew misses from 548 pins to 74, the

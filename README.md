@@ -61,9 +61,10 @@ the layout of `top_route_12`) gives:
 ```text
 PASS  lock, size, placement, bench, structure, design, grid, crossings,
       equiv, coverage, gatesim (18 of 18), mutants, parasitics, corners,
-      power, exceptions, constrained, sdc
-PASS  ir (1.10% VDD, 1.16% VSS against 2%) and macros, whose old pending
-      rows the check asks to remove (done in signoff/pending)
+      power, exceptions, constrained, sdc, goals
+FAIL  ir, macros, levels   only on their pending rows, which no longer
+                  fail (ir 1.10% VDD, 1.16% VSS against 2%; the rows are
+                  removed from signoff/pending)
 OPEN  slack       setup -220.6 ps at SS, 2,016 of 33,292 endpoints (write
                   bus counters into lane clock-gate enables); outputs
                   -85.8 ps; hold -8.8 ps SS, -20.0 ps FF on 5 and 13
@@ -72,14 +73,19 @@ OPEN  clocks      port skew 47.5 ps at SS against 44.45 ps (19 of 1,952);
                   clock slew 131.9 ps at TT on 3 pins
 OPEN  electrical  74 pins over the slew limit at SS, worst 0.367 ns
 OPEN  lvs         85 shorts
+OPEN  routing     778 router markers in 19 rule classes, mostly in the
+                  request ingress
 OPEN  rtl         tool: the name-paired comparison (4 outputs, 7,537 of
                   15,070 next states, 4 partition inputs)
 OPEN  drc         158 markers in 6 rules, in 190 of 950 windows
+SIGNOFF FAIL dmx_top (not signed off): 19 passed; failed: macros, ir,
+levels; open: rtl, routing, drc, lvs, slack, clocks, electrical
 ```
 
-The routing check was still running when these records were written, so
-the run's verdict and its figures in `runs/signoff.csv` are not part of
-this commit; the checks above are quoted from its log. Flat timing of
+The run took 1 hour 22 minutes on 12 cores, and its figures are in
+`runs/signoff.csv`. Its three failures are pending rows that no longer
+fail; they were removed after the run, which was not repeated with the
+new list. Flat timing of
 both routed levels on the run's extraction (`make views-only`, record
 [runs/flat_timing.rst](runs/flat_timing.rst)) gives setup -220.6 ps at SS
 and +52.6 ps at FF, hold -8.8 ps at SS and -20.0 ps at FF, insertion
@@ -135,7 +141,7 @@ that gave it.
 | Partition clock pins, routed | within 25 ps | mean flop latency spread 6.5 ps at SS, 5.2 ps at FF; pins 216.5 to 222.9 ps at SS (met) | `views-tables` on `top_signoff_2` parasitics | 93679ec |
 | Scan shift and four-state runs, routed netlists | pass | pass: 40 chains, 30,649 flops, longest 946; reset-X three runs each on RTL and netlists | `make sim-scan sim-reset-x` on `top_route_12` and `slice_route_7` | 93679ec |
 | Floorplan targets, routed | as specified | pass: partition utilization 54.68%, hold cells 2.59% of the top's and 2.71% of both levels' cell area, SLVT 5.07%; channels 12.00 um, corridors 21.96 um (no limit) | `make check-floorplan-targets` on `top_route_12` and `slice_route_7` | 93679ec |
-| Sign-off of the top | SIGNOFF PASS | not passed: slack, clocks, electrical, lvs, rtl and drc open; verdict not yet written (routing check still running), see the status above | `signoff run signoff/dmx_top.toml -j 12 --record` (`top_signoff_2`) | 93679ec, layout of `top_route_12` |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, lvs, rtl, routing and drc open; macros, ir and levels failed only on pending rows that no longer fail (open) | `signoff run signoff/dmx_top.toml -j 12 --record` (`top_signoff_2`) | 93679ec, layout of `top_route_12` |
 
 The figures of this README come from the runs named in the table. The
 partition's come from `slice_route_7`, `slice_signoff_6` and
