@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/sim.mk
 
-OWN_CHECKS := check-flat check-clocks check-floorplan-targets check-ir sim-scan sim-reset-x
+OWN_CHECKS := check-flat check-clocks check-floorplan-targets check-ir check-rtl-proof sim-scan sim-reset-x
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -132,10 +132,56 @@ check-ir: $(SLICE_REPORT) $(TOP_REPORT) scripts/ir_sum.py
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Routed top against the frozen RTL
+# ------------------------------------------------------------------------------
+# The proof pairs registers by name and finds synthesis renames itself. Only
+# the read-port address copies of the write-bus request FIFOs are listed,
+# because synthesis numbers them and their next states read one another, so
+# no single register can be matched alone. A new synthesis renumbers them
+# and the proof then fails on them until the list is updated.
+RTL_PROOF_NETLIST  ?= $(TOP_NETLIST)
+RTL_PROOF_DESIGN   ?= designs/dmx_top.json
+RTL_PROOF_SIGNOFF  ?= signoff/dmx_top.toml
+RTL_PROOF_TIMEOUT  ?= 3600
+RTL_PROOF_COPIES   ?= u_wbus._09622_=u_wbus.g_request[3].read_ptr \
+                      u_wbus._09623_=u_wbus.g_request[2].read_ptr \
+                      u_wbus._09624_=u_wbus.g_request[1].read_ptr \
+                      u_wbus._09625_=u_wbus.g_request[0].read_ptr
+RTL_PROOF_EXPECTED ?= scan_out=the top chains drive these bits, which the RTL ties to 0
+RTL_PROOF_BAD_FLOP ?= \u_wbus/mc_rwd_valid[0]$$_SDFF_PN0_
+RTL_PROOF_INPUTS   := $(RTL_PROOF_DESIGN) $(RTL_PROOF_SIGNOFF) scripts/rtl_proof.py \
+                      $(wildcard scripts/rtl_proof/*.tcl scripts/rtl_proof/*.v)
+
+# $(1) netlist, $(2) output name
+define rtl_proof_session
+timeout $$(( $(RTL_PROOF_TIMEOUT) + 300 )) \
+  $(PYTHON) scripts/rtl_proof.py \
+  --design $(RTL_PROOF_DESIGN) \
+  --signoff $(RTL_PROOF_SIGNOFF) \
+  --netlist $(1) \
+  --platform $(PLATFORM_DIR) \
+  --flow-home $(FLOW_HOME) \
+  --work $(CHECKS_OUT)/$(2) \
+  --report $(CHECKS_OUT)/$(2).rpt \
+  --timeout $(RTL_PROOF_TIMEOUT) \
+  $(foreach copy,$(RTL_PROOF_COPIES),--follow '$(copy)') \
+  --expect '$(RTL_PROOF_EXPECTED)' \
+  > $(CHECKS_OUT)/$(2).log 2>&1
+endef
+
+.PHONY: check-rtl-proof
+check-rtl-proof: $(RTL_PROOF_NETLIST) $(RTL_PROOF_INPUTS)
+	@mkdir -p $(CHECKS_OUT)
+	@$(call rtl_proof_session,$(RTL_PROOF_NETLIST),rtl_proof); \
+	status=$$?; \
+	cat $(CHECKS_OUT)/rtl_proof.log; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Bad inputs, each of which must fail its check
 # ------------------------------------------------------------------------------
-.PHONY: check-bad-inputs check-bad-flat check-bad-clocks check-bad-floorplan check-bad-ir
-check-bad-inputs: check-bad-flat check-bad-clocks check-bad-floorplan check-bad-ir
+.PHONY: check-bad-inputs check-bad-flat check-bad-clocks check-bad-floorplan check-bad-ir check-bad-rtl-proof
+check-bad-inputs: check-bad-flat check-bad-clocks check-bad-floorplan check-bad-ir check-bad-rtl-proof
 
 check-bad-flat: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/checks_bad_flat.tcl
 	@mkdir -p $(CHECKS_OUT)
@@ -157,3 +203,11 @@ check-bad-ir: scripts/ir_sum.py tests/cases/checks_bad_ir_slice.txt tests/cases/
 	@$(PYTHON) scripts/ir_sum.py tests/cases/checks_bad_ir_slice.txt tests/cases/checks_bad_ir_top.txt \
 	  > $(CHECKS_OUT)/bad_ir.log 2>&1; \
 	$(call expect_failure,bad_ir,VDD 3.05% against 3.0%)
+
+# One flop of the routed top with its next state inverted
+check-bad-rtl-proof: $(RTL_PROOF_NETLIST) $(RTL_PROOF_INPUTS) tests/cases/checks_bad_rtl_proof.py
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) tests/cases/checks_bad_rtl_proof.py $(RTL_PROOF_NETLIST) $(CHECKS_OUT)/bad_rtl_proof.v \
+	  '$(RTL_PROOF_BAD_FLOP)' || exit 1
+	@$(call rtl_proof_session,$(CHECKS_OUT)/bad_rtl_proof.v,bad_rtl_proof); \
+	$(call expect_failure,bad_rtl_proof,next:u_wbus.mc_rwd_valid\[0\])

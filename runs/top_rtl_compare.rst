@@ -208,3 +208,53 @@ of section 1:
 
 The cause of section 2 stands, and the row stays a ``tool:`` row with this
 run added to it.
+
+7 The Project's Proof, make check-rtl-proof
+===========================================
+
+The proof of section 3 is now a check of the project, ``make
+check-rtl-proof`` (``scripts/rtl_proof.py`` with the Yosys scripts in
+``scripts/rtl_proof``). It builds both sides as section 3 describes, with
+``scan_en`` tied to 0, and finds the renames of section 2 itself: the
+one-hot codes from a run of the flow's first synthesis steps on the RTL,
+the joined memory words and the registers named after their port from the
+netlist, and the merged ``slot_ahead[3]`` by simulation. Only the four
+copies of the write bus's ``read_ptr`` are listed in ``flow/checks.mk``,
+because their next states read one another, so that a new synthesis,
+which numbers them afresh, makes the check fail until the list follows.
+The check fails on any open point other than ``scan_out`` (which the
+chains drive and the RTL ties to 0), on a crash, a time-out or a missing
+input.
+
+It was run on the routed netlist of ``top_route_12`` (a copy of
+``build/dmx_top/8_route.v`` taken before the ECO of the top):
+
+.. code-block:: text
+
+   pairs        15125 register bits: 15087 by name, 20 by port name, 10 in joined memory words, 8 in 2 recoded state machines
+   one side     1 registers matched by simulation, 4 listed copies, 15 RTL registers compared with 0
+   run          269 s, peak 3.89 GB
+
+   Points                            compared    proved   open
+   Register next states                 15145     15145      0
+   Output port bits                      1744      1728     16
+   Partition and SRAM input pins         2740      2740      0
+   Clock-gate input pins                 3153      3153      0
+   One-hot state codes                      2         2      0
+   All                                  22784     22768     16
+   PASS rtl_proof: 22768 of 22784 points proved equal, 16 expected open
+
+The 16 open points are the ``scan_out`` bits of the top's chains. The
+counts differ from section 3, which counted output ports rather than bits
+and fewer pins of each clock gate. ``make check-bad-rtl-proof`` inverts
+the next state of ``u_wbus/mc_rwd_valid[0]`` in a copy of the netlist, and
+the proof fails on exactly that point:
+
+.. code-block:: text
+
+   FAIL rtl_proof: 1 of 22784 points open: next:u_wbus.mc_rwd_valid[0] (differs)
+
+Not compared: the clock and reset pins of the flops (the ``equiv`` check
+covers them against the synthesized netlist), power-up values, the scan
+mode, and the dropped constants' values before the first reset. Undriven
+nets read 0 on both sides.
