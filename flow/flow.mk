@@ -332,8 +332,42 @@ $(TOP_OUT)/7_guides.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/guides.tcl $(FLOW
 $(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_guides.odb $(FLOW_SCRIPTS)/route.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_guides.odb,8_droute,$(TOP_ROUTE_ENV))
 
-$(TOP_OUT)/8_route.odb: $(TOP_OUT)/8_droute.odb $(FLOW_SCRIPTS)/finish.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),finish.tcl,8_droute.odb,8_route,$(TOP_ROUTE_ENV))
+# The ECO on the routed top, in two stages. The first (eco.tcl with
+# ECO_ROUTE=0) reads the routed database with its own extraction at SS and
+# FF, swaps failing clock gates and their roots one threshold, slows the
+# leaves of early port registers, moves far clock sinks to a near leaf and
+# launch registers ahead of their delay buffers, splits failing nets of
+# many loads, trims hold buffers on setup-failing paths, repairs setup, adds
+# hold chains, repairs slew with scan enable freed, legalizes with
+# unchanged cells locked and gives the changed nets new global routes
+# (8_eco_grt.odb). The second (eco_route.tcl) unroutes the changed nets
+# and their cells' other nets and routes the top in detail again from its
+# remaining wires. The router's first pass then ran over the whole top as on
+# a fresh route (20,747 violations at a fifth of it, against 14,961 in
+# top_route_12), so the second stage costs a whole detailed route of about
+# three hours. It has not been run to its end, and the top is finished from
+# the routing stage (TOP_FINISH_INPUT=8_droute) until it has.
+TOP_ECO_ROUTE_ITERATIONS ?= 15
+TOP_ECO_ANTENNA_ROUNDS   ?= 1
+TOP_ECO_ENV := REPAIR_PASSES=60 ECO_GATE_SWAP=1 ECO_PORT_SKEW=1 ECO_CLOCK_SINKS=1 ECO_EARLY_LAUNCH=1 \
+               ECO_SPLIT=1 ECO_TRIM_HOLD=1 ECO_REPAIR_TNS=50 ECO_HOLD_CHAINS=1 ECO_DESIGN=1 ECO_ROUTE=0
+
+$(TOP_OUT)/8_droute.spef: $(TOP_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),extract.tcl,8_droute.odb,8_droute_spef,$(TOP_ROUTE_ENV))
+
+$(TOP_OUT)/8_eco_grt.odb: $(TOP_OUT)/8_droute.odb $(TOP_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),eco.tcl,8_droute.odb,8_eco_grt,$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) TIMING_CORNERS="SS FF")
+
+$(TOP_OUT)/8_eco.odb: $(TOP_OUT)/8_eco_grt.odb $(FLOW_SCRIPTS)/eco_route.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),eco_route.tcl,8_eco_grt.odb,8_eco,$(TOP_ROUTE_ENV) \
+	  ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS))
+
+.PHONY: top-eco
+top-eco: $(TOP_OUT)/8_eco.odb
+TOP_FINISH_INPUT ?= 8_droute
+
+$(TOP_OUT)/8_route.odb: $(TOP_OUT)/$(TOP_FINISH_INPUT).odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),finish.tcl,$(TOP_FINISH_INPUT).odb,8_route,$(TOP_ROUTE_ENV))
 
 $(TOP_OUT)/8_route.gds: $(TOP_OUT)/8_route.odb $(SLICE_OUT)/8_route.gds
 	$(call gds_stream,dmx_top,$(TOP_OUT),$(TOP_WORK),SLICE_DIR=$(abspath $(SLICE_OUT)))

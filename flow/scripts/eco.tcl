@@ -7,8 +7,10 @@
 # (hold by chains before each failing endpoint, hold_util.tcl, default 0:
 # repair_timing -hold), ECO_TRIM_HOLD (hold buffers beyond the need swapped
 # to SLVT on paths that fail setup, hold_util.tcl, default 0) and ECO_DESIGN
-# (electrical repair with scan enable freed, default 0); ECO_ROUTE=0 stops
-# before detailed routing.
+# (electrical repair with scan enable freed, default 0), ECO_CLOCK_SINKS and
+# ECO_EARLY_LAUNCH (clock pins moved to other leaves, default 0) and
+# ECO_PORT_SKEW (leaves of early port registers one threshold slower,
+# default 0); ECO_ROUTE=0 stops before detailed routing.
 
 set started [clock seconds]
 set ::clock_tree_built 1
@@ -157,6 +159,16 @@ proc gated_sinks {gate} {
   return $sinks
 }
 
+# The tree's cells are held since the tree stage, so each swap frees the
+# cell for the moment.
+proc swap_master {cell master} {
+  set inst [sta::sta_to_db_inst $cell]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $cell [lindex [get_lib_cells $master] 0]
+  $inst setDoNotTouch $held
+}
+
 proc pin_arrivals {pins} {
   set arrivals {}
   foreach pin $pins {
@@ -165,6 +177,7 @@ proc pin_arrivals {pins} {
   return $arrivals
 }
 
+set repair_stops {}
 set gate_swaps {}
 if {[eco_switch ECO_GATE_SWAP 0]} {
   set table_pins [concat [flop_clock_pins] [clock_pins_of fakeregfile* wclk] [clock_pins_of fakeregfile* rclk]]
@@ -197,9 +210,9 @@ if {[eco_switch ECO_GATE_SWAP 0]} {
     set sinks [gated_sinks $name]
     set before [pin_arrivals $sinks]
     set master [get_property $gate ref_name]
-    replace_cell $gate [lindex [get_lib_cells $faster] 0]
+    swap_master $gate $faster
     foreach entry $roots {
-      replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 2]] 0]
+      swap_master [lindex $entry 0] [lindex $entry 2]
     }
     set after [pin_arrivals $sinks]
     set shift 0.0
@@ -213,9 +226,9 @@ if {[eco_switch ECO_GATE_SWAP 0]} {
     set new_slack [get_property $enable slack_max]
     set line [format "%-36s enable %.1f -> %.1f ps, branch %+.1f ps" $name $slack $new_slack $shift]
     if {$new_slack <= $slack || abs($shift) > $gate_tolerance || !$inside} {
-      replace_cell $gate [lindex [get_lib_cells $master] 0]
+      swap_master $gate $master
       foreach entry $roots {
-        replace_cell [lindex $entry 0] [lindex [get_lib_cells [lindex $entry 1]] 0]
+        swap_master [lindex $entry 0] [lindex $entry 1]
       }
       if {!$inside} {
         append line ", outside the latency table"
@@ -318,6 +331,93 @@ if {[eco_switch ECO_CLOCK_SKEW 0]} {
 }
 
 # ------------------------------------------------------------------------------
+# Early port registers (ECO_PORT_SKEW, default 0)
+# ------------------------------------------------------------------------------
+# The port registers' clock arrivals must stay within the port skew limit of
+# their mean at SS (44.45 ps). The first stage of write-bus lane 4 came
+# 47.5 ps early (top_signoff_2). The leaf buffer of each port register
+# earlier than the mean by more than ECO_PORT_EARLY ps is swapped one
+# threshold slower. A swap is kept where no port register on that leaf
+# becomes later than the mean by more than the same amount and the worst
+# hold slack stays at or above the lower of its value before and 0 ps; hold
+# chains below mend the endpoints under their margin. The cells keep their
+# outlines and wires.
+proc port_register_clocks {} {
+  set skipped {clk scan_en rst_n}
+  set cells [dict create]
+  foreach port [get_ports -quiet * -filter "direction==output"] {
+    foreach pin [get_fanin -to $port -flat -startpoints_only] {
+      if {![catch {get_cells -of_objects $pin} cell] && [string match SDFH* [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach port [get_ports -quiet * -filter "direction==input"] {
+    if {[lsearch $skipped [get_full_name $port]] >= 0} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      if {![catch {get_cells -of_objects $pin} cell] && [string match SDFH* [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  set pins {}
+  foreach name [dict keys $cells] {
+    lappend pins [get_pins $name/CLK]
+  }
+  return $pins
+}
+
+set port_swaps {}
+if {[eco_switch ECO_PORT_SKEW 0]} {
+  set port_early 40.0
+  if {[info exists ::env(ECO_PORT_EARLY)]} {
+    set port_early $::env(ECO_PORT_EARLY)
+  }
+  set port_pins [port_register_clocks]
+  set port_mean [mean_arrival $port_pins]
+  puts [format "Port registers: %d, mean arrival %.1f ps" [llength $port_pins] $port_mean]
+  set tried [dict create]
+  foreach pin $port_pins {
+    if {[get_property $pin arrival_max_rise] >= $port_mean - $port_early} {
+      continue
+    }
+    set leaf [leaf_buffer_of $pin]
+    if {$leaf eq "" || [dict exists $tried [get_full_name $leaf]]} {
+      continue
+    }
+    dict set tried [get_full_name $leaf] 1
+    set master [get_property $leaf ref_name]
+    set slower [other_vt $master 1]
+    if {$slower eq ""} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    set hold [worst_slack -min]
+    set before [get_property $pin arrival_max_rise]
+    swap_master $leaf $slower
+    set after [get_property $pin arrival_max_rise]
+    set latest 0.0
+    foreach load $loads {
+      if {[lsearch -exact $port_pins $load] >= 0} {
+        set latest [expr {max($latest, [get_property $load arrival_max_rise] - $port_mean)}]
+      }
+    }
+    set new_hold [worst_slack -min]
+    set line [format "%-40s %s -> %s: %s %.1f -> %.1f ps, latest port register %+.1f ps, hold %.1f -> %.1f ps" \
+      [get_full_name $leaf] $master $slower [get_full_name $pin] $before $after $latest $hold $new_hold]
+    if {$after > $before && $latest <= $port_early && $new_hold >= min($hold, 0.0)} {
+      puts "port leaf swapped: $line"
+      lappend port_swaps $line
+    } else {
+      swap_master $leaf $master
+      puts "port leaf kept: $line"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Clock tree held
 # ------------------------------------------------------------------------------
 # The clock tree keeps its cells. A repair without this swapped four of its
@@ -345,6 +445,165 @@ proc design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
+
+# ------------------------------------------------------------------------------
+# Clock sinks far from their leaf (ECO_CLOCK_SINKS, default 0)
+# ------------------------------------------------------------------------------
+# The tree's leaf balance gave one ungated leaf a delay branch at the
+# centroid of its flops, and left u_ce/out_select 95 um from the branch's
+# driver: 131.9 ps of clock slew at TT against 60 ps, and the latest port
+# register (top_signoff_2). A flop whose clock pin reads more than
+# ECO_SINK_SLEW ps at SS and stands more than 40 um from its driver moves
+# to the nearest net of the ungated tree that clocks flops, within 60 um,
+# where its arrival rises by no more than 5 ps, stays within 35 ps of the
+# flops' mean and its slew is under the limit. Hold is repaired below.
+proc clock_pin_point {iterm} {
+  lassign [iterm_location $iterm] x y
+  return [list $x $y]
+}
+
+set sink_moves {}
+if {[eco_switch ECO_CLOCK_SINKS 0]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set sink_slew 80.0
+  if {[info exists ::env(ECO_SINK_SLEW)]} {
+    set sink_slew $::env(ECO_SINK_SLEW)
+  }
+  set sink_floor [expr {[mean_arrival [flop_clock_pins]] - 35.0}]
+  set leaves {}
+  foreach net [free_clock_nets $block] {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [net_has_flops $net]
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list $net {*}[clock_pin_point $driver]]
+    }
+  }
+  set free [dict create]
+  foreach entry $leaves {
+    dict set free [[lindex $entry 0] getName] 1
+  }
+
+  foreach pin [flop_clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $sink_slew} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![dict exists $free [$net getName]]} {
+      continue
+    }
+    lassign [clock_pin_point $iterm] x y
+    lassign [clock_pin_point $driver] dx dy
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= 40.0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set near {}
+    foreach entry $leaves {
+      lassign $entry leaf lx ly
+      set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+      if {$distance <= 60.0 && $leaf ne $net} {
+        lappend near [list $distance $leaf]
+      }
+    }
+    set line [format "%-44s slew %.1f ps, arrival %.1f ps, %d leaves near" [get_full_name $pin] $slew $arrival [llength $near]]
+    set moved 0
+    foreach entry [lsort -real -index 0 $near] {
+      set leaf [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $leaf
+      set new_pin [get_pins [get_full_name $pin]]
+      set new_arrival [get_property $new_pin arrival_max_rise]
+      set new_slew [get_property $new_pin slew_max]
+      if {$new_arrival <= $arrival + 5.0 && $new_arrival >= $sink_floor && $new_slew <= $sink_slew} {
+        append line [format " -> %s: slew %.1f ps, arrival %.1f ps" [$leaf getName] $new_slew $new_arrival]
+        set moved 1
+        break
+      }
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {$moved} {
+      puts "clock sink moved: $line"
+      lappend sink_moves $line
+    } else {
+      puts "clock sink kept: $line"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Launch registers ahead of their delay branch (ECO_EARLY_LAUNCH, default 0)
+# ------------------------------------------------------------------------------
+# The worst setup paths start at write-bus counters on a leaf behind two
+# delay buffers of the tree's leaf balance (u_wbus/write_left[3], 87 ps of
+# the 428.6 ps launch at SS) and end at lane clock-gate enables across the
+# die (top_signoff_2). The startpoint flop of each failing path on a net
+# driven by a delay buffer moves to that buffer's input net. A move is kept
+# where the total negative setup slack falls by more than 1 ps, the worst
+# setup slack gets no worse and the worst hold slack at the flop's own
+# inputs stays at or above ECO_LAUNCH_HOLD ps (every loaded corner). The
+# flop's new arrival stays within 35 ps of the flops' mean, inside the port
+# registers' skew limit.
+set launch_moves {}
+if {[eco_switch ECO_EARLY_LAUNCH 0]} {
+  set launch_floor [expr {[mean_arrival [flop_clock_pins]] - 35.0}]
+  set launch_hold 15.0
+  if {[info exists ::env(ECO_LAUNCH_HOLD)]} {
+    set launch_hold $::env(ECO_LAUNCH_HOLD)
+  }
+  set starts [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $start} cell]} {
+      continue
+    }
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      dict set starts [get_full_name $cell]/CLK 1
+    }
+  }
+  set tns [total_negative_slack -max]
+  set wns [worst_slack -max]
+  puts [format "Early launch: %d paths, %d startpoints, setup WNS %.1f ps, TNS %.1f ps" [llength $paths] [dict size $starts] $wns $tns]
+  dict for {name unused} $starts {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set earlier [[[$driver getInst] findITerm A] getNet]
+    set cell [get_cells -of_objects [get_pins $name]]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    $iterm disconnect
+    $iterm connect $earlier
+    set new_arrival [get_property [get_pins $name] arrival_max_rise]
+    set new_tns [total_negative_slack -max]
+    set new_wns [worst_slack -max]
+    set hold 1e9
+    foreach input $inputs {
+      set slack [get_property $input slack_min]
+      if {[string is double -strict $slack]} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+    set line [format "%-44s %s -> %s: TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps, hold %.1f ps, arrival %.1f ps" \
+      $name [$net getName] [$earlier getName] $tns $new_tns $wns $new_wns $hold $new_arrival]
+    if {$new_tns > $tns + 1.0 && $new_wns >= $wns - 0.05 && $hold >= $launch_hold && $new_arrival >= $launch_floor} {
+      puts "launch moved: $line"
+      lappend launch_moves $line
+      set tns $new_tns
+      set wns $new_wns
+    } else {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts [format "Early launch: %d flops moved, setup WNS %.1f ps, TNS %.1f ps" [llength $launch_moves] $wns $tns]
+}
 
 # ------------------------------------------------------------------------------
 # Long nets of many loads
@@ -463,6 +722,9 @@ if {[eco_switch ECO_SPLIT 0]} {
     lassign [pin_location $driver] dx dy
     set far {}
     foreach iterm $loads x $xs y $ys {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        continue
+      }
       if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $split_reach} {
         lappend far [list $iterm $x $y]
       }
@@ -520,9 +782,30 @@ if {[eco_switch ECO_HOLD_CHAINS 0]} {
 if {[eco_switch ECO_TRIM_HOLD 0]} {
   trim_hold_buffers BUFx2_ASAP7_75t_SL $hold_margin $reports/8_eco_hold_trim.txt
 }
+# The repair stopped with ODB-0370 where it buffered the enable of a held
+# clock gate, so the gates are released meanwhile. Their cells are on the
+# don't-use list, so the repair cannot resize them. At the top the repair
+# stopped with GRT-0703 at its 1,547th of 2,899 endpoints, long after its
+# worst slack had settled (-82.5 ps from the 779th), so the top repairs the
+# worst half of its endpoints (ECO_REPAIR_TNS=50).
 if {[eco_switch ECO_SETUP 1]} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -max_passes 30 -max_iterations $::env(REPAIR_PASSES) -verbose
+  foreach inst $clock_cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  set repair_tns 100
+  if {[info exists ::env(ECO_REPAIR_TNS)]} {
+    set repair_tns $::env(ECO_REPAIR_TNS)
+  }
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \
+                -max_passes 30 -max_iterations $::env(REPAIR_PASSES) -verbose} message]} {
+    puts "Setup repair stopped: $message"
+    lappend repair_stops "setup repair: $message"
+  }
+  foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+  }
 }
 if {[eco_switch ECO_HOLD_CHAINS 0]} {
   hold_chains BUFx2_ASAP7_75t_R $hold_margin 40 8 $reports/8_eco_hold_chains.txt
@@ -571,8 +854,12 @@ proc footprint {master} {
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  set footprint_before [footprint [lindex [dict get $cells_before $name] 0]]
+  set footprint_after [footprint [[$inst getMaster] getName]]
+  if {$footprint_before eq $footprint_after} {
     lappend held [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
   }
@@ -593,17 +880,28 @@ set added 0
 set resized 0
 set swapped 0
 set moved 0
+# The comparisons go through variables: the nested form stopped the top's
+# ECO with a parse error in its expression ("missing operator").
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![dict exists $cells_before $name]} {
     incr added
-  } elseif {[footprint [lindex [dict get $cells_before $name] 0]] ne [footprint [lindex $state 0]]} {
+    dict set changed $name 1
+    continue
+  }
+  set before [dict get $cells_before $name]
+  set master_before [lindex $before 0]
+  set master_after [[$inst getMaster] getName]
+  set place_before [lrange $before 1 end]
+  set place_after [$inst getLocation]
+  set footprint_before [footprint $master_before]
+  set footprint_after [footprint $master_after]
+  if {$footprint_before ne $footprint_after} {
     incr resized
-  } elseif {[lrange [dict get $cells_before $name] 1 end] ne [lrange $state 1 end]} {
+  } elseif {$place_before ne $place_after} {
     incr moved
   } else {
-    if {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    if {$master_before ne $master_after} {
       incr swapped
     }
     continue
@@ -649,6 +947,22 @@ puts $out [format "%-26s %d" "nets rerouted" $rerouted]
 puts $out ""
 puts $out "Clock gates swapped"
 foreach line $gate_swaps {
+  puts $out "  $line"
+}
+puts $out "Repairs stopped"
+foreach line $repair_stops {
+  puts $out "  $line"
+}
+puts $out "Port register leaves swapped"
+foreach line $port_swaps {
+  puts $out "  $line"
+}
+puts $out "Clock sinks moved"
+foreach line $sink_moves {
+  puts $out "  $line"
+}
+puts $out "Launch registers moved"
+foreach line $launch_moves {
   puts $out "  $line"
 }
 puts $out "Nets split"

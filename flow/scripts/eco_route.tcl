@@ -73,8 +73,14 @@ detailed_route \
   -droute_end_iter $iterations \
   -verbose 1
 
+# ANTENNA_ROUNDS bounds the repair rounds (default 3), each with its own
+# detailed routing.
+set antenna_rounds 3
+if {[info exists ::env(ANTENNA_ROUNDS)]} {
+  set antenna_rounds $::env(ANTENNA_ROUNDS)
+}
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $antenna_rounds} {
   repair_antennas
   detailed_route \
     -output_drc $reports/${eco_stage}_drc.rpt \
