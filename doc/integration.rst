@@ -22,13 +22,13 @@ The block is not signed off. The partition is (SIGNOFF PASS, runs
 ``slice_signoff_6`` and ``slice_release_2`` on the layout of
 ``slice_route_7``); the top is not. The top has been routed with that
 partition (run ``top_route_12``, placement ``top_place_17``) and taken
-through a sign-off run (``top_signoff_2``); its flat timing, clock and IR
-figures in sections 3, 7.2 and 10 that name that run come from it, and
-figures that name ``top_route_2`` or ``top_signoff_1`` come from the
-older top with the older partition (``slice_route_2``) and are kept until
-the sections are measured again. The outline, pin map and supply straps
-(sections 2 and 7.1) are those of the routed top. The hand-off views
-(section 9) were written from ``top_route_12``. Section 10 lists what fails and what was not checked.
+through a sign-off run (``top_signoff_2``). The clock, IR and flat timing
+figures of sections 3, 7.2 and 10 come from that layout and run, the
+outline, pin map and supply straps (sections 2 and 7.1) are those of the
+routed top, and the hand-off views (section 9) were written from it. An
+ECO of the routed top has reached its global routes only, so none of its
+figures is given here. Section 10 lists what fails and what was not
+checked.
 
 2 Outline and Pins
 ==================
@@ -39,8 +39,8 @@ the sections are measured again. The outline, pin map and supply straps
 The block is a rectangle of 249.696 x 375.840 um (93,844.7 um2, against
 the goal of 95,000 um2). The figures of this section are read from the
 floorplan of the build with the signed-off partition (``top_place_16``,
-database ``3_pdn.odb``); the last routed top (``top_route_2``) had the older
-partition and an outline of 250.992 x 378.0 um. The four partitions stand
+database ``3_pdn.odb``), and the routed top of ``top_route_12`` has the
+same outline. The four partitions stand
 in one column along the east edge, each 146.880 x 73.440 um, unrotated,
 with their origins at x = 95.616 um and y = 279.36 (slice 0), 193.92,
 108.48 and 23.04 um (slice 3). The three channels between them are 12 um
@@ -89,41 +89,40 @@ places are in ``dmx_top.lef``.
 =======
 
 ``clk`` is one domain at 889 ps in ``func`` and 10 ns in ``shift``. Its pin
-is on M4 at the middle of the west edge. The constraints and the sign-off
-configuration take every input, ``clk`` included, as driven by a
-``BUFx2_ASAP7_75t_R``, and the block's timing figures hold for a chip
-driver at least that strong. The transition at the pin behind that driver
-is given in the following table (run ``top_route_2``,
-``dmx_clock_latency.txt``). Most of the load is the wire from the pin to
-the root buffer of the tree, which stands 128 um away, so the chip should
-drive the pin harder than the constraints assume.
+is on M4 at the middle of the west edge, and the root buffer of the top's
+trunk stands beside it. The constraints and the sign-off configuration
+take every input, ``clk`` included, as driven by a ``BUFx2_ASAP7_75t_R``,
+and the block's timing figures hold for a chip driver at least that
+strong. The transition at the pin behind that driver is given in the
+following table (run ``top_route_12`` with the extraction of
+``top_signoff_2``, ``dmx_clock_latency.txt``).
 
 ====== ================= ================
 Corner Transition (ps)   ``clk`` net (fF)
 ====== ================= ================
-SS     244.6             29.0 to 30.2
-FF     107.5             29.9 to 31.1
+SS     25.8              2.1 to 2.7
+FF     12.7              2.6 to 3.2
 ====== ================= ================
 
 The Liberty views carry the block's latency from its pin in their arcs,
 and the chip's tree must balance against it. The latency to every flop and
 SRAM clock pin of both levels, behind that driver, is given in the
-following table (run ``top_route_2``, ``dmx_clock_latency.txt``).
+following table (same run and file).
 
 ======================================== ============ ============ ===========
 Figure                                   SS (ps)      FF (ps)      Limit (ps)
 ======================================== ============ ============ ===========
-Earliest sink                            508.1        307.4
-Latest sink                              756.0        536.0        600
-Skew over both levels                    247.9        228.6        100
-Mean latency of the top's flops          617.2        371.8
-Spread of the partition clock pins       28.5         29.1         25
+Earliest sink                            372.2        240.3
+Latest sink                              512.0        321.8        600
+Skew over both levels                    139.8        81.5         100
+Mean latency of the top's flops          437.6        272.3
+Partitions' mean flop latency spread     6.5          5.2          25
+Spread of the partition clock pins       6.3          5.1          25
 ======================================== ============ ============ ===========
 
-The insertion delay, the skew and the match of the partition clock pins
-miss the limits of the Specification, section 11. The top's tree is being
-built again as a trunk with its budget in the Specification, section 11.3,
-and the next routed run will change every figure in this section.
+The skew at SS misses the limit of the Specification, section 11. The
+earliest and the latest sinks are both top flops (372.2 and 512.0 ps at
+SS), and the partitions' flops arrive at 399.2 to 467.3 ps.
 
 4 Reset and Enable
 ==================
@@ -245,10 +244,9 @@ These requirements belong to the top's new grid (Specification, section
 database ``3_pdn.odb``) the grid ends in vertical M9 straps 1.5 um wide
 running from y = 1.07 to 374.77 um: 49 ``VDD`` straps centred at
 x = 5.25 + 5k um (k = 0 to 48) and 50 ``VSS`` straps at x = 2.75 + 5k um
-(k = 0 to 49). The routed top of ``top_route_2`` had the older grid (ten
-straps of each rail on a 25 um pitch), on which its sign-off run read the
-drop given below. ``dmx_top.lef`` of the hand-off views gives the straps of
-the routed database.
+(k = 0 to 49). The routed top of ``top_route_12`` has this grid, and its
+sign-off run read the drop given below. ``dmx_top.lef`` of the hand-off
+views gives the straps of the routed database.
 
 7.2 IR Drop
 -----------
@@ -266,10 +264,9 @@ the following table.
 Level                          Share   VDD, VSS         Run
 ============================== ======= ================ ===================================
 Chip grid to the pads          none    not measured
-``dmx_top``, routed grid       2.0%    7.84%, 9.85%     ``top_signoff_1``
-``dmx_top``, new grid          2.0%    1.20%, 1.48%     ``top_grid_5`` (Specification, 12.4)
-``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_2``
-Both levels, new grid          3.0%    1.71%, 2.08%     ``top_grid_5`` and ``slice_signoff_2``
+``dmx_top``, routed           2.0%    1.10%, 1.16%     ``top_signoff_2``
+``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_6``
+Both levels                    3.0%    1.61%, 1.76%     ``make check-ir`` on both runs
 ============================== ======= ================ ===================================
 
 8 Scan
@@ -278,7 +275,7 @@ Both levels, new grid          3.0%    1.71%, 2.08%     ``top_grid_5`` and ``sli
 ``scan_en`` high shifts every chain at up to 100 MHz, and it must be held
 low in functional mode. ``scan_in`` and ``scan_out`` are 40 bits wide, one
 bit per chain. The chains are given in the following table (runs
-``top_route_2`` and ``slice_route_2``).
+``top_route_12`` and ``slice_route_7``).
 
 =================== ============= ======== ================= ===========
 Bits                Level         Chains   Flops a chain     Flops
@@ -350,8 +347,9 @@ shift  SS     met            0              -8.8            -0.03
 shift  FF     met            0              -20.0           -0.11
 ====== ====== ============== ============== =============== ===============
 
-The top's hold was repaired by buffer chains before routing, and no ECO
-has run on the routed top. The worst classes of paths are
+The top's hold was repaired by buffer chains before routing. An ECO of
+the routed top mends hold, slew and most of the setup miss on its global
+routes, but its detailed route has not been run to its end. The worst classes of paths are
 listed in ``dmx_flat_timing.txt`` and discussed in Run Record: Flat Timing
 of the Routed Levels.
 
@@ -366,13 +364,12 @@ The following was not checked or rests on estimates:
   FF, with the partitions as their own Liberty views. They were not
   compared with flat timing, and there is no TT view. They are written with
   an ideal edge at ``clk``, so the latency in their arcs is shorter than
-  in section 3. The session that wrote them measured the top's flops at
-  388.2 to 555.4 ps at SS and 266.1 to 397.4 ps at FF (run
-  ``top_route_2``).
+  in section 3.
 * In the sessions that wrote the top's Liberty views and constraints, 12
   nets of 6 copied clock gates of the write bus and the request ingress
   found no parasitics, because their names differ between the database and
-  the SPEF. The flow's own final report of ``top_route_2`` shows the same.
+  the SPEF. This was read in the sessions of ``top_route_2`` and was not
+  read again on ``top_route_12``.
   Flat timing, which reads the netlist, annotates every loaded net.
 * The kit has one set of extraction rules, so the SS, TT and FF parasitics
   of each level are the same extraction.

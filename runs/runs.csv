@@ -104,3 +104,4 @@ top_place_17,2026-12-23,f00b38e flow with TOP_PLACE_PAD=1 (signed-off partition'
 top_guides_3,2026-12-23,f00b38e flow with TOP_PLACE_PAD=1 on top_place_17 (6_cts to 7_guides),dmx_top,global route,-239.0,-126298.5,,129,,,110295,67.8,"tree -66.8 ps/-18.4 ns; global routes -191.9 ps, overflow 259; electrical -253.5 ps/-147.7 ns; 6149 hold-chain buffers before 2851 endpoints (2842 met, 8 stopped by setup, 1 at 8 buffers); remade guides overflow 129 (M5), wire 1814572 um; 2529 s from the tree to the guides on 14 threads"
 top_route_12,2026-12-23,f00b38e scripts with TOP_PLACE_PAD=1 TOP_ROUTE_ITERATIONS=3 TOP_ANTENNA_ROUNDS=0 (the defaults of 35afe36) on 7_guides of top_guides_3,dmx_top,route,,,,,807,,,,"four passes in 3 h 2 min on eleven threads: 64278 (49 min), 18424 (67 min), 15986 (45 min), 807 (21 min; 135 shorts, 324 M2 eolKeepOut); peak 47.0 GB; 0 antenna violations; first top routed with the signed-off partition; GDS 288 MB"
 top_signoff_2,2026-12-23,93679ec (layout of top_route_12),dmx_top,sign-off,-220.6,,-20.0,,158,17076.4,,,"SIGNOFF FAIL in 82 min on 12 cores: 19 passed; failed macros, ir (1.10% VDD 1.16% VSS) and levels only on pending rows that no longer fail; open slack (hold -8.8 SS -20.0 FF on 5/13 endpoints; output setup -85.8), clocks (port skew 47.5 ps; clock slew 131.9 ps TT on 3 pins), electrical (74 slew pins), lvs (85 shorts), routing (778 markers), drc (158 markers), rtl (tool row)"
+top_eco_1,2026-12-23,7c2577c on 8_droute of top_route_12,dmx_top,ECO global routes,-88.6,-15241.7,10.0,,,,,,"8_eco_grt.odb in 1330 s on eight threads, SS and FF loaded: 261 clock gates one Vt faster, 9 port-register leaves one Vt slower (+7.2 ps), u_ce/out_select moved to a near leaf (slew 150.3 to 24.5 ps), 2 launch registers ahead of a delay buffer, 61 nets split (146 buffers), setup repair on the worst half of 2899 endpoints (-220.5 to -88.6 ps), 299 hold-chain buffers on 287 endpoints, 74 slew buffers; 628 cells added, 850 nets rerouted; detailed route stopped after a fifth of its first pass (20747 violations, 40.4 GB), not used"

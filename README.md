@@ -92,6 +92,32 @@ and +52.6 ps at FF, hold -8.8 ps at SS and -20.0 ps at FF, insertion
 512.0 ps at SS, skew 139.8 ps at SS and 81.5 ps at FF, and the four
 partitions' mean latencies within 6.5 ps.
 
+An ECO of the routed top (`top_eco_1`, commit 7c2577c, `make top-eco`,
+record [runs/top_route.rst](runs/top_route.rst), section 17) swaps 261
+clock gates with failing enables one threshold faster, slows the nine
+leaves of the early port registers of write-bus lane 4 by one threshold
+(+7.2 ps), moves `u_ce/out_select` off a clock net that reached it 95 um
+away (clock slew 150.3 to 24.5 ps at SS), splits 61 long nets, repairs
+setup on the worst half of the failing endpoints, and adds 299 hold-chain
+buffers and 74 slew buffers. On its global routes, with the unchanged
+nets extracted, setup goes from -220.5 to -88.6 ps at SS (TNS -145.2 to
+-15.2 ns) and hold from -20.0 to +10.0 ps. Its detailed route was stopped
+after a fifth of its first pass: the router runs that pass over the whole
+top as on a fresh route (20,747 violations at that point, 40.4 GB on
+eleven threads), so the ECO costs a whole detailed route of about three
+hours, and none of its figures is a routed or signed-off one. The top is
+still finished from the routing stage (`TOP_FINISH_INPUT=8_droute`).
+
+The `rtl` check of the sign-off command pairs registers by name and
+misreads synthesis renames (its `tool:` row in `signoff/pending`). The
+project's own proof stands in for it: `make check-rtl-proof` proves the
+routed netlist of `top_route_12` equal to the frozen RTL in 22,768 of
+22,784 points with `scan_en` at 0, the 16 left being the `scan_out` bits
+that the chains drive, and fails on exactly the inverted point of its bad
+input (record [runs/top_rtl_compare.rst](runs/top_rtl_compare.rst),
+section 7). `make check-ir` on the reports of `top_signoff_2` and
+`slice_signoff_6` passes (1.61% VDD, 1.76% VSS against 3%).
+
 `make signoff` has not been run from a clean checkout in one go; its
 stages ran one by one. As the flow stands it would not fit a working
 session: the partition takes about 3 hours 20 minutes from synthesis to its
@@ -136,7 +162,9 @@ that gave it.
 | Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none pending; the release run passes 29 checks | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_6`), `--release` (`slice_release_2`) | 7c3a8df flow, layout of `slice_route_7` |
 | Flat timing of both routed levels, sign-off extraction | met | func: setup -220.6 ps SS (TNS -147.3 ns), +52.6 ps FF; hold -8.8 ps SS, -20.0 ps FF; shift: setup met, hold the same (open) | `views-tables` (code of `make check-flat`) on `top_signoff_2` and `slice_signoff_6` parasitics | 93679ec |
 | Top IR drop | 2% per rail | 1.10% VDD, 1.16% VSS (met) | `top_signoff_2` | 93679ec, layout of `top_route_12` |
-| IR drop of both levels added | at most 3% | worst rails added: 0.60% + 1.16% = 1.76% from the two runs' logs; `make check-ir` waits for the top run's report (pending) | `slice_signoff_6`, `top_signoff_2` | 93679ec |
+| IR drop of both levels added | at most 3% | 1.61% VDD, 1.76% VSS (met) | `make check-ir` on `slice_signoff_6` and `top_signoff_2` | 93679ec, check of 12abc5b |
+| Top WNS and hold after the ECO, global routes | met | setup -88.6 ps at SS, TNS -15.2 ns; hold +10.0 ps, SS and FF loaded (not routed: the ECO's detailed route was stopped) | `top_eco_1` | 7c2577c |
+| Routed top against the RTL, own proof | every point proved | 22,768 of 22,784 points, the 16 `scan_out` bits aside (met; stands in for the sign-off command's `rtl` check, a `tool:` row) | `make check-rtl-proof` on `top_route_12` | 12abc5b |
 | Insertion delay and skew of both routed levels | at most 600 ps, 100 ps | 512.0 ps, 139.8 ps at SS (skew open); 321.8 ps, 81.5 ps at FF | `views-tables` (code of `make check-clocks`) on `top_signoff_2` and `slice_signoff_6` parasitics | 93679ec |
 | Partition clock pins, routed | within 25 ps | mean flop latency spread 6.5 ps at SS, 5.2 ps at FF; pins 216.5 to 222.9 ps at SS (met) | `views-tables` on `top_signoff_2` parasitics | 93679ec |
 | Scan shift and four-state runs, routed netlists | pass | pass: 40 chains, 30,649 flops, longest 946; reset-X three runs each on RTL and netlists | `make sim-scan sim-reset-x` on `top_route_12` and `slice_route_7` | 93679ec |
@@ -150,7 +178,9 @@ top's routed figures come from `top_place_17`, `top_guides_3`,
 `top_route_12` and `top_signoff_2`: the scripts of commit f00b38e with
 `TOP_PLACE_PAD=1 TOP_ROUTE_ITERATIONS=3 TOP_ANTENNA_ROUNDS=0`, the defaults
 of commit 35afe36, and the sign-off configuration and records of commit
-93679ec and after. The older rows name their own runs (`top_route_2` and
+93679ec and after. The ECO's figures come from `top_eco_1` (commit
+7c2577c) and the own proof's from commit 12abc5b, both on the layout of
+`top_route_12`. The older rows name their own runs (`top_route_2` and
 `top_signoff_1` are the layout of commits 4af57e0 and 44556fb, with the
 older partition). Figures that rest on the typical-only SRAM views with a
 10% derate are estimates.
@@ -164,25 +194,27 @@ levels, the constraints of both modes, the flow of both levels through
 routing and GDS, the partition's outline, hold and views, the top's size,
 its power grid (IR 1.10% and 1.16%, `top_signoff_2`), the partitions'
 clock match at the top (6.5 ps), the insertion delay (512.0 ps), the
-floorplan targets, the scan shift and four-state runs on the routed
-netlists, and the hand-off rule (`make views-only`, run on `top_route_12`
+floorplan targets, the IR drop of both levels added (`make check-ir`),
+the own proof of the routed netlist against the RTL, the scan shift and
+four-state runs on the routed netlists, and the hand-off rule (`make views-only`, run on `top_route_12`
 and `slice_route_7`).
 
 Open are the top's setup (-220.6 ps at SS; the write bus's counters into
 its lanes' clock-gate enables lead, then the request ingress), the hold
-misses on 5 and 13 endpoints and the 74 slew misses left after routing (no
-ECO has run on the routed top), the skew of both levels at SS (139.8 ps
+misses on 5 and 13 endpoints and the 74 slew misses left after routing
+(the ECO that mends them reached its global routes only), the skew of both levels at SS (139.8 ps
 against 100 ps), the partition's flop spread (55.3 ps against the 25 ps of
 its budget), the port skew and three clock-slew pins, the 807 router
 violations left after four passes (85 LVS shorts, 158 DRC markers), the
-RTL comparison's `tool:` row (run again with signoff 1.6d on the new
-netlist; the proof with paired registers was made on `top_route_2`'s
-netlist only), `make signoff` from a clean checkout in one go, and with
-them release 1.0. The next steps are more detailed-routing passes on the
-routed database (the fourth took 15,986 violations to 807 in 21 minutes),
-then an ECO for hold, slew and setup, and a lower placement density for
-the request ingress, whose free area the placement picture shows at the
-south-west corner and in the north corridor. See
+RTL comparison's `tool:` row (the own proof passes on the routed
+netlist), `make signoff` from a clean checkout in one go, and with them
+release 1.0. The next step is the ECO's detailed route (about three hours
+on eleven threads, from `8_eco_grt.odb` of `top_eco_1`), or the same edits
+made on the global routes before the one detailed route, then a sign-off
+run on that layout; after it, setup at the write bus's lane stages and
+the request ingress (-88.6 ps on the ECO's global routes) and a lower
+placement density for the request ingress, whose free area the placement
+picture shows at the south-west corner and in the north corridor. See
 [runs/top_place.rst](runs/top_place.rst),
 [runs/top_route.rst](runs/top_route.rst),
 [runs/flat_timing.rst](runs/flat_timing.rst),
@@ -226,4 +258,5 @@ may be a link to a cache folder; nothing in it is committed.
 | `make views` | both levels to GDS, then the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, budgets, latency and flat timing tables) in `build/handoff` |
 | `make views-only` | the hand-off views from the layouts already built (the variables may name a sign-off run's netlists and SPEF) |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, and the own checks |
+| `make check-rtl-proof` | the own proof of the routed top netlist against the frozen RTL |
 | `make check-bad-inputs sim-bad-inputs` | the own checks on their bad inputs, each expected to fail |
