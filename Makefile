@@ -154,11 +154,33 @@ views-tables:
 	  --timing $(HANDOFF)/dmx_flat_timing.txt
 
 # Each sign-off run and check goes on after a failure, and the target fails
-# at the end if any of them failed.
-signoff: views
+# at the end if any of them failed. The partition's sign-off run starts as
+# soon as its layout and views are built, beside the top's flow (two jobs),
+# and the top's synthesis runs beside the partition's flow; the top's run
+# follows its views. Each run writes its exit status, which the last step
+# reads.
+SLICE_SIGNOFF_THREADS ?= 4
+TOP_SIGNOFF_THREADS   ?= 12
+SIGNOFF_STATUS        := build/signoff/status
+
+.PHONY: signoff-slice signoff-top
+signoff-slice: slice-gds slice-abstract
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/dmx_slice.toml -j $(SLICE_SIGNOFF_THREADS) --record; \
+	echo $$? > $(SIGNOFF_STATUS)/dmx_slice
+
+signoff-top: views
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/dmx_top.toml -j $(TOP_SIGNOFF_THREADS) --record; \
+	echo $$? > $(SIGNOFF_STATUS)/dmx_top
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
 	status=0; \
-	signoff run signoff/dmx_slice.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/dmx_top.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-slice signoff-top $(TOP_OUT)/1_2_yosys.v || status=1; \
+	for level in dmx_slice dmx_top; do \
+	  [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -76,10 +76,10 @@ define openroad_stage
 	  SDC_FILE=$(abspath $(SDC_$(1))) \
 	  MACRO_NAMES="$(MACROS_$(1))" \
 	  TIMING_CORNER=SS \
-	  THREADS=$(THREADS) \
+	  THREADS=$(or $(STAGE_THREADS),$(THREADS)) \
 	  SIGNOFF_MODE=func \
 	  $(7) \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(abspath $(FLOW_SCRIPTS))/$(4) \
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(STAGE_THREADS),$(THREADS)) -exit $(abspath $(FLOW_SCRIPTS))/$(4) \
 	  > $(3)/logs/$(6).log 2>&1 || { tail -n 40 $(3)/logs/$(6).log; exit 1; }; \
 	echo "$(6) $$(( $$(date +%s) - start )) s" >> $(3)/logs/runtimes.txt
 	@grep -h "^\[ERROR\|^Error" $(3)/logs/$(6).log || true
@@ -237,6 +237,23 @@ $(SLICE_OUT)/dmx_slice_%.lib: $(SLICE_OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_GDS
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),abstract_lib.tcl,$(ABSTRACT_SOURCE).odb,abstract_lib_$*,TIMING_CORNER=$* PORT_DRIVER=none)
 
 # ------------------------------------------------------------------------------
+# Thread counts of the partition's stages
+# ------------------------------------------------------------------------------
+# Placement, the tree and the routers give the same result only at the same
+# thread count, so each stage runs at the count of the run that the records
+# give, whatever THREADS says: six threads from the floorplan to the first
+# detailed route (slice_route_6), eight for the two ECO stages
+# (slice_route_7). STAGE_THREADS on the command line overrides them all.
+# The counts are private to their targets, so a prerequisite that a target
+# builds keeps its own.
+SLICE_THREADS     ?= 6
+SLICE_ECO_THREADS ?= 8
+$(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts_tree 6_cts_snoop 6_cts 7_grt 7_hold 8_droute,\
+  $(eval $(SLICE_OUT)/$(stage).odb: private STAGE_THREADS = $(SLICE_THREADS)))
+$(SLICE_OUT)/8_droute.spef $(SLICE_OUT)/8_eco.spef $(SLICE_OUT)/8_route.odb: private STAGE_THREADS = $(SLICE_THREADS)
+$(SLICE_OUT)/8_eco.odb $(SLICE_OUT)/8_eco_vt.odb: private STAGE_THREADS = $(SLICE_ECO_THREADS)
+
+# ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 # Every cell of the top keeps TOP_PLACE_PAD free sites on each side in every
@@ -288,21 +305,37 @@ SLICE_LATENCY    = $(SLICE_OUT)/dmx_slice_latency_SS.txt
 # grt.tcl); ties, long nets and slew are repaired on the global routes by a
 # stage of their own (electrical.tcl), and hold by chains before each
 # failing endpoint (HOLD_CHAINS=1, see hold.tcl). Detailed routing stops
-# after its fourth pass (the router counts its passes from 0 and ends with
-# the one numbered ROUTE_ITERATIONS), with no antenna rounds: with the
+# after the pass numbered ROUTE_ITERATIONS (the router counts its passes
+# from 0), with no antenna rounds: with the
 # signed-off partition the first three passes took 3 h 4 min on ten threads
 # and left 19,723 violations (top_route_11). On the padded placement the
 # four passes took 3 h 2 min on eleven threads, the fourth alone taking
 # 15,986 violations to 807 in 21 minutes (top_route_12); the violations
-# left stand in the sign-off run's routing, drc and lvs checks, and more
-# passes are the next step.
-TOP_ROUTE_ITERATIONS ?= 3
+# left stood in the sign-off run's routing, drc and lvs checks
+# (top_signoff_2). The router runs seven passes: in top_route_2 passes five
+# to seven took 1,214 violations to 98, 44 and 39 in 12 minutes.
+TOP_ROUTE_ITERATIONS ?= 6
 TOP_ANTENNA_ROUNDS   ?= 0
 TOP_ROUTE_ENV    = $(TOP_ENV) TOP_LAYER=M7 REPAIR_TNS=0 REPAIR_PASSES=300 ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
                    ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) GRT_REPAIR=0 HOLD_CHAINS=1 \
                    CLOCK_TRUNK=1 SCAN_ORDER=1 CLOCK_LAYERS=M4-M7 MAX_WIRE_LENGTH=100
 
 $(SLICE_LATENCY): $(SLICE_OUT)/dmx_slice_SS.lib
+
+# Thread counts of the top's stages, pinned as the partition's are (see
+# there): ten threads through placement (top_place_17), fourteen from the
+# tree to the guides (top_guides_3), eight for the ECO edits (top_eco_1) and
+# eleven for detailed routing (top_route_12), which peaked at 47 GB there.
+TOP_PLACE_THREADS ?= 10
+TOP_TREE_THREADS  ?= 14
+TOP_ECO_THREADS   ?= 8
+TOP_ROUTE_THREADS ?= 11
+$(foreach stage,2_floorplan 3_pdn 4_scan 5_place,\
+  $(eval $(TOP_OUT)/$(stage).odb: private STAGE_THREADS = $(TOP_PLACE_THREADS)))
+$(foreach stage,6_cts_tree 6_cts 7_grt 7_electrical 7_hold 7_guides,\
+  $(eval $(TOP_OUT)/$(stage).odb: private STAGE_THREADS = $(TOP_TREE_THREADS)))
+$(TOP_OUT)/7_eco_grt.odb $(TOP_OUT)/8_eco_grt.odb $(TOP_OUT)/8_droute.spef: private STAGE_THREADS = $(TOP_ECO_THREADS)
+$(TOP_OUT)/8_droute.odb $(TOP_OUT)/8_eco.odb $(TOP_OUT)/8_route.odb: private STAGE_THREADS = $(TOP_ROUTE_THREADS)
 
 $(TOP_OUT)/6_cts_tree.odb: $(TOP_OUT)/5_place.odb $(SLICE_LATENCY) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_util.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),cts.tcl,5_place.odb,6_cts_tree,$(TOP_ROUTE_ENV) \
@@ -320,14 +353,27 @@ $(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPT
 $(TOP_OUT)/7_electrical.odb: $(TOP_OUT)/7_grt.odb $(FLOW_SCRIPTS)/electrical.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),electrical.tcl,7_grt.odb,7_electrical,$(TOP_ROUTE_ENV))
 
-$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
+$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(SLICE_OUT)/dmx_slice_FF.lib $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),hold.tcl,7_electrical.odb,7_hold,$(TOP_ROUTE_ENV) TIMING_CORNERS="SS FF")
 
 # The final placement is routed globally again (guides.tcl), since the
 # incremental routes of the two stages before put the rerouted nets on M2
 # and M3.
-$(TOP_OUT)/7_guides.odb: $(TOP_OUT)/7_hold.odb $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/grt_util.tcl
-	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),guides.tcl,7_hold.odb,7_guides,$(TOP_ROUTE_ENV))
+# The ECO of the routed top (below) cost a whole detailed route of about
+# three hours, so its edits are made on the global routes before the one
+# detailed route (TOP_PRE_ECO=1): eco.tcl runs on 7_hold.odb with the global
+# routes' estimate in place of extracted parasitics (ECO_SPEF=none) and
+# writes 7_eco_grt.odb, and the guides are made on its placement.
+# TOP_PRE_ECO=0 makes the guides from the hold stage as before.
+TOP_PRE_ECO ?= 1
+TOP_GUIDES_INPUT := $(if $(filter 1,$(TOP_PRE_ECO)),7_eco_grt,7_hold)
+
+$(TOP_OUT)/7_eco_grt.odb: $(TOP_OUT)/7_hold.odb $(SLICE_OUT)/dmx_slice_FF.lib $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),eco.tcl,7_hold.odb,7_eco,$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) \
+	  ECO_SPEF=none ECO_NAME=7_eco TIMING_CORNERS="SS FF")
+
+$(TOP_OUT)/7_guides.odb: $(TOP_OUT)/$(TOP_GUIDES_INPUT).odb $(FLOW_SCRIPTS)/guides.tcl $(FLOW_SCRIPTS)/grt_util.tcl
+	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),guides.tcl,$(TOP_GUIDES_INPUT).odb,7_guides,$(TOP_ROUTE_ENV))
 
 $(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_guides.odb $(FLOW_SCRIPTS)/route.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),route.tcl,7_guides.odb,8_droute,$(TOP_ROUTE_ENV))
@@ -345,8 +391,10 @@ $(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_guides.odb $(FLOW_SCRIPTS)/route.tcl
 # remaining wires. The router's first pass then ran over the whole top as on
 # a fresh route (20,747 violations at a fifth of it, against 14,961 in
 # top_route_12), so the second stage costs a whole detailed route of about
-# three hours. It has not been run to its end, and the top is finished from
-# the routing stage (TOP_FINISH_INPUT=8_droute) until it has.
+# three hours. It has not been run to its end. The same edits now run on
+# the global routes before the one detailed route (7_eco above), and the
+# top is finished from the routing stage (TOP_FINISH_INPUT=8_droute); these
+# two stages remain for what routing leaves.
 TOP_ECO_ROUTE_ITERATIONS ?= 15
 TOP_ECO_ANTENNA_ROUNDS   ?= 1
 TOP_ECO_ENV := REPAIR_PASSES=60 ECO_GATE_SWAP=1 ECO_PORT_SKEW=1 ECO_CLOCK_SINKS=1 ECO_EARLY_LAUNCH=1 \
@@ -355,7 +403,7 @@ TOP_ECO_ENV := REPAIR_PASSES=60 ECO_GATE_SWAP=1 ECO_PORT_SKEW=1 ECO_CLOCK_SINKS=
 $(TOP_OUT)/8_droute.spef: $(TOP_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),extract.tcl,8_droute.odb,8_droute_spef,$(TOP_ROUTE_ENV))
 
-$(TOP_OUT)/8_eco_grt.odb: $(TOP_OUT)/8_droute.odb $(TOP_OUT)/8_droute.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
+$(TOP_OUT)/8_eco_grt.odb: $(TOP_OUT)/8_droute.odb $(TOP_OUT)/8_droute.spef $(SLICE_OUT)/dmx_slice_FF.lib $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl
 	$(call openroad_stage,dmx_top,$(TOP_OUT),$(TOP_WORK),eco.tcl,8_droute.odb,8_eco_grt,$(TOP_ROUTE_ENV) $(TOP_ECO_ENV) TIMING_CORNERS="SS FF")
 
 $(TOP_OUT)/8_eco.odb: $(TOP_OUT)/8_eco_grt.odb $(FLOW_SCRIPTS)/eco_route.tcl
@@ -398,7 +446,7 @@ CI_WORK := build/ci/slice
 .PHONY: ci-place
 ci-place:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-	  SLICE_OUT=$(CI_OUT) SLICE_WORK=$(CI_WORK) THREADS=4 ci-place-check
+	  SLICE_OUT=$(CI_OUT) SLICE_WORK=$(CI_WORK) THREADS=4 STAGE_THREADS=4 ci-place-check
 
 .PHONY: ci-place-check
 ci-place-check: $(SLICE_OUT)/4_scan.odb $(FLOW_SCRIPTS)/ci_check.tcl

@@ -1,6 +1,8 @@
 # ==============================================================================
 # eco.tcl
-# Timing and electrical ECO on a routed level (stage 8_eco, before finish.tcl)
+# Timing and electrical ECO on a routed level (stage 8_eco, before finish.tcl),
+# or on the global routes before detailed routing (ECO_SPEF=none with
+# ECO_NAME=7_eco, the top's stage 7_eco)
 # ==============================================================================
 # Switches (1 or 0): ECO_GATE_SWAP and ECO_SPLIT (the partition's clock-gate
 # Vt swaps and load splits, default 0), ECO_SETUP (default 1), ECO_HOLD_CHAINS
@@ -28,6 +30,22 @@ proc eco_switch {name default} {
   return $default
 }
 
+# insert_buffer at a location needs the placer's grid; every cell is locked
+# while the grid is built, so nothing moves.
+proc build_placer_grid {block} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    lappend statuses [list $inst [$inst getPlacementStatus]]
+    if {![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $statuses {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+}
 if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
@@ -40,11 +58,15 @@ if {![grt::have_routes]} {
 # own (extract.tcl): extraction drops the router's patch shapes from the
 # wires, and an ECO that extracted in its own session left the partition's
 # router 518,184 violations to mend.
+# Before detailed routing (ECO_SPEF=none) the same edits are made on the
+# global routes' estimate, and the stage's files take the name ECO_NAME
+# (default 8_eco) with its database ${ECO_NAME}_grt.odb.
+set eco_name [eco_switch ECO_NAME 8_eco]
 set spef [file rootname $results/$::env(STAGE_INPUT)].spef
 if {[info exists ::env(ECO_SPEF)]} {
   set spef $::env(ECO_SPEF)
 }
-if {![file exists $spef]} {
+if {$spef ne "none" && ![file exists $spef]} {
   error "no extracted parasitics $spef"
 }
 
@@ -58,9 +80,18 @@ proc read_corner_spef {corners file} {
   }
 }
 
-read_corner_spef $corners $spef
-report_stage_timing $reports/8_eco_before.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/8_eco_before.rpt
+if {$spef eq "none"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      error "ECO_SPEF=none on a database with detailed routes ([$net getName])"
+    }
+  }
+  estimate_parasitics -global_routing
+} else {
+  read_corner_spef $corners $spef
+}
+report_stage_timing $reports/${eco_name}_before.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/${eco_name}_before.rpt
 
 # ------------------------------------------------------------------------------
 # Layout before the edits
@@ -444,7 +475,15 @@ rename design_is_routed routed_design_check
 proc design_is_routed {args} {
   return 0
 }
-est::set_parasitics_src placement
+# Before detailed routing (ECO_SPEF=none) every net keeps its global-route
+# estimate, and the incremental route gives the changed nets theirs: with
+# the placement source instead, the first buffer stopped the stage with
+# EST-0104 (inconsistent parasitics state).
+if {$spef eq "none"} {
+  estimate_parasitics -global_routing
+} else {
+  est::set_parasitics_src placement
+}
 
 # ------------------------------------------------------------------------------
 # Clock sinks far from their leaf (ECO_CLOCK_SINKS, default 0)
@@ -679,6 +718,13 @@ proc cluster_loads {points count} {
 
 set split_nets {}
 if {[eco_switch ECO_SPLIT 0]} {
+  # Before detailed routing the first split buffer stopped the stage with
+  # a floating-point fault in pointOffMacro, as insert_buffer does without
+  # the placer's grid (see the repair below), so the grid is built first
+  # there. The routed ECO splits as it did in slice_route_7 and top_eco_1.
+  if {$spef eq "none"} {
+    build_placer_grid $block
+  }
   set split_loads  20
   set split_span   40
   set split_reach  15
@@ -766,21 +812,10 @@ if {[eco_switch ECO_SPLIT 0]} {
 # floating-point fault in pointOffMacro without it); every cell is locked
 # while the grid is built, so nothing moves.
 if {[eco_switch ECO_HOLD_CHAINS 0]} {
-  set statuses {}
-  foreach inst [$block getInsts] {
-    lappend statuses [list $inst [$inst getPlacementStatus]]
-    if {![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach entry $statuses {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
+  build_placer_grid $block
 }
 if {[eco_switch ECO_TRIM_HOLD 0]} {
-  trim_hold_buffers BUFx2_ASAP7_75t_SL $hold_margin $reports/8_eco_hold_trim.txt
+  trim_hold_buffers BUFx2_ASAP7_75t_SL $hold_margin $reports/${eco_name}_hold_trim.txt
 }
 # The repair stopped with ODB-0370 where it buffered the enable of a held
 # clock gate, so the gates are released meanwhile. Their cells are on the
@@ -808,7 +843,7 @@ if {[eco_switch ECO_SETUP 1]} {
   }
 }
 if {[eco_switch ECO_HOLD_CHAINS 0]} {
-  hold_chains BUFx2_ASAP7_75t_R $hold_margin 40 8 $reports/8_eco_hold_chains.txt
+  hold_chains BUFx2_ASAP7_75t_R $hold_margin 40 8 $reports/${eco_name}_hold_chains.txt
 } else {
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
 }
@@ -935,9 +970,9 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 
-set out [open $reports/8_eco_changes.txt w]
+set out [open $reports/${eco_name}_changes.txt w]
 puts $out [format "%-26s %d" "cells added" $added]
 puts $out [format "%-26s %d" "cells removed" $removed]
 puts $out [format "%-26s %d" "cells resized" $resized]
@@ -972,12 +1007,12 @@ foreach line $split_nets {
 close $out
 
 # Timing before detailed routing, with changed nets estimated from placement
-report_stage_timing $reports/8_eco_grt.rpt
-report_worst_slack -min -digits 1 >> $reports/8_eco_grt.rpt
+report_stage_timing $reports/${eco_name}_grt.rpt
+report_worst_slack -min -digits 1 >> $reports/${eco_name}_grt.rpt
 
 # A detailed route stopped there can start again from this database and its
 # guides.
-write_db $results/8_eco_grt.odb
+write_db $results/${eco_name}_grt.odb
 if {![eco_switch ECO_ROUTE 1]} {
   puts "ECO stopped before detailed routing (ECO_ROUTE=0)"
   exit
