@@ -885,11 +885,15 @@ proc footprint {master} {
 }
 
 # Every cell that kept its footprint is locked, so that only new and
-# resized cells move.
+# resized cells move. Before detailed routing (ECO_SPEF=none) no cell has a
+# wire to keep and the guides are made again afterwards, so the placer may
+# move any cell that the tree does not hold: with the others locked, 485
+# hold-chain buffers of a probe on the placed partition's views found no
+# free site within 500 sites and the stage stopped with DPL-0036.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
+  if {$spef eq "none" || ![dict exists $cells_before $name]} {
     continue
   }
   set footprint_before [footprint [lindex [dict get $cells_before $name] 0]]
