@@ -363,9 +363,13 @@ $(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(SLICE_OUT)/dmx_slice_FF.lib
 # three hours, so its edits are made on the global routes before the one
 # detailed route (TOP_PRE_ECO=1): eco.tcl runs on 7_hold.odb with the global
 # routes' estimate in place of extracted parasitics (ECO_SPEF=none) and
-# writes 7_eco_grt.odb, and the guides are made on its placement.
-# TOP_PRE_ECO=0 makes the guides from the hold stage as before.
-TOP_PRE_ECO ?= 1
+# writes 7_eco_grt.odb, and the guides are made on its placement
+# (TOP_PRE_ECO=1). Its first run (top_guides_4) stopped with EST-0104 at the
+# first split buffer after a launch register had moved to another clock
+# net; the stage now estimates every net from placement and has not yet
+# run to its end, so the guides are made from the hold stage as in
+# top_route_12 (TOP_PRE_ECO=0) until it has.
+TOP_PRE_ECO ?= 0
 TOP_GUIDES_INPUT := $(if $(filter 1,$(TOP_PRE_ECO)),7_eco_grt,7_hold)
 
 $(TOP_OUT)/7_eco_grt.odb: $(TOP_OUT)/7_hold.odb $(SLICE_OUT)/dmx_slice_FF.lib $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/hold_util.tcl $(FLOW_SCRIPTS)/grt_util.tcl

@@ -106,5 +106,7 @@ top_route_12,2026-12-23,f00b38e scripts with TOP_PLACE_PAD=1 TOP_ROUTE_ITERATION
 top_signoff_2,2026-12-23,93679ec (layout of top_route_12),dmx_top,sign-off,-220.6,,-20.0,,158,17076.4,,,"SIGNOFF FAIL in 82 min on 12 cores: 19 passed; failed macros, ir (1.10% VDD 1.16% VSS) and levels only on pending rows that no longer fail; open slack (hold -8.8 SS -20.0 FF on 5/13 endpoints; output setup -85.8), clocks (port skew 47.5 ps; clock slew 131.9 ps TT on 3 pins), electrical (74 slew pins), lvs (85 shorts), routing (778 markers), drc (158 markers), rtl (tool row)"
 top_eco_1,2026-12-23,7c2577c on 8_droute of top_route_12,dmx_top,ECO global routes,-88.6,-15241.7,10.0,,,,,,"8_eco_grt.odb in 1330 s on eight threads, SS and FF loaded: 261 clock gates one Vt faster, 9 port-register leaves one Vt slower (+7.2 ps), u_ce/out_select moved to a near leaf (slew 150.3 to 24.5 ps), 2 launch registers ahead of a delay buffer, 61 nets split (146 buffers), setup repair on the worst half of 2899 endpoints (-220.5 to -88.6 ps), 299 hold-chain buffers on 287 endpoints, 74 slew buffers; 628 cells added, 850 nets rerouted; detailed route stopped after a fifth of its first pass (20747 violations, 40.4 GB), not used"
 top_release_1,2026-12-23,ac3a0e5 (layout of top_route_12),dmx_top,sign-off (release),,,,,,,,,"signoff run --release -j 9: cut off when the machine was shut down, with routing, drc, clocks and ir still running; its log had shown lock to macros passing and electrical, slack, lvs (85 shorts) and rtl failing, as in top_signoff_2; no verdict; the build folder was lost with it"
-slice_route_8,2026-12-24,this record's commit (empty build folder),dmx_slice,route and views,1.0,0.0,6.1,,0,4544.8,33280,54.7,"whole partition rebuilt from the RTL with stage threads pinned (6, ECO stages 8): every flow figure as in slice_route_6 and slice_route_7; 3 h 6 min from the RTL to the views"
-slice_signoff_7,2026-12-24,this record's commit (layout of slice_route_8),dmx_slice,sign-off,1.0,0.0,6.1,,0,4544.8,33280,54.7,"SIGNOFF PASS (28 checks) in 33 min on four cores; figures as in slice_signoff_6: setup +1.0 SS +86.7 TT +118.0 FF; hold +21.4 SS +6.1 FF; flop skew 55.3 ps; ir 0.60%"
+slice_route_8,2026-12-24,c84e2ca (empty build folder),dmx_slice,route and views,1.0,0.0,6.1,,0,4544.8,33280,54.7,"whole partition rebuilt from the RTL with stage threads pinned (6, ECO stages 8): every flow figure as in slice_route_6 and slice_route_7; 3 h 6 min from the RTL to the views"
+slice_signoff_7,2026-12-24,c84e2ca (layout of slice_route_8),dmx_slice,sign-off,1.0,0.0,6.1,,0,4544.8,33280,54.7,"SIGNOFF PASS (28 checks) in 33 min on four cores; figures as in slice_signoff_6: setup +1.0 SS +86.7 TT +118.0 FF; hold +21.4 SS +6.1 FF; flop skew 55.3 ps; ir 0.60%"
+slice_release_3,2026-12-24,c84e2ca (layout of slice_route_8),dmx_slice,sign-off (release),1.0,0.0,6.1,,0,4544.8,33280,54.7,"signoff run --release: SIGNOFF PASS (29 checks; record 16 of 16 figures equal); 38 min on four cores"
+top_guides_4,2026-12-24,c84e2ca and 8bd38c2 (views of slice_route_8; empty build folder),dmx_top,hold chains,-253.5,-155537.7,,,,,110295,,"rebuilt from synthesis: placed -18.3 ps, tree -66.8 ps, global routes -191.9 ps, electrical -253.5 ps, 110295 cells after chains, all as top_place_17 and top_guides_3; the ECO on global routes (7_eco) moved one launch register (-253.7 to -231.7 ps) and stopped with EST-0104 at its first split buffer; no detailed route"

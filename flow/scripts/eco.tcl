@@ -86,7 +86,7 @@ if {$spef eq "none"} {
       error "ECO_SPEF=none on a database with detailed routes ([$net getName])"
     }
   }
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 } else {
   read_corner_spef $corners $spef
 }
@@ -475,12 +475,14 @@ rename design_is_routed routed_design_check
 proc design_is_routed {args} {
   return 0
 }
-# Before detailed routing (ECO_SPEF=none) every net keeps its global-route
-# estimate, and the incremental route gives the changed nets theirs: with
-# the placement source instead, the first buffer stopped the stage with
-# EST-0104 (inconsistent parasitics state).
+# Before detailed routing (ECO_SPEF=none) every net is estimated from
+# placement, which stays consistent whatever the edits change. With the
+# global routes' estimate, or that estimate with the placement source set,
+# the first split buffer stopped the stage with EST-0104 (inconsistent
+# parasitics state): in a probe after no other edit, and in top_guides_4
+# after a launch register had moved to another clock net.
 if {$spef eq "none"} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 } else {
   est::set_parasitics_src placement
 }

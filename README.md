@@ -31,6 +31,29 @@ The partition `dmx_slice` is signed off (SIGNOFF PASS); the top
 every miss of the top's recorded sign-off run stands in `signoff/pending`.
 Release 1.0 is not declared.
 
+The build folder of the earlier runs was lost with its machine on
+2026-12-24, with every database and the top's release run
+(`top_release_1`, cut off before its verdict; record
+[runs/top_route.rst](runs/top_route.rst), section 19). The partition was
+built again from an empty build folder with the flow of commit c84e2ca,
+whose stages now run at the thread counts of the recorded runs, and came
+out the same in every figure that the flow prints (`slice_route_8`,
+3 hours 6 minutes from the RTL to its views); its sign-off run on that
+layout passes with the figures of `slice_signoff_6` (`slice_signoff_7`,
+record [runs/slice_route.rst](runs/slice_route.rst), section 24).
+The top was built again on those views to its hold chains with the same
+figures as `top_place_17` and `top_guides_3` (-18.3 ps placed, -66.8 ps
+after the tree, -191.9 ps on global routes, 110,295 cells after the
+chains; `top_guides_4`, record [runs/top_route.rst](runs/top_route.rst),
+section 20). Its new stage, the ECO's edits on the global routes before
+the one detailed route (`7_eco`), stopped with EST-0104 at its first
+split buffer after moving one launch register (setup -253.7 to
+-231.7 ps by then); it now estimates every net from placement and has
+not yet run to its end, so `make` still takes the guides from the hold
+stage (`TOP_PRE_ECO=0`). No top of this build is routed: every routed and
+signed-off figure of the top below comes from `top_route_12` and
+`top_signoff_2`, whose databases were lost.
+
 The partition (`slice_route_7`, records
 [runs/slice_route.rst](runs/slice_route.rst), sections 20 and 21) has the
 outline 146.880 x 73.440 um (10,787 um2) and passes its recorded sign-off
@@ -118,13 +141,21 @@ input (record [runs/top_rtl_compare.rst](runs/top_rtl_compare.rst),
 section 7). `make check-ir` on the reports of `top_signoff_2` and
 `slice_signoff_6` passes (1.61% VDD, 1.76% VSS against 3%).
 
-`make signoff` has not been run from a clean checkout in one go; its
-stages ran one by one. As the flow stands it would not fit a working
-session: the partition takes about 3 hours 20 minutes from synthesis to its
-views, and the top about 1 hour 30 minutes from its floorplan to its
-guides (placement 38 minutes, tree 16, global routes, electrical, hold
-and guides 26) before a detailed route of 3 hours 2 minutes on eleven
-threads (`top_guides_3`, `top_route_12`). The RTL is frozen as of commit 11157e2
+`make signoff` has not been run from a clean checkout in one go. As the
+flow stands it would not fit a working session: the partition took
+3 hours 6 minutes from the RTL to its views in `slice_route_8` (its two
+detailed routes, 61 and 59 minutes with the ECO around the second, and
+the threshold ECO's 21 minutes are most of it), its sign-off run 33
+minutes, and the top 1 hour 52 minutes from its floorplan to its hold
+chains in this build (placement 53 minutes beside other runs, tree 24,
+global routes 6, electrical 7, hold chains 14; `top_guides_4`), then the
+ECO's edits and the guides (about 27 minutes in `top_eco_1` and
+`top_guides_3`) before a detailed route of about 3 hours on eleven threads
+(`top_route_12`), and its sign-off run 82 minutes (`top_signoff_2`).
+`make signoff` now runs the partition's sign-off beside the top's flow
+and the top's synthesis beside the partition's, which takes about 40
+minutes off the chain; the detailed routes of both levels are the stages
+to shorten next. The RTL is frozen as of commit 11157e2
 (Specification, section 16). The run table is
 [runs/runs.csv](runs/runs.csv), with records in `runs/`, and the design
 review of the clock distribution and power grid is section 3 of
@@ -159,7 +190,7 @@ that gave it.
 | Hold, partition | met at every corner | +21.4 ps at SS, +16.8 ps at TT, +6.1 ps at FF (met) | `slice_signoff_6` | 7c3a8df flow |
 | SLVT share | at most 28% | 7.1% partition routed, 2.5% top on global routes | `slice_route_7`, `top_hold_2` | 7c3a8df, 176604c |
 | Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_6` | 353bef1 grid |
-| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none pending; the release run passes 29 checks | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_6`), `--release` (`slice_release_2`) | 7c3a8df flow, layout of `slice_route_7` |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none pending; the release run passes 29 checks, its 16 record figures equal; the same on the layout rebuilt from an empty build folder | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_6`; rebuilt `slice_signoff_7`), `--release` (`slice_release_2`; rebuilt `slice_release_3`) | 7c3a8df flow, layout of `slice_route_7`; c84e2ca, layout of `slice_route_8` |
 | Flat timing of both routed levels, sign-off extraction | met | func: setup -220.6 ps SS (TNS -147.3 ns), +52.6 ps FF; hold -8.8 ps SS, -20.0 ps FF; shift: setup met, hold the same (open) | `views-tables` (code of `make check-flat`) on `top_signoff_2` and `slice_signoff_6` parasitics | 93679ec |
 | Top IR drop | 2% per rail | 1.10% VDD, 1.16% VSS (met) | `top_signoff_2` | 93679ec, layout of `top_route_12` |
 | IR drop of both levels added | at most 3% | 1.61% VDD, 1.76% VSS (met) | `make check-ir` on `slice_signoff_6` and `top_signoff_2` | 93679ec, check of 12abc5b |
@@ -173,7 +204,10 @@ that gave it.
 
 The figures of this README come from the runs named in the table. The
 partition's come from `slice_route_7`, `slice_signoff_6` and
-`slice_release_2` (flow of commit 7c3a8df, netlist of commit c4a276d). The
+`slice_release_2` (flow of commit 7c3a8df, netlist of commit c4a276d),
+and the rebuild from an empty build folder, `slice_route_8`,
+`slice_signoff_7` and `slice_release_3` (commit c84e2ca), gave the same
+figures. The
 top's routed figures come from `top_place_17`, `top_guides_3`,
 `top_route_12` and `top_signoff_2`: the scripts of commit f00b38e with
 `TOP_PLACE_PAD=1 TOP_ROUTE_ITERATIONS=3 TOP_ANTENNA_ROUNDS=0`, the defaults
@@ -186,7 +220,8 @@ older partition). Figures that rest on the typical-only SRAM views with a
 10% derate are estimates.
 
 Closed are the partition's sign-off (SIGNOFF PASS, `slice_signoff_6`, and
-its release run `slice_release_2`), the interface and the specification,
+its release run `slice_release_2`, both again on the layout rebuilt from
+an empty build folder, `slice_signoff_7` and `slice_release_3`), the interface and the specification,
 the protocol models (both pass `make model`, and each variant of the plan
 as first written fails), the RTL of both levels (frozen), the testbench
 with its passing runs, mutants and coverage, the gate-level runs of both
@@ -208,10 +243,11 @@ its budget), the port skew and three clock-slew pins, the 807 router
 violations left after four passes (85 LVS shorts, 158 DRC markers), the
 RTL comparison's `tool:` row (the own proof passes on the routed
 netlist), `make signoff` from a clean checkout in one go, and with them
-release 1.0. The next step is the ECO's detailed route (about three hours
-on eleven threads, from `8_eco_grt.odb` of `top_eco_1`), or the same edits
-made on the global routes before the one detailed route, then a sign-off
-run on that layout; after it, setup at the write bus's lane stages and
+release 1.0. The next step is the ECO stage on global routes run to its
+end (`make TOP_PRE_ECO=1 top-gds` from `7_hold.odb` of this build), then
+the top's detailed route (about three hours on eleven threads with
+nothing heavy beside it), a sign-off run on that layout, its release run
+and the views; after it, setup at the write bus's lane stages and
 the request ingress (-88.6 ps on the ECO's global routes) and a lower
 placement density for the request ingress, whose free area the placement
 picture shows at the south-west corner and in the north corridor. See
