@@ -395,10 +395,11 @@ $(TOP_OUT)/8_droute.odb: $(TOP_OUT)/7_guides.odb $(FLOW_SCRIPTS)/route.tcl
 # remaining wires. The router's first pass then ran over the whole top as on
 # a fresh route (20,747 violations at a fifth of it, against 14,961 in
 # top_route_12), so the second stage costs a whole detailed route of about
-# three hours. It has not been run to its end. The same edits now run on
-# the global routes before the one detailed route (7_eco above), and the
-# top is finished from the routing stage (TOP_FINISH_INPUT=8_droute); these
-# two stages remain for what routing leaves.
+# three hours. It has not been run to its end. The same edits can run on
+# the global routes before the one detailed route (7_eco above,
+# TOP_PRE_ECO=1), and the top is finished from the routing stage
+# (TOP_FINISH_INPUT=8_droute); these two stages remain for what routing
+# leaves.
 TOP_ECO_ROUTE_ITERATIONS ?= 15
 TOP_ECO_ANTENNA_ROUNDS   ?= 1
 TOP_ECO_ENV := REPAIR_PASSES=60 ECO_GATE_SWAP=1 ECO_PORT_SKEW=1 ECO_CLOCK_SINKS=1 ECO_EARLY_LAUNCH=1 \
