@@ -476,11 +476,12 @@ proc design_is_routed {args} {
   return 0
 }
 # Before detailed routing (ECO_SPEF=none) every net is estimated from
-# placement, which stays consistent whatever the edits change. With the
-# global routes' estimate, or that estimate with the placement source set,
-# the first split buffer stopped the stage with EST-0104 (inconsistent
-# parasitics state): in a probe after no other edit, and in top_guides_4
-# after a launch register had moved to another clock net.
+# placement. With the global routes' estimate and the placement source
+# set, the first split buffer stopped a probe with EST-0104 (inconsistent
+# parasitics state). In top_guides_4 the first split buffer stopped the
+# stage with EST-0104 after a launch register had moved to another clock
+# net, with the global routes' estimate and again with the placement
+# estimate, so that fault follows the register move (ECO_EARLY_LAUNCH).
 if {$spef eq "none"} {
   estimate_parasitics -placement
 } else {
