@@ -366,8 +366,9 @@ $(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_electrical.odb $(SLICE_OUT)/dmx_slice_FF.lib
 # writes 7_eco_grt.odb, and the guides are made on its placement
 # (TOP_PRE_ECO=1). Its first run (top_guides_4) stopped with EST-0104 at the
 # first split buffer after a launch register had moved to another clock
-# net, and again with every net estimated from placement, so the fault
-# follows the register move. Until the stage runs to its end, the guides
+# net, again with every net estimated from placement, and again without
+# the launch step (a probe with every clock edit off passed its splits).
+# Until the stage runs to its end, the guides
 # are made from the hold stage as in top_route_12 (TOP_PRE_ECO=0).
 TOP_PRE_ECO ?= 0
 TOP_GUIDES_INPUT := $(if $(filter 1,$(TOP_PRE_ECO)),7_eco_grt,7_hold)

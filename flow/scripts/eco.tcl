@@ -481,7 +481,8 @@ proc design_is_routed {args} {
 # parasitics state). In top_guides_4 the first split buffer stopped the
 # stage with EST-0104 after a launch register had moved to another clock
 # net, with the global routes' estimate and again with the placement
-# estimate, so that fault follows the register move (ECO_EARLY_LAUNCH).
+# estimate, and a third time without the launch step; a probe with every
+# clock edit off passed its splits.
 if {$spef eq "none"} {
   estimate_parasitics -placement
 } else {

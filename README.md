@@ -49,7 +49,8 @@ section 20). Its new stage, the ECO's edits on the global routes before
 the one detailed route (`7_eco`), stopped with EST-0104 at its first
 split buffer after moving one launch register (setup -253.7 to
 -231.7 ps by then), and again with every net estimated from placement
-(-194.0 ps by then); it has not run to its end, so `make` still takes
+(-194.0 ps by then), and a third time without the launch step; it has
+not run to its end, so `make` still takes
 the guides from the hold stage (`TOP_PRE_ECO=0`). No top of this build is routed: every routed and
 signed-off figure of the top below comes from `top_route_12` and
 `top_signoff_2`, whose databases were lost.
