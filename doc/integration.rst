@@ -286,9 +286,10 @@ Bits                Level         Chains   Flops a chain     Flops
 
 The chains hold 30,649 flops, at most 1,000 a chain, and every chain begins
 and ends at the west edge. A chain passes some flops through their inverted
-output, so a bit is inverted at each of them on its way to ``scan_out``.
-The order and sense of every flop are given in ``dmx_top_scan_chains.txt``
-and ``dmx_slice_scan_chains.txt``.
+output, so a bit is inverted at each of them on its way to ``scan_out``, and
+each chain ends on an inverter or a buffer, so ``scan_out`` repeats
+``scan_in`` true. The order and sense of every flop are given in
+``dmx_top_scan_chains.txt`` and ``dmx_slice_scan_chains.txt``.
 
 9 Hand-Off Views
 ================

@@ -173,9 +173,10 @@ The host starts with no credits. In the cycles after the control register's
 enable bit is set, the block returns each channel's full depth, at most four
 credits a cycle per channel. From then on a credit is returned when a header
 leaves its ingress buffer. Data slots need no credit, because the write-data
-pool always holds a free line for each RwD credit. The link layer must be
-able to use a returned credit for a slot within two cycles of the cycle in
-which the credit port shows it.
+pool always holds a free line for each RwD credit. A credit can be used from
+the cycle after the one in which the credit port shows it. The link layer
+must be able to use a returned credit for a slot within two cycles of the
+cycle in which the credit port shows it.
 
 A header that arrives at a full ingress buffer is a protocol error. It is
 dropped and counted, and never overwrites an entry. The four data slots that
@@ -205,8 +206,9 @@ BIRsp and BIConflict leave on valid/ready streams. A snoop is held on
 ``ce_snoop_valid`` until ``ce_snoop_ready``, which is high for one cycle
 when the slice has allocated the snoop's table entry, or when a snoop whose
 tag and address disagree is dropped (O13). The CE's issue port
-therefore stalls while a snoop is held. One snoop is handled at a time.
-Write-dones cannot be stalled, and at most one arrives a cycle.
+therefore stalls while a snoop is held. One snoop is handled at a time. In
+an idle slice, a snoop is accepted at the fifth edge after it is first
+offered. Write-dones cannot be stalled, and at most one arrives a cycle.
 
 The block releases the requests that wait on a snoop when the snoop's BIRsp
 reaches the slice, which can be before the BIRsp reaches the CE. The CE and
@@ -215,7 +217,9 @@ the snoop's acceptance until the device's own access to that line has ended.
 Holding it only from the snoop's presentation deadlocks.
 
 Register requests are taken one at a time: after a request is taken,
-``ce_cfg_req_ready`` stays low until its response has been taken.
+``ce_cfg_req_ready`` stays low until its response has been taken. A register
+response can be taken at the second edge after its request, or the fifth for
+a read of a slice register.
 
 5 Ordering and Conflicts
 ========================
@@ -256,8 +260,8 @@ Case Transfers on one line                          Outcome
 ==== ============================================== ====================================================
 O1   RwD, then a younger request                    Request leaves after the RwD's write-done
 O2   Request, then a younger RwD                    Order free: either may reach the memory controller
-                                                    first. The host waits for a read's completion before
-                                                    it writes the same line.
+                                                    first, so a host that needs the old data waits for
+                                                    the read's completion before it writes the line.
 O3   RwD, then a younger RwD                        Second leaves after the first one's write-done
 O4   Request, then a younger request                Link order, as for any two requests of one slice
 O5   Pending write (entry allocated), then a snoop  Snoop held until the write-done
@@ -283,7 +287,8 @@ holds every later request of its slice, and likewise for RwD headers. A
 request also waits in ingress behind every older RwD header for its slice,
 whatever its line, so a stalled write path stops that slice's requests too.
 Requests and RwD headers of one slice are otherwise independent. BIRsps of
-one slice leave in link order; the CE port merges the slices round-robin.
+one slice leave in link order. The CE port merges the slices round-robin,
+starting after the slice served last.
 
 6 Registers
 ===========
@@ -297,6 +302,7 @@ registers and to unmapped addresses are ignored; the latter also set
 Offset Name           Type  Fields
 ====== ============== ===== ======================================================
 0x000  CTRL           RW    0: enable. Once set, only reset clears it.
+                            31:1 read as 0, writes ignored
 0x004  STATUS         RO    5:0 request ingress entries; 11:8 RwD; 19:16 BIRsp;
                             27:24 BIConflict; 31: enabled
 0x008  ERROR          W1C   sticky bits, below
@@ -327,9 +333,11 @@ Bit Error
 === ==========================================================
 
 Each slice N has read-only status registers at 0x100 + 0x40 N, given in the
-following table. Counters are 16 bits and wrap. SNOOP_COUNT leaves out
-snoops whose tag and address disagree, BIRSP_COUNT includes unmatched
-BIRsps, and WAIT_COUNT counts headers that hit a table entry.
+following table. Counters are 16 bits, reset to 0, and wrap. SNOOP_COUNT
+leaves out snoops whose tag and address disagree, BIRSP_COUNT includes
+unmatched BIRsps, and WAIT_COUNT counts requests and RwD headers that hit a
+table entry. Each field of QUEUES counts the entries in the queue, its head
+register included and its output stage not.
 
 ====== ============== ==========================================================
 Offset Name           Fields
@@ -338,8 +346,8 @@ Offset Name           Fields
 0x04   RWD_COUNT      15:0 RwD headers received
 0x08   SNOOP_COUNT    15:0 snoops accepted
 0x0C   BIRSP_COUNT    15:0 BIRsps received
-0x10   WAIT_COUNT     15:0 headers that had to wait on a table entry
-0x14   TABLE          5:0 valid entries; 13:8 snoop entries
+0x10   WAIT_COUNT     15:0 requests and RwD headers that waited
+0x14   TABLE          5:0 valid entries; 13:8 valid snoop entries
 0x18   ERRORS         15:0 unmatched write-dones; 31:16 unmatched BIRsps
 0x1C   QUEUES         6:0 request queue entries; 22:16 RwD queue entries
 ====== ============== ==========================================================
@@ -366,6 +374,7 @@ Port                        First transfer
 ``link_credit_*``           the cycle after the enable write is taken, or later
 ``ce_snoop``                only after enable; ready pulses no earlier than R+6
 ``ce_wdone``                only after enable; earlier write-dones are discarded
+                            without an error
 ``mcN_*``, ``ce_birsp``,    only after traffic has entered
 ``ce_conflict``
 =========================== =====================================================
@@ -378,12 +387,15 @@ indices and BITags are reused after reset.
 8 Throughput and Latency
 ========================
 
-With addresses spread over the slices and no backpressure the block takes
-four slots a cycle in any mix of headers and data. Each slice accepts one
-request and one RwD header a cycle. Without contention a header leaves on
-its memory-controller port at most 12 cycles after the cycle in which it was
-on ``link_slot_data``, and a write's line leaves in the same cycle as its
-header.
+With addresses spread over the slices (successive headers of each kind name
+the slices in turn) and no backpressure the block takes four slots a cycle
+in any mix of headers and data. Each slice accepts one request and one RwD
+header a cycle. Without contention a header leaves on its memory-controller
+port at most 12 cycles after the cycle in which it was on
+``link_slot_data``, and a write's line leaves in the same cycle as its
+header. For a write, the 12 cycles count from its last data slot. Without
+other contention, a header that waited leaves within 12 cycles of the
+write-done, or of the link cycle of the BIRsp, that releases it.
 
 9 Test
 ======

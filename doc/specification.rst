@@ -418,8 +418,8 @@ in the Interface Specification, section 7. The register port is first
 leaves reset), and no other port moves before the enable bit is set.
 
 Protocol errors set a sticky bit and are counted. After a framing error (an
-overflowed ingress buffer, or a slot that looks like a header in the place of
-data) the host's credit count is not trusted, so recovery is by reset.
+overflowed ingress buffer) the host's credit count is not trusted, so
+recovery is by reset.
 
 8 Memories
 ==========
