@@ -61,10 +61,22 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
-# Scan enable is tied by mode. In func it stays low, so the scan data inputs
-# of the flops and the test enables of the clock gates are not timed. In
-# shift it stays high, so only the chains are timed at the shift period.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable is tied by mode. In func the port stays low, so the scan data
+# inputs of the flops and the test enables of the clock gates are not timed.
+# In shift the SE pins of the scan flops are held high instead of the port,
+# so only the chains are timed at the shift period. OpenSTA passes no clock
+# through a clock gate whose SE is held at 1, so a case on the port would
+# leave every chain hop into or out of a gated register untimed. Before the
+# chains are stitched there are no scan flops, and the port is held.
+set scan_flops {}
+if {$scan_enable} {
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+}
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

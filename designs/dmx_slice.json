@@ -9,6 +9,7 @@
     "rtl/slice/dmx_out_stage.sv",
     "rtl/slice/dmx_slice_status.sv",
     "rtl/slice/dmx_sram_fifo.sv",
+    "rtl/slice/dmx_write_stage.sv",
     "rtl/dmx_slice.sv"
   ],
   "inc": [],

@@ -11,8 +11,9 @@ Receive Channel Demultiplexer: Design Review
 =======
 
 The plan was reviewed against the requirements alone. Cases R1 to R13 come
-from the review made before design work, and S1 to S6 from a second reading
-of the plan, checked here on the design as built. Each case below is a sequence that fails in the design as first
+from the review made before design work, S1 to S6 from a second reading
+of the plan, checked here on the design as built, and D1 to D4 from
+directed cases on the laid-out design, which changed the ordering rules. Each case below is a sequence that fails in the design as first
 planned, and the fix is part of the Specification. A covering case named
 ``r``, ``c`` or ``e`` is a testbench case in ``tests/cases``, run by the
 ``+test=cases`` runs. ``dmx_messages.m`` and ``dmx_slice_pipeline.m`` are the
@@ -145,10 +146,11 @@ following table.
        BIRsp leaves, so the BIRsp can reach the CE while the memory
        controller still holds ready low on the write-back.
      - high
-     - The snoop entry is released when the BIRsp reaches the slice, and the
-       BIRsp then waits until every write to its line received before it is
-       done. The crossbar never sends a BIRsp to a slice ahead of an older
-       RwD header for that slice.
+     - The headers that wait on the snoop are released when the BIRsp
+       reaches the slice, and the BIRsp then waits until every write to its
+       line that is older by link order is done. The first fix held the
+       BIRsp in the top behind every older RwD header of its slice, which
+       D1 replaces.
      - ``c1_writeback_birsp``, ``m_c02``, ``m_c04``, ``m_c07``, ``dmx_messages.m``, ``dmx_slice_pipeline.m``
    * - S2
      - BIConflict shares the request credits. Requests held behind a snoop
@@ -188,13 +190,55 @@ following table.
        host waits for a read's completion before it writes the line. The
        older-first rule covers only requests that follow a write.
      - ``c6_read_write_same_cycle``
+   * - D1
+     - Slice 0 accepts snoop S of line X, then takes a write-back W0 to X,
+       which waits on S, and 20 writes to other lines, which queue behind
+       W0. The 20 write entries withhold the 21st RwD header's credit, and
+       S's BIRsp waits in the top behind that header. This is W1 of the
+       first open list, reached with one write-back.
+     - high
+     - BIRsps are not held behind RwD headers in the top. Each carries the
+       number of older RwD headers of its slice still in the RwD ingress,
+       and the slice keeps the snoop entry answered until they and the
+       writes to its line have arrived and are done (Specification,
+       section 6.4).
+     - ``d1_writeback_twenty_writes``, ``dmx_messages.m``
+   * - D2
+     - Twenty writes of slice 1 hold their write-dones while a 21st RwD
+       header waits for a credit, and the CE offers a snoop in every
+       cycle. Each entry that a write-done frees goes to the snoop then
+       waiting, until all 24 entries are snoops whose BIRsps wait behind
+       the RwD header.
+     - high
+     - A freed entry goes to an RwD credit first while the slice has no
+       credit granted and unused (Specification, section 6.3).
+     - ``d2_snoops_take_entries``, ``dmx_messages.m``
+   * - D3
+     - A BIRsp B1 waits in the slice's BIRsp queue for the write-done of W1,
+       which queues behind W2, which waits on snoop S2. Thirty-three snoops
+       of other lines and their BIRsps fill the queue behind B1, so the
+       top's BIRsp credits for the slice run out and S2's BIRsp cannot
+       enter.
+     - high
+     - A waiting BIRsp at the head goes to the tail of the queue, so the
+       others leave while it waits (Specification, section 6.4). BIRsps
+       that wait no longer hold younger ones (Interface Specification,
+       section 5.2).
+     - ``d3_birsp_queue_full``, ``dmx_slice_pipeline.m``
+   * - D4
+     - Writes to slice 2 alone leave at one every three cycles, because the
+       slice's two-entry RwD output stage is popped only when the write is
+       taken, five cycles after its write-bus request.
+     - medium
+     - A six-entry RwD write stage and six-entry write-bus request queues
+       (Specification, section 5.2).
+     - ``d4_one_slice_write_rate``
 
 2 Open Cases
 ============
 
-The cases in the following table were found by reasoning and by random
-unit checks of the partition during design. Neither has a fix yet, and no
-bench case shows them.
+The case in the following table was found by reasoning during design. It
+has no fix yet, and no bench case shows it.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +248,6 @@ bench case shows them.
      - Failing case
      - Severity
      - Status
-   * - W1
-     - A slice's RwD credits are all held by writes that wait on snoop
-       entries, and the next RwD header for that slice waits in ingress for
-       a credit. A BIRsp that would release one of those snoops arrives
-       behind it and, by the S1 rule, waits behind it too. This needs about
-       ``CT_ENTRIES`` less four writes to snooped lines of one slice before
-       their BIRsps, so several write-backs for each snooped line.
-     - medium
-     - Open. The assumption that the host sends fewer such writes is not
-       yet stated, and the message model is too small to reach the case.
    * - W2
      - Continuous writes to one line keep a write entry of that line valid,
        so a snoop to the line is held without bound (O5 taken literally).

@@ -264,7 +264,7 @@ the following table.
 Level                          Share   VDD, VSS         Run
 ============================== ======= ================ ===================================
 Chip grid to the pads          none    not measured
-``dmx_top``, routed           2.0%    1.10%, 1.16%     ``top_signoff_2``
+``dmx_top``, routed             2.0%    1.10%, 1.16%     ``top_signoff_2``
 ``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_6``
 Both levels                    3.0%    1.61%, 1.76%     ``make check-ir`` on both runs
 ============================== ======= ================ ===================================

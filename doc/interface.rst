@@ -228,25 +228,39 @@ a read of a slice register.
 ------------------
 
 Each slice keeps a conflict table of ``CT_ENTRIES`` entries. A snoop entry
-is allocated when a snoop is accepted and released when its BIRsp reaches
-the slice. A write entry is allocated when an RwD header enters the slice
-and released by its write-done. The entry index of a write is carried in
-bits 13:8 of its header on ``mcN_rwd_header``. Four entries are reserved
-for snoops: write entries plus RwD credits that the slice has granted to the
-top never exceed ``CT_ENTRIES`` less four, so snoops always progress. An RwD
-credit is also granted only while the free entries exceed the credits
-already granted, so that a credited RwD header always finds an entry while
-more than four snoops are outstanding. A snoop is accepted only while the
-free entries exceed the granted RwD credits.
+is allocated when a snoop is accepted and released by its BIRsp, as below.
+A write entry is allocated when an RwD header enters the slice and released
+by its write-done. The entry index of a write is carried in bits 13:8 of its
+header on ``mcN_rwd_header``. Four entries are reserved for snoops: write
+entries plus RwD credits that the slice has granted to the top never exceed
+``CT_ENTRIES`` less four, so snoops always progress. An RwD credit is also
+granted only while the free entries exceed the credits already granted, so
+that a credited RwD header always finds an entry while more than four
+snoops are outstanding. A snoop is accepted only while the free entries
+exceed the granted RwD credits. When an entry is freed while a snoop waits,
+the snoop takes it ahead of a new RwD credit, unless the top holds no RwD
+credit for that slice. The credit then takes it, so an RwD header that
+waits for a credit gets the next entry that a write-done frees.
+
+BIRsps go to their slice in link order and never wait for RwD headers in
+the top. Each carries the number of RwD headers of its slice that the block
+has taken from the link up to and including the BIRsp's own link cycle. A
+BIRsp that reaches the slice releases the headers that wait on its snoop at
+once. It releases the snoop's entry at once too, unless one of the RwD
+headers that it counts has not reached the slice yet, or a write to the
+snoop's line that reached the slice after the snoop is not done. The entry
+then stays allocated as an answered entry until neither holds, and the
+BIRsp leaves toward the CE only after that. No later request, RwD header,
+snoop or BIRsp hits an answered entry. An RwD header to its line that
+reaches the slice while counted RwD headers are still due joins the writes
+that it waits for.
 
 An entry that is released while headers still wait on it stays in use, for
 reuse and for the credit count, until the last of them has left the slice's
 queue. When writes are waiting, a slice fills to exactly ``CT_ENTRIES``
-less four write entries. A lookup
-treats an entry that is released in the same cycle as a miss. An RwD header
-and a BIRsp of one line that reach the slice in the same cycle are taken in
-the order RwD first. The top never sends a BIRsp to a slice ahead of an
-older RwD header that still waits in ingress for that slice.
+less four write entries. A lookup treats an entry that is released in the
+same cycle as a miss. An RwD header and a BIRsp of one line that reach the
+slice in the same cycle are taken in the order RwD first.
 
 5.2 Outcomes
 ------------
@@ -273,7 +287,9 @@ O8   RwD and snoop in the same cycle of the slice   RwD first: the snoop is held
 O9   Request and snoop in the same cycle            Snoop first: the request waits as in O7
 O10  Snoop, RwD (write-back), then BIRsp            BIRsp leaves toward the CE only after every write
                                                     to its line that is older by link order is done.
-                                                    Writes to other lines never hold it.
+                                                    A younger write to its line that reached the slice
+                                                    first can also hold it. Writes to other lines and
+                                                    other BIRsps never hold it.
 O11  BIRsp that matches no outstanding snoop        Passed to the CE and counted (error bit 7)
 O12  Write-done that matches no write entry         Dropped and counted (error bit 6)
 O13  Snoop whose tag and address name different     Taken (ready pulses), counted (error bit 5), enters
@@ -287,8 +303,10 @@ holds every later request of its slice, and likewise for RwD headers. A
 request also waits in ingress behind every older RwD header for its slice,
 whatever its line, so a stalled write path stops that slice's requests too.
 Requests and RwD headers of one slice are otherwise independent. BIRsps of
-one slice leave in link order. The CE port merges the slices round-robin,
-starting after the slice served last.
+one slice that do not wait on an answered entry leave in link order. A
+BIRsp that waits holds no younger BIRsp of its slice, and the order between
+them is free. The CE port merges the slices round-robin, starting after the
+slice served last.
 
 6 Registers
 ===========
@@ -390,7 +408,8 @@ indices and BITags are reused after reset.
 With addresses spread over the slices (successive headers of each kind name
 the slices in turn) and no backpressure the block takes four slots a cycle
 in any mix of headers and data. Each slice accepts one request and one RwD
-header a cycle. Without contention a header leaves on its memory-controller
+header a cycle, and sends up to one write a cycle onto the write-data bus.
+Without contention a header leaves on its memory-controller
 port at most 12 cycles after the cycle in which it was on
 ``link_slot_data``, and a write's line leaves in the same cycle as its
 header. For a write, the 12 cycles count from its last data slot. Without

@@ -125,9 +125,11 @@ trip.
 ----------
 
 The top owns the write handshake. When the head of the slice's RwD queue
-leaves, the header enters the slice's two-entry RwD output stage, which
-drives ``mc_rwd_header``, and the slice pulses ``wbus_req`` with the pool
-line. The top queues these requests per slice. A round-robin arbiter grants
+leaves, the header enters the slice's six-entry RwD write stage, whose head
+register drives ``mc_rwd_header``, and the slice pulses ``wbus_req`` with
+the pool line. A header stays in the stage from its request until its write
+is taken, five cycles later at the least, so six entries carry one write a
+cycle for one slice. The top queues these requests per slice. A round-robin arbiter grants
 one slice a cycle whose oldest request has a complete line and for which the
 write-bus stage has room, counting reads in flight. The grant's line index
 is registered beside the pool and drives the eight banks' address pins in
@@ -244,13 +246,17 @@ Write-bus stage            5 lines    An entry is reserved at the grant and held
 Slice request queue        64 x 128   Two 64x64 macros. At one request a cycle it absorbs 64 cycles of
                                       memory-controller backpressure before the crossbar stops.
 Slice RwD queue            64 x 128   As the request queue.
-Slice BIRsp queue          32 x 46    One 32x46 macro. It absorbs CE backpressure and the BIRsps held
-                                      behind writes to their line.
+Slice BIRsp queue          32 x 46    One 32x46 macro. It absorbs CE backpressure. A BIRsp that waits
+                                      on its answered entry goes to the back of the queue, so it never
+                                      holds the others.
 Top BIRsp buffer per slice 4          Covers the credit loop between the slice and the top.
-Write-bus request queue    2          One for each entry of the slice's RwD output stage, so it never
+Write-bus request queue    6          One for each entry of the slice's RwD write stage, so it never
 per slice                             overflows.
-Slice output stages        2          Refill is decided from the registered occupancy, one cycle behind
+Slice request output stage 2          Refill is decided from the registered occupancy, one cycle behind
                                       ready, so two entries carry one header a cycle with ready high.
+Slice RwD write stage      6          A header is held from its write-bus request until its write is
+                                      taken, at least five cycles, and refill follows the registered
+                                      occupancy, so six entries carry one write a cycle.
 ========================== ========== =================================================================
 
 A header that arrives at a full ingress buffer is dropped and counted, and
@@ -344,20 +350,41 @@ can never hold more than ``CT_ENTRIES`` less 4 entries, so the free entries
 less the granted credits are at least 4 less the busy snoop entries. A snoop
 that does not hit its line is therefore accepted whenever fewer than four
 snoop entries are busy, and a snoop entry becomes free once its BIRsp has
-arrived and the headers that wait on it have left. Note that a slice holds at most ``CT_ENTRIES`` less 4 writes between its
+released it and the headers that wait on it have left.
+
+When an entry is freed while a snoop waits, the snoop takes it ahead of a
+new credit, unless the slice has no credit granted and unused. The credit
+then goes first. Otherwise a stream of snoops takes every entry that
+write-dones free while an RwD header waits in the top for a credit, and the
+BIRsps that would free the snoop entries can be owed that RwD header
+(section 6.4). Note that a slice holds at most ``CT_ENTRIES`` less 4 writes between its
 input and their write-dones (28 at 32 entries), which bounds its write rate
 by the write-done round trip.
 
 6.4 BIRsp and Write-Done
 ------------------------
 
-An arriving BIRsp is matched by its BITag against the valid snoop entries in
-one cycle. On a match the snoop entry is released at once. If its last write
-is valid, the BIRsp waits behind that write entry, so it is passed to the CE
-only after every write to its line that reached the slice before it is done
-in memory. A BIRsp that matches no entry enters the queue with no wait and is
-counted. When a write entry is released, every last write that points at it
-is cleared.
+An arriving BIRsp is matched by its BITag against the snoop entries in one
+cycle, and the headers that wait on the snoop are released at once. The BIRsp
+also carries the number of older RwD headers of its slice that were still in
+the top's RwD ingress when it left for the slice (section 6.5). If that
+number is zero and the entry's last write is not valid, the entry is
+released as well and the BIRsp enters the queue with no wait. Otherwise the
+entry becomes answered and the BIRsp waits on it. An answered entry is hit
+by no lookup of a request, RwD header, snoop or BIRsp, but an RwD header to
+its line that arrives while older RwD headers are still due becomes its last
+write. It counts those RwD headers off as they arrive and is released once
+none is due and its last write is not valid, so the BIRsp is passed to the
+CE only after every older write to its line is done in memory. A BIRsp that
+matches no entry enters the queue with no wait and is counted. When a write
+entry is released, every last write that points at it is cleared.
+
+A BIRsp at the head of the queue that still waits is written back to the
+tail in a cycle without an arriving BIRsp, so the BIRsps behind it leave in
+order while it waits. The top's BIRsp credits return only as BIRsps leave,
+and a snoop entry is freed only when its BIRsp arrives, so a queue that held
+younger BIRsps behind a waiting one could fill up while the write that it
+waits for waited on a snoop whose BIRsp could not enter.
 
 A write-done releases the write entry that it names if that entry is valid
 and of kind write. Any other write-done is dropped and counted. Write-dones
@@ -378,15 +405,22 @@ RwD headers for slice N is still in the RwD ingress, even in the cycle in
 which that header is sent, so that the wait rests on registers alone. A
 request and an RwD header sent to one slice in the same cycle therefore
 always carry ``hdr_req_older`` set. The BIRsp ingress keeps the same record
-and sends a BIRsp to slice N only in a cycle after every older RwD header for
-slice N has been sent, so a write-back always reaches the slice ahead of its
-BIRsp. BIConflicts leave their ingress in order.
+but does not hold a BIRsp behind it, because an RwD header can wait for a
+credit that only writes held by the BIRsp's snoop would return. The top
+counts the RwD headers accepted for each slice, and each BIRsp takes the
+count up to its own slot. When a BIRsp leaves for slice N while older RwD
+headers for slice N are still in the RwD ingress, every RwD header already
+sent to slice N is older, so the number still due is its count less the
+number sent. The slice holds the snoop's entry answered until they have
+arrived (section 6.4). BIConflicts leave their ingress in order.
 
 Link-order stamps are not used. A header can wait in an ingress buffer
 without bound (an RwD header held by its slice's credits or pool cap while
 other slices keep running), so a stamp counter of any width can wrap, and
 compared stamps would then reverse a write and a later read. An age matrix
-compares only entries that are present and cannot wrap.
+compares only entries that are present and cannot wrap. The RwD counts of
+the BIRsps are four bits wide and only their difference is used, while an
+older RwD header is still in ingress, where it is at most eight.
 
 7 Registers, Reset and Errors
 =============================

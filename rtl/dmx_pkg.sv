@@ -34,6 +34,11 @@ package dmx_pkg;
   localparam int BIRSP_QUEUE_DEPTH = 32;
   localparam int WBUS_FIFO_DEPTH   = 5;
   localparam int BIRSP_OUT_DEPTH   = 4;
+  localparam int RWD_OUT_DEPTH     = 6;
+
+  // RwD headers counted modulo 16 per slice, which covers every header
+  // between the link and the slice's table
+  localparam int RWD_ORDER_WIDTH   = 4;
 
   // Scan chains
   localparam int SLICE_SCAN_CHAINS = 6;

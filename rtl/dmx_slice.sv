@@ -22,6 +22,7 @@ module dmx_slice
   // BIRsp in and out
   input  logic                          birsp_in_valid,
   input  logic [BIRSP_WIDTH-1:0]        birsp_in_data,
+  input  logic [RWD_ORDER_WIDTH-1:0]    birsp_in_due,
   output logic                          birsp_in_credit,
   output logic                          birsp_out_valid,
   output logic [BIRSP_WIDTH-1:0]        birsp_out_data,
@@ -108,6 +109,7 @@ module dmx_slice
   logic [POOL_INDEX_WIDTH-1:0]   rwd_pool;
   logic                          birsp_valid;
   logic [BIRSP_WIDTH-1:0]        birsp_data;
+  logic [RWD_ORDER_WIDTH-1:0]    birsp_due;
   logic                          birsp_credit;
   logic                          snoop_pending;
   logic [SLICE_ADDR_WIDTH-1:0]   snoop_line;
@@ -179,6 +181,7 @@ module dmx_slice
 
   always_ff @(posedge birsp_input_clock) begin
     birsp_data <= birsp_in_data;
+    birsp_due  <= birsp_in_due;
   end
 
   // The pending-snoop register is also the snoop input register. It holds
@@ -211,6 +214,7 @@ module dmx_slice
   logic [2:0]                            leave_valid;
   logic [2:0][CT_INDEX_WIDTH-1:0]        leave_index;
   logic [2**CT_INDEX_WIDTH-1:0]          entry_valid;
+  logic [2**CT_INDEX_WIDTH-1:0]          entry_held;
   logic [CT_INDEX_WIDTH-1:0]             pool_entry;
   logic [POOL_INDEX_WIDTH-1:0]           pool_line;
   logic [RWD_COUNT_WIDTH-1:0]            rwd_queue_count;
@@ -238,6 +242,7 @@ module dmx_slice
     .snoop_allocate   (snoop_allocate),
     .birsp_valid      (birsp_valid),
     .birsp_tag        (birsp_data[BITAG_WIDTH-1:0]),
+    .birsp_due        (birsp_due),
     .birsp_matched    (birsp_matched),
     .birsp_wait_index (birsp_wait_index),
     .wdone_valid      (wdone_pending),
@@ -246,6 +251,7 @@ module dmx_slice
     .leave_valid      (leave_valid),
     .leave_index      (leave_index),
     .entry_valid      (entry_valid),
+    .entry_held       (entry_held),
     .pool_entry       (pool_entry),
     .pool_line        (pool_line),
     .rwd_queue_count  (rwd_queue_count),
@@ -363,7 +369,8 @@ module dmx_slice
 
   assign rwd_out_push = rwd_leave | rwd_bypass;
 
-  dmx_out_stage #(
+  dmx_write_stage #(
+    .DEPTH (RWD_OUT_DEPTH),
     .WIDTH (HEADER_WIDTH)
   ) u_rwd_out (
     .clk        (clk),
@@ -404,13 +411,27 @@ module dmx_slice
   logic                         birsp_head_valid;
   logic [BIRSP_ENTRY_WIDTH-1:0] birsp_head;
   logic [CT_INDEX_WIDTH-1:0]    birsp_head_wait;
+  logic                         birsp_head_held;
   logic                         birsp_leave;
+  logic                         birsp_rotate;
+  logic                         birsp_push;
+  logic [BIRSP_ENTRY_WIDTH-1:0] birsp_push_data;
   logic [2:0]                   birsp_out_credits;
   logic [BIRSP_COUNT_WIDTH-1:0] birsp_queue_count;
   logic                         birsp_out_clock;
 
   assign birsp_head_wait = birsp_head[BIRSP_ENTRY_WIDTH-1 -: CT_INDEX_WIDTH];
-  assign birsp_leave     = birsp_head_valid & ~entry_valid[birsp_head_wait] & (birsp_out_credits != '0);
+  assign birsp_head_held = entry_held[birsp_head_wait];
+  assign birsp_leave     = birsp_head_valid & ~birsp_head_held & (birsp_out_credits != '0);
+
+  // A head held by its answered entry goes to the back of the queue in a
+  // cycle without an arrival, so that younger BIRsps of other lines are not
+  // held behind it and the queue cannot fill up behind a write that waits
+  // for one of them
+  assign birsp_rotate    = birsp_head_valid & birsp_head_held & ~birsp_valid
+                         & (birsp_queue_count > BIRSP_COUNT_WIDTH'(1));
+  assign birsp_push      = birsp_valid | birsp_rotate;
+  assign birsp_push_data = birsp_valid ? {birsp_wait_index, birsp_data} : birsp_head;
 
   dmx_sram_fifo #(
     .DEPTH       (BIRSP_QUEUE_DEPTH),
@@ -419,9 +440,9 @@ module dmx_slice
   ) u_birsp_queue (
     .clk        (clk),
     .reset_n    (reset_n),
-    .push_valid (birsp_valid),
-    .push_data  ({birsp_wait_index, birsp_data}),
-    .pop        (birsp_leave),
+    .push_valid (birsp_push),
+    .push_data  (birsp_push_data),
+    .pop        (birsp_leave | birsp_rotate),
     .head_valid (birsp_head_valid),
     .head_data  (birsp_head),
     .count      (birsp_queue_count)

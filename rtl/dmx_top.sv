@@ -74,6 +74,7 @@ module dmx_top
   localparam int REQ_KEPT     = UPPER_WIDTH + OPCODE_WIDTH;
   localparam int RWD_KEPT     = REQ_KEPT + POOL_INDEX_WIDTH;
   localparam int BIRSP_KEPT   = BIRSP_WIDTH - 2;
+  localparam int BIRSP_HELD   = BIRSP_KEPT + RWD_ORDER_WIDTH;
   localparam int SCAN_BASE    = TOP_SCAN_CHAINS;
 
   // ==========================================================================
@@ -104,6 +105,7 @@ module dmx_top
   logic [SLICES-1:0]                  hdr_rwd_credit;
   logic [SLICES-1:0]                  birsp_in_valid;
   logic [SLICES*BIRSP_WIDTH-1:0]      birsp_in_data;
+  logic [SLICES*RWD_ORDER_WIDTH-1:0]  birsp_in_due;
   logic [SLICES-1:0]                  birsp_in_credit;
   logic [SLICES-1:0]                  birsp_out_valid;
   logic [SLICES*BIRSP_WIDTH-1:0]      birsp_out_data;
@@ -190,9 +192,12 @@ module dmx_top
   // the slice bits are kept as the entry's destination
   logic [SLOTS*REQ_KEPT-1:0]   req_fields;
   logic [SLOTS*RWD_KEPT-1:0]   rwd_fields;
-  logic [SLOTS*BIRSP_KEPT-1:0] birsp_fields;
+  logic [SLOTS*BIRSP_HELD-1:0] birsp_fields;
   logic [SLOTS*2-1:0]          header_slice;
   logic [SLOTS*2-1:0]          birsp_slice;
+  logic [RWD_ORDER_WIDTH-1:0]  rwd_accepted [SLICES];
+  logic [SLICES-1:0]           rwd_accepting;
+  logic [SLOTS-1:0]            rwd_ahead;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_fields
     localparam int BASE = slot * HEADER_WIDTH;
@@ -200,8 +205,40 @@ module dmx_top
     assign req_fields[slot*REQ_KEPT +: REQ_KEPT]       = {slot_data[BASE+HDR_ADDR_LSB+2 +: UPPER_WIDTH], slot_data[BASE+4 +: OPCODE_WIDTH]};
     assign rwd_fields[slot*RWD_KEPT +: RWD_KEPT]       = {line_index, slot_data[BASE+HDR_ADDR_LSB+2 +: UPPER_WIDTH], slot_data[BASE+4 +: OPCODE_WIDTH]};
     assign header_slice[slot*2 +: 2]                   = slot_data[BASE+HDR_ADDR_LSB +: 2];
-    assign birsp_fields[slot*BIRSP_KEPT +: BIRSP_KEPT] = slot_data[BASE+BIRSP_SLOT_LSB+2 +: BIRSP_KEPT];
     assign birsp_slice[slot*2 +: 2]                    = slot_data[BASE+BIRSP_SLOT_LSB +: 2];
+    assign birsp_fields[slot*BIRSP_HELD +: BIRSP_HELD] = {rwd_accepted[birsp_slice[slot*2 +: 2]]
+                                                           + RWD_ORDER_WIDTH'(rwd_ahead[slot]),
+                                                          slot_data[BASE+BIRSP_SLOT_LSB+2 +: BIRSP_KEPT]};
+  end
+
+  // RwD headers accepted per slice. Each BIRsp carries the count for its
+  // slice up to its own slot, from which the crossbar finds how many older
+  // RwD headers are still in ingress when the BIRsp leaves for the slice.
+  always_comb begin
+    rwd_accepting = '0;
+    rwd_ahead     = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (rwd_arrive[slot]) begin
+        rwd_accepting[header_slice[slot*2 +: 2]] = 1'b1;
+      end
+      for (int earlier = 0; earlier < slot; earlier++) begin
+        if (rwd_arrive[earlier] && header_slice[earlier*2 +: 2] == birsp_slice[slot*2 +: 2]) begin
+          rwd_ahead[slot] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      for (int target = 0; target < SLICES; target++) begin
+        rwd_accepted[target] <= '0;
+      end
+    end else begin
+      for (int target = 0; target < SLICES; target++) begin
+        rwd_accepted[target] <= rwd_accepted[target] + RWD_ORDER_WIDTH'(rwd_accepting[target]);
+      end
+    end
   end
 
   // ==========================================================================
@@ -268,17 +305,20 @@ module dmx_top
     .overflow        (req_overflow)
   );
 
-  // BIRsps wait one cycle behind an older write to their slice
+  // A BIRsp is not held behind older RwD headers. The ingress still marks
+  // a head that has some in the RwD ingress, and the crossbar then tells the
+  // slice how many are due.
   logic [SLICES-1:0]            birsp_head_valid;
   logic [SLICES-1:0]            birsp_head_blocked;
-  logic [SLICES*BIRSP_KEPT-1:0] birsp_head_data;
+  logic [SLICES*BIRSP_HELD-1:0] birsp_head_data;
   logic [SLICES-1:0]            birsp_send;
   logic [3:0]                   birsp_count;
   logic [2:0]                   birsp_overflow;
 
   dmx_header_ingress #(
     .DEPTH (BIRSP_INGRESS_DEPTH),
-    .WIDTH (BIRSP_KEPT)
+    .WIDTH (BIRSP_HELD),
+    .HOLD  (1'b0)
   ) u_birsp_ingress (
     .clk             (clk),
     .rst_n           (top_rst_n),
@@ -330,7 +370,7 @@ module dmx_top
   dmx_crossbar #(
     .REQ_WIDTH  (REQ_KEPT),
     .RWD_WIDTH  (RWD_KEPT),
-    .BIRSP_KEPT (BIRSP_KEPT)
+    .BIRSP_KEPT (BIRSP_HELD)
   ) u_crossbar (
     .clk                 (clk),
     .rst_n               (top_rst_n),
@@ -358,7 +398,8 @@ module dmx_top
     .hdr_rwd_header      (hdr_rwd_header),
     .hdr_rwd_pool        (hdr_rwd_pool),
     .birsp_in_valid      (birsp_in_valid),
-    .birsp_in_data       (birsp_in_data)
+    .birsp_in_data       (birsp_in_data),
+    .birsp_in_due      (birsp_in_due)
   );
 
   // ==========================================================================
@@ -589,6 +630,7 @@ module dmx_top
     .hdr_rwd_credit   (hdr_rwd_credit[0]),
     .birsp_in_valid   (birsp_in_valid[0]),
     .birsp_in_data    (birsp_in_data[0*BIRSP_WIDTH +: BIRSP_WIDTH]),
+    .birsp_in_due   (birsp_in_due[0*RWD_ORDER_WIDTH +: RWD_ORDER_WIDTH]),
     .birsp_in_credit  (birsp_in_credit[0]),
     .birsp_out_valid  (birsp_out_valid[0]),
     .birsp_out_data   (birsp_out_data[0*BIRSP_WIDTH +: BIRSP_WIDTH]),
@@ -634,6 +676,7 @@ module dmx_top
     .hdr_rwd_credit   (hdr_rwd_credit[1]),
     .birsp_in_valid   (birsp_in_valid[1]),
     .birsp_in_data    (birsp_in_data[1*BIRSP_WIDTH +: BIRSP_WIDTH]),
+    .birsp_in_due   (birsp_in_due[1*RWD_ORDER_WIDTH +: RWD_ORDER_WIDTH]),
     .birsp_in_credit  (birsp_in_credit[1]),
     .birsp_out_valid  (birsp_out_valid[1]),
     .birsp_out_data   (birsp_out_data[1*BIRSP_WIDTH +: BIRSP_WIDTH]),
@@ -679,6 +722,7 @@ module dmx_top
     .hdr_rwd_credit   (hdr_rwd_credit[2]),
     .birsp_in_valid   (birsp_in_valid[2]),
     .birsp_in_data    (birsp_in_data[2*BIRSP_WIDTH +: BIRSP_WIDTH]),
+    .birsp_in_due   (birsp_in_due[2*RWD_ORDER_WIDTH +: RWD_ORDER_WIDTH]),
     .birsp_in_credit  (birsp_in_credit[2]),
     .birsp_out_valid  (birsp_out_valid[2]),
     .birsp_out_data   (birsp_out_data[2*BIRSP_WIDTH +: BIRSP_WIDTH]),
@@ -724,6 +768,7 @@ module dmx_top
     .hdr_rwd_credit   (hdr_rwd_credit[3]),
     .birsp_in_valid   (birsp_in_valid[3]),
     .birsp_in_data    (birsp_in_data[3*BIRSP_WIDTH +: BIRSP_WIDTH]),
+    .birsp_in_due   (birsp_in_due[3*RWD_ORDER_WIDTH +: RWD_ORDER_WIDTH]),
     .birsp_in_credit  (birsp_in_credit[3]),
     .birsp_out_valid  (birsp_out_valid[3]),
     .birsp_out_data   (birsp_out_data[3*BIRSP_WIDTH +: BIRSP_WIDTH]),

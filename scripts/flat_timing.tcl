@@ -253,18 +253,10 @@ if {$failed} {
   stop "read_sdc $sdc_file: $message"
 }
 
-# OpenSTA passes no clock through an ICG whose SE is held at 1, so in shift
-# every register behind a gate would go untimed. Scan enable is therefore
-# held on the SE pins of the scan flops instead of the port, and the gates'
-# SE pins are left free. The port budgets have by then been counted from
-# the mean arrival of the ungated registers only.
-if {$mode eq "shift"} {
-  set scan_enables [get_pins -quiet -of_objects [all_registers -cells] -filter "lib_pin_name == SE"]
-  if {![llength $scan_enables]} {
-    stop "no SE pins on the registers"
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
+# In shift the constraints hold the SE pins of the scan flops rather than
+# the port, which they can do only once the chains are stitched
+if {$mode eq "shift" && ![llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
+  stop "no scan flops, so shift mode would hold scan enable at the port"
 }
 
 # Arrivals are read only after a full update

@@ -35,6 +35,7 @@ module dmx_conflict_table
   // BIRsp tag match
   input  logic                                birsp_valid,
   input  logic [BITAG_WIDTH-1:0]              birsp_tag,
+  input  logic [RWD_ORDER_WIDTH-1:0]          birsp_due,
   output logic                                birsp_matched,
   output logic [CT_INDEX_WIDTH-1:0]           birsp_wait_index,
 
@@ -47,6 +48,7 @@ module dmx_conflict_table
   input  logic [2:0]                          leave_valid,
   input  logic [2:0][CT_INDEX_WIDTH-1:0]      leave_index,
   output logic [2**CT_INDEX_WIDTH-1:0]        entry_valid,
+  output logic [2**CT_INDEX_WIDTH-1:0]        entry_held,
   input  logic [CT_INDEX_WIDTH-1:0]           pool_entry,
   output logic [POOL_INDEX_WIDTH-1:0]         pool_line,
 
@@ -127,7 +129,8 @@ module dmx_conflict_table
   logic [ENTRIES-1:0]                snoop_kind;
   logic [ENTRIES-1:0]                youngest;
   logic [ENTRIES-1:0]                last_write_valid;
-  logic [CT_INDEX_WIDTH-1:0]         last_write [ENTRIES];
+  logic [ENTRIES-1:0]                answered;
+  logic [ENTRIES-1:0]                owed;
   logic [WAIT_WIDTH-1:0]             waiters    [ENTRIES];
   logic [SLICE_ADDR_WIDTH-1:0]       line       [ENTRIES];
   logic [BITAG_WIDTH-1:0]            payload    [ENTRIES];
@@ -188,17 +191,25 @@ module dmx_conflict_table
   assign req_snoop_same = (req_line == snoop_line);
   assign rwd_snoop_same = (rwd_line == snoop_line);
 
+  // An answered snoop entry is one whose BIRsp has reached the slice ahead
+  // of older RwD headers or of a write to its line that is not done. It
+  // holds only its BIRsp, and an RwD header to its line becomes its last
+  // write while older RwD headers are still owed.
+  logic [ENTRIES-1:0] open;
+
+  assign open = valid & ~answered;
+
   logic [ENTRIES-1:0] req_hit;
   logic [ENTRIES-1:0] rwd_hit;
   logic [ENTRIES-1:0] rwd_snoop_hit;
   logic [ENTRIES-1:0] snoop_hit;
   logic [ENTRIES-1:0] birsp_hit;
 
-  assign req_hit       = valid & youngest & req_equal;
-  assign rwd_hit       = valid & youngest & rwd_equal;
-  assign rwd_snoop_hit = valid & snoop_kind & rwd_equal;
-  assign snoop_hit     = valid & snoop_equal;
-  assign birsp_hit     = valid & snoop_kind & tag_equal;
+  assign req_hit       = open & youngest & req_equal;
+  assign rwd_hit       = open & youngest & rwd_equal;
+  assign rwd_snoop_hit = (open | owed) & snoop_kind & rwd_equal;
+  assign snoop_hit     = open & snoop_equal;
+  assign birsp_hit     = open & snoop_kind & tag_equal;
 
   // ---------------------------------------------------------------------------
   // Free entry picks
@@ -307,22 +318,32 @@ module dmx_conflict_table
   end
 
   // A snoop needs a free entry beyond the promised ones. A credit needs a
-  // queue entry, the snoop reserve and such a free entry, leaving one more
-  // for a pending snoop.
+  // queue entry, the snoop reserve and such a free entry, and leaves one
+  // more for a pending snoop. While the top holds no credit, the credit
+  // goes first instead, because an RwD header may then wait in the top for
+  // an entry that snoops would otherwise take as fast as write-dones free
+  // them, and the BIRsps that free the snoop entries can be owed to it.
   logic                    snoop_room;
   logic                    queue_ok;
   logic                    reserve_ok;
   logic                    free_ok;
+  logic                    starved;
+  logic                    snoop_first;
+  logic                    credit_first;
   logic [MARGIN_WIDTH-1:0] snoop_need;
   logic [MARGIN_WIDTH-1:0] credit_need;
 
-  assign snoop_need  = MARGIN_WIDTH'(previous_snoop_allocate) + MARGIN_WIDTH'(rwd_credit);
-  assign credit_need = snoop_need + MARGIN_WIDTH'(snoop_valid);
-  assign snoop_room  = ($signed(free_margin) > $signed(snoop_need));
-  assign free_ok     = ($signed(free_margin) > $signed(credit_need));
-  assign reserve_ok  = (busy_estimate + MARGIN_WIDTH'(rwd_credit) < MARGIN_WIDTH'(ENTRIES - CT_SNOOP_RESERVE));
-  assign queue_ok    = (queue_estimate + QUEUE_WIDTH'(rwd_credit) < QUEUE_WIDTH'(RWD_QUEUE_DEPTH));
-  assign grant       = queue_ok & reserve_ok & free_ok;
+  assign starved      = (outstanding == '0) & ~rwd_credit;
+  assign snoop_need   = MARGIN_WIDTH'(previous_snoop_allocate) + MARGIN_WIDTH'(rwd_credit);
+  assign snoop_first  = snoop_valid & ~starved;
+  assign credit_need  = snoop_need + MARGIN_WIDTH'(snoop_first);
+  assign free_ok      = ($signed(free_margin) > $signed(credit_need));
+  assign reserve_ok   = (busy_estimate + MARGIN_WIDTH'(rwd_credit) < MARGIN_WIDTH'(ENTRIES - CT_SNOOP_RESERVE));
+  assign queue_ok     = (queue_estimate + QUEUE_WIDTH'(rwd_credit) < QUEUE_WIDTH'(RWD_QUEUE_DEPTH));
+  assign grant        = queue_ok & reserve_ok & free_ok;
+  assign credit_first = starved & queue_ok & reserve_ok;
+  assign snoop_room   = credit_first ? ($signed(free_margin) > $signed(snoop_need + MARGIN_WIDTH'(1)))
+                                     : ($signed(free_margin) > $signed(snoop_need));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -357,32 +378,50 @@ module dmx_conflict_table
   assign rwd_wait       = rwd_valid & (|rwd_hit);
   assign rwd_wait_index = rwd_wait ? encoded(rwd_hit) : NO_WAIT;
 
-  // A BIRsp waits on the youngest write to its line received after the
-  // snoop, including an RwD of the same cycle
-  logic                      birsp_behind_rwd;
-  logic                      birsp_last_valid;
-  logic [CT_INDEX_WIDTH-1:0] birsp_last_index;
-  logic                      birsp_wait;
+  // A BIRsp frees its snoop entry at once unless older RwD headers of the
+  // slice are still due (birsp_due counts those still in the top's ingress)
+  // or a write to its line received after the snoop, an RwD of the same
+  // cycle included, is not done. The entry is then answered and the BIRsp
+  // waits on it. The RwD headers due are counted off as they arrive, and an
+  // RwD of the same cycle as the BIRsp is older.
+  logic [RWD_ORDER_WIDTH-1:0] rwd_received;
+  logic [RWD_ORDER_WIDTH-1:0] rwd_received_next;
+  logic [RWD_ORDER_WIDTH-1:0] birsp_order;
+  logic                       birsp_owed;
+  logic [ENTRIES-1:0]         birsp_hold;
+  logic [ENTRIES-1:0]         birsp_answer;
+  logic [ENTRIES-1:0]         birsp_release;
+  logic                       birsp_wait;
+
+  assign rwd_received_next = rwd_received + RWD_ORDER_WIDTH'(rwd_valid);
+  assign birsp_order       = rwd_received_next + birsp_due;
+  assign birsp_owed        = (birsp_due != '0);
 
   always_comb begin
-    birsp_last_valid = 1'b0;
-    birsp_last_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      birsp_last_valid = birsp_last_valid | (birsp_hit[i] & last_write_valid[i]);
-      birsp_last_index = birsp_last_index | ({CT_INDEX_WIDTH{birsp_hit[i]}} & last_write[i]);
+      birsp_hold[i] = last_write_valid[i] | (rwd_valid & rwd_snoop_hit[i]) | birsp_owed;
     end
   end
 
   assign birsp_matched    = birsp_valid & (|birsp_hit);
-  assign birsp_behind_rwd = rwd_valid & (|(birsp_hit & rwd_snoop_hit));
-  assign birsp_wait       = birsp_matched & (birsp_behind_rwd | birsp_last_valid);
+  assign birsp_answer     = (birsp_valid ? birsp_hit : '0) & birsp_hold;
+  assign birsp_release    = (birsp_valid ? birsp_hit : '0) & ~birsp_hold;
+  assign birsp_wait       = |birsp_answer;
+  assign birsp_wait_index = birsp_wait ? encoded(birsp_answer) : NO_WAIT;
 
-  always_comb begin
-    birsp_wait_index = NO_WAIT;
-    if (birsp_wait) begin
-      birsp_wait_index = birsp_behind_rwd ? rwd_entry : birsp_last_index;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rwd_received <= '0;
+    end else begin
+      rwd_received <= rwd_received_next;
     end
   end
+
+  // An answered entry is freed once nothing older is owed and its last
+  // write is done
+  logic [ENTRIES-1:0] answer_done;
+
+  assign answer_done = answered & ~owed & ~last_write_valid;
 
   // Write-done of a valid write entry
   logic [INDEX_SPACE-1:0] valid_padded;
@@ -393,7 +432,8 @@ module dmx_conflict_table
   assign snoop_kind_padded = INDEX_SPACE'(snoop_kind);
   assign wdone_matched     = wdone_valid & valid_padded[wdone_index] & ~snoop_kind_padded[wdone_index];
   assign wdone_release     = decoded(wdone_matched, wdone_index);
-  assign entry_valid       = valid_padded;
+  assign entry_valid       = INDEX_SPACE'(open);
+  assign entry_held        = valid_padded;
 
   // Pool line of a write entry
   logic [BITAG_WIDTH-1:0] payload_padded [INDEX_SPACE];
@@ -424,7 +464,7 @@ module dmx_conflict_table
 
   assign rwd_allocate          = rwd_valid ? rwd_pick : '0;
   assign snoop_allocate_vector = snoop_allocate ? snoop_pick : '0;
-  assign release_vector        = wdone_release | (birsp_valid ? birsp_hit : '0);
+  assign release_vector        = wdone_release | birsp_release | answer_done;
 
   assign increment_0 = decoded(req_increment_valid,   req_increment_index);
   assign increment_1 = decoded(rwd_increment_valid,   rwd_increment_index);
@@ -460,6 +500,9 @@ module dmx_conflict_table
     logic                        snoop_kind_q;
     logic                        youngest_q;
     logic                        last_write_valid_q;
+    logic                        answered_q;
+    logic                        owed_q;
+    logic [RWD_ORDER_WIDTH-1:0]  answer_order_q;
     logic [SLICE_ADDR_WIDTH-1:0] line_q;
     logic [BITAG_WIDTH-1:0]      payload_q;
     logic [CT_INDEX_WIDTH-1:0]   last_write_q;
@@ -476,8 +519,16 @@ module dmx_conflict_table
         snoop_kind_q       <= 1'b0;
         youngest_q         <= 1'b0;
         last_write_valid_q <= 1'b0;
+        answered_q         <= 1'b0;
+        owed_q             <= 1'b0;
       end else begin
-        valid_q <= allocate | (valid_q & ~release_vector[i]);
+        valid_q    <= allocate | (valid_q & ~release_vector[i]);
+        answered_q <= ~allocate & (birsp_answer[i] | (answered_q & ~answer_done[i]));
+        if (birsp_answer[i]) begin
+          owed_q <= birsp_owed;
+        end else if (answer_order_q == rwd_received_next) begin
+          owed_q <= 1'b0;
+        end
         if (allocate) begin
           snoop_kind_q       <= snoop_allocate_vector[i];
           youngest_q         <= 1'b1;
@@ -498,6 +549,9 @@ module dmx_conflict_table
     always_ff @(posedge clk) begin
       if (rwd_valid & rwd_snoop_hit[i]) begin
         last_write_q <= rwd_entry;
+      end
+      if (birsp_answer[i]) begin
+        answer_order_q <= birsp_order;
       end
     end
 
@@ -532,9 +586,10 @@ module dmx_conflict_table
     assign snoop_kind[i]       = snoop_kind_q;
     assign youngest[i]         = youngest_q;
     assign last_write_valid[i] = last_write_valid_q;
+    assign answered[i]         = answered_q;
+    assign owed[i]             = owed_q;
     assign line[i]             = line_q;
     assign payload[i]          = payload_q;
-    assign last_write[i]       = last_write_q;
     assign waiters[i]          = waiters_q;
 
     // Checks
@@ -546,6 +601,10 @@ module dmx_conflict_table
           else $error("dmx_conflict_table: waiter count overflow on entry %0d", i);
         assert (!(allocate && !free[i]))
           else $error("dmx_conflict_table: allocation of busy entry %0d", i);
+        assert (!(answered_q && !(valid_q && snoop_kind_q)))
+          else $error("dmx_conflict_table: answered entry %0d is not a valid snoop entry", i);
+        assert (!(owed_q && !answered_q))
+          else $error("dmx_conflict_table: entry %0d owed RwD headers without an answer", i);
       end
     end
   end

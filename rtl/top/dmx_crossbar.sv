@@ -8,7 +8,7 @@ module dmx_crossbar
 #(
   parameter int REQ_WIDTH  = 114,
   parameter int RWD_WIDTH  = 121,
-  parameter int BIRSP_KEPT = 44
+  parameter int BIRSP_KEPT = 48
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -46,7 +46,8 @@ module dmx_crossbar
   output logic [SLICES*HEADER_WIDTH-1:0]        hdr_rwd_header,
   output logic [SLICES*POOL_INDEX_WIDTH-1:0]    hdr_rwd_pool,
   output logic [SLICES-1:0]                     birsp_in_valid,
-  output logic [SLICES*BIRSP_WIDTH-1:0]         birsp_in_data
+  output logic [SLICES*BIRSP_WIDTH-1:0]         birsp_in_data,
+  output logic [SLICES*RWD_ORDER_WIDTH-1:0]     birsp_in_due
 );
 
   // Checks start at the first reset after the first edge. At that edge the
@@ -72,6 +73,8 @@ module dmx_crossbar
     logic [6:0]                  req_credits;
     logic [6:0]                  rwd_credits;
     logic [5:0]                  birsp_credits;
+    logic [RWD_ORDER_WIDTH-1:0]  rwd_sent;
+    logic [RWD_ORDER_WIDTH-1:0]  rwd_due;
     logic [4:0]                  lines;
     logic [REQ_WIDTH-1:0]        req_fields;
     logic [RWD_WIDTH-1:0]        rwd_fields;
@@ -88,7 +91,15 @@ module dmx_crossbar
     // Steering decisions
     assign rwd_send[target]   = rwd_head_valid[target] & (rwd_credits != 7'd0) & (lines < 5'(POOL_SLICE_LIMIT));
     assign req_send[target]   = req_head_valid[target] & ~req_head_blocked[target] & (req_credits != 7'd0);
-    assign birsp_send[target] = birsp_head_valid[target] & ~birsp_head_blocked[target] & (birsp_credits != 6'd0);
+    assign birsp_send[target] = birsp_head_valid[target] & (birsp_credits != 6'd0);
+
+    // A blocked BIRsp head has older RwD headers of its slice in ingress.
+    // Every RwD header already sent is then older than it, so the number
+    // still due is its count of accepted RwD headers less those sent, an
+    // RwD sent in the same cycle arriving at the slice together with it.
+    assign rwd_due = birsp_head_blocked[target]
+                   ? birsp_fields[BIRSP_KEPT-1 -: RWD_ORDER_WIDTH] - rwd_sent - RWD_ORDER_WIDTH'(rwd_send[target])
+                   : '0;
 
     // Credit and pool-line counters. A line is counted until the cycle
     // after its write is taken, as in the pool's free count.
@@ -98,11 +109,13 @@ module dmx_crossbar
         rwd_credits   <= 7'd0;
         birsp_credits <= BIRSP_CREDITS;
         lines         <= 5'd0;
+        rwd_sent      <= '0;
       end else begin
         req_credits   <= req_credits + {6'd0, hdr_req_credit[target]} - {6'd0, req_send[target]};
         rwd_credits   <= rwd_credits + {6'd0, hdr_rwd_credit[target]} - {6'd0, rwd_send[target]};
         birsp_credits <= birsp_credits + {5'd0, birsp_in_credit[target]} - {5'd0, birsp_send[target]};
         lines         <= lines + {4'd0, rwd_send[target]} - {4'd0, write_left[target]};
+        rwd_sent      <= rwd_sent + RWD_ORDER_WIDTH'(rwd_send[target]);
       end
     end
 
@@ -127,7 +140,7 @@ module dmx_crossbar
     assign req_header = {req_fields[REQ_WIDTH-1:4], 2'(target), 8'd0, req_fields[3:0], SLOT_REQ};
     assign rwd_header = {rwd_fields[RWD_WIDTH-1 -: POOL_INDEX_WIDTH],
                          rwd_fields[RWD_WIDTH-POOL_INDEX_WIDTH-1:4], 2'(target), 8'd0, rwd_fields[3:0], SLOT_RWD};
-    assign birsp_data = {birsp_fields, 2'(target)};
+    assign birsp_data = {birsp_fields[BIRSP_KEPT-RWD_ORDER_WIDTH-1:0], 2'(target)};
 
     dmx_gated_reg #(
       .WIDTH (HEADER_WIDTH)
@@ -151,13 +164,14 @@ module dmx_crossbar
     );
 
     dmx_gated_reg #(
-      .WIDTH (BIRSP_WIDTH)
+      .WIDTH (BIRSP_WIDTH + RWD_ORDER_WIDTH)
     ) u_birsp (
       .clk     (clk),
       .enable  (birsp_send[target]),
       .scan_en (scan_en),
-      .d       (birsp_data),
-      .q       (birsp_in_data[target*BIRSP_WIDTH +: BIRSP_WIDTH])
+      .d       ({rwd_due, birsp_data}),
+      .q       ({birsp_in_due[target*RWD_ORDER_WIDTH +: RWD_ORDER_WIDTH],
+                 birsp_in_data[target*BIRSP_WIDTH +: BIRSP_WIDTH]})
     );
 
     // Checks

@@ -9,12 +9,15 @@
 // for the next arrivals and the oldest entry of each slice are both chosen a
 // cycle ahead and held in registers, and arrivals are written into their
 // entries in the cycle after the decode, so that no search or wide write
-// lies on the decoder's path or on the path to the crossbar.
+// lies on the decoder's path or on the path to the crossbar. With HOLD set
+// a blocked head is not sent. Without it, the blocked flag only reports the
+// older RwD headers.
 module dmx_header_ingress
   import dmx_pkg::*;
 #(
   parameter int DEPTH       = 32,
   parameter int WIDTH       = 114,
+  parameter bit HOLD        = 1'b1,
   parameter int COUNT_WIDTH = $clog2(DEPTH + 1)
 ) (
   input  logic                           clk,
@@ -606,7 +609,7 @@ module dmx_header_ingress
   always @(posedge clk) begin
     if (rst_n && checks_armed) begin
       for (int target = 0; target < SLICES; target++) begin
-        assert (!send[target] || (head_valid[target] && !head_blocked[target])) else $error("ingress send without a ready head");
+        assert (!send[target] || (head_valid[target] && !(HOLD && head_blocked[target]))) else $error("ingress send without a ready head");
         assert ((head_of[target] & (head_of[target] - 1'b1)) == '0) else $error("ingress has two heads for one slice");
       end
       assert ((pending & valid) == '0) else $error("ingress entry written while valid");

@@ -48,47 +48,59 @@ module dmx_wbus_stage
   // Per-slice request FIFOs
   // ==========================================================================
 
-  // Two entries each, the depth of the slice's header output stage
+  // As many entries each as the slice's write header stage, which holds a
+  // header from its request until its write is taken
+  localparam int REQUESTS      = RWD_OUT_DEPTH;
+  localparam int REQUEST_WIDTH = $clog2(REQUESTS + 1);
+
   logic [SLICES-1:0]           pending;
   logic [SLICES-1:0]           request;
   logic [SLICES-1:0]           grant;
   logic [POOL_INDEX_WIDTH-1:0] pending_pool [SLICES];
 
   for (genvar target = 0; target < SLICES; target++) begin : g_request
-    logic [POOL_INDEX_WIDTH-1:0] entry [2];
-    logic                        write_ptr;
-    logic                        read_ptr;
-    logic [1:0]                  count;
+    logic [POOL_INDEX_WIDTH-1:0] entry [REQUESTS];
+    logic [REQUESTS-1:0]         write_slot;
+    logic [REQUESTS-1:0]         read_slot;
+    logic [REQUEST_WIDTH-1:0]    count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_ptr <= 1'b0;
-        read_ptr  <= 1'b0;
-        count     <= 2'd0;
+        write_slot <= REQUESTS'(1);
+        read_slot  <= REQUESTS'(1);
+        count      <= '0;
       end else begin
         if (wbus_req[target]) begin
-          write_ptr <= ~write_ptr;
+          write_slot <= {write_slot[REQUESTS-2:0], write_slot[REQUESTS-1]};
         end
         if (grant[target]) begin
-          read_ptr <= ~read_ptr;
+          read_slot <= {read_slot[REQUESTS-2:0], read_slot[REQUESTS-1]};
         end
-        count <= count + {1'b0, wbus_req[target]} - {1'b0, grant[target]};
+        count <= count + REQUEST_WIDTH'(wbus_req[target]) - REQUEST_WIDTH'(grant[target]);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (wbus_req[target]) begin
-        entry[write_ptr] <= wbus_pool[target*POOL_INDEX_WIDTH +: POOL_INDEX_WIDTH];
+    for (genvar slot = 0; slot < REQUESTS; slot++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (wbus_req[target] & write_slot[slot]) begin
+          entry[slot] <= wbus_pool[target*POOL_INDEX_WIDTH +: POOL_INDEX_WIDTH];
+        end
       end
     end
 
-    assign pending[target]      = (count != 2'd0);
-    assign pending_pool[target] = entry[read_ptr];
-    assign request[target]      = pending[target] & line_complete[pending_pool[target]];
+    always_comb begin
+      pending_pool[target] = '0;
+      for (int slot = 0; slot < REQUESTS; slot++) begin
+        pending_pool[target] = pending_pool[target] | ({POOL_INDEX_WIDTH{read_slot[slot]}} & entry[slot]);
+      end
+    end
+
+    assign pending[target] = (count != '0);
+    assign request[target] = pending[target] & line_complete[pending_pool[target]];
 
     always @(posedge clk) begin
       if (rst_n && checks_armed) begin
-        assert (!(wbus_req[target] && count == 2'd2 && !grant[target])) else $error("write-bus request FIFO overflow");
+        assert (!(wbus_req[target] && count == REQUEST_WIDTH'(REQUESTS) && !grant[target])) else $error("write-bus request FIFO overflow");
       end
     end
   end
