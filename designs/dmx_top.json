@@ -59,7 +59,9 @@
       "+test=cases +list=tests/cases/review.list",
       "+test=cases +list=tests/cases/ordering.list",
       "+test=cases +list=tests/cases/errors.list",
-      "+test=cases +list=tests/cases/model.list"
+      "+test=cases +list=tests/cases/model.list",
+      "+test=cases +list=tests/cases/deadlock.list",
+      "+test=write_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -103,10 +103,12 @@ package dmx_ref_pkg;
     int           req_queue[SLICES][$];
     int           rwd_queue[SLICES][$];
     int           birsp_queue[SLICES][$];
+    int           birsp_on_port;
     int           conflict_queue[$];
 
     // Hazard state
     int           pending_writes[$];
+    int           slice_writes[SLICES][$];
     snoop_t       snoops[$];
     int           index_owner[SLICES][64];
     int           writes_at_mc[SLICES];
@@ -125,6 +127,8 @@ package dmx_ref_pkg;
     int           sent_headers;
     int           sent_slots;
     int           delivered;
+    int           snoops_accepted;
+    int           writes_done;
     longint       max_latency;
 
     function new();
@@ -151,6 +155,7 @@ package dmx_ref_pkg;
         req_queue[s].delete();
         rwd_queue[s].delete();
         birsp_queue[s].delete();
+        slice_writes[s].delete();
         for (int i = 0; i < 64; i++)
           index_owner[s][i] = -1;
         writes_at_mc[s]    = 0;
@@ -161,6 +166,7 @@ package dmx_ref_pkg;
         wdone_unmatched[s] = 0;
         birsp_unmatched[s] = 0;
       end
+      birsp_on_port = -1;
       conflict_queue.delete();
       pending_writes.delete();
       snoops.delete();
@@ -168,8 +174,10 @@ package dmx_ref_pkg;
       error_count  = 0;
       sent_headers = 0;
       sent_slots   = 0;
-      delivered    = 0;
-      max_latency  = 0;
+      delivered       = 0;
+      snoops_accepted = 0;
+      writes_done     = 0;
+      max_latency     = 0;
     endfunction
 
     function void count_error(int bit_number);
@@ -254,6 +262,7 @@ package dmx_ref_pkg;
         KIND_RWD: begin
           rwd_queue[slice].push_back(id);
           pending_writes.push_back(id);
+          slice_writes[slice].push_back(id);
           rwd_count[slice]++;
           open_write = id;
         end
@@ -407,6 +416,7 @@ package dmx_ref_pkg;
       if (!enabled)
         return;
       id = index_owner[slice][index];
+      writes_done++;
       if (id < 0) begin
         if (writes_in_flight(slice) > 0)
           fail($sformatf("bench: unmatched write-done on slice %0d sent while writes are in flight", slice));
@@ -436,6 +446,7 @@ package dmx_ref_pkg;
         fail("ce_snoop_ready before enable");
         return;
       end
+      snoops_accepted++;
       if (line[1:0] != tag[1:0]) begin
         count_error(ERR_SNOOP_TAG);
         return;
@@ -473,25 +484,69 @@ package dmx_ref_pkg;
       return 0;
     endfunction
 
+    // A matched BIRsp waits at its slice while an RwD header of its slice from
+    // its own link cycle or before has not reached the slice, or while a write
+    // to its line is not done (Interface Specification, section 5). Arrivals
+    // at the slice are not seen at the ports, so a write counts as absent
+    // until it is shown and as pending until its write-done. Younger BIRsps
+    // may pass only a BIRsp that can wait by this test.
+    function bit birsp_may_wait(int id);
+      int slice = records[id].slice;
+      if (!records[id].matched)
+        return 0;
+
+      // Older RwD headers not yet at the slice, which leave in link order
+      for (int i = slice_writes[slice].size() - 1; i >= 0; i--) begin
+        int w = slice_writes[slice][i];
+        if (records[w].t_link > records[id].t_link)
+          continue;
+        if (records[w].t_valid < 0 || records[w].t_valid > records[id].t_link)
+          return 1;
+        break;
+      end
+
+      // A write to its line not done before the BIRsp was on the link
+      foreach (slice_writes[slice][i]) begin
+        int w = slice_writes[slice][i];
+        if (records[w].line == records[id].line
+            && (!records[w].done || records[w].t_done >= records[id].t_link))
+          return 1;
+      end
+      return 0;
+    endfunction
+
     // First cycle of a BIRsp on ce_birsp_*
     function void birsp_shown(logic [45:0] data, longint t);
       int slice = int'(data[1:0]);
-      int id;
-      if (birsp_queue[slice].size() == 0) begin
-        fail($sformatf("ce_birsp: %h with no BIRsp outstanding for slice %0d", data, slice));
+      int id    = -1;
+      int place = -1;
+      foreach (birsp_queue[slice][i])
+        if (records[birsp_queue[slice][i]].slot[49:4] === data) begin
+          id    = birsp_queue[slice][i];
+          place = i;
+          break;
+        end
+      if (id < 0) begin
+        fail($sformatf("ce_birsp: %h matches no outstanding BIRsp of slice %0d", data, slice));
         return;
       end
-      id = birsp_queue[slice][0];
       records[id].t_valid = t;
-      if (data !== records[id].slot[49:4])
-        fail($sformatf("ce_birsp: %h, expected %h (BIRsp %0d, link order per slice)",
-                       data, records[id].slot[49:4], id));
+      birsp_on_port = id;
 
-      // O10: every older write to the snooped line is done first
+      // Link order per slice, except behind a BIRsp that waits
+      for (int i = 0; i < place; i++) begin
+        int older = birsp_queue[slice][i];
+        if (!birsp_may_wait(older))
+          fail($sformatf("BIRsp order: BIRsp %0d (tag %h) to the CE ahead of older BIRsp %0d (tag %h), which does not wait",
+                         id, data[11:0], older, records[older].slot[15:4]));
+      end
+
+      // O10: every write to the snooped line from the BIRsp's link cycle or
+      // before is done first
       if (records[id].matched)
         foreach (pending_writes[i]) begin
           int w = pending_writes[i];
-          if (w < id && records[w].line == records[id].line)
+          if (records[w].t_link <= records[id].t_link && records[w].line == records[id].line)
             fail($sformatf("O10: BIRsp %0d to the CE before write-done of older RwD %0d (line %h)",
                            id, w, records[id].line));
         end
@@ -499,10 +554,15 @@ package dmx_ref_pkg;
 
     function void birsp_taken(logic [45:0] data);
       int slice = int'(data[1:0]);
-      if (birsp_queue[slice].size() > 0) begin
-        delivered++;
-        void'(birsp_queue[slice].pop_front());
-      end
+      if (birsp_on_port < 0)
+        return;
+      foreach (birsp_queue[slice][i])
+        if (birsp_queue[slice][i] == birsp_on_port) begin
+          delivered++;
+          birsp_queue[slice].delete(i);
+          break;
+        end
+      birsp_on_port = -1;
     endfunction
 
     function void conflict_shown(logic [45:0] addr, logic [15:0] tag, longint t);

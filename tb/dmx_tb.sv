@@ -248,6 +248,15 @@ module dmx_tb;
   logic [127:0]  req_last [SLICES];
   logic [127:0]  rwd_last [SLICES];
   logic [511:0]  wdata_last;
+  int            writes_taken [SLICES];
+  longint        write_take_cycles [SLICES][$];
+  bit            rwd_ready_seen [SLICES];
+  longint        rwd_ready_rise [SLICES];
+
+  // Hang detection
+  localparam int HANG_CYCLES = 3000;
+  longint        progress_cycle;
+  int            progress_mark;
 
   // CE models
   int            birsp_ready_mode;
@@ -407,11 +416,13 @@ module dmx_tb;
     cfg_state       = 0;
     cfg_responses   = 0;
     answer_min      = 0;
-    answer_max      = 0;
+    answer_max      = -1;
     birsp_ready_mode    = MODE_HIGH;
     conflict_ready_mode = MODE_HIGH;
     cfg_ready_mode      = MODE_HIGH;
     ce_ready_pct        = 90;
+    progress_cycle      = 0;
+    progress_mark       = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       credit_usable[c]     = 0;
       credit_next[c]       = 0;
@@ -428,6 +439,9 @@ module dmx_tb;
       done_hold[s]      = 0;
       req_shown[s]      = 0;
       rwd_shown[s]      = 0;
+      writes_taken[s]   = 0;
+      rwd_ready_seen[s] = 0;
+      rwd_ready_rise[s] = -1;
     end
     profile("idle");
     link_staged  = '0;
@@ -469,6 +483,7 @@ module dmx_tb;
       monitor_birsp();
       monitor_conflict();
       apply_staged();
+      check_progress();
     end else
       clear_trackers();
 
@@ -674,7 +689,7 @@ module dmx_tb;
         model.snoop_accepted(snoop_current.line, snoop_current.tag, cycle);
         snoop_accept_edge = cycle;
         snoop_active = 0;
-        if (answer_max > 0 && snoop_current.line[1:0] == snoop_current.tag[1:0]) begin
+        if (answer_max >= 0 && snoop_current.line[1:0] == snoop_current.tag[1:0]) begin
           answer_t a;
           a.line      = snoop_current.line;
           a.tag       = snoop_current.tag;
@@ -760,6 +775,10 @@ module dmx_tb;
         req_shown[s] = 0;
       end
 
+      if (mc_rwd_ready[s] && !rwd_ready_seen[s])
+        rwd_ready_rise[s] = cycle;
+      rwd_ready_seen[s] = mc_rwd_ready[s];
+
       if (mc_rwd_valid[s]) begin
         valid_count++;
         if (mc_wdata_slice !== 2'(s))
@@ -780,6 +799,8 @@ module dmx_tb;
           w.held  = done_hold[s];
           if (id >= 0)
             wdone_pending.push_back(w);
+          writes_taken[s]++;
+          write_take_cycles[s].push_back(cycle);
           rwd_shown[s] = 0;
         end
       end else if (rwd_shown[s]) begin
@@ -838,6 +859,30 @@ module dmx_tb;
     if (wdone_staged)
       model.write_done(int'(wdone_staged_slice), int'(wdone_staged_index), cycle);
     wdone_staged = 0;
+  endtask
+
+  // Work outstanding with nothing held back by the bench, and no slot,
+  // snoop, write-done or output transfer for HANG_CYCLES, is a deadlock
+  task automatic check_progress();
+    int  mark = model.delivered + model.sent_slots + model.snoops_accepted + model.writes_done;
+    bit  held = 0;
+    bit  waiting;
+    foreach (wdone_pending[i])
+      held |= wdone_pending[i].held;
+    for (int s = 0; s < SLICES; s++)
+      held |= (req_ready_mode[s] == MODE_LOW) || (rwd_ready_mode[s] == MODE_LOW);
+    held |= (birsp_ready_mode == MODE_LOW) || (conflict_ready_mode == MODE_LOW);
+    waiting = model.outstanding_all() != 0 || snoop_active || link_queue.size() != 0;
+    if (mark != progress_mark || held || !waiting) begin
+      progress_mark  = mark;
+      progress_cycle = cycle;
+    end else if (cycle - progress_cycle >= HANG_CYCLES) begin
+      model.fail($sformatf("hang: no progress for %0d cycles (req %0d rwd %0d birsp %0d conflict %0d outstanding, snoop waiting %0b, link cycles queued %0d)",
+                           HANG_CYCLES, model.outstanding(KIND_REQ), model.outstanding(KIND_RWD),
+                           model.outstanding(KIND_BIRSP), model.outstanding(KIND_CONFLICT),
+                           snoop_active, link_queue.size()));
+      progress_cycle = cycle;
+    end
   endtask
 
   // ==========================================================================
@@ -1367,6 +1412,76 @@ module dmx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Writes of one slice, streamed and after a memory-controller stall
+  // --------------------------------------------------------------------------
+
+  task automatic test_write_rate();
+    localparam int RATE_SLICE = 2;
+    localparam int QUEUED     = 20;
+    longint      start;
+    int          taken_before;
+    real         rate;
+    logic [31:0] data;
+    longint      first;
+    longint      last;
+
+    do_reset(4, 1);
+    case_defaults();
+    for (int s = 0; s < SLICES; s++) begin
+      done_min[s] = 1;
+      done_max[s] = 1;
+    end
+
+    // Link full of writes to one slice, 0.8 a cycle
+    profile("writes");
+    gen_slices = 1 << RATE_SLICE;
+    link_mode  = 2;
+    step(200);
+    taken_before = writes_taken[RATE_SLICE];
+    step(2000);
+    rate = real'(writes_taken[RATE_SLICE] - taken_before) / 2000.0;
+    stop_generator();
+    profile("idle");
+    $display("[cycle %0d] slice %0d takes %0.3f writes a cycle", cycle, RATE_SLICE, rate);
+    if (rate < 0.79)
+      model.fail($sformatf("write rate: slice %0d takes %0.3f writes a cycle, below 0.79", RATE_SLICE, rate));
+    drain(2000);
+
+    // Writes queued behind a stalled memory controller
+    rwd_ready_mode[RATE_SLICE] = MODE_LOW;
+    step(2);
+    for (int i = 0; i < QUEUED; i++)
+      queue_header(KIND_RWD, random_line(RATE_SLICE, 1'b0), 4);
+    close_cycle(0);
+    step(150);
+    reg_read(REG_STATUS, data);
+    if (link_queue.size() != 0 || data[11:8] != 0 || model.outstanding(KIND_RWD) != QUEUED)
+      model.fail($sformatf("write rate: %0d writes outstanding and STATUS %h after the stall, expected %0d in the slice",
+                           model.outstanding(KIND_RWD), data, QUEUED));
+
+    // Every queued write leaves in the cycle after the one before
+    write_take_cycles[RATE_SLICE].delete();
+    rwd_ready_mode[RATE_SLICE] = MODE_HIGH;
+    start = cycle;
+    while (write_take_cycles[RATE_SLICE].size() < QUEUED && cycle - start < 400)
+      step(1);
+    if (write_take_cycles[RATE_SLICE].size() < QUEUED)
+      model.fail($sformatf("write rate: %0d of %0d queued writes taken within 400 cycles of ready",
+                           write_take_cycles[RATE_SLICE].size(), QUEUED));
+    else begin
+      first = write_take_cycles[RATE_SLICE][0];
+      last  = write_take_cycles[RATE_SLICE][QUEUED - 1];
+      $display("[cycle %0d] %0d queued writes leave from %0d to %0d cycles after ready rises",
+               cycle, QUEUED, first - rwd_ready_rise[RATE_SLICE], last - rwd_ready_rise[RATE_SLICE]);
+      if (first - rwd_ready_rise[RATE_SLICE] > 2 || last - first != QUEUED - 1)
+        model.fail($sformatf("write rate: %0d queued writes take %0d cycles after %0d idle cycles, expected %0d cycles after at most 2",
+                             QUEUED, last - first + 1, first - rwd_ready_rise[RATE_SLICE], QUEUED));
+    end
+    drain(2000);
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Reset in mid-traffic and the first access after reset at every port
   // --------------------------------------------------------------------------
 
@@ -1530,14 +1645,16 @@ module dmx_tb;
       model.fail($sformatf("release: write-done of line %h not pending", line));
   endtask
 
-  task automatic release_done(int slice);
+  task automatic release_done(int slice, int spacing = 1);
+    int n = 0;
     for (int s = 0; s < SLICES; s++)
       if (slice < 0 || slice == s)
         done_hold[s] = 0;
     foreach (wdone_pending[i])
       if (slice < 0 || int'(wdone_pending[i].slice) == slice) begin
         wdone_pending[i].held = 0;
-        wdone_pending[i].due  = cycle + 1 + i;
+        wdone_pending[i].due  = (spacing == 1) ? cycle + 1 + i : cycle + 1 + spacing * n;
+        n++;
       end
   endtask
 
@@ -1564,11 +1681,13 @@ module dmx_tb;
   //   start P [M], stop         generator with profile P on slice mask M
   //   traffic N P [M], window N run the generator or measure for N cycles
   //   snoop A T, accept N       present a snoop, wait for it to be taken
+  //   snoops N A T              N snoops one after another, to lines A, A+4, ... with tags T, T+4, ...
   //   held N, autoanswer L H    snoop not taken for N cycles, host answers
   //   wdone S I, stale          write-done pulse, write-dones from before reset
   //   ready K S M [P]           ready of port K: 0, 1, toggle or random P%
   //   done S L H, hold S        write-done delay, hold write-dones back
   //   release S [A]             send the held write-dones, or only that of the write to A
+  //   release S every N         send the held write-dones one every N cycles
   //   reset N [noenable], enable
   //   drain N, deliver K N      wait for every header, or every header of kind K
   //   shown K N                 every header of kind K shown on its port within N cycles
@@ -1705,7 +1824,7 @@ module dmx_tb;
       done_hold[s] = 0;
     end
     answer_min = 0;
-    answer_max = 0;
+    answer_max = -1;
     profile("idle");
     link_mode      = 1;
     building       = '0;
@@ -1888,6 +2007,13 @@ module dmx_tb;
                       close_cycle(0);
                       snoop_queue.push_back(s);
                     end
+        "snoops":   for (int i = 0; i < parse_number(word[1], 0); i++) begin
+                      snoop_request_t s;
+                      s.line = parse_line(word[2]) + 46'(4 * i);
+                      s.tag  = 12'(parse_number(word[3], 1) + 4 * i);
+                      close_cycle(0);
+                      snoop_queue.push_back(s);
+                    end
         "accept":   begin
                       start = cycle;
                       while ((snoop_active || snoop_queue.size() > 0) && cycle - start <= parse_number(word[1], 0))
@@ -1959,7 +2085,9 @@ module dmx_tb;
         "hold":     for (int s = 0; s < SLICES; s++)
                       if (word[1] == "all" || parse_number(word[1], 0) == s)
                         done_hold[s] = 1;
-        "release":  if (word[2] != "")
+        "release":  if (word[2] == "every")
+                      release_done(word[1] == "all" ? -1 : parse_number(word[1], 0), parse_number(word[3], 0));
+                    else if (word[2] != "")
                       release_line(parse_number(word[1], 0), parse_line(word[2]));
                     else
                       release_done(word[1] == "all" ? -1 : parse_number(word[1], 0));
@@ -2091,6 +2219,7 @@ module dmx_tb;
       "stress":   test_stress();
       "latency":  test_latency();
       "reset":    test_reset();
+      "write_rate": test_write_rate();
       "cases":    test_cases();
       default:    finish_bench({"unknown test ", test_name});
     endcase
