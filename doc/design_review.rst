@@ -237,8 +237,16 @@ following table.
 2 Open Cases
 ============
 
-The case in the following table was found by reasoning during design. It
-has no fix yet, and no bench case shows it.
+W2 was found by reasoning during design. W3 comes from the review of the
+changed plan, which was made against the requirements and the plan alone
+after D1 to D4. That review also found seven faults in the documents of the
+change (answered entries missing from the lookup and snoop rules and from
+the entry fields, the count of a BIRsp sent with an RwD header of the same
+cycle, its slot order, O10's wording, the fill bound, the one-slice write
+rate against the write-done delay, and the BIRsp queue's word), and the
+Specification and the Interface Specification were corrected for each.
+Neither open case has a fix yet, and no bench case shows them. They are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +261,20 @@ has no fix yet, and no bench case shows it.
        so a snoop to the line is held without bound (O5 taken literally).
      - low
      - Open. The CE's issue port stalls while the writes go on.
+   * - W3
+     - Snoop S of line X is accepted in slice 0, request R0 to X waits on
+       it, 20 writes to other lines and 20 requests that wait on them
+       follow, and the writes are done. Their entries stay in use while
+       the requests wait behind R0, so a 21st RwD header gets no credit.
+       S's BIRsp reaches the slice, releases R0 and waits for that RwD
+       header. A memory controller that holds R0 by keeping
+       ``mc0_req_ready`` low until the BIRsp reaches the CE then stops
+       the requests that hold the entries.
+     - medium
+     - Open. A memory controller that holds such a read inside itself,
+       and keeps taking requests, avoids it. The hang needs the entries
+       of released writes to stop holding the credit count, which the
+       table does not do.
 
 3 Clock Distribution and Power Grid
 ===================================

@@ -214,7 +214,10 @@ The block releases the requests that wait on a snoop when the snoop's BIRsp
 reaches the slice, which can be before the BIRsp reaches the CE. The CE and
 the memory controller must therefore hold a host read of a snooped line from
 the snoop's acceptance until the device's own access to that line has ended.
-Holding it only from the snoop's presentation deadlocks.
+Holding it only from the snoop's presentation deadlocks. Holding it by
+keeping ``mcN_req_ready`` low can deadlock too, because the requests behind
+it can keep table entries in use that an older RwD header of the BIRsp's
+slice needs (Design Review, section 2, case W3).
 
 Register requests are taken one at a time: after a request is taken,
 ``ce_cfg_req_ready`` stays low until its response has been taken. A register
@@ -238,13 +241,14 @@ granted only while the free entries exceed the credits already granted, so
 that a credited RwD header always finds an entry while more than four
 snoops are outstanding. A snoop is accepted only while the free entries
 exceed the granted RwD credits. When an entry is freed while a snoop waits,
-the snoop takes it ahead of a new RwD credit, unless the top holds no RwD
-credit for that slice. The credit then takes it, so an RwD header that
-waits for a credit gets the next entry that a write-done frees.
+the snoop takes it ahead of a new RwD credit, unless the slice has no RwD
+credit outstanding (granted and not yet used by an arriving RwD header).
+The credit then takes it, so an RwD header that waits for a credit gets the
+next entry that a write-done frees.
 
 BIRsps go to their slice in link order and never wait for RwD headers in
 the top. Each carries the number of RwD headers of its slice that the block
-has taken from the link up to and including the BIRsp's own link cycle. A
+has taken from the link ahead of it, up to its own slot. A
 BIRsp that reaches the slice releases the headers that wait on its snoop at
 once. It releases the snoop's entry at once too, unless one of the RwD
 headers that it counts has not reached the slice yet, or a write to the
@@ -258,7 +262,8 @@ that it waits for.
 An entry that is released while headers still wait on it stays in use, for
 reuse and for the credit count, until the last of them has left the slice's
 queue. When writes are waiting, a slice fills to exactly ``CT_ENTRIES``
-less four write entries. A lookup treats an entry that is released in the
+less four write entries while no more than four snoop entries are busy. A
+lookup treats an entry that is released in the
 same cycle as a miss. An RwD header and a BIRsp of one line that reach the
 slice in the same cycle are taken in the order RwD first.
 
@@ -287,9 +292,10 @@ O8   RwD and snoop in the same cycle of the slice   RwD first: the snoop is held
 O9   Request and snoop in the same cycle            Snoop first: the request waits as in O7
 O10  Snoop, RwD (write-back), then BIRsp            BIRsp leaves toward the CE only after every write
                                                     to its line that is older by link order is done.
-                                                    A younger write to its line that reached the slice
-                                                    first can also hold it. Writes to other lines and
-                                                    other BIRsps never hold it.
+                                                    It also waits until every older RwD header of its
+                                                    slice has reached the slice. A younger write to its
+                                                    line that reached the slice first can also hold it.
+                                                    Other BIRsps never hold it.
 O11  BIRsp that matches no outstanding snoop        Passed to the CE and counted (error bit 7)
 O12  Write-done that matches no write entry         Dropped and counted (error bit 6)
 O13  Snoop whose tag and address name different     Taken (ready pulses), counted (error bit 5), enters
@@ -354,7 +360,8 @@ Each slice N has read-only status registers at 0x100 + 0x40 N, given in the
 following table. Counters are 16 bits, reset to 0, and wrap. SNOOP_COUNT
 leaves out snoops whose tag and address disagree, BIRSP_COUNT includes
 unmatched BIRsps, and WAIT_COUNT counts requests and RwD headers that hit a
-table entry. Each field of QUEUES counts the entries in the queue, its head
+table entry. TABLE counts an answered snoop entry (section 5.1) as a valid
+snoop entry. Each field of QUEUES counts the entries in the queue, its head
 register included and its output stage not.
 
 ====== ============== ==========================================================
@@ -409,7 +416,10 @@ With addresses spread over the slices (successive headers of each kind name
 the slices in turn) and no backpressure the block takes four slots a cycle
 in any mix of headers and data. Each slice accepts one request and one RwD
 header a cycle, and sends up to one write a cycle onto the write-data bus.
-Without contention a header leaves on its memory-controller
+A slice holds at most ``CT_ENTRIES`` less four writes from its table entry
+to its write-done, so with each write-done D cycles after its write is
+taken one slice carries at most 20 / (15 + D) writes a cycle. Without
+contention a header leaves on its memory-controller
 port at most 12 cycles after the cycle in which it was on
 ``link_slot_data``, and a write's line leaves in the same cycle as its
 header. For a write, the 12 cycles count from its last data slot. Without

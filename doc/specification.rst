@@ -246,7 +246,8 @@ Write-bus stage            5 lines    An entry is reserved at the grant and held
 Slice request queue        64 x 128   Two 64x64 macros. At one request a cycle it absorbs 64 cycles of
                                       memory-controller backpressure before the crossbar stops.
 Slice RwD queue            64 x 128   As the request queue.
-Slice BIRsp queue          32 x 46    One 32x46 macro. It absorbs CE backpressure. A BIRsp that waits
+Slice BIRsp queue          32 x 52    One 32x46 macro, with the 6-bit wait index in flops beside it.
+                                      It absorbs CE backpressure. A BIRsp that waits
                                       on its answered entry goes to the back of the queue, so it never
                                       holds the others.
 Top BIRsp buffer per slice 4          Covers the credit loop between the slice and the top.
@@ -269,8 +270,8 @@ never overwrites an entry.
 -----------
 
 Each slice holds a conflict table of ``CT_ENTRIES`` entries. A snoop entry is
-allocated when a snoop is accepted and released when its BIRsp reaches the
-slice. A write entry is allocated when an RwD header enters the slice and
+allocated when a snoop is accepted and released by its BIRsp (section 6.4).
+A write entry is allocated when an RwD header enters the slice and
 released by its write-done. The fields of an entry are given in the
 following table.
 
@@ -286,6 +287,9 @@ youngest    1    The youngest valid entry of its line
 waiters     8    Headers and BIRsps that wait on the entry, at most 64 + 64 + 32
 last write  7    For a snoop, the index and valid bit of the youngest write entry of its
                  line allocated after it
+answered    1    For a snoop, its BIRsp has arrived and waits on the entry (section 6.4)
+owed        1    For an answered snoop, older RwD headers of the slice are still due
+due count   4    For an owed snoop, the slice's RwD count at which the last one arrives
 =========== ==== ===========================================================================
 
 An entry can be reused only when it is not valid and its waiter count is 0.
@@ -310,7 +314,9 @@ it without a bypass. The rules are as follows.
   previous youngest. If the line has a valid snoop entry, that entry's last
   write is set to the new write entry.
 * A queue head that carries a wait index is held until its entry is no
-  longer valid, and subtracts one from the waiter count when it leaves.
+  longer valid or is answered, and subtracts one from the waiter count when
+  it leaves. The BIRsp queue's head is held until its entry is no longer
+  valid.
   Every later header of that queue waits behind it.
 * A request and an RwD header to one line in the same cycle are ordered by
   ``hdr_req_older``. If the RwD header is older, the request waits on its
@@ -331,7 +337,8 @@ heads.
 A snoop waits in the slice's pending register and is looked up every cycle
 until it can allocate an entry. Only then does the slice pulse
 ``snoop_accept``, and the top raises ``ce_snoop_ready``. A snoop is held
-while its line has a valid write or snoop entry, while an RwD header to its
+while its line has a valid write entry or a snoop entry that is valid and
+not answered, while an RwD header to its
 line is looked up in the same cycle, and while the free entries do not
 exceed the RwD credits that the slice has granted.
 
@@ -350,7 +357,9 @@ can never hold more than ``CT_ENTRIES`` less 4 entries, so the free entries
 less the granted credits are at least 4 less the busy snoop entries. A snoop
 that does not hit its line is therefore accepted whenever fewer than four
 snoop entries are busy, and a snoop entry becomes free once its BIRsp has
-released it and the headers that wait on it have left.
+released it and the headers that wait on it have left. ``CT_ENTRIES`` must
+stay below the BIRsp queue's 32 entries, because every answered entry can
+hold a BIRsp in that queue.
 
 When an entry is freed while a snoop waits, the snoop takes it ahead of a
 new credit, unless the slice has no credit granted and unused. The credit
@@ -358,8 +367,9 @@ then goes first. Otherwise a stream of snoops takes every entry that
 write-dones free while an RwD header waits in the top for a credit, and the
 BIRsps that would free the snoop entries can be owed that RwD header
 (section 6.4). Note that a slice holds at most ``CT_ENTRIES`` less 4 writes between its
-input and their write-dones (28 at 32 entries), which bounds its write rate
-by the write-done round trip.
+input and their write-dones (20 at 24 entries), which bounds its write rate
+to 20 writes per round trip from a header's entry to its write-done and the
+credit that follows.
 
 6.4 BIRsp and Write-Done
 ------------------------
@@ -411,7 +421,8 @@ counts the RwD headers accepted for each slice, and each BIRsp takes the
 count up to its own slot. When a BIRsp leaves for slice N while older RwD
 headers for slice N are still in the RwD ingress, every RwD header already
 sent to slice N is older, so the number still due is its count less the
-number sent. The slice holds the snoop's entry answered until they have
+number sent. An RwD header sent in the same cycle reaches the slice
+together with the BIRsp and is taken first, so it is counted as sent. The slice holds the snoop's entry answered until they have
 arrived (section 6.4). BIConflicts leave their ingress in order.
 
 Link-order stamps are not used. A header can wait in an ingress buffer

@@ -375,6 +375,7 @@ module dmx_slice
   ) u_rwd_out (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .fill       (rwd_leave | rwd_bypass_fill),
     .push       (rwd_out_push),
     .push_data  (rwd_out_header),

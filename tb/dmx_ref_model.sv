@@ -484,9 +484,9 @@ package dmx_ref_pkg;
       return 0;
     endfunction
 
-    // A matched BIRsp waits at its slice while an RwD header of its slice from
-    // its own link cycle or before has not reached the slice, or while a write
-    // to its line is not done (Interface Specification, section 5). Arrivals
+    // A matched BIRsp waits at its slice while an older RwD header of its
+    // slice has not reached the slice, or while a write to its line is not
+    // done (Interface Specification, section 5). Arrivals
     // at the slice are not seen at the ports, so a write counts as absent
     // until it is shown and as pending until its write-done. Younger BIRsps
     // may pass only a BIRsp that can wait by this test.
@@ -498,7 +498,7 @@ package dmx_ref_pkg;
       // Older RwD headers not yet at the slice, which leave in link order
       for (int i = slice_writes[slice].size() - 1; i >= 0; i--) begin
         int w = slice_writes[slice][i];
-        if (records[w].t_link > records[id].t_link)
+        if (w > id)
           continue;
         if (records[w].t_valid < 0 || records[w].t_valid > records[id].t_link)
           return 1;
@@ -541,12 +541,11 @@ package dmx_ref_pkg;
                          id, data[11:0], older, records[older].slot[15:4]));
       end
 
-      // O10: every write to the snooped line from the BIRsp's link cycle or
-      // before is done first
+      // O10: every older write to the snooped line is done first
       if (records[id].matched)
         foreach (pending_writes[i]) begin
           int w = pending_writes[i];
-          if (records[w].t_link <= records[id].t_link && records[w].line == records[id].line)
+          if (w < id && records[w].line == records[id].line)
             fail($sformatf("O10: BIRsp %0d to the CE before write-done of older RwD %0d (line %h)",
                            id, w, records[id].line));
         end

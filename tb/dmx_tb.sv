@@ -1424,12 +1424,15 @@ module dmx_tb;
     logic [31:0] data;
     longint      first;
     longint      last;
+    int          done_delay;
 
     do_reset(4, 1);
     case_defaults();
+    if (!$value$plusargs("done_delay=%d", done_delay))
+      done_delay = 1;
     for (int s = 0; s < SLICES; s++) begin
-      done_min[s] = 1;
-      done_max[s] = 1;
+      done_min[s] = done_delay;
+      done_max[s] = done_delay;
     end
 
     // Link full of writes to one slice, 0.8 a cycle

@@ -7,13 +7,17 @@
 // taken, about five cycles later, so one write a cycle needs six entries.
 // The head register drives the port, and the other entries form a ring
 // behind it. As in dmx_out_stage, an entry's data may be written a cycle
-// ahead of its valid bit (fill without push).
+// ahead of its valid bit (fill without push). A fill always writes the
+// ring entry at the write pointer, also when the push goes to the head, so
+// that the ring's clock gates do not wait for the memory controller's
+// ready.
 module dmx_write_stage #(
   parameter int DEPTH = 6,
   parameter int WIDTH = 128
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic             fill,
   input  logic             push,
@@ -96,7 +100,7 @@ module dmx_write_stage #(
 
   // The memory controller's ready decides the head load late in the cycle,
   // and a clock gate is clocked about 110 ps ahead of the flops, so the head
-  // uses a data enable. The ring entries follow the fill alone.
+  // uses a data enable.
   always_ff @(posedge clk) begin
     if (shift | (fill & to_head)) begin
       head_data <= shift ? ring_head : push_data;
@@ -104,11 +108,21 @@ module dmx_write_stage #(
   end
 
   for (genvar entry = 0; entry < RING; entry++) begin : g_ring
-    always_ff @(posedge clk) begin
-      if (fill & ~to_head & ring_write[entry]) begin
-        ring_data[entry] <= push_data;
-      end
+    logic             ring_clock;
+    logic [WIDTH-1:0] data;
+
+    dmx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill & ring_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clock)
+    );
+
+    always_ff @(posedge ring_clock) begin
+      data <= push_data;
     end
+
+    assign ring_data[entry] = data;
   end
 
   // ---------------------------------------------------------------------------
