@@ -12,12 +12,16 @@ CFLAGS     ?= -O2 -mcx16
 
 MODELS := dmx_messages dmx_slice_pipeline
 
-# Plan variants before the amendments, each with the property it must break
+# Earlier rules, each with the property it must break
 ORIGINAL := dmx_messages:ORIGINAL_CONFLICT:deadlock \
             dmx_messages:ORIGINAL_RELEASE:data \
             dmx_messages:ORIGINAL_RESERVE:deadlock \
+            dmx_messages:ORIGINAL_BIRSP_BEHIND_RWD:deadlock \
+            dmx_messages:ORIGINAL_BIRSP_FIFO:deadlock \
             dmx_slice_pipeline:ORIGINAL_RELEASE:data \
-            dmx_slice_pipeline:ORIGINAL_RESERVE:deadlock
+            dmx_slice_pipeline:ORIGINAL_RESERVE:deadlock \
+            dmx_slice_pipeline:ORIGINAL_BIRSP_BEHIND_RWD:deadlock \
+            dmx_slice_pipeline:ORIGINAL_SNOOP_PRIORITY:deadlock
 
 .PHONY: all check original clean $(addprefix run-,$(MODELS))
 
@@ -43,7 +47,7 @@ $(addprefix run-,$(MODELS)): run-%: %.m
 	echo "PASS $* $$(grep -oE '^[[:space:]]+[0-9]+ states,' $(BUILD)/$*.log | tr -dc 0-9) states, $$((end - start)) s"
 
 # ----------------------------------------------------------------------------
-# Original plan: every variant must fail on its own property
+# Earlier rules: every variant must fail on its own property
 # ----------------------------------------------------------------------------
 
 original: $(addsuffix .m,$(MODELS))
@@ -56,11 +60,13 @@ original: $(addsuffix .m,$(MODELS))
 	  $(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off \
 	    --output $(BUILD)/$$name.c $(BUILD)/$$name.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
+	  start=$$(date +%s); \
 	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
+	  end=$$(date +%s); \
 	  if [ $$status -eq 124 ] || ! grep -qE "(\"|: )$$property:" $(BUILD)/$$name.log; then \
-	    echo "FAIL $$name: expected a $$property counterexample (exit $$status)"; exit 1; \
+	    echo "FAIL $$name: expected a $$property counterexample (exit $$status, $$((end - start)) s)"; exit 1; \
 	  fi; \
-	  echo "PASS $$name fails on $$property"; \
+	  echo "PASS $$name fails on $$property, $$(grep -oE '^[[:space:]]+[0-9]+ states,' $(BUILD)/$$name.log | tr -dc 0-9) states, $$((end - start)) s"; \
 	done
 
 clean:

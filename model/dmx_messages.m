@@ -4,16 +4,17 @@
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
--- Plan variant
+-- Earlier rules
 -- ----------------------------------------------------------------------------
 
--- Set to true to check the plan before the conflict-table amendments. Each one
--- alone fails, as section 1 of the Counterexamples of the Protocol Models
--- describes.
+-- Set to true to check an earlier rule in place of its repair. Each one alone
+-- fails, as the Counterexamples of the Protocol Models describe.
 const
-  ORIGINAL_CONFLICT : false;
-  ORIGINAL_RELEASE  : false;
-  ORIGINAL_RESERVE  : false;
+  ORIGINAL_CONFLICT         : false;
+  ORIGINAL_RELEASE          : false;
+  ORIGINAL_RESERVE          : false;
+  ORIGINAL_BIRSP_BEHIND_RWD : false;
+  ORIGINAL_BIRSP_FIFO       : false;
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -34,7 +35,7 @@ const
   S2M_DEPTH        : 2;
 
   HOST_READS       : 2;
-  HOST_STORES      : 1;
+  HOST_STORES      : 2;
   DEVICE_SNOOPS    : 2;
   DEVICE_WRITES    : 1;
   MAX_VALUE        : HOST_STORES + DEVICE_WRITES;
@@ -52,7 +53,7 @@ type
   HostState : enum {HOST_I, HOST_E, HOST_M};
   HostSnoop : enum {SNP_NONE, SNP_WRITEBACK, SNP_RESPONSE, SNP_CONFLICT, SNP_ACK};
   Engine    : enum {CE_IDLE, CE_ISSUE, CE_SNOOPED, CE_OWNED};
-  EntryKind : enum {ENTRY_FREE, ENTRY_WRITE, ENTRY_SNOOP};
+  EntryKind : enum {ENTRY_FREE, ENTRY_WRITE, ENTRY_SNOOP, ENTRY_ANSWERED};
   SlotKind  : enum {SLOT_REQ, SLOT_CONFLICT};
   S2mKind   : enum {S2M_DATA, S2M_ACK};
 
@@ -61,6 +62,7 @@ type
     line      : Line;
     youngest  : boolean;
     lastwrite : Pointer;
+    owed      : 0..RWD_INGRESS;
   end;
 
   ReqSlot : record
@@ -150,6 +152,12 @@ begin
   return table[e].kind != ENTRY_FREE;
 end;
 
+-- Lookups see writes and snoops without a BIRsp
+function visible(e : Index) : boolean;
+begin
+  return table[e].kind = ENTRY_WRITE | table[e].kind = ENTRY_SNOOP;
+end;
+
 -- An entry stays out of reuse while a queued header or a snoop pointer names it
 function referenced(e : Index) : boolean;
 begin
@@ -163,7 +171,10 @@ begin
     if i < birsp_q_count & birsp_q[i].wait = e then return true; end;
   end;
   for i : Index do
-    if table[i].kind = ENTRY_SNOOP & table[i].lastwrite = e then return true; end;
+    if (table[i].kind = ENTRY_SNOOP | table[i].kind = ENTRY_ANSWERED)
+       & table[i].lastwrite = e then
+      return true;
+    end;
   end;
   return false;
 end;
@@ -191,7 +202,7 @@ end;
 function youngest(l : Line) : Pointer;
 begin
   for e : Index do
-    if valid(e) & table[e].line = l & table[e].youngest then return e; end;
+    if visible(e) & table[e].line = l & table[e].youngest then return e; end;
   end;
   return CT_ENTRIES;
 end;
@@ -199,7 +210,7 @@ end;
 function line_busy(l : Line) : boolean;
 begin
   for e : Index do
-    if valid(e) & table[e].line = l then return true; end;
+    if visible(e) & table[e].line = l then return true; end;
   end;
   return false;
 end;
@@ -214,7 +225,7 @@ end;
 
 function released(p : Pointer) : boolean;
 begin
-  return p = CT_ENTRIES | !valid(p);
+  return p = CT_ENTRIES | !visible(p);
 end;
 
 procedure allocate(e : Index; k : EntryKind; l : Line);
@@ -226,6 +237,7 @@ begin
   table[e].line := l;
   table[e].youngest := true;
   table[e].lastwrite := CT_ENTRIES;
+  table[e].owed := 0;
 end;
 
 -- Lookups match only the youngest entry of a line, so it must go last
@@ -234,9 +246,10 @@ var l : Line;
 begin
   l := table[e].line;
   for i : Index do
-    if i != e & valid(i) & table[i].line = l & table[e].youngest then
+    if i != e & visible(e) & visible(i) & table[i].line = l & table[e].youngest then
       error "youngest entry released ahead of an older entry of its line";
     end;
+    if valid(i) & table[i].lastwrite = e then table[i].lastwrite := CT_ENTRIES; end;
   end;
   undefine table[e];
   table[e].kind := ENTRY_FREE;
@@ -347,10 +360,21 @@ end;
 function credit_allowed() : boolean;
 begin
   if ORIGINAL_RESERVE then
+    return rwd_q_count + rwd_credits < RWD_QUEUE & free_entries() > rwd_credits;
+  else
+    return rwd_q_count + rwd_credits < RWD_QUEUE
+           & write_entries() + rwd_credits + 1 <= CT_ENTRIES - SNOOP_RESERVE
+           & free_entries() > rwd_credits;
+  end;
+end;
+
+-- A snoop goes ahead of a new credit unless the top holds no credit
+function snoop_allowed() : boolean;
+begin
+  if rwd_credits > 0 then
     return free_entries() > rwd_credits;
   else
-    return write_entries() + rwd_credits + 1 <= CT_ENTRIES - SNOOP_RESERVE
-           & free_entries() > rwd_credits;
+    return free_entries() > rwd_credits & !credit_allowed();
   end;
 end;
 
@@ -493,6 +517,7 @@ ruleset l : Line do
     birsp_in[birsp_in_count].older := rwd_in_count;
     birsp_in_count := birsp_in_count + 1;
     host_snoop[l] := SNP_NONE;
+    cover "BIRsp behind an RwD header in ingress" rwd_in_count > 0;
   end;
 
   rule "host sends BIConflict"
@@ -586,7 +611,7 @@ begin
 end;
 
 rule "slice grants RwD credit"
-  rwd_q_count + rwd_credits < RWD_QUEUE & credit_allowed()
+  credit_allowed()
 ==>
 begin
   rwd_credits := rwd_credits + 1;
@@ -617,6 +642,14 @@ begin
   allocate(e, ENTRY_WRITE, l);
   if s != CT_ENTRIES then table[s].lastwrite := e; end;
 
+  -- answered snoops still owed older headers
+  for i : Index do
+    if table[i].kind = ENTRY_ANSWERED & table[i].owed > 0 then
+      if table[i].line = l then table[i].lastwrite := e; end;
+      table[i].owed := table[i].owed - 1;
+    end;
+  end;
+
   rwd_credits := rwd_credits - 1;
   pop_rwd_in();
   for i := 0 to BIRSP_INGRESS-1 do
@@ -631,9 +664,12 @@ begin
   end;
 end;
 
--- A BIRsp never passes an older RwD header waiting for the same slice
+-- A BIRsp carries the count of older RwD headers still in the RwD ingress.
+-- Its snoop entry stays as an answered entry until those headers and every
+-- write to its line that they or earlier headers brought are done.
 rule "BIRsp enters slice"
-  birsp_in_count > 0 & birsp_in[0].older = 0 & birsp_q_count < BIRSP_QUEUE
+  birsp_in_count > 0 & birsp_q_count < BIRSP_QUEUE
+  & (!ORIGINAL_BIRSP_BEHIND_RWD | birsp_in[0].older = 0)
 ==>
 var l : Line;
     s : Pointer;
@@ -641,18 +677,30 @@ begin
   l := birsp_in[0].line;
   s := snoop_entry(l);
   if s = CT_ENTRIES then error "BIRsp matches no snoop entry"; end;
-  birsp_q[birsp_q_count].line := l;
+  cover "early BIRsp with its write-back held in the slice"
+    exists i : 0..RWD_QUEUE-1 do i < rwd_q_count & rwd_q[i].line = l end;
+
   if ORIGINAL_RELEASE then
+    birsp_q[birsp_q_count].line := l;
     birsp_q[birsp_q_count].wait := CT_ENTRIES;
     birsp_q[birsp_q_count].snoop := s;
-  else
-    birsp_q[birsp_q_count].wait := table[s].lastwrite;
-    birsp_q[birsp_q_count].snoop := CT_ENTRIES;
-    cover "early BIRsp with its write-back held in the slice"
-      exists i : 0..RWD_QUEUE-1 do i < rwd_q_count & rwd_q[i].line = l end;
+    birsp_q_count := birsp_q_count + 1;
+  elsif birsp_in[0].older = 0 & table[s].lastwrite = CT_ENTRIES then
     release(s);
+    birsp_q[birsp_q_count].line := l;
+    birsp_q[birsp_q_count].wait := CT_ENTRIES;
+    birsp_q[birsp_q_count].snoop := CT_ENTRIES;
+    birsp_q_count := birsp_q_count + 1;
+  else
+    table[s].kind := ENTRY_ANSWERED;
+    table[s].owed := birsp_in[0].older;
+    if ORIGINAL_BIRSP_FIFO then
+      birsp_q[birsp_q_count].line := l;
+      birsp_q[birsp_q_count].wait := s;
+      birsp_q[birsp_q_count].snoop := CT_ENTRIES;
+      birsp_q_count := birsp_q_count + 1;
+    end;
   end;
-  birsp_q_count := birsp_q_count + 1;
   pop_birsp_in();
 end;
 
@@ -679,17 +727,33 @@ begin
   pop_rwd_q();
 end;
 
-rule "BIRsp leaves slice"
-  birsp_q_count > 0 & released(birsp_q[0].wait)
-==>
-var l : Line;
+procedure send_birsp(l : Line);
 begin
-  l := birsp_q[0].line;
   if engine[l] != CE_SNOOPED then error "BIRsp without a snoop at the CE"; end;
-  if ORIGINAL_RELEASE then release(birsp_q[0].snoop); end;
   assert memory[l] = latest[l] "data: device reads stale line after BIRsp";
   engine[l] := CE_OWNED;
+end;
+
+rule "BIRsp leaves slice"
+  birsp_q_count > 0
+  & (birsp_q[0].wait = CT_ENTRIES | !valid(birsp_q[0].wait))
+==>
+begin
+  if ORIGINAL_RELEASE then release(birsp_q[0].snoop); end;
+  send_birsp(birsp_q[0].line);
   pop_birsp_q();
+end;
+
+-- The held BIRsp leaves as its entry is freed, in any order with the queue
+ruleset e : Index do
+  rule "answered snoop entry freed"
+    table[e].kind = ENTRY_ANSWERED & table[e].owed = 0
+    & table[e].lastwrite = CT_ENTRIES
+  ==>
+  begin
+    if !ORIGINAL_BIRSP_FIFO then send_birsp(table[e].line); end;
+    release(e);
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -735,7 +799,7 @@ ruleset l : Line do
   end;
 
   rule "snoop accepted"
-    engine[l] = CE_ISSUE & !line_busy(l) & free_entries() > rwd_credits
+    engine[l] = CE_ISSUE & !line_busy(l) & snoop_allowed()
   ==>
   var e : Pointer;
   begin

@@ -4,15 +4,16 @@
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
--- Plan variant
+-- Earlier rules
 -- ----------------------------------------------------------------------------
 
--- Set to true to check the plan before the conflict-table amendments. Each one
--- alone fails, as section 1 of the Counterexamples of the Protocol Models
--- describes.
+-- Set to true to check an earlier rule in place of its repair. Each one alone
+-- fails, as the Counterexamples of the Protocol Models describe.
 const
-  ORIGINAL_RELEASE : false;
-  ORIGINAL_RESERVE : false;
+  ORIGINAL_RELEASE          : false;
+  ORIGINAL_RESERVE          : false;
+  ORIGINAL_BIRSP_BEHIND_RWD : false;
+  ORIGINAL_SNOOP_PRIORITY   : false;
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -24,11 +25,12 @@ const
   SNOOP_RESERVE : 1;
   QUEUE         : 2;
   RWD_QUEUE     : 3;
+  RWD_INGRESS   : 1;
   MC_WRITES     : 2;
 
-  REQUESTS      : 2;
-  WRITES        : 2;
-  SNOOPS        : 2;
+  REQUESTS      : 1;
+  WRITES        : 3;
+  SNOOPS        : 3;
 
   NONE          : CT_ENTRIES;
   NO_LINE       : LINES;
@@ -45,13 +47,17 @@ type
   Value   : 0..WRITES;
   Count   : 0..3*QUEUE;
 
+  -- expect is a checker field, not hardware
   Entry : record
     valid     : boolean;
     snoop     : boolean;
+    answered  : boolean;
     line      : Line;
     youngest  : boolean;
     lastwrite : Pointer;
+    owed      : 0..RWD_INGRESS;
     waiters   : Count;
+    expect    : Value;
   end;
 
   -- expect and behind are checker fields, not hardware
@@ -73,7 +79,7 @@ type
 
   Response : record
     line   : Line;
-    wait   : Pointer;
+    owed   : 0..RWD_INGRESS;
     snoop  : Pointer;
     expect : Value;
   end;
@@ -83,6 +89,12 @@ type
 -- ----------------------------------------------------------------------------
 
 var
+  -- top ingress
+  rwd_top         : array [0..RWD_INGRESS-1] of Write;
+  rwd_top_count   : 0..RWD_INGRESS;
+  birsp_top_valid : boolean;
+  birsp_top       : Response;
+
   -- input registers
   req_ir_valid    : boolean;
   req_ir          : Request;
@@ -117,6 +129,8 @@ var
   rwd_count       : 0..RWD_QUEUE;
   birsp_q         : array [0..QUEUE-1] of Response;
   birsp_count     : 0..QUEUE;
+  late_valid      : boolean;
+  late            : Response;
 
   -- memory controller
   mc_write        : array [0..MC_WRITES-1] of Write;
@@ -176,20 +190,23 @@ begin
   return NONE;
 end;
 
+function visible(e : Index) : boolean;
+begin
+  return table[e].valid & !(table[e].snoop & table[e].answered);
+end;
+
 -- Checker only: every holder of an entry index
 function referenced(e : Index) : boolean;
 begin
   for i := 0 to QUEUE-1 do
     if i < req_count & req_q[i].wait = e then return true; end;
-    if i < birsp_count & (birsp_q[i].wait = e | birsp_q[i].snoop = e) then
-      return true;
-    end;
+    if i < birsp_count & birsp_q[i].snoop = e then return true; end;
   end;
   for i := 0 to RWD_QUEUE-1 do
     if i < rwd_count & rwd_q[i].wait = e then return true; end;
   end;
   for i : Index do
-    if table[i].valid & table[i].snoop & table[i].lastwrite = e then return true; end;
+    if visible(i) & table[i].snoop & table[i].lastwrite = e then return true; end;
   end;
   return false;
 end;
@@ -198,12 +215,13 @@ end;
 function w_referenced(e : Index) : boolean;
 begin
   return (w_req_valid & w_req.wait = e) | (w_rwd_valid & w_rwd.wait = e)
-         | (w_birsp_valid & (w_birsp.wait = e | w_birsp.snoop = e));
+         | (w_birsp_valid & w_birsp.snoop = e);
 end;
 
+-- A header that waits on a snoop goes once the snoop is answered
 function cleared(p : Pointer) : boolean;
 begin
-  return p = NONE | !table[p].valid;
+  return p = NONE | !visible(p);
 end;
 
 procedure allocate(e : Index; is_snoop : boolean; l : Line);
@@ -214,24 +232,35 @@ begin
   end;
   table[e].valid := true;
   table[e].snoop := is_snoop;
+  table[e].answered := false;
   table[e].line := l;
   table[e].youngest := true;
   table[e].lastwrite := NONE;
+  table[e].owed := 0;
 end;
 
 -- Lookups see only the youngest entry of a line, so it must be released last
 procedure release(e : Index);
 begin
   for i : Index do
-    if i != e & table[i].valid & table[i].line = table[e].line & table[e].youngest then
+    if i != e & visible(e) & visible(i) & table[i].line = table[e].line
+       & table[e].youngest then
       error "youngest entry released ahead of an older entry of its line";
+    end;
+  end;
+  for i : Index do
+    if i != e & table[i].valid & table[i].lastwrite = e then
+      table[i].lastwrite := NONE;
     end;
   end;
   table[e].valid := false;
   undefine table[e].snoop;
+  undefine table[e].answered;
   undefine table[e].line;
   undefine table[e].youngest;
   undefine table[e].lastwrite;
+  undefine table[e].owed;
+  undefine table[e].expect;
 end;
 
 procedure add_waiter(p : Pointer);
@@ -253,6 +282,12 @@ end;
 
 startstate
 begin
+  undefine rwd_top;
+  undefine birsp_top;
+  undefine late;
+  rwd_top_count := 0;
+  birsp_top_valid := false;
+  late_valid := false;
   undefine req_ir;
   undefine rwd_ir;
   undefine birsp_ir;
@@ -302,8 +337,9 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
--- Inputs of the cycle: headers, snoop and BIRsp for the input registers, the
--- write that the memory controller completes, and the three ready signals
+-- Inputs of the cycle: headers, snoop and BIRsp from the link or the CE, the
+-- write that the memory controller completes, and the three ready signals.
+-- RwD headers and BIRsps pass through the top's ingress.
 ruleset
   new_req   : 0..LINES;
   req_older : boolean;
@@ -316,21 +352,25 @@ ruleset
   ce_ready  : boolean
 do
   rule "clock"
-    (req_older -> new_req != NO_LINE & new_rwd != NO_LINE)
+    (req_older -> new_rwd != NO_LINE & rwd_top_count = 0 & rwd_credits > 0)
     & (new_req != NO_LINE -> requests < REQUESTS
-                             & req_count + (w_req_valid ? 1 : 0) + (req_ir_valid ? 1 : 0) < QUEUE)
-    & (new_rwd != NO_LINE -> written < WRITES & rwd_credits > 0)
+                             & req_count + (w_req_valid ? 1 : 0) + (req_ir_valid ? 1 : 0) < QUEUE
+                             & rwd_top_count <= (rwd_credits > 0 ? 1 : 0))
+    & (new_rwd != NO_LINE -> written < WRITES
+                             & (rwd_top_count < RWD_INGRESS | rwd_credits > 0))
     & (new_snoop != NO_LINE -> snoops < SNOOPS & !snoop_ir_valid & !w_snoop_valid)
-    & (new_birsp != NO_LINE -> snoop_open[new_birsp])
+    & (new_birsp != NO_LINE -> snoop_open[new_birsp] & !birsp_top_valid)
     & (done != NO_WRITE -> done < mc_count)
     & (req_ready -> req_count > 0)
     & (rwd_ready -> rwd_count > 0)
-    & (ce_ready -> birsp_count > 0)
+    & (ce_ready -> birsp_count > 0 | late_valid)
   ==>
   var
     -- lookup results
     release_wdone  : Pointer;
     release_snoop  : Pointer;
+    answer_snoop   : Pointer;
+    hide_snoop     : Pointer;
     rwd_entry      : Pointer;
     snoop_entry    : Pointer;
     snoop_accept   : boolean;
@@ -338,18 +378,29 @@ do
     rwd_wait       : Pointer;
     birsp_snoop    : Pointer;
     birsp_last     : Pointer;
-    youngest       : Pointer;
     line           : Line;
     busy           : boolean;
+    available      : 0..CT_ENTRIES;
+    credit_ok      : boolean;
     credit_grant   : boolean;
     -- queue outputs
     req_leave      : boolean;
     rwd_leave      : boolean;
     birsp_leave    : boolean;
+    late_leave     : boolean;
     leaving_snoop  : Pointer;
     next_wdone     : Pointer;
-    v              : Value;
+    -- top ingress
+    rwd_move       : boolean;
+    rwd_bypass     : boolean;
+    birsp_credit   : boolean;
+    response       : Response;
   begin
+
+    -- Top ingress moves, decided on the credits held at the start of the cycle
+    rwd_move := rwd_credits > 0 & (rwd_top_count > 0 | new_rwd != NO_LINE);
+    rwd_bypass := rwd_move & rwd_top_count = 0;
+    birsp_credit := birsp_count + (w_birsp_valid ? 1 : 0) + (birsp_ir_valid ? 1 : 0) < QUEUE;
 
     -- Releases of this cycle
     release_wdone := NONE;
@@ -358,7 +409,7 @@ do
         error "write-done matches no write entry";
       end;
       for i : Index do
-        if table[i].valid & table[i].snoop & table[i].lastwrite = wdone_ir then
+        if visible(i) & table[i].snoop & table[i].lastwrite = wdone_ir then
           error "write done while a snoop still points at it";
         end;
       end;
@@ -369,22 +420,25 @@ do
     birsp_snoop := NONE;
     if birsp_ir_valid then
       for e : Index do
-        if table[e].valid & table[e].snoop & table[e].line = birsp_ir.line then
+        if visible(e) & table[e].snoop & table[e].line = birsp_ir.line then
           birsp_snoop := e;
         end;
       end;
       if birsp_snoop = NONE then error "BIRsp matches no snoop entry"; end;
     end;
 
+    -- A freed answered BIRsp goes to the CE ahead of the queue head
+    late_leave := ce_ready & late_valid;
+    birsp_leave := ce_ready & !late_valid;
+
     leaving_snoop := NONE;
-    birsp_leave := ce_ready & cleared(birsp_q[0].wait);
     if birsp_leave & ORIGINAL_RELEASE then leaving_snoop := birsp_q[0].snoop; end;
 
-    release_snoop := NONE;
+    -- Lookups of this cycle no longer see the BIRsp's snoop entry
     if ORIGINAL_RELEASE then
-      release_snoop := leaving_snoop;
+      hide_snoop := leaving_snoop;
     else
-      release_snoop := birsp_snoop;
+      hide_snoop := birsp_snoop;
     end;
 
     -- Entry allocation: the RwD has a credit, the snoop must leave one per credit
@@ -396,27 +450,44 @@ do
       assert !w_referenced(rwd_entry) "entry reuse: entry allocated while waited on";
     end;
 
-    snoop_accept := false;
-    snoop_entry := NONE;
+    busy := true;
     if snoop_ir_valid then
       line := snoop_ir;
       busy := (w_rwd_valid & w_rwd.line = line) | (w_snoop_valid & w_snoop_line = line)
               | (rwd_ir_valid & rwd_ir.line = line);
       for e : Index do
-        if table[e].valid & table[e].line = line & e != release_wdone & e != release_snoop then
+        if visible(e) & table[e].line = line & e != release_wdone & e != hide_snoop then
           busy := true;
         end;
       end;
       cover "O8 RwD and snoop to one line in one cycle" rwd_ir_valid & rwd_ir.line = line;
-      cover "snoop held by the entries set aside for credits"
-        !busy & free_count() - (rwd_ir_valid ? 1 : 0) = rwd_credits & rwd_credits > 0;
-      if !busy & free_count() - (rwd_ir_valid ? 1 : 0) > rwd_credits then
-        snoop_accept := true;
-        snoop_entry := first_free(rwd_entry);
-        assert !w_referenced(snoop_entry) "entry reuse: entry allocated while waited on";
-        assert pending_writes[line] = 0 "ownership: snoop accepted over a pending write";
-        assert !snoop_open[line] "ownership: second snoop accepted on an open line";
-      end;
+    end;
+
+    -- Snoop and credit share the free entries. The snoop goes first unless the
+    -- top holds no credit.
+    available := free_count() - (rwd_ir_valid ? 1 : 0);
+    credit_ok := rwd_count + (w_rwd_valid ? 1 : 0) + (rwd_ir_valid ? 1 : 0) + rwd_credits
+                 < RWD_QUEUE
+                 & (ORIGINAL_RESERVE
+                    | write_count() + (rwd_ir_valid ? 1 : 0) + rwd_credits + 1
+                      <= CT_ENTRIES - SNOOP_RESERVE);
+    if !ORIGINAL_SNOOP_PRIORITY & rwd_credits = 0 then
+      credit_grant := credit_ok & available > rwd_credits;
+      snoop_accept := !busy & available > rwd_credits + (credit_grant ? 1 : 0);
+    else
+      snoop_accept := !busy & available > rwd_credits;
+      credit_grant := credit_ok & available - (snoop_accept ? 1 : 0) > rwd_credits;
+    end;
+    cover "snoop held by the entries set aside for credits"
+      !busy & !snoop_accept & rwd_credits > 0;
+
+    snoop_entry := NONE;
+    if snoop_accept then
+      line := snoop_ir;
+      snoop_entry := first_free(rwd_entry);
+      assert !w_referenced(snoop_entry) "entry reuse: entry allocated while waited on";
+      assert pending_writes[line] = 0 "ownership: snoop accepted over a pending write";
+      assert !snoop_open[line] "ownership: second snoop accepted on an open line";
     end;
 
     -- RwD lookup: the entry allocated the cycle before is compared too
@@ -429,8 +500,8 @@ do
         rwd_wait := w_snoop_entry;
       else
         for e : Index do
-          if table[e].valid & table[e].line = line & table[e].youngest
-             & e != release_wdone & e != release_snoop then
+          if visible(e) & table[e].line = line & table[e].youngest
+             & e != release_wdone & e != hide_snoop then
             rwd_wait := e;
           end;
         end;
@@ -451,8 +522,8 @@ do
         req_wait := w_snoop_entry;
       else
         for e : Index do
-          if table[e].valid & table[e].line = line & table[e].youngest
-             & e != release_wdone & e != release_snoop then
+          if visible(e) & table[e].line = line & table[e].youngest
+             & e != release_wdone & e != hide_snoop then
             req_wait := e;
           end;
         end;
@@ -471,9 +542,13 @@ do
       req_ir_valid & release_wdone != NONE & req_wait = NONE
       & table[release_wdone].line = req_ir.line;
 
-    -- BIRsp: waits for the last write to its line received before it
+    -- BIRsp frees its entry now only if no older write is owed or undone
     birsp_last := NONE;
-    if birsp_ir_valid & !ORIGINAL_RELEASE then
+    answer_snoop := NONE;
+    release_snoop := NONE;
+    if ORIGINAL_RELEASE then
+      release_snoop := leaving_snoop;
+    elsif birsp_ir_valid then
       line := birsp_ir.line;
       if rwd_ir_valid & rwd_ir.line = line then
         birsp_last := rwd_entry;
@@ -484,21 +559,12 @@ do
       end;
       cover "O10 BIRsp held for the write-back ahead of it" birsp_last != NONE;
       cover "O10 BIRsp with its write-back in the same cycle" rwd_ir_valid & rwd_ir.line = line;
+      if birsp_ir.owed = 0 & birsp_last = NONE then
+        release_snoop := birsp_snoop;
+      else
+        answer_snoop := birsp_snoop;
+      end;
     end;
-
-    -- Credit for one more RwD, counted against this cycle's allocations
-    if ORIGINAL_RESERVE then
-      credit_grant := free_count() - (rwd_ir_valid ? 1 : 0) - (snoop_accept ? 1 : 0)
-                      > rwd_credits;
-    else
-      credit_grant := free_count() - (rwd_ir_valid ? 1 : 0) - (snoop_accept ? 1 : 0)
-                      > rwd_credits
-                      & write_count() + (rwd_ir_valid ? 1 : 0) + rwd_credits + 1
-                        <= CT_ENTRIES - SNOOP_RESERVE;
-    end;
-    credit_grant := credit_grant
-                    & rwd_count + (w_rwd_valid ? 1 : 0) + (rwd_ir_valid ? 1 : 0)
-                      + rwd_credits < RWD_QUEUE;
 
     -- Queue heads
     req_leave := req_ready & cleared(req_q[0].wait);
@@ -533,10 +599,14 @@ do
     end;
 
     -- BIRsp to the CE
+    if late_leave then
+      assert memory[late.line] >= late.expect "data: BIRsp reaches the CE before its write";
+      late_valid := false;
+      undefine late;
+    end;
     if birsp_leave then
       line := birsp_q[0].line;
       assert memory[line] >= birsp_q[0].expect "data: BIRsp reaches the CE before its write";
-      drop_waiter(birsp_q[0].wait);
       drop_waiter(birsp_q[0].snoop);
       for i := 0 to QUEUE-1 do
         if i < QUEUE-1 then birsp_q[i] := birsp_q[i+1]; end;
@@ -569,7 +639,7 @@ do
     if w_rwd_valid then
       allocate(w_rwd.entry, false, w_rwd.line);
       for e : Index do
-        if table[e].valid & table[e].snoop & table[e].line = w_rwd.line then
+        if visible(e) & table[e].snoop & table[e].line = w_rwd.line then
           table[e].lastwrite := w_rwd.entry;
         end;
       end;
@@ -588,15 +658,43 @@ do
       req_count := req_count + 1;
     end;
     if w_birsp_valid then
-      add_waiter(w_birsp.wait);
       add_waiter(w_birsp.snoop);
       birsp_q[birsp_count] := w_birsp;
       birsp_count := birsp_count + 1;
     end;
 
+    -- Owed headers of answered snoops
+    if rwd_ir_valid then
+      for e : Index do
+        if table[e].valid & table[e].snoop & table[e].answered & table[e].owed > 0 then
+          if table[e].line = rwd_ir.line then table[e].lastwrite := rwd_entry; end;
+          table[e].owed := table[e].owed - 1;
+        end;
+      end;
+    end;
+
     -- Releases
     if release_wdone != NONE then release(release_wdone); end;
     if release_snoop != NONE then release(release_snoop); end;
+    if answer_snoop != NONE then
+      table[answer_snoop].answered := true;
+      table[answer_snoop].owed := birsp_ir.owed;
+      table[answer_snoop].lastwrite := birsp_last;
+      table[answer_snoop].expect := birsp_ir.expect;
+    end;
+
+    -- Answered entries whose writes are all done; one BIRsp a cycle
+    for e : Index do
+      if table[e].valid & table[e].snoop & table[e].answered & table[e].owed = 0
+         & table[e].lastwrite = NONE then
+        if !late_valid then
+          late_valid := true;
+          late.line := table[e].line;
+          late.expect := table[e].expect;
+          release(e);
+        end;
+      end;
+    end;
 
     -- Lookup results into the table write stage
     w_rwd_valid := rwd_ir_valid;
@@ -619,32 +717,19 @@ do
       w_req := req_ir;
       w_req.wait := req_wait;
     end;
-    w_birsp_valid := birsp_ir_valid;
+    w_birsp_valid := birsp_ir_valid & answer_snoop = NONE;
     undefine w_birsp;
-    if birsp_ir_valid then
+    if w_birsp_valid then
       w_birsp := birsp_ir;
-      w_birsp.wait := birsp_last;
-      if ORIGINAL_RELEASE then
-        w_birsp.snoop := birsp_snoop;
-      else
-        w_birsp.snoop := NONE;
-      end;
+      w_birsp.owed := 0;
+      w_birsp.snoop := ORIGINAL_RELEASE ? birsp_snoop : NONE;
     end;
 
     -- Credit to the top
     if credit_grant then rwd_credits := rwd_credits + 1; end;
 
-    -- Input registers take the new arrivals, RwD ahead of a BIRsp of the cycle
-    undefine rwd_ir;
-    rwd_ir_valid := new_rwd != NO_LINE;
-    if new_rwd != NO_LINE then
-      written := written + 1;
-      rwd_ir.line := new_rwd;
-      rwd_ir.value := written;
-      rwd_ir.behind := snoop_open[new_rwd] ? snoop_id[new_rwd] : 0;
-      rwd_credits := rwd_credits - 1;
-    end;
-
+    -- A request and an RwD header of one link cycle are taken as request first
+    -- when the header stays in the ingress.
     undefine req_ir;
     req_ir_valid := new_req != NO_LINE;
     if new_req != NO_LINE then
@@ -652,20 +737,76 @@ do
       req_ir.line := new_req;
       req_ir.older := req_older;
       req_ir.behind := snoop_open[new_req] ? snoop_id[new_req] : 0;
-      req_ir.expect := last_value[new_req];
+      if rwd_bypass & !req_older & new_rwd = new_req then
+        req_ir.expect := written + 1;
+      else
+        req_ir.expect := last_value[new_req];
+      end;
     end;
 
+    -- Oldest RwD header to the slice on a credit
+    undefine rwd_ir;
+    rwd_ir_valid := rwd_move;
     if new_rwd != NO_LINE then
+      written := written + 1;
       last_value[new_rwd] := written;
-      pending_writes[new_rwd] := pending_writes[new_rwd] + 1;
+    end;
+    if rwd_move & !rwd_bypass then
+      rwd_ir := rwd_top[0];
+      for i := 0 to RWD_INGRESS-1 do
+        if i < RWD_INGRESS-1 then rwd_top[i] := rwd_top[i+1]; end;
+      end;
+      undefine rwd_top[RWD_INGRESS-1];
+      rwd_top_count := rwd_top_count - 1;
+    end;
+    if new_rwd != NO_LINE then
+      if rwd_bypass then
+        rwd_ir.line := new_rwd;
+        rwd_ir.value := written;
+      else
+        rwd_top[rwd_top_count].line := new_rwd;
+        rwd_top[rwd_top_count].value := written;
+        rwd_top_count := rwd_top_count + 1;
+      end;
+    end;
+    if rwd_move then
+      rwd_credits := rwd_credits - 1;
+      pending_writes[rwd_ir.line] := pending_writes[rwd_ir.line] + 1;
+      rwd_ir.behind := snoop_open[rwd_ir.line] ? snoop_id[rwd_ir.line] : 0;
+      undefine rwd_ir.entry;
+      undefine rwd_ir.wait;
     end;
 
+    -- BIRsp to the slice on a queue credit, with the count of older RwD
+    -- headers still in the ingress
     undefine birsp_ir;
-    birsp_ir_valid := new_birsp != NO_LINE;
+    birsp_ir_valid := false;
+    if birsp_top_valid then
+      if rwd_move & !rwd_bypass & birsp_top.owed > 0 then
+        birsp_top.owed := birsp_top.owed - 1;
+      end;
+      if birsp_credit & (!ORIGINAL_BIRSP_BEHIND_RWD | birsp_top.owed = 0) then
+        birsp_ir := birsp_top;
+        birsp_ir_valid := true;
+        snoop_open[birsp_top.line] := false;
+        birsp_top_valid := false;
+        undefine birsp_top;
+      end;
+    end;
     if new_birsp != NO_LINE then
-      birsp_ir.line := new_birsp;
-      birsp_ir.expect := last_value[new_birsp];
-      snoop_open[new_birsp] := false;
+      undefine response;
+      response.line := new_birsp;
+      response.owed := rwd_top_count;
+      response.expect := last_value[new_birsp];
+      cover "BIRsp behind an RwD header in ingress" rwd_top_count > 0;
+      if !birsp_ir_valid & birsp_credit & (!ORIGINAL_BIRSP_BEHIND_RWD | rwd_top_count = 0) then
+        birsp_ir := response;
+        birsp_ir_valid := true;
+        snoop_open[new_birsp] := false;
+      else
+        birsp_top := response;
+        birsp_top_valid := true;
+      end;
     end;
 
     if snoop_accept then
@@ -695,5 +836,7 @@ invariant "credit: granted RwD credits exceed free entries"
 liveness "deadlock: pipeline never drains"
   !req_ir_valid & !rwd_ir_valid & !birsp_ir_valid & !wdone_ir_valid & !snoop_ir_valid
   & !w_req_valid & !w_rwd_valid & !w_snoop_valid & !w_birsp_valid
+  & rwd_top_count = 0 & !birsp_top_valid & !late_valid
   & req_count = 0 & rwd_count = 0 & birsp_count = 0 & mc_count = 0
-  & forall l : Line do !snoop_open[l] end;
+  & forall l : Line do !snoop_open[l] end
+  & forall e : Index do !table[e].valid end;
