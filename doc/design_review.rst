@@ -202,7 +202,7 @@ following table.
        and the slice keeps the snoop entry answered until they and the
        writes to its line have arrived and are done (Specification,
        section 6.4).
-     - ``d1_writeback_twenty_writes``, ``dmx_messages.m``
+     - ``d01_writeback_behind_writes``, ``dmx_messages.m``, ``dmx_slice_pipeline.m`` (C14, C16)
    * - D2
      - Twenty writes of slice 1 hold their write-dones while a 21st RwD
        header waits for a credit, and the CE offers a snoop in every
@@ -212,7 +212,7 @@ following table.
      - high
      - A freed entry goes to an RwD credit first while the slice has no
        credit granted and unused (Specification, section 6.3).
-     - ``d2_snoops_take_entries``, ``dmx_messages.m``
+     - ``d02_snoops_take_freed_entries``, ``g09_birsp_own_writeback``, ``dmx_slice_pipeline.m`` (C17)
    * - D3
      - A BIRsp B1 waits in the slice's BIRsp queue for the write-done of W1,
        which queues behind W2, which waits on snoop S2. Thirty-three snoops
@@ -224,7 +224,7 @@ following table.
        others leave while it waits (Specification, section 6.4). BIRsps
        that wait no longer hold younger ones (Interface Specification,
        section 5.2).
-     - ``d3_birsp_queue_full``, ``dmx_slice_pipeline.m``
+     - ``d03_birsp_queue_behind_write``, ``c7_birsp_queue_order``, ``dmx_messages.m`` (C15)
    * - D4
      - Writes to slice 2 alone leave at one every three cycles, because the
        slice's two-entry RwD output stage is popped only when the write is
@@ -232,7 +232,7 @@ following table.
      - medium
      - A six-entry RwD write stage and six-entry write-bus request queues
        (Specification, section 5.2).
-     - ``d4_one_slice_write_rate``
+     - ``+test=write_rate``
 
 2 Open Cases
 ============

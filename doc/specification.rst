@@ -959,17 +959,20 @@ Model                      Checks
                            entry reuse and deadlock.
 ========================== ==================================================================
 
-Both models pass (81,653 and 108,496 states, 2 s and 47 s on four
-threads). Their sizes, results, the rules they forced beyond the Interface
+Both models pass (128,398 and 154,458 states, 2 s and 52 s on four
+threads), and each of the ordering rules that D1 to D3 of the design review
+replaced deadlocks in at least one of them. Their sizes, results, the rules they forced beyond the Interface
 Specification and what each leaves out are given in Protocol Models of the
 Conflict Table, sections 2 to 6. Each counterexample is a testbench case.
 
 16 RTL Freeze
 =============
 
-The RTL of both levels is frozen as of commit 11157e2, whose last change
+The RTL of both levels was frozen as of commit 11157e2, whose last change
 armed the assertions at the first reset for the gate-level runs (the
-netlists did not change). Coverage of lines and branches is checked in CI
+netlists did not change). It changed after the first layout for the
+ordering deadlocks and the one-slice write rate, cases D1 to D4 of the
+design review. Coverage of lines and branches is checked in CI
 against 90%. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, named in its commit message. Two open items may
 give such a reason: the top's cell count against the sign-off size limit

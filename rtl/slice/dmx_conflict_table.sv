@@ -195,9 +195,9 @@ module dmx_conflict_table
   // of older RwD headers or of a write to its line that is not done. It
   // holds only its BIRsp, and an RwD header to its line becomes its last
   // write while older RwD headers are still owed.
+  // Valid and not answered, kept in a register of its own so that every
+  // lookup still starts from one flop per entry
   logic [ENTRIES-1:0] open;
-
-  assign open = valid & ~answered;
 
   logic [ENTRIES-1:0] req_hit;
   logic [ENTRIES-1:0] rwd_hit;
@@ -501,6 +501,7 @@ module dmx_conflict_table
     logic                        youngest_q;
     logic                        last_write_valid_q;
     logic                        answered_q;
+    logic                        open_q;
     logic                        owed_q;
     logic [RWD_ORDER_WIDTH-1:0]  answer_order_q;
     logic [SLICE_ADDR_WIDTH-1:0] line_q;
@@ -520,10 +521,12 @@ module dmx_conflict_table
         youngest_q         <= 1'b0;
         last_write_valid_q <= 1'b0;
         answered_q         <= 1'b0;
+        open_q             <= 1'b0;
         owed_q             <= 1'b0;
       end else begin
         valid_q    <= allocate | (valid_q & ~release_vector[i]);
         answered_q <= ~allocate & (birsp_answer[i] | (answered_q & ~answer_done[i]));
+        open_q     <= allocate | (open_q & ~release_vector[i] & ~birsp_answer[i]);
         if (birsp_answer[i]) begin
           owed_q <= birsp_owed;
         end else if (answer_order_q == rwd_received_next) begin
@@ -587,6 +590,7 @@ module dmx_conflict_table
     assign youngest[i]         = youngest_q;
     assign last_write_valid[i] = last_write_valid_q;
     assign answered[i]         = answered_q;
+    assign open[i]             = open_q;
     assign owed[i]             = owed_q;
     assign line[i]             = line_q;
     assign payload[i]          = payload_q;
@@ -605,6 +609,8 @@ module dmx_conflict_table
           else $error("dmx_conflict_table: answered entry %0d is not a valid snoop entry", i);
         assert (!(owed_q && !answered_q))
           else $error("dmx_conflict_table: entry %0d owed RwD headers without an answer", i);
+        assert (open_q == (valid_q && !answered_q))
+          else $error("dmx_conflict_table: entry %0d open flag disagrees with its state", i);
       end
     end
   end
