@@ -418,7 +418,8 @@ in any mix of headers and data. Each slice accepts one request and one RwD
 header a cycle, and sends up to one write a cycle onto the write-data bus.
 A slice holds at most ``CT_ENTRIES`` less four writes from its table entry
 to its write-done, so with each write-done D cycles after its write is
-taken one slice carries at most 20 / (15 + D) writes a cycle. Without
+taken one slice carries 20 / (15 + D) writes a cycle, or one a cycle when
+D is 5 or less. Without
 contention a header leaves on its memory-controller
 port at most 12 cycles after the cycle in which it was on
 ``link_slot_data``, and a write's line leaves in the same cycle as its
