@@ -60,7 +60,9 @@
       "+test=stress +profile=mixed",
       "+test=cases +list=tests/cases/review.list",
       "+test=cases +list=tests/cases/ordering.list",
-      "+test=cases +list=tests/cases/errors.list"
+      "+test=cases +list=tests/cases/errors.list",
+      "+test=cases +list=tests/cases/deadlock.list",
+      "+test=write_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,3 +110,6 @@ slice_route_8,2026-12-24,c84e2ca (empty build folder),dmx_slice,route and views,
 slice_signoff_7,2026-12-24,c84e2ca (layout of slice_route_8),dmx_slice,sign-off,1.0,0.0,6.1,,0,4544.8,33280,54.7,"SIGNOFF PASS (28 checks) in 33 min on four cores; figures as in slice_signoff_6: setup +1.0 SS +86.7 TT +118.0 FF; hold +21.4 SS +6.1 FF; flop skew 55.3 ps; ir 0.60%"
 slice_release_3,2026-12-24,c84e2ca (layout of slice_route_8),dmx_slice,sign-off (release),1.0,0.0,6.1,,0,4544.8,33280,54.7,"signoff run --release: SIGNOFF PASS (29 checks; record 16 of 16 figures equal); 38 min on four cores"
 top_guides_4,2026-12-24,c84e2ca and 8bd38c2 (views of slice_route_8; empty build folder),dmx_top,hold chains,-253.5,-155537.7,,,,,110295,,"rebuilt from synthesis: placed -18.3 ps, tree -66.8 ps, global routes -191.9 ps, electrical -253.5 ps, 110295 cells after chains, all as top_place_17 and top_guides_3; the ECO on global routes (7_eco) moved one launch register (-253.7 to -231.7 ps) and stopped with EST-0104 at its first split buffer; no detailed route"
+slice_place_7,2026-12-24,first repaired RTL before 2b0b511 (not kept; write stage with data enables),dmx_slice,place,37.1,0.0,,,,5056.0,35067,59.1,"first placement of the repaired RTL (record bench_ordering); 5,434 um2 at synthesis against 4,766 um2 before the repair; not routed"
+slice_place_8,2026-12-24,2b0b511 with the ring of 2bd6a6d (write stage ring behind clock gates),dmx_slice,place,22.2,0.0,,,,4920.3,33733,57.8,"ring entries behind five clock gates; table 2,621 um2 with the answered state read through valid and not answered; not routed"
+slice_place_9,2026-12-24,d9a767d (registered open flag),dmx_slice,place,32.5,0.0,,,,4753.0,33009,56.1,"table 2,419 um2 (2,299 before the repair); 5,082 um2 at synthesis; taken on to slice_route_9"

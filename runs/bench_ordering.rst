@@ -1,0 +1,156 @@
+.. ============================================================================
+.. bench_ordering.rst
+.. Ordering deadlocks and one-slice write rate, bench runs
+.. ============================================================================
+
+=======================================================================
+Receive Channel Demultiplexer: Ordering Deadlocks and One-Slice Writes
+=======================================================================
+
+1 Faults
+========
+
+Four faults of the function were shown by directed cases on the design of
+commit e671b28, whose partition had passed sign-off. Every input is legal:
+credits are respected, every BITag is unique and names its slice, snoop tag
+and address agree, and the block is enabled. The cases are given in the
+following table, with the state that each left for 3,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Case
+     - Sequence
+     - Stuck state, commit e671b28
+   * - ``d01_writeback_behind_writes``
+     - Snoop S of X, a write-back to X and 20 writes to other lines of
+       slice 0, then S's BIRsp; also four snoops of slice 3 with 18 writes
+     - TABLE 0x0115, QUEUES 0x140000, RWD_COUNT 20, no transfer out
+   * - ``d02_snoops_take_freed_entries``
+     - 20 writes of slice 1 with held write-dones, a 21st RwD header, a
+       snoop offered every cycle and answered, then the write-dones
+     - TABLE 0x1818, STATUS 0x80080100
+   * - ``d03_birsp_queue_behind_write``
+     - A BIRsp waiting for W1, W1 behind W2, W2 waiting on S2, 33 snoops of
+       other lines and their BIRsps before S2's BIRsp
+     - TABLE 0x0305, QUEUES 0x020000, STATUS 0x80030000, BIRSP_COUNT 32
+   * - ``+test=write_rate``
+     - Writes to slice 2 only at the link's 0.8 a cycle, then 20 writes
+       behind a 150-cycle stall
+     - 0.333 writes a cycle, 20 queued writes in 56 cycles
+
+Causes, as read in the RTL of commit e671b28:
+
+* The BIRsp ingress held a BIRsp behind every older RwD header of its slice
+  in the RwD ingress (``behind_rwd``), whatever its line. An RwD header
+  that waits for a credit then holds the BIRsp, while the write entries
+  that withhold the credit belong to writes that wait for that BIRsp
+  (``d01``; open case W1 of the design review, reached with one
+  write-back).
+* An RwD credit needed one free entry more than a waiting snoop
+  (``credit_need`` included ``snoop_valid``), so a snoop on offer always
+  took the entry that a write-done freed, and the BIRsps that would free
+  the snoop entries waited behind the uncredited RwD header (``d02``).
+* The slice's BIRsp queue left in link order, and its head waited for the
+  last write to its line (O10), so BIRsps of other lines filled it behind
+  the head, and the top's BIRsp credits, which return only as BIRsps leave,
+  ran out before the BIRsp that the head's write waited for (``d03``).
+* The slice's two-entry RwD output stage was popped only when the write was
+  taken, five cycles after the push that raised ``wbus_req``, so two writes
+  of a slice were on their way at a time (``write_rate``).
+
+2 Repair
+========
+
+The repair (commits 2b0b511, 2bd6a6d, d9a767d) is described in the
+Specification, sections 4.2, 5.2 and 6.3 to 6.5, and the Interface
+Specification, sections 5.1, 5.2 and 8. In short: the BIRsp ingress no
+longer holds a BIRsp; the crossbar sends with it the number of older RwD
+headers of its slice still in the RwD ingress; the slice releases the
+waiting headers at once and keeps the snoop entry answered until those
+headers have arrived and the last write to its line is done; a freed entry
+goes to an RwD credit first while the slice has no credit outstanding; a
+BIRsp at the head of the queue that still waits goes to its tail in a cycle
+without an arrival; and a six-entry write stage with six-entry write-bus
+request queues carries one write a cycle for one slice.
+
+The first version sent the BIRsp's absolute count of older RwD headers
+(mod 16) and compared it at the slice with the count received
+(``bench_rtl1``). Younger RwD headers can reach the slice while a BIRsp
+waits in the top for its queue credits, without bound, so the count at the
+slice had already passed the BIRsp's, the entry stayed answered, and the
+stress and case runs ended with entries that never drained:
+
+.. code-block:: text
+
+   [cycle 7470] CHECK FAILED: drain: not idle after 5000 cycles (req 0 rwd 0 birsp 3 ...)
+   [cycle 7532] CHECK FAILED: register 114 reads 00000101, expected 00000000 under mask ffffffff
+
+The crossbar now sends only the number still due, which is at most the
+RwD ingress's eight entries (``bench_rtl2`` on). The "link order per slice"
+failures of those runs came from the reference model, which still expected
+every BIRsp of a slice in link order; the model was changed to the new rule
+(a BIRsp that can wait may be passed), and its O10 check then found no
+BIRsp ahead of an older write to its line. ``g09_birsp_own_writeback``
+expected the first write-done at the write bound to go to a waiting snoop,
+which the credit-first rule now gives to the credit; the case releases one
+more write first.
+
+3 Results
+=========
+
+The bench runs (``signoff run signoff/dmx_top.toml --only
+lock,design,bench``, commit of each row) are given in the following table.
+
+============== ========= ==================================================================
+Run            Commit    Result
+============== ========= ==================================================================
+old RTL        e671b28   the four new runs fail: hang in d01, d02, d03; write rate 0.333
+``bench_rtl1`` not kept  8 of 12 runs fail: absolute RwD counts (stuck entries), model order
+``bench_rtl4`` c369959   13 of 14: ``g09`` only (credit-first rule)
+``bench_rtl6`` 2bd6a6d   14 of 14
+``mut_surv``   d9a767d   mutants 30 of 30 and 20 of 20 caught, 0 survivors (``d04``, ``d05``)
+============== ========= ==================================================================
+
+With ``+done_delay=N`` the write-rate run gives the rate of one slice
+against the write-done delay: 0.800 writes a cycle (the link's limit) for N
+up to 10, then 0.769, 0.741, 0.714 and 0.690 for N = 11 to 14, which is
+20 / (15 + N). After the stall the 20 queued writes leave in 20
+consecutive cycles, the first in the cycle in which ready rises.
+
+The first mutant run on the repaired RTL (``mut_rtl4``) passed its bars
+with three survivors: the top's RwD count of slice 2 without its reset,
+an answered entry's RwD count reloaded every cycle, and bit 0 of slice 0's
+busy write-entry estimate stuck at 1. ``d04_birsp_owed_two_writes`` (a
+BIRsp owed two RwD headers, one to its line, in every slice and again
+after a reset) catches the first two, and ``d05_write_bound_rate`` (writes
+to one slice at a time with write-dones 20 cycles late: 2.863 link slots a
+cycle against 2.800 required, 2.734 with the mutant) the third.
+
+Partition area (ORFS synthesis and placement of the repaired RTL, flow
+unchanged): the table grew from 2,299 to 2,621 um2 with the answered state,
+and to 2,419 um2 once the lookups read a registered open flag; the write
+stage takes 341 um2 against 157 um2 for the two-entry stage. The partition
+synthesizes at 5,082 um2 against 4,766 um2 and places at 56.1% against
+the 54% target (``slice_place_9``; 59.1% and 57.8% in ``slice_place_7``
+and ``slice_place_8``). The die stays at 146.880 x 73.440 um, the
+largest within the outline goal of 10,800 um2.
+
+4 Review of the Change
+======================
+
+The changed plan was reviewed against the requirements and the plan alone.
+Seven of its eight findings were faults of the documents and were
+corrected (design review, section 2). The eighth is open case W3: a
+memory controller that holds a snooped read by keeping ``mcN_req_ready``
+low can stop requests that keep released write entries in use, and with
+them the credit that an owed RwD header needs. No bench case shows it.
+
+5 Not Run
+=========
+
+The protocol models were run on the new rules (``make model``, 4 min
+16 s, every model passes and each replaced rule deadlocks, model/README.rst).
+The top was not laid out with the repaired RTL in this record, and no
+gate-level run of the new netlists was made here.
