@@ -209,6 +209,8 @@ tag and address disagree is dropped (O13). The CE's issue port
 therefore stalls while a snoop is held. One snoop is handled at a time. In
 an idle slice, a snoop is accepted at the fifth edge after it is first
 offered. Write-dones cannot be stalled, and at most one arrives a cycle.
+A BIRsp that waits for nothing, in an idle slice, is on ``ce_birsp_valid``
+9 cycles after the cycle in which it was on ``link_slot_data``.
 
 The block releases the requests that wait on a snoop when the snoop's BIRsp
 reaches the slice, which can be before the BIRsp reaches the CE. The CE and
