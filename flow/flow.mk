@@ -181,8 +181,11 @@ $(SLICE_OUT)/8_eco.odb: $(SLICE_OUT)/8_droute.odb $(SLICE_OUT)/8_droute.spef $(F
 $(SLICE_OUT)/8_eco.spef: $(SLICE_OUT)/8_eco.odb $(FLOW_SCRIPTS)/extract.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),extract.tcl,8_eco.odb,8_eco_spef,$(SLICE_ROUTE_ENV))
 
+# Its nets are routed again whole as in the ECO: routing only the swapped
+# cells' nets and their neighbours' stopped with DRT-1231 on the SE pin of
+# a write-stage register (slice_route_9).
 $(SLICE_OUT)/8_eco_vt.odb: $(SLICE_OUT)/8_eco.odb $(SLICE_OUT)/8_eco.spef $(FLOW_SCRIPTS)/eco_vt.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco_vt.tcl,8_eco.odb,8_eco_vt,$(SLICE_ROUTE_ENV) TIMING_CORNERS="SS FF")
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco_vt.tcl,8_eco.odb,8_eco_vt,$(SLICE_ROUTE_ENV) ECO_ROUTE_ALL=1 TIMING_CORNERS="SS FF")
 
 .PHONY: slice-eco
 slice-eco: $(SLICE_OUT)/8_eco_vt.odb

@@ -172,3 +172,30 @@ the write bus (two at FF in the decoder), where ``top_signoff_1`` had 3,033 and 
 its hold chains. Setup is worse than in ``top_route_2`` by 22.5 ps, led by
 the write bus's counters into its lanes' clock-gate enables. The skew
 misses at SS only: the top's flops spread from 372.2 to 512.0 ps.
+
+7 Shift Mode in the Constraints
+===============================
+
+Both SDC files held ``scan_en`` at 1 on the port in shift. ``scan_en``
+drives the SE pin of every clock gate as well as of every scan flop, and
+OpenSTA passes no clock through a clock gate whose SE is held at 1. A
+two-flop netlist (``ICGx1_ASAP7_75t_R`` clocking the second of two
+``SDFHx1_ASAP7_75t_R`` in one chain, SS Liberty, installed OpenSTA 3.1.0)
+shows it:
+
+.. code-block:: text
+
+   --- case on port
+   No paths found.
+   --- case on scan flop SE pins
+   f2/SI (SDFHx1_ASAP7_75t_R)              1.23   66.55   65.32 (MET)
+
+So the shift runs of both levels' sign-off, and the hand-off shift SDC,
+timed no chain hop into or out of a gated register; only the flat-timing
+script held the SE pins instead (its figures above). Both SDC files now
+hold the SE pins of the scan flops in shift (the port only before the
+chains are stitched, when there is no chain), and the flat-timing script
+stops in shift when there is no scan flop. No sign-off run of either level
+has read the new constraints yet in this record; the shift-mode hold misses
+above (-8.8 ps at SS, -20.0 ps at FF, flat) stand until one does, and the
+flow repairs hold in func mode only.

@@ -26,10 +26,24 @@ databases.
 
 ## Status
 
-The partition `dmx_slice` is signed off (SIGNOFF PASS); the top
-`dmx_top` is not. Both levels are routed with the same partition, and
-every miss of the top's recorded sign-off run stands in `signoff/pending`.
-Release 1.0 is not declared.
+The RTL changed after both levels had been laid out. Three deadlocks of
+the slices' ordering resources on legal input and the write rate of a
+single slice were repaired (BIRsps no longer wait behind RwD headers in
+the top, answered snoop entries, credit before snoop while the top holds
+no RwD credit, a BIRsp queue that a waiting BIRsp does not hold, and a
+six-entry write stage), and shift mode now holds the scan flops' SE pins
+instead of the scan-enable port, so that every chain hop into or out of a
+gated register is timed (commits 2b0b511 to f64affc; Design Review, cases
+D1 to D4; record [runs/bench_ordering.rst](runs/bench_ordering.rst)). The
+bench passes with the new cases, the protocol models pass the new rules
+and each replaced rule deadlocks in them, and the top's mutant draw is
+caught in full. Neither level is signed off with the current RTL:
+SLICE_STATUS_PLACEHOLDER
+The top has been synthesized and placed with the new RTL only on the
+placed partition's views (`top_place_18`, setup +1.4 ps at SS), and not
+laid out. Every figure of the top below, and every partition figure that
+names `slice_route_7` or `slice_route_8`, belongs to the RTL of commit
+e671b28 and before. Release 1.0 is not declared.
 
 The build folder of the earlier runs was lost with its machine on
 2026-12-24, with every database and the top's release run
@@ -167,11 +181,13 @@ that gave it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slots a cycle, workload | at least 3.96 | 4.000 | bench `+test=workload` | 11157e2 |
-| Idle latency, west port to east port | at most 12 cycles | 9 | bench `+test=latency` | 11157e2 |
-| Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/dmx_top.toml --only mutants` | 11157e2 |
-| Mutants caught, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff run signoff/dmx_slice.toml --only mutants` | 11157e2 |
-| Coverage, lines and branches | 90% | 99.8%, 99.7% | `signoff run --only coverage` | c4a276d |
+| Slots a cycle, workload | at least 3.96 | 3.996 | bench `+test=workload` | c1e47a5 |
+| Idle latency, west port to east port | at most 12 cycles | 9 | bench `+test=latency` | c1e47a5 |
+| Writes of one slice | at least 0.79 a cycle from the link, one a cycle after a stall | 0.800 (the link's limit, 0.333 before the repair); 20 queued writes in 20 consecutive cycles (56 before) | bench `+test=write_rate` | c1e47a5 |
+| Deadlock cases on legal input | none hangs | d01 to d08 pass (d01 to d03 hung before the repair) | bench `+test=cases +list=tests/cases/deadlock.list` | c1e47a5 |
+| Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff run signoff/dmx_top.toml --only mutants` | c1e47a5 |
+| Mutants caught, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor changes nothing after the first cycle of a reset) | `signoff run signoff/dmx_slice.toml --only mutants` | c1e47a5 |
+| Coverage, lines and branches | 90% | 99.8%, 99.8% | `signoff run --only coverage` | c369959 |
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
 | Partition cells | about 22,000 | 33,280 routed | `slice_route_7` | c4a276d netlist, 7c3a8df flow |
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
