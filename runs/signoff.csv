@@ -1,18 +1,18 @@
 name,figure,value
 dmx_slice,bench_idle_latency_cycles,9
-dmx_slice,bench_slots_per_cycle,4
-dmx_slice,cell_area_um2,4544.82
+dmx_slice,bench_slots_per_cycle,3.996
+dmx_slice,cell_area_um2,5021.21
 dmx_slice,core_area_um2,10315.6
 dmx_slice,die_area_um2,10786.9
 dmx_slice,excepted_endpoints,0
-dmx_slice,exceptions,1
-dmx_slice,hold_slack_ns,0.00608
+dmx_slice,exceptions,2
+dmx_slice,hold_slack_ns,0.005278
 dmx_slice,period_ns,0.889
-dmx_slice,power_mw,48.019
-dmx_slice,setup_slack_ns,0.001
-dmx_slice,synth_cells,28709
-dmx_slice,timed_endpoints,17004
-dmx_slice,wire_length_um,236530
+dmx_slice,power_mw,48.3493
+dmx_slice,setup_slack_ns,0.008417
+dmx_slice,synth_cells,30568
+dmx_slice,timed_endpoints,19826
+dmx_slice,wire_length_um,242461
 dmx_top,bench_idle_latency_cycles,9
 dmx_top,bench_slots_per_cycle,4
 dmx_top,cell_area_um2,17076.4
