@@ -113,3 +113,7 @@ top_guides_4,2026-12-24,c84e2ca and 8bd38c2 (views of slice_route_8; empty build
 slice_place_7,2026-12-24,first repaired RTL before 2b0b511 (not kept; write stage with data enables),dmx_slice,place,37.1,0.0,,,,5056.0,35067,59.1,"first placement of the repaired RTL (record bench_ordering); 5,434 um2 at synthesis against 4,766 um2 before the repair; not routed"
 slice_place_8,2026-12-24,2b0b511 with the ring of 2bd6a6d (write stage ring behind clock gates),dmx_slice,place,22.2,0.0,,,,4920.3,33733,57.8,"ring entries behind five clock gates; table 2,621 um2 with the answered state read through valid and not answered; not routed"
 slice_place_9,2026-12-24,d9a767d (registered open flag),dmx_slice,place,32.5,0.0,,,,4753.0,33009,56.1,"table 2,419 um2 (2,299 before the repair); 5,082 um2 at synthesis; taken on to slice_route_9"
+top_place_18,2026-12-24,d9a767d (placed partition views of the repaired RTL),dmx_top,place,1.4,0.0,,,,14818.6,97744,64.9,"probe of the repaired top logic beside the partition's route: die 250.560 x 375.840 um; partition timing meaningless (placed views); not taken further"
+slice_route_9,2026-12-24,d9a767d RTL and 850e74f flow (empty build folder),dmx_slice,route and views,2.2,0.0,5.3,,0,5021.2,35858,59.3,"repaired ordering RTL: tree -7.3 ps, global routes -4.3 ps, hold -5.8 ps, ECO -26.5 to -15.9 ps with 35 leaves and 114 hold buffers, threshold ECO 14 swaps to +2.0 ps (first try stopped with DRT-1231; now routes every net); detailed route 33 min with 0 violations"
+slice_signoff_8,2026-12-24,850e74f (layout of slice_route_9),dmx_slice,sign-off,8.4,0.0,5.3,,0,5021.2,35858,59.3,"SIGNOFF PASS (28 checks) in 12 min on five cores: setup +8.4 SS +85.0 TT +122.1 FF; hold +17.9 SS +15.2 TT +5.3 FF, func and shift alike with gated registers timed in shift; port skew 27.7 ps; ir 0.51/0.60%; mutants 29 of 30, 20 of 20"
+slice_release_4,2026-12-24,850e74f (layout of slice_route_9),dmx_slice,sign-off (release),8.4,0.0,5.3,,0,5021.2,35858,59.3,"signoff run --release: SIGNOFF PASS (29 checks; record 16 of 16 figures equal); 27 min on four cores beside the top's placement and tree"

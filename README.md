@@ -37,11 +37,14 @@ gated register is timed (commits 2b0b511 to f64affc; Design Review, cases
 D1 to D4; record [runs/bench_ordering.rst](runs/bench_ordering.rst)). The
 bench passes with the new cases, the protocol models pass the new rules
 and each replaced rule deadlocks in them, and the top's mutant draw is
-caught in full. Neither level is signed off with the current RTL:
-SLICE_STATUS_PLACEHOLDER
-The top has been synthesized and placed with the new RTL only on the
-placed partition's views (`top_place_18`, setup +1.4 ps at SS), and not
-laid out. Every figure of the top below, and every partition figure that
+caught in full. The partition is signed off with the current RTL: it
+was laid out again from it (`slice_route_9`, record
+[runs/slice_route.rst](runs/slice_route.rst), section 26) and that layout
+passes its recorded sign-off run (`slice_signoff_8`, SIGNOFF PASS, 28
+checks: setup +8.4 ps at SS, hold +17.9 ps at SS and +5.3 ps at FF in
+both modes, port skew 27.7 ps, IR 0.51% and 0.60%), but at 59.3%
+utilization against the 54% target (a pending row). The top is not
+signed off: TOP_STATUS_PLACEHOLDER Every figure of the top below, and every partition figure that
 names `slice_route_7` or `slice_route_8`, belongs to the RTL of commit
 e671b28 and before. Release 1.0 is not declared.
 
@@ -189,25 +192,25 @@ that gave it.
 | Mutants caught, partition's draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor changes nothing after the first cycle of a reset) | `signoff run signoff/dmx_slice.toml --only mutants` | c1e47a5 |
 | Coverage, lines and branches | 90% | 99.8%, 99.8% | `signoff run --only coverage` | c369959 |
 | `CT_ENTRIES` | 24 to 48, nearest 22,000 cells | 24 | `slice_synth_ct32`, `slice_place_ct24` | c7a8868 |
-| Partition cells | about 22,000 | 33,280 routed | `slice_route_7` | c4a276d netlist, 7c3a8df flow |
+| Partition cells | about 22,000 | 35,858 routed (33,280 before the repair) | `slice_route_9` | d9a767d RTL, 850e74f flow |
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
-| Partition WNS at SS | met routed | +1.0 ps by sign-off, TNS 0 (met; -32.5 ps before the ECO, `slice_signoff_4`) | `slice_signoff_6` | 7c3a8df flow |
+| Partition WNS at SS | met routed | +8.4 ps by sign-off, TNS 0 (met; +1.0 ps before the repair, `slice_signoff_6`) | `slice_signoff_8` | d9a767d RTL, 850e74f flow |
 | Top placed WNS at SS | at least -44 ps | +2.9 ps, TNS 0 with the signed-off partition's views (met); -11.8 ps in `top_place_10` with the placed partition's views | `top_place_16` | 176604c |
 | Top WNS at SS, global routes | met | -194.5 ps, TNS -48.7 ns after the electrical stage with unloaded cells removed (open: the CE's buffer counts into its output register pair); -203.8 ps in `top_grt_12`, -283.5 ps before ties and repeaters | electrical stage of `top_route_10` | f00b38e |
 | Top hold, global routes | met at SS and FF | +1.3 ps after hold chains, SS and FF loaded (6,132 buffers before 2,864 endpoints; up to -80.7 ps before them); +1.5 ps at FF in `top_hold_2` | hold stage of `top_route_10` | f00b38e |
 | Top WNS and hold, routed, sign-off | met at every corner | setup -220.6 ps at SS (2,016 endpoints), outputs -85.8 ps at SS; hold -8.8 ps at SS and -20.0 ps at FF on 5 and 13 endpoints (open; -198.1 ps and -137.8 ps in `top_signoff_1` before hold chains) | `top_signoff_2` | 93679ec, layout of `top_route_12` |
 | Top router violations | none | 807 after four passes (135 shorts; 64,278, 18,424, 15,986 before), no antenna violation (open) | `top_route_12` | f00b38e scripts, defaults of 35afe36 |
 | Top overflow after global routing | none | 129 edges on M5 on the padded placement's remade routes (open); 518 without padding (`top_route_11`) | `top_guides_3` | f00b38e scripts, defaults of 35afe36 |
-| Partition utilization | 54%, within one point | 54.7% routed (met) | `slice_signoff_6` | 7c3a8df flow |
-| Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_6` | 7c3a8df flow |
+| Partition utilization | 54%, within one point | 59.3% routed (open; 54.7% before the repair) | `slice_route_9` | d9a767d RTL, 850e74f flow |
+| Partition outline | at most 10,800 um2 | 146.880 x 73.440 um, 10,787 um2 (met) | `slice_signoff_8` | d9a767d RTL, 850e74f flow |
 | Partition clock latency, SS | balanced with flops, spread within 25 ps | flops 192.4 to 254.0 ps (mean 230.5 ps, the 30 ps snoop lead included), register files 210.4 to 237.2 ps, from the SS view without a driving cell; flop skew 55.3 ps by sign-off (open against the 25 ps spread) | `slice_route_7`, `slice_signoff_6` | 7c3a8df flow |
 | Top insertion delay, estimated wires | at most 600 ps | flops 390.1 to 513.2 ps, register files 408.1 to 488.5 ps at SS (met on estimates) | `top_cts_14` | 176604c |
 | Skew over both levels' flops and SRAM pins | at most 100 ps | 139.8 ps at SS, 81.5 ps at FF on the routed levels (open); 123.1 ps at SS on estimated wires in `top_cts_14` | `views-tables` on `top_signoff_2` parasitics | 93679ec |
 | Partition clock pins | within 25 ps | 213.7 to 214.1 ps on estimated wires, 208.3 to 216.0 ps on global routes (met) | `top_cts_14`, `top_grt_12` | 176604c |
-| Hold, partition | met at every corner | +21.4 ps at SS, +16.8 ps at TT, +6.1 ps at FF (met) | `slice_signoff_6` | 7c3a8df flow |
+| Hold, partition | met at every corner in both modes | +17.9 ps at SS, +15.2 ps at TT, +5.3 ps at FF, func and shift with every gated register's chain hops timed (met) | `slice_signoff_8` | d9a767d RTL, 850e74f flow |
 | SLVT share | at most 28% | 7.1% partition routed, 2.5% top on global routes | `slice_route_7`, `top_hold_2` | 7c3a8df, 176604c |
-| Partition IR drop | 1.0% per rail | 0.60% (met) | `slice_signoff_6` | 353bef1 grid |
-| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, none pending; the release run passes 29 checks, its 16 record figures equal; the same on the layout rebuilt from an empty build folder | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_6`; rebuilt `slice_signoff_7`), `--release` (`slice_release_2`; rebuilt `slice_release_3`) | 7c3a8df flow, layout of `slice_route_7`; c84e2ca, layout of `slice_route_8` |
+| Partition IR drop | 1.0% per rail | 0.51% VDD, 0.60% VSS (met) | `slice_signoff_8` | 353bef1 grid |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS with the repaired RTL: 28 checks passed, none pending; the release run passes 29 checks, its 16 record figures equal (before the repair: `slice_signoff_6`, `slice_signoff_7`, `slice_release_2`, `slice_release_3`) | `signoff run signoff/dmx_slice.toml --record` (`slice_signoff_8`), `--release` (`slice_release_4`) | 850e74f, layout of `slice_route_9` |
 | Flat timing of both routed levels, sign-off extraction | met | func: setup -220.6 ps SS (TNS -147.3 ns), +52.6 ps FF; hold -8.8 ps SS, -20.0 ps FF; shift: setup met, hold the same (open) | `views-tables` (code of `make check-flat`) on `top_signoff_2` and `slice_signoff_6` parasitics | 93679ec |
 | Top IR drop | 2% per rail | 1.10% VDD, 1.16% VSS (met) | `top_signoff_2` | 93679ec, layout of `top_route_12` |
 | IR drop of both levels added | at most 3% | 1.61% VDD, 1.76% VSS (met) | `make check-ir` on `slice_signoff_6` and `top_signoff_2` | 93679ec, check of 12abc5b |
@@ -236,38 +239,37 @@ of commit 35afe36, and the sign-off configuration and records of commit
 older partition). Figures that rest on the typical-only SRAM views with a
 10% derate are estimates.
 
-Closed are the partition's sign-off (SIGNOFF PASS, `slice_signoff_6`, and
-its release run `slice_release_2`, both again on the layout rebuilt from
-an empty build folder, `slice_signoff_7` and `slice_release_3`), the interface and the specification,
-the protocol models (both pass `make model`, and each variant of the plan
-as first written fails), the RTL of both levels (frozen), the testbench
-with its passing runs, mutants and coverage, the gate-level runs of both
-levels, the constraints of both modes, the flow of both levels through
-routing and GDS, the partition's outline, hold and views, the top's size,
-its power grid (IR 1.10% and 1.16%, `top_signoff_2`), the partitions'
-clock match at the top (6.5 ps), the insertion delay (512.0 ps), the
-floorplan targets, the IR drop of both levels added (`make check-ir`),
-the own proof of the routed netlist against the RTL, the scan shift and
-four-state runs on the routed netlists, and the hand-off rule (`make views-only`, run on `top_route_12`
-and `slice_route_7`).
+Closed are the repair of the three ordering deadlocks and the one-slice
+write rate in the RTL, the bench, the protocol models and the documents
+(the bench's new cases pass, both models pass and each replaced rule
+deadlocks in them, the top's mutant draw is caught in full and the
+partition's in 29 of 30), the shift-mode constraints that time every
+chain hop, and the partition's sign-off with the repaired RTL
+(`slice_signoff_8`), besides what closed before for the earlier RTL: the
+interface and the specification, the gate-level runs, the partition's
+outline and views, the top's size and power grid (IR 1.10% and 1.16%,
+`top_signoff_2`), the floorplan targets, the IR drop of both levels
+added, the own proof of the routed netlist against the RTL, and the scan
+shift and four-state runs on the routed netlists.
 
-Open are the top's setup (-220.6 ps at SS; the write bus's counters into
-its lanes' clock-gate enables lead, then the request ingress), the hold
-misses on 5 and 13 endpoints and the 74 slew misses left after routing
-(the ECO that mends them reached its global routes only), the skew of both levels at SS (139.8 ps
-against 100 ps), the partition's flop spread (55.3 ps against the 25 ps of
-its budget), the port skew and three clock-slew pins, the 807 router
-violations left after four passes (85 LVS shorts, 158 DRC markers), the
-RTL comparison's `tool:` row (the own proof passes on the routed
-netlist), `make signoff` from a clean checkout in one go, and with them
-release 1.0. The next step is the ECO stage on global routes run to its
-end (`make TOP_PRE_ECO=1 top-gds` from `7_hold.odb` of this build), then
-the top's detailed route (about three hours on eleven threads with
-nothing heavy beside it), a sign-off run on that layout, its release run
-and the views; after it, setup at the write bus's lane stages and
-the request ingress (-88.6 ps on the ECO's global routes) and a lower
-placement density for the request ingress, whose free area the placement
-picture shows at the south-west corner and in the north corridor. See
+Open are the top's layout with the repaired RTL (synthesized and placed
+in this change's runs, neither routed nor signed off, and its own proof's
+register pairs not yet renamed for the new synthesis), the partition's
+utilization (59.3% against 54%), the open case W3 of the design review
+(a memory controller that holds a snooped read by keeping
+`mcN_req_ready` low), and from the top's last routed layout of the
+earlier RTL: setup (-220.6 ps at SS; the write bus's counters into its
+lanes' clock-gate enables lead, then the request ingress), the hold
+misses on 5 and 13 endpoints and the 74 slew misses left after routing,
+the skew of both levels at SS (139.8 ps against 100 ps), the port skew
+and three clock-slew pins, the 807 router violations left after four
+passes (85 LVS shorts, 158 DRC markers), the RTL comparison's `tool:`
+row, `make signoff` from a clean checkout in one go, and with them
+release 1.0. The next step is the top's layout on the repaired
+partition's views (`make top-gds`, with the guides from the hold stage
+until the ECO on global routes is mended of its EST-0104 stop), the
+detailed route of about three hours on eleven threads, a sign-off
+run, its release run and the views. See
 [runs/top_place.rst](runs/top_place.rst),
 [runs/top_route.rst](runs/top_route.rst),
 [runs/flat_timing.rst](runs/flat_timing.rst),
