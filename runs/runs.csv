@@ -117,3 +117,4 @@ top_place_18,2026-12-24,d9a767d (placed partition views of the repaired RTL),dmx
 slice_route_9,2026-12-24,d9a767d RTL and 850e74f flow (empty build folder),dmx_slice,route and views,2.2,0.0,5.3,,0,5021.2,35858,59.3,"repaired ordering RTL: tree -7.3 ps, global routes -4.3 ps, hold -5.8 ps, ECO -26.5 to -15.9 ps with 35 leaves and 114 hold buffers, threshold ECO 14 swaps to +2.0 ps (first try stopped with DRT-1231; now routes every net); detailed route 33 min with 0 violations"
 slice_signoff_8,2026-12-24,850e74f (layout of slice_route_9),dmx_slice,sign-off,8.4,0.0,5.3,,0,5021.2,35858,59.3,"SIGNOFF PASS (28 checks) in 12 min on five cores: setup +8.4 SS +85.0 TT +122.1 FF; hold +17.9 SS +15.2 TT +5.3 FF, func and shift alike with gated registers timed in shift; port skew 27.7 ps; ir 0.51/0.60%; mutants 29 of 30, 20 of 20"
 slice_release_4,2026-12-24,850e74f (layout of slice_route_9),dmx_slice,sign-off (release),8.4,0.0,5.3,,0,5021.2,35858,59.3,"signoff run --release: SIGNOFF PASS (29 checks; record 16 of 16 figures equal); 27 min on four cores beside the top's placement and tree"
+top_guides_5,2026-12-24,850e74f (RTL of d9a767d; views of slice_route_9),dmx_top,hold chains,-201.8,-95319.3,,536,,,111311,67.7,"repaired RTL on the signed-off partition: placed +6.8 ps, tree -59.3 ps, global routes -264.2 ps (overflow 536, 517 on M3), electrical -201.3 ps, 6,326 hold-chain buffers before 3,042 endpoints; die 250.560 x 375.840 um; not routed"

@@ -11,15 +11,15 @@ a top level (`dmx_top`) with four hardened partitions (`dmx_slice`).
 
 ![Routed top dmx_top](doc/images/dmx_top_route.png)
 
-The picture shows the routed top (run `top_route_12`, the first top routed
-with the signed-off partition, its placed clock trunk and its rebuilt
-grid): the eight pool banks stand against the west edge, the four
+The picture shows the routed top of the RTL before the ordering repair
+(run `top_route_12`, the last top routed, with its placed clock trunk and
+rebuilt grid): the eight pool banks stand against the west edge, the four
 partitions in a column along the east edge, the top's logic in the column
 between them, and the write data leave through the corridors north of
-slice 0 and south of slice 3. The routed partition that passes sign-off
-(`slice_route_7`) is in
-[doc/images/dmx_slice_route_7.png](doc/images/dmx_slice_route_7.png), and
-the top's placement (`top_place_17`) in
+slice 0 and south of slice 3. The routed partition of the repaired RTL
+that passes sign-off (`slice_route_9`) is in
+[doc/images/dmx_slice_route_9.png](doc/images/dmx_slice_route_9.png), and
+the placement of the repaired top (`top_guides_5`) in
 [doc/images/dmx_top_place.png](doc/images/dmx_top_place.png). The pictures
 in `doc/images` are made by `make images` from the placed and routed
 databases.
@@ -44,7 +44,12 @@ passes its recorded sign-off run (`slice_signoff_8`, SIGNOFF PASS, 28
 checks: setup +8.4 ps at SS, hold +17.9 ps at SS and +5.3 ps at FF in
 both modes, port skew 27.7 ps, IR 0.51% and 0.60%), but at 59.3%
 utilization against the 54% target (a pending row). The top is not
-signed off: TOP_STATUS_PLACEHOLDER Every figure of the top below, and every partition figure that
+signed off: it was built again from the repaired RTL on the signed-off partition's
+views to its hold chains (`top_guides_5`, record
+[runs/top_route.rst](runs/top_route.rst), section 21): placed +6.8 ps,
+-59.3 ps after the tree, -264.2 ps on global routes (overflow 536 edges,
+517 on M3), -201.3 ps after the electrical stage, 111,311 cells after
+6,326 hold-chain buffers before 3,042 endpoints. It is not routed. Every figure of the top below, and every partition figure that
 names `slice_route_7` or `slice_route_8`, belongs to the RTL of commit
 e671b28 and before. Release 1.0 is not declared.
 
@@ -195,6 +200,7 @@ that gave it.
 | Partition cells | about 22,000 | 35,858 routed (33,280 before the repair) | `slice_route_9` | d9a767d RTL, 850e74f flow |
 | Top logic cells | at most 108,000 (1.5 times the plan of 72,000) | 79,385 by the sign-off count, buffers and ties aside (met) | `signoff run signoff/dmx_top.toml --only size` | c4a276d netlist, 3450bc9 limits |
 | Partition WNS at SS | met routed | +8.4 ps by sign-off, TNS 0 (met; +1.0 ps before the repair, `slice_signoff_6`) | `slice_signoff_8` | d9a767d RTL, 850e74f flow |
+| Top WNS at SS, repaired RTL | met | placed +6.8 ps; -59.3 ps after the tree; -264.2 ps on global routes (overflow 536 edges); -201.3 ps after the electrical stage (open; not routed) | `top_guides_5` | 850e74f, RTL of d9a767d |
 | Top placed WNS at SS | at least -44 ps | +2.9 ps, TNS 0 with the signed-off partition's views (met); -11.8 ps in `top_place_10` with the placed partition's views | `top_place_16` | 176604c |
 | Top WNS at SS, global routes | met | -194.5 ps, TNS -48.7 ns after the electrical stage with unloaded cells removed (open: the CE's buffer counts into its output register pair); -203.8 ps in `top_grt_12`, -283.5 ps before ties and repeaters | electrical stage of `top_route_10` | f00b38e |
 | Top hold, global routes | met at SS and FF | +1.3 ps after hold chains, SS and FF loaded (6,132 buffers before 2,864 endpoints; up to -80.7 ps before them); +1.5 ps at FF in `top_hold_2` | hold stage of `top_route_10` | f00b38e |
@@ -222,8 +228,11 @@ that gave it.
 | Floorplan targets, routed | as specified | pass: partition utilization 54.68%, hold cells 2.59% of the top's and 2.71% of both levels' cell area, SLVT 5.07%; channels 12.00 um, corridors 21.96 um (no limit) | `make check-floorplan-targets` on `top_route_12` and `slice_route_7` | 93679ec |
 | Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, lvs, rtl, routing and drc open; macros, ir and levels failed only on pending rows that no longer fail (open) | `signoff run signoff/dmx_top.toml -j 12 --record` (`top_signoff_2`) | 93679ec, layout of `top_route_12` |
 
-The figures of this README come from the runs named in the table. The
-partition's come from `slice_route_7`, `slice_signoff_6` and
+The figures of this README come from the runs named in the table. Those
+of the repaired RTL come from `slice_route_9`, `slice_signoff_8`,
+`slice_release_4` and `top_guides_5` (RTL of commit d9a767d, flow of
+commit 850e74f) and the bench rows from commit c1e47a5. Before the
+repair, the partition's came from `slice_route_7`, `slice_signoff_6` and
 `slice_release_2` (flow of commit 7c3a8df, netlist of commit c4a276d),
 and the rebuild from an empty build folder, `slice_route_8`,
 `slice_signoff_7` and `slice_release_3` (commit c84e2ca), gave the same
