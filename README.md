@@ -263,7 +263,9 @@ shift and four-state runs on the routed netlists.
 
 Open are the top's layout with the repaired RTL (synthesized and placed
 in this change's runs, neither routed nor signed off, and its own proof's
-register pairs not yet renamed for the new synthesis), the partition's
+register pairs not yet renamed for the new synthesis, and its die
+0.864 um wider than the outline and pin map that the Integration Notes
+give), the partition's
 utilization (59.3% against 54%), the open case W3 of the design review
 (a memory controller that holds a snooped read by keeping
 `mcN_req_ready` low), and from the top's last routed layout of the
