@@ -134,19 +134,18 @@ check-ir: $(SLICE_REPORT) $(TOP_REPORT) scripts/ir_sum.py
 # ------------------------------------------------------------------------------
 # Routed top against the frozen RTL
 # ------------------------------------------------------------------------------
-# The proof pairs registers by name and finds synthesis renames itself. Only
-# the read-port address copies of the write-bus request FIFOs are listed,
-# because synthesis numbers them and their next states read one another, so
-# no single register can be matched alone. A new synthesis renumbers them
-# and the proof then fails on them until the list is updated.
+# The proof pairs registers by name and finds synthesis renames itself.
+# Registers that synthesis numbers (copies whose next states read one
+# another, so no single one can be matched alone) are listed here as
+# NETLIST=RTL pairs. The synthesis of the current RTL makes none (run on the
+# top's 6_cts.v: 15,377 pairs, 0 registers in the netlist only), so the list
+# is empty; a synthesis that numbers copies makes the proof stop on them
+# until they are listed.
 RTL_PROOF_NETLIST  ?= $(TOP_NETLIST)
 RTL_PROOF_DESIGN   ?= designs/dmx_top.json
 RTL_PROOF_SIGNOFF  ?= signoff/dmx_top.toml
 RTL_PROOF_TIMEOUT  ?= 3600
-RTL_PROOF_COPIES   ?= u_wbus._09622_=u_wbus.g_request[3].read_ptr \
-                      u_wbus._09623_=u_wbus.g_request[2].read_ptr \
-                      u_wbus._09624_=u_wbus.g_request[1].read_ptr \
-                      u_wbus._09625_=u_wbus.g_request[0].read_ptr
+RTL_PROOF_COPIES   ?=
 RTL_PROOF_EXPECTED ?= scan_out=the top chains drive these bits, which the RTL ties to 0
 RTL_PROOF_BAD_FLOP ?= \u_wbus/mc_rwd_valid[0]$$_SDFF_PN0_
 RTL_PROOF_INPUTS   := $(RTL_PROOF_DESIGN) $(RTL_PROOF_SIGNOFF) scripts/rtl_proof.py \
