@@ -19,16 +19,14 @@ formats, registers and ordering are given in the Interface Specification,
 and the design and its budgets in the Specification.
 
 The block is not signed off. The partition is (SIGNOFF PASS, runs
-``slice_signoff_6`` and ``slice_release_2`` on the layout of
-``slice_route_7``); the top is not. The top has been routed with that
-partition (run ``top_route_12``, placement ``top_place_17``) and taken
-through a sign-off run (``top_signoff_2``). The clock, IR and flat timing
+``slice_signoff_8`` and ``slice_release_4`` on the layout of
+``slice_route_9``); the top is not. The top has been routed with that
+partition (run ``top_route_13``, built as ``top_guides_5``) and taken
+through a sign-off run (``top_signoff_3``). The clock, IR and flat timing
 figures of sections 3, 7.2 and 10 come from that layout and run, the
 outline, pin map and supply straps (sections 2 and 7.1) are those of the
-routed top, and the hand-off views (section 9) were written from it. An
-ECO of the routed top has reached its global routes only, so none of its
-figures is given here. Section 10 lists what fails and what was not
-checked.
+routed top, and the hand-off views (section 9) were written from it.
+Section 10 lists what fails and what was not checked.
 
 2 Outline and Pins
 ==================
@@ -36,16 +34,16 @@ checked.
 2.1 Outline
 -----------
 
-The block is a rectangle of 249.696 x 375.840 um (93,844.7 um2, against
+The block is a rectangle of 250.560 x 375.840 um (94,170.5 um2, against
 the goal of 95,000 um2). The figures of this section are read from the
-floorplan of the build with the signed-off partition (``top_place_16``,
-database ``3_pdn.odb``), and the routed top of ``top_route_12`` has the
-same outline. The four partitions stand
-in one column along the east edge, each 146.880 x 73.440 um, unrotated,
-with their origins at x = 95.616 um and y = 279.36 (slice 0), 193.92,
-108.48 and 23.04 um (slice 3). The three channels between them are 12 um
-wide, the corridors north of slice 0 and south of slice 3 are 23.04 um
-(both), and a strip of 7.2 um lies between the partitions and the east
+floorplan of the build of the current RTL on the signed-off partition
+(``top_guides_5``, database ``3_pdn.odb``), which the routed top keeps.
+The four partitions stand in one column along the east edge, each
+146.880 x 73.440 um, unrotated, with their origins at x = 96.576 um and
+y = 279.36 (slice 0), 193.92, 108.48 and 23.04 um (slice 3). The three
+channels between them are 12 um wide, the corridors north of slice 0 and
+south of slice 3 are 23.04 um (both), and a strip of 7.104 um lies between
+the partitions and the east
 edge. Signals use M1 to M7 inside the block (the partitions M1 to M6), and
 M8 and M9 carry its grid. The LEF blocks every layer over the whole
 outline, so no chip wire may cross the block.
@@ -94,14 +92,14 @@ trunk stands beside it. The constraints and the sign-off configuration
 take every input, ``clk`` included, as driven by a ``BUFx2_ASAP7_75t_R``,
 and the block's timing figures hold for a chip driver at least that
 strong. The transition at the pin behind that driver is given in the
-following table (run ``top_route_12`` with the extraction of
-``top_signoff_2``, ``dmx_clock_latency.txt``).
+following table (run ``top_route_13`` with the extraction of
+``top_signoff_3``, ``dmx_clock_latency.txt``).
 
 ====== ================= ================
 Corner Transition (ps)   ``clk`` net (fF)
 ====== ================= ================
-SS     25.8              2.1 to 2.7
-FF     12.7              2.6 to 3.2
+SS     25.7              2.1 to 2.7
+FF     12.8              2.6 to 3.2
 ====== ================= ================
 
 The Liberty views carry the block's latency from its pin in their arcs,
@@ -112,17 +110,18 @@ following table (same run and file).
 ======================================== ============ ============ ===========
 Figure                                   SS (ps)      FF (ps)      Limit (ps)
 ======================================== ============ ============ ===========
-Earliest sink                            372.2        240.3
-Latest sink                              512.0        321.8        600
-Skew over both levels                    139.8        81.5         100
-Mean latency of the top's flops          437.6        272.3
-Partitions' mean flop latency spread     6.5          5.2          25
-Spread of the partition clock pins       6.3          5.1          25
+Earliest sink                            366.7        232.8
+Latest sink                              486.6        316.9        600
+Skew over both levels                    119.8        84.1         100
+Mean latency of the top's flops          437.5        273.1
+Partitions' mean flop latency spread     5.3          2.8          25
+Spread of the partition clock pins       4.7          2.5          25
 ======================================== ============ ============ ===========
 
 The skew at SS misses the limit of the Specification, section 11. The
-earliest and the latest sinks are both top flops (372.2 and 512.0 ps at
-SS), and the partitions' flops arrive at 399.2 to 467.3 ps.
+earliest sink is a top flop (366.7 ps at SS) and the latest a partition
+flop (486.6 ps at SS); the top's flops arrive at 366.7 to 482.7 ps and the
+partitions' flops at 436.8 to 486.6 ps.
 
 4 Reset and Enable
 ==================
@@ -240,11 +239,11 @@ Contact                         every M9 strap of the pad's rail under it
 =============================== ==============================================
 
 These requirements belong to the top's new grid (Specification, section
-12.3). In the build with the signed-off partition (``top_place_16``,
-database ``3_pdn.odb``) the grid ends in vertical M9 straps 1.5 um wide
+12.3). In the build of the current RTL on the signed-off partition
+(``top_guides_5``, database ``3_pdn.odb``) the grid ends in vertical M9 straps 1.5 um wide
 running from y = 1.07 to 374.77 um: 49 ``VDD`` straps centred at
 x = 5.25 + 5k um (k = 0 to 48) and 50 ``VSS`` straps at x = 2.75 + 5k um
-(k = 0 to 49). The routed top of ``top_route_12`` has this grid, and its
+(k = 0 to 49). The routed top of ``top_route_13`` has this grid, and its
 sign-off run read the drop given below. ``dmx_top.lef`` of the hand-off
 views gives the straps of the routed database.
 
@@ -264,9 +263,9 @@ the following table.
 Level                          Share   VDD, VSS         Run
 ============================== ======= ================ ===================================
 Chip grid to the pads          none    not measured
-``dmx_top``, routed             2.0%    1.10%, 1.16%     ``top_signoff_2``
-``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_6``
-Both levels                    3.0%    1.61%, 1.76%     ``make check-ir`` on both runs
+``dmx_top``, routed             2.0%    1.11%, 1.17%     ``top_signoff_3``
+``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_8``
+Both levels                    3.0%    1.62%, 1.77%     ``make check-ir`` on both runs
 ============================== ======= ================ ===================================
 
 8 Scan
@@ -274,17 +273,17 @@ Both levels                    3.0%    1.61%, 1.76%     ``make check-ir`` on bot
 
 ``scan_en`` high shifts every chain at up to 100 MHz, and it must be held
 low in functional mode. ``scan_in`` and ``scan_out`` are 40 bits wide, one
-bit per chain. The chains are given in the following table (runs
-``top_route_12`` and ``slice_route_7``).
+bit per chain. The chains are given in the following table (scan stages
+of ``top_guides_5`` and ``slice_route_9``).
 
 =================== ============= ======== ================= ===========
 Bits                Level         Chains   Flops a chain     Flops
 =================== ============= ======== ================= ===========
-0 to 15             ``dmx_top``   16       945 or 946        15,129
-16 + 6k to 21 + 6k  slice k       6        646 or 647        3,880
+0 to 15             ``dmx_top``   16       961 or 962        15,377
+16 + 6k to 21 + 6k  slice k       6        763 or 764        4,580
 =================== ============= ======== ================= ===========
 
-The chains hold 30,649 flops, at most 1,000 a chain, and every chain begins
+The chains hold 33,697 flops, at most 1,000 a chain, and every chain begins
 and ends at the west edge. A chain passes some flops through their inverted
 output, so a bit is inverted at each of them on its way to ``scan_out``, and
 each chain ends on an inverter or a buffer, so ``scan_out`` repeats
@@ -333,26 +332,25 @@ says in its header which script made it, from which files and which runs.
 ======================
 
 The block is not signed off. The sign-off run of the top
-(``top_signoff_2``, layout of ``top_route_12``) leaves open setup and a
-few hold endpoints, port skew and three clock-slew pins, 74 slew misses,
-85 shorts, 158 DRC markers and the comparison of the netlist with its RTL;
-the partition's (``slice_signoff_6``) passes. Flat timing of both levels
-gives the following slack (run ``top_route_12``, ``dmx_flat_timing.txt``).
+(``top_signoff_3``, layout of ``top_route_13``) leaves open setup and a
+few hold endpoints, port skew, 191 slew misses, 2 shorts and 11 router
+markers, 183 DRC markers and the comparison of the netlist with its RTL;
+the partition's (``slice_signoff_8``) passes. Flat timing of both levels
+gives the following slack (run ``top_route_13``, ``dmx_flat_timing.txt``).
 
 ====== ====== ============== ============== =============== ===============
 Mode   Corner Setup WNS (ps) Setup TNS (ns) Hold WNS (ps)   Hold TNS (ns)
 ====== ====== ============== ============== =============== ===============
-func   SS     -220.6         -147.3         -8.8            -0.03
-func   FF     52.6           0              -20.0           -0.11
-shift  SS     met            0              -8.8            -0.03
-shift  FF     met            0              -20.0           -0.11
+func   SS     -211.3         -135.6         8.8             0
+func   FF     44.2           0              -10.2           -0.07
+shift  SS     met            0              8.8             0
+shift  FF     met            0              -10.2           -0.07
 ====== ====== ============== ============== =============== ===============
 
-The top's hold was repaired by buffer chains before routing. An ECO of
-the routed top mends hold, slew and most of the setup miss on its global
-routes, but its detailed route has not been run to its end. The worst classes of paths are
-listed in ``dmx_flat_timing.txt`` and discussed in Run Record: Flat Timing
-of the Routed Levels.
+The top's hold was repaired by buffer chains before routing, and no ECO
+has run on the routed top. The worst classes of paths are listed in
+``dmx_flat_timing.txt`` and discussed in Run Record: Flat Timing of the
+Routed Levels.
 
 The following was not checked or rests on estimates:
 
@@ -370,7 +368,7 @@ The following was not checked or rests on estimates:
   nets of 6 copied clock gates of the write bus and the request ingress
   found no parasitics, because their names differ between the database and
   the SPEF. This was read in the sessions of ``top_route_2`` and was not
-  read again on ``top_route_12``.
+  read again on ``top_route_12`` or ``top_route_13``.
   Flat timing, which reads the netlist, annotates every loaded net.
 * The kit has one set of extraction rules, so the SS, TT and FF parasitics
   of each level are the same extraction.

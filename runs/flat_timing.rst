@@ -199,3 +199,71 @@ stops in shift when there is no scan flop. No sign-off run of either level
 has read the new constraints yet in this record; the shift-mode hold misses
 above (-8.8 ps at SS, -20.0 ps at FF, flat) stand until one does, and the
 flow repairs hold in func mode only.
+
+8 Flat Timing of top_route_13
+=============================
+
+The hand-off rule was run on the top of ``top_route_13`` (the repaired
+RTL) with the partition of ``slice_route_9``, on the netlists and
+parasitics of the sign-off runs ``top_signoff_3`` and ``slice_signoff_8``,
+with the shift constraints of section 7:
+
+.. code-block:: text
+
+   make views-only THREADS=2 \
+     VIEWS_RUN="top_route_13 and slice_route_9, with the sign-off extraction of top_signoff_3 and slice_signoff_8" \
+     TOP_NETLIST=build/signoff/top_signoff_3/layout/final.v \
+     SLICE_NETLIST=build/signoff/slice_signoff_8/layout/final.v \
+     TOP_SPEF_SS=build/signoff/top_signoff_3/parasitics/SS.spef \
+     TOP_SPEF_TT=build/signoff/top_signoff_3/parasitics/TT.spef \
+     TOP_SPEF_FF=build/signoff/top_signoff_3/parasitics/FF.spef \
+     SLICE_SPEF_SS=build/signoff/slice_signoff_8/parasitics/SS.spef \
+     SLICE_SPEF_TT=build/signoff/slice_signoff_8/parasitics/TT.spef \
+     SLICE_SPEF_FF=build/signoff/slice_signoff_8/parasitics/FF.spef
+
+From ``dmx_flat_timing.txt`` and ``dmx_clock_latency.txt``:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS    Setup TNS  Failing   Hold WNS     Hold TNS  Failing
+   func   SS         -211.3    -135583.1     3198        8.8          0.0        0
+   func   FF           44.2          0.0        0      -10.2        -73.7       21
+   shift  SS         1368.1          0.0        0        8.8          0.0        0
+   shift  FF         2380.5          0.0        0      -10.2        -73.7       21
+
+   Setup class (func SS)                 Paths    Worst      Total
+   u_ce -> u_ce                             95   -211.3   -14512.4
+   link_slot_data -> u_link                370   -164.6   -11185.3
+   u_req_ingress -> u_crossbar              131   -134.4    -6128.1
+   u_registers -> u_registers               32   -125.3    -1419.8
+   u_req_ingress -> u_req_ingress          627   -120.3   -26535.0
+   u_link -> u_rwd_ingress                 672   -116.8   -27798.1
+   u_wbus -> u_wbus                        625   -115.0   -31020.6
+
+   Hold class (func and shift FF)        Paths    Worst      Total
+   u_wbus -> u_wbus                         16    -10.2      -66.0
+   u_decoder -> u_pool                       1     -3.9       -3.9
+   u_ce -> u_ce                              3     -2.0       -3.6
+   u_req_ingress -> u_req_ingress            1     -0.2       -0.2
+
+   Both levels                           SS       FF    Limit
+   insertion, latest sink             486.6    316.9    600.0
+   insertion, earliest sink           366.7    232.8        -
+   skew                               119.8     84.1    100.0
+   partition mean latency spread        5.3      2.8     25.0
+   partition clock pin spread           4.7      2.5     25.0
+   top flops SS: 366.7 to 482.7 ps, mean 437.5 ps
+
+The own checks on the same files: ``make check-flat`` fails func SS
+(setup -211.3 ps), func FF and shift FF (hold -10.2 ps) and passes shift
+SS; ``make check-clocks`` fails SS (skew 119.8 ps against 100 ps) and
+passes FF. Against ``top_route_12`` (section 6, the earlier RTL) setup
+is 9.3 ps better at SS, hold 10 ps better at FF and met at SS, and skew
+20 ps lower at SS. Shift mode now times every chain hop, gated registers
+included, and its hold equals func mode's at both corners, since the
+failing endpoints are scan inputs. The worst setup path runs from the
+CE port's BIRsp buffer count ``u_ce/g_buffer[3].count[0]`` through the
+round-robin pick into both output registers: 998 ps of data path, and
+its launch register is clocked at 433 ps (behind delay buffers of the
+leaf balance) against 372 ps at the capture register behind its clock
+gate, read from the finish stage's report (``8_route.rpt``).

@@ -118,3 +118,5 @@ slice_route_9,2026-12-24,d9a767d RTL and 850e74f flow (empty build folder),dmx_s
 slice_signoff_8,2026-12-24,850e74f (layout of slice_route_9),dmx_slice,sign-off,8.4,0.0,5.3,,0,5021.2,35858,59.3,"SIGNOFF PASS (28 checks) in 12 min on five cores: setup +8.4 SS +85.0 TT +122.1 FF; hold +17.9 SS +15.2 TT +5.3 FF, func and shift alike with gated registers timed in shift; port skew 27.7 ps; ir 0.51/0.60%; mutants 29 of 30, 20 of 20"
 slice_release_4,2026-12-24,850e74f (layout of slice_route_9),dmx_slice,sign-off (release),8.4,0.0,5.3,,0,5021.2,35858,59.3,"signoff run --release: SIGNOFF PASS (29 checks; record 16 of 16 figures equal); 27 min on four cores beside the top's placement and tree"
 top_guides_5,2026-12-24,850e74f (RTL of d9a767d; views of slice_route_9),dmx_top,hold chains,-201.8,-95319.3,,536,,,111311,67.7,"repaired RTL on the signed-off partition: placed +6.8 ps, tree -59.3 ps, global routes -264.2 ps (overflow 536, 517 on M3), electrical -201.3 ps, 6,326 hold-chain buffers before 3,042 endpoints; die 250.560 x 375.840 um; not routed"
+top_route_13,2026-12-24,850e74f (RTL of d9a767d; views of slice_route_9) on 7_hold of top_guides_5,dmx_top,route,-211.3,-126932.0,,151,11,,111311,67.7,"guides remade from the hold stage (overflow 151, 130 on M3); seven passes in 1 h 27 min on eleven threads: 66114 (23 min), 20683 (26 min), 18696 (22 min), 1070 (12 min), 75, 11, 11; peak 47.7 GB; 0 antenna violations; 2 shorts left; wire 1603095 um; finish 182 s; first top routed with the repaired RTL"
+top_signoff_3,2026-12-24,7c9a700 (layout of top_route_13),dmx_top,sign-off,-211.3,-120400,-10.2,,183,17228,,,"SIGNOFF OPEN in 65 min on 12 cores: 22 passed; open slack (2723 endpoints; output setup -95.8; hold -1.6 TT -10.2 FF on 2/25 endpoints), clocks (port skew 65.1 ps SS), electrical (191 slew pins SS), lvs (2 shorts), routing (11 markers), drc (183 markers in 3 rules), rtl (tool row, tried again); ir 1.11% VDD 1.17% VSS; 312.1 mW"

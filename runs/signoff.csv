@@ -14,16 +14,16 @@ dmx_slice,synth_cells,30568
 dmx_slice,timed_endpoints,19826
 dmx_slice,wire_length_um,242461
 dmx_top,bench_idle_latency_cycles,9
-dmx_top,bench_slots_per_cycle,4
-dmx_top,cell_area_um2,17076.4
-dmx_top,core_area_um2,92499.3
-dmx_top,die_area_um2,93845.7
+dmx_top,bench_slots_per_cycle,3.996
+dmx_top,cell_area_um2,17228
+dmx_top,core_area_um2,92822.1
+dmx_top,die_area_um2,94170.5
 dmx_top,excepted_endpoints,0
-dmx_top,exceptions,1
-dmx_top,hold_slack_ns,-0.020031
+dmx_top,exceptions,2
+dmx_top,hold_slack_ns,-0.010242
 dmx_top,period_ns,0.889
-dmx_top,power_mw,309.832
-dmx_top,setup_slack_ns,-0.220546
-dmx_top,synth_cells,91850
-dmx_top,timed_endpoints,70072
-dmx_top,wire_length_um,1.57957e+06
+dmx_top,power_mw,312.076
+dmx_top,setup_slack_ns,-0.211267
+dmx_top,synth_cells,92541
+dmx_top,timed_endpoints,72141
+dmx_top,wire_length_um,1.6031e+06

@@ -258,3 +258,36 @@ Not compared: the clock and reset pins of the flops (the ``equiv`` check
 covers them against the synthesized netlist), power-up values, the scan
 mode, and the dropped constants' values before the first reset. Undriven
 nets read 0 on both sides.
+
+8 Own Proof of the Repaired Top (top_route_13)
+==============================================
+
+The synthesis of the repaired RTL (commit d9a767d) makes no numbered
+copies of the write bus's ``read_ptr`` (its request queues were made six
+deep by the repair; the cause inside synthesis was not read), so the four listed pairs of section 7
+stopped the proof ("listed copy u_wbus._09622_ ... is not a netlist-only
+register with an RTL partner") on ``6_cts.v`` of ``top_guides_5``. With
+the list empty (``RTL_PROOF_COPIES``, commit 7c9a700) the proof passes on
+that netlist and on the routed netlist of ``top_route_13``
+(``make check-rtl-proof``):
+
+.. code-block:: text
+
+   pairs        15377 register bits: 15339 by name, 20 by port name, 10 in joined memory words, 8 in 2 recoded state machines
+   one side     1 registers matched by simulation, 0 listed copies, 15 RTL registers compared with 0
+   run          223 s, peak 3.97 GB
+
+   Points                            compared    proved   open
+   Register next states                 15393     15393      0
+   Output port bits                      1744      1728     16
+   Partition and SRAM input pins         2756      2756      0
+   Clock-gate input pins                 3147      3147      0
+   One-hot state codes                      2         2      0
+   All                                  23042     23026     16
+   PASS rtl_proof: 23026 of 23042 points proved equal, 16 expected open
+
+The sign-off command's ``rtl`` check, run again in ``top_signoff_3`` on
+the same netlist, reports 4 outputs (``mcN_rwd_valid``), 9,045 of 15,309
+next states and 4 partition inputs (``wbus_taken``) as different, with 90
+RTL registers and 75 netlist registers without a partner, the same kinds
+of item as in sections 5 and 6.
