@@ -214,7 +214,10 @@ RTL comparison's `tool:` row, the partition's utilization (59.3% against
 54%), the open case W3 of the design review (a memory controller that
 holds a snooped read by keeping `mcN_req_ready` low), `make signoff`
 from a clean checkout in one go, and with them release 1.0. No ECO has
-run on the routed top of the repaired RTL. See
+run on the routed top of the repaired RTL. The causes of the top's open
+items, read from the reports of `top_signoff_3`, and the fixes for its
+next layout are in [runs/top_route.rst](runs/top_route.rst), section 24.
+See
 [runs/top_place.rst](runs/top_place.rst),
 [runs/top_route.rst](runs/top_route.rst),
 [runs/flat_timing.rst](runs/flat_timing.rst),
