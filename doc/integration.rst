@@ -347,8 +347,8 @@ shift  SS     met            0              8.8             0
 shift  FF     met            0              -10.2           -0.07
 ====== ====== ============== ============== =============== ===============
 
-The top's hold was repaired by buffer chains before routing, and no ECO
-has run on the routed top. The worst classes of paths are listed in
+The top's hold was repaired by buffer chains before routing, and the
+routed top holds no ECO. The worst classes of paths are listed in
 ``dmx_flat_timing.txt`` and discussed in Run Record: Flat Timing of the
 Routed Levels.
 

@@ -124,10 +124,10 @@ The layouts of the RTL before the repair are recorded, not rebuilt:
 violations, 85 shorts) in [runs/top_route.rst](runs/top_route.rst),
 sections 15 and 16, and the partition's `slice_route_7` and
 `slice_signoff_6` in [runs/slice_route.rst](runs/slice_route.rst). The
-ECO of that routed top (`top_eco_1`, `make top-eco`, section 17) stays in
-the tree outside the build and CI; it runs at commit 7c2577c on the
-layout of `top_route_12`, and its detailed route was never run to its
-end. Its pre-route form (stage `7_eco`) stops with EST-0104 and is off
+ECO of that routed top (`top_eco_1`, section 17) ran at commit 7c2577c
+on the layout of `top_route_12`; its stages (`make top-eco`) stay in the
+tree outside the build and CI, and were run again on `top_route_13`
+(`top_eco_2`, below). Its pre-route form (stage `7_eco`) stops with EST-0104 and is off
 by default (`TOP_PRE_ECO=0`).
 
 `make signoff` has not been run from a clean checkout in one go. As the
@@ -213,8 +213,12 @@ markers (160 of them M4.W.3 over the partitions' register files), the
 RTL comparison's `tool:` row, the partition's utilization (59.3% against
 54%), the open case W3 of the design review (a memory controller that
 holds a snooped read by keeping `mcN_req_ready` low), `make signoff`
-from a clean checkout in one go, and with them release 1.0. No ECO has
-run on the routed top of the repaired RTL. The causes of the top's open
+from a clean checkout in one go, and with them release 1.0. An ECO of
+the routed top (`top_eco_2`, `make top-eco`) took setup on its global
+routes from -211.3 to -75.4 ps with hold at +9.7 ps, but its detailed
+route stopped in its third pass with DRT-1231 (a pin without an access
+point), so none of its figures is a routed one
+([runs/top_route.rst](runs/top_route.rst), section 25). The causes of the top's open
 items, read from the reports of `top_signoff_3`, and the fixes for its
 next layout are in [runs/top_route.rst](runs/top_route.rst), section 24.
 See
