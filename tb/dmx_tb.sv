@@ -253,6 +253,17 @@ module dmx_tb;
   bit            rwd_ready_seen [SLICES];
   longint        rwd_ready_rise [SLICES];
 
+  // Held reads
+  logic [SLICES-1:0] mc_req_ready_drive;
+  logic [SLICES-1:0] read_hold_armed;
+  logic [SLICES-1:0] read_hold_open;
+  logic [45:0]       read_hold_line [SLICES];
+  logic [11:0]       read_hold_tag [SLICES];
+  int                read_hold_delay [SLICES];
+  longint            read_hold_birsp_cycle [SLICES];
+  int                read_hold_cycles [SLICES];
+  logic [SLICES-1:0] read_hold_mask;
+
   // Hang detection
   localparam int HANG_CYCLES = 3000;
   longint        progress_cycle;
@@ -285,6 +296,16 @@ module dmx_tb;
   logic [32:0]   cfg_rsp_last;
 
   initial model = new();
+
+  // A held read sees ready low in the cycle in which it is offered, so the
+  // mask is combinational on the offered header. It reads only values that
+  // change after the edge, so the block samples a settled ready.
+  always_comb
+    for (int s = 0; s < SLICES; s++)
+      read_hold_mask[s] = read_hold_armed[s] && !read_hold_open[s] && mc_req_valid[s]
+                          && mc_req_header[s][61:16] == read_hold_line[s];
+
+  assign mc_req_ready = mc_req_ready_drive & ~read_hold_mask;
 
   // ==========================================================================
   // Clock and plusargs
@@ -442,6 +463,9 @@ module dmx_tb;
       writes_taken[s]   = 0;
       rwd_ready_seen[s] = 0;
       rwd_ready_rise[s] = -1;
+      read_hold_delay[s]       = 0;
+      read_hold_birsp_cycle[s] = -1;
+      read_hold_cycles[s]      = 0;
     end
     profile("idle");
     link_staged  = '0;
@@ -450,7 +474,9 @@ module dmx_tb;
     rst_n             = 1'b0;
     link_slot_valid   = '0;
     link_slot_data    = '0;
-    mc_req_ready      = '1;
+    mc_req_ready_drive = '1;
+    read_hold_armed    = '0;
+    read_hold_open     = '0;
     mc_rwd_ready      = '1;
     ce_birsp_ready    = 1'b1;
     ce_conflict_ready = 1'b1;
@@ -571,6 +597,7 @@ module dmx_tb;
     cfg_queue.delete();
     cfg_state   = 0;
     enable_edge = -1;
+    read_hold_clear();
     clear_trackers();
   endtask
 
@@ -722,6 +749,9 @@ module dmx_tb;
       if (ce_birsp_ready) begin
         model.birsp_taken(ce_birsp_data);
         birsp_shown = 0;
+        for (int s = 0; s < SLICES; s++)
+          if (read_hold_armed[s] && read_hold_birsp_cycle[s] < 0 && ce_birsp_data[11:0] == read_hold_tag[s])
+            read_hold_birsp_cycle[s] = cycle;
       end
     end else if (birsp_shown) begin
       model.fail("ce_birsp_valid withdrawn before it was taken");
@@ -766,7 +796,11 @@ module dmx_tb;
           model.fail($sformatf("mc%0d_req_header changed before it was taken", s));
         req_last[s]  = mc_req_header[s];
         req_shown[s] = 1;
+        if (read_hold_mask[s])
+          read_hold_cycles[s]++;
         if (mc_req_ready[s]) begin
+          if (read_hold_armed[s] && mc_req_header[s][61:16] == read_hold_line[s])
+            read_hold_taken(s);
           model.request_taken(s);
           req_shown[s] = 0;
         end
@@ -814,9 +848,40 @@ module dmx_tb;
 
   task automatic drive_memory_controllers();
     for (int s = 0; s < SLICES; s++) begin
-      mc_req_ready[s] <= ready_value(req_ready_mode[s], req_ready_pct[s], mc_req_ready[s]);
+      mc_req_ready_drive[s] <= ready_value(req_ready_mode[s], req_ready_pct[s], mc_req_ready_drive[s]);
       mc_rwd_ready[s] <= ready_value(rwd_ready_mode[s], rwd_ready_pct[s], mc_rwd_ready[s]);
+      read_hold_open[s] <= read_hold_birsp_cycle[s] >= 0
+                           && cycle >= read_hold_birsp_cycle[s] + read_hold_delay[s] - 1;
     end
+  endtask
+
+  // Ready stays low for the read of the line until the delay after the
+  // BIRsp's take has passed, so the read can be taken at that edge
+  task automatic read_hold_arm(int slice, logic [45:0] line, logic [11:0] tag, int delay);
+    read_hold_armed[slice]      <= 1'b1;
+    read_hold_open[slice]       <= 1'b0;
+    read_hold_line[slice]       <= line;
+    read_hold_tag[slice]        <= tag;
+    read_hold_delay[slice]      = delay;
+    read_hold_birsp_cycle[slice] = -1;
+    read_hold_cycles[slice]     = 0;
+  endtask
+
+  task automatic read_hold_clear();
+    for (int s = 0; s < SLICES; s++) begin
+      read_hold_armed[s]       <= 1'b0;
+      read_hold_open[s]        <= 1'b0;
+      read_hold_birsp_cycle[s] = -1;
+    end
+  endtask
+
+  task automatic read_hold_taken(int slice);
+    $display("[cycle %0d] mc%0d read of line %h held for %0d cycles, taken %0d cycles after BIRsp %h was taken",
+             cycle, slice, read_hold_line[slice], read_hold_cycles[slice],
+             cycle - read_hold_birsp_cycle[slice], read_hold_tag[slice]);
+    if (read_hold_cycles[slice] == 0)
+      model.fail($sformatf("bench: read of line %h on mc%0d taken without being held", read_hold_line[slice], slice));
+    read_hold_armed[slice] <= 1'b0;
   endtask
 
   task automatic drive_write_done();
@@ -1691,6 +1756,8 @@ module dmx_tb;
   //   done S L H, hold S        write-done delay, hold write-dones back
   //   release S [A]             send the held write-dones, or only that of the write to A
   //   release S every N         send the held write-dones one every N cycles
+  //   holdread S A T N          mcS_req_ready low while the read of A is offered, until
+  //                             N cycles after the BIRsp with BITag T is taken
   //   reset N [noenable], enable
   //   drain N, deliver K N      wait for every header, or every header of kind K
   //   shown K N                 every header of kind K shown on its port within N cycles
@@ -1820,6 +1887,7 @@ module dmx_tb;
 
   task automatic case_defaults();
     set_ready_all(MODE_HIGH, 100);
+    read_hold_clear();
     cfg_ready_mode = MODE_HIGH;
     for (int s = 0; s < SLICES; s++) begin
       done_min[s]  = 2;
@@ -2088,6 +2156,8 @@ module dmx_tb;
         "hold":     for (int s = 0; s < SLICES; s++)
                       if (word[1] == "all" || parse_number(word[1], 0) == s)
                         done_hold[s] = 1;
+        "holdread": read_hold_arm(parse_number(word[1], 0), parse_line(word[2]),
+                                  12'(parse_number(word[3], 1)), parse_number(word[4], 0));
         "release":  if (word[2] == "every")
                       release_done(word[1] == "all" ? -1 : parse_number(word[1], 0), parse_number(word[3], 0));
                     else if (word[2] != "")
@@ -2182,6 +2252,9 @@ module dmx_tb;
     release_done(-1);
     drain(5000);
     check_registers();
+    for (int s = 0; s < SLICES; s++)
+      if (read_hold_armed[s])
+        model.fail($sformatf("%s: held read of line %h on mc%0d never taken", file, read_hold_line[s], s));
     $display("[cycle %0d] CASE %s: %0d check failures", cycle, file, model.failures - failures_before);
   endtask
 
