@@ -211,8 +211,10 @@ module dmx_slice
   logic                                  birsp_matched;
   logic [CT_INDEX_WIDTH-1:0]             birsp_wait_index;
   logic                                  wdone_matched;
-  logic [2:0]                            leave_valid;
-  logic [2:0][CT_INDEX_WIDTH-1:0]        leave_index;
+  logic                                  req_leave;
+  logic [2**CT_INDEX_WIDTH-1:0]          req_blocked;
+  logic [1:0]                            leave_valid;
+  logic [1:0][CT_INDEX_WIDTH-1:0]        leave_index;
   logic [2**CT_INDEX_WIDTH-1:0]          entry_valid;
   logic [2**CT_INDEX_WIDTH-1:0]          entry_held;
   logic [CT_INDEX_WIDTH-1:0]             pool_entry;
@@ -248,6 +250,9 @@ module dmx_slice
     .wdone_valid      (wdone_pending),
     .wdone_index      (wdone_entry),
     .wdone_matched    (wdone_matched),
+    .req_queue_count  (req_queue_count),
+    .req_leave        (req_leave),
+    .req_blocked      (req_blocked),
     .leave_valid      (leave_valid),
     .leave_index      (leave_index),
     .entry_valid      (entry_valid),
@@ -272,14 +277,13 @@ module dmx_slice
   logic [HEADER_WIDTH-1:0]   req_head;
   // verilator lint_on UNUSEDSIGNAL
   logic [CT_INDEX_WIDTH-1:0] req_head_wait;
-  logic                      req_leave;
   logic                      req_out_room;
   logic [HEADER_WIDTH-1:0]   req_out_header;
 
   assign req_entry = {req_header, 6'd0, req_wait_index[5:4], req_opcode, req_wait_index[3:0]};
 
   assign req_head_wait = {req_head[9:8], req_head[3:0]};
-  assign req_leave     = req_head_valid & ~entry_valid[req_head_wait] & req_out_room;
+  assign req_leave     = req_head_valid & ~req_blocked[req_head_wait] & req_out_room;
 
   dmx_sram_fifo #(
     .DEPTH       (REQ_QUEUE_DEPTH),
@@ -311,9 +315,6 @@ module dmx_slice
     .head_valid (mc_req_valid),
     .head_data  (mc_req_header)
   );
-
-  assign leave_valid[0] = req_leave & (req_head_wait != NO_WAIT);
-  assign leave_index[0] = req_head_wait;
 
   // ---------------------------------------------------------------------------
   // RwD queue
@@ -385,8 +386,8 @@ module dmx_slice
     .head_data  (mc_rwd_header)
   );
 
-  assign leave_valid[1] = rwd_leave & (rwd_head_wait != NO_WAIT);
-  assign leave_index[1] = rwd_head_wait;
+  assign leave_valid[0] = rwd_leave & (rwd_head_wait != NO_WAIT);
+  assign leave_index[0] = rwd_head_wait;
 
   // Write-bus request
   assign pool_entry = rwd_head_entry;
@@ -449,8 +450,8 @@ module dmx_slice
     .count      (birsp_queue_count)
   );
 
-  assign leave_valid[2] = birsp_leave & (birsp_head_wait != NO_WAIT);
-  assign leave_index[2] = birsp_head_wait;
+  assign leave_valid[1] = birsp_leave & (birsp_head_wait != NO_WAIT);
+  assign leave_index[1] = birsp_head_wait;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -45,8 +45,11 @@ module dmx_conflict_table
   output logic                                wdone_matched,
 
   // Queue heads
-  input  logic [2:0]                          leave_valid,
-  input  logic [2:0][CT_INDEX_WIDTH-1:0]      leave_index,
+  input  logic [$clog2(REQ_QUEUE_DEPTH+1)-1:0] req_queue_count,
+  input  logic                                req_leave,
+  output logic [2**CT_INDEX_WIDTH-1:0]        req_blocked,
+  input  logic [1:0]                          leave_valid,
+  input  logic [1:0][CT_INDEX_WIDTH-1:0]      leave_index,
   output logic [2**CT_INDEX_WIDTH-1:0]        entry_valid,
   output logic [2**CT_INDEX_WIDTH-1:0]        entry_held,
   input  logic [CT_INDEX_WIDTH-1:0]           pool_entry,
@@ -76,7 +79,8 @@ module dmx_conflict_table
   localparam int INDEX_SPACE = 2**CT_INDEX_WIDTH;
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
   localparam int QUEUE_WIDTH = $clog2(RWD_QUEUE_DEPTH + 1);
-  localparam int WAIT_WIDTH  = 8;
+  localparam int AHEAD_WIDTH = $clog2(REQ_QUEUE_DEPTH + 1);
+  localparam int WAIT_WIDTH  = 7;
 
   localparam logic [CT_INDEX_WIDTH-1:0] NO_WAIT = '1;
 
@@ -131,16 +135,15 @@ module dmx_conflict_table
   logic [ENTRIES-1:0]                last_write_valid;
   logic [ENTRIES-1:0]                answered;
   logic [ENTRIES-1:0]                owed;
+  logic [ENTRIES-1:0]                fresh;
   logic [WAIT_WIDTH-1:0]             waiters    [ENTRIES];
   logic [SLICE_ADDR_WIDTH-1:0]       line       [ENTRIES];
   logic [BITAG_WIDTH-1:0]            payload    [ENTRIES];
 
   // Waiter increments of the last lookup and decrements of the last queue
-  // departures, both applied one cycle late
-  logic [2:0]                        leave_valid_q;
-  logic [2:0][CT_INDEX_WIDTH-1:0]    leave_index_q;
-  logic                              req_increment_valid;
-  logic [CT_INDEX_WIDTH-1:0]         req_increment_index;
+  // departures, both applied one cycle late. Requests are not counted.
+  logic [1:0]                        leave_valid_q;
+  logic [1:0][CT_INDEX_WIDTH-1:0]    leave_index_q;
   logic                              rwd_increment_valid;
   logic [CT_INDEX_WIDTH-1:0]         rwd_increment_index;
   logic                              birsp_increment_valid;
@@ -150,13 +153,12 @@ module dmx_conflict_table
   logic [ENTRIES-1:0]                waited_on;
   logic [ENTRIES-1:0]                free;
 
-  assign increment_pending = decoded(req_increment_valid,   req_increment_index)
-                           | decoded(rwd_increment_valid,   rwd_increment_index)
+  assign increment_pending = decoded(rwd_increment_valid,   rwd_increment_index)
                            | decoded(birsp_increment_valid, birsp_increment_index);
 
-  // An entry is reused only when no header waits on it, counting the
-  // increments still in flight from the last lookup. A late decrement only
-  // delays reuse by a cycle.
+  // An entry is reused only when no RwD header or BIRsp waits on it,
+  // counting the increments still in flight from the last lookup. A late
+  // decrement only delays reuse by a cycle.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       waited_on[i] = (waiters[i] != '0) | increment_pending[i];
@@ -433,6 +435,7 @@ module dmx_conflict_table
   assign wdone_matched     = wdone_valid & valid_padded[wdone_index] & ~snoop_kind_padded[wdone_index];
   assign wdone_release     = decoded(wdone_matched, wdone_index);
   assign entry_valid       = INDEX_SPACE'(open);
+  assign req_blocked       = INDEX_SPACE'(open & fresh);
   assign entry_held        = valid_padded;
 
   // Pool line of a write entry
@@ -457,38 +460,31 @@ module dmx_conflict_table
   logic [ENTRIES-1:0] release_vector;
   logic [ENTRIES-1:0] increment_0;
   logic [ENTRIES-1:0] increment_1;
-  logic [ENTRIES-1:0] increment_2;
   logic [ENTRIES-1:0] decrement_0;
   logic [ENTRIES-1:0] decrement_1;
-  logic [ENTRIES-1:0] decrement_2;
 
   assign rwd_allocate          = rwd_valid ? rwd_pick : '0;
   assign snoop_allocate_vector = snoop_allocate ? snoop_pick : '0;
   assign release_vector        = wdone_release | birsp_release | answer_done;
 
-  assign increment_0 = decoded(req_increment_valid,   req_increment_index);
-  assign increment_1 = decoded(rwd_increment_valid,   rwd_increment_index);
-  assign increment_2 = decoded(birsp_increment_valid, birsp_increment_index);
+  assign increment_0 = decoded(rwd_increment_valid,   rwd_increment_index);
+  assign increment_1 = decoded(birsp_increment_valid, birsp_increment_index);
   assign decrement_0 = decoded(leave_valid_q[0], leave_index_q[0]);
   assign decrement_1 = decoded(leave_valid_q[1], leave_index_q[1]);
-  assign decrement_2 = decoded(leave_valid_q[2], leave_index_q[2]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      req_increment_valid   <= 1'b0;
       rwd_increment_valid   <= 1'b0;
       birsp_increment_valid <= 1'b0;
       leave_valid_q         <= '0;
     end else begin
       leave_valid_q         <= leave_valid;
-      req_increment_valid   <= req_wait;
       rwd_increment_valid   <= rwd_wait;
       birsp_increment_valid <= birsp_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    req_increment_index   <= req_wait_index;
     rwd_increment_index   <= rwd_wait_index;
     birsp_increment_index <= birsp_wait_index;
     leave_index_q         <= leave_index;
@@ -508,6 +504,10 @@ module dmx_conflict_table
     logic [BITAG_WIDTH-1:0]      payload_q;
     logic [CT_INDEX_WIDTH-1:0]   last_write_q;
     logic [WAIT_WIDTH-1:0]       waiters_q;
+    logic [AHEAD_WIDTH-1:0]      ahead_q;
+    logic [AHEAD_WIDTH-1:0]      ahead_next;
+    logic                        ahead_leave;
+    logic                        fresh_q;
     logic [1:0]                  up;
     logic [1:0]                  down;
 
@@ -559,14 +559,34 @@ module dmx_conflict_table
     end
 
     // Waiter count
-    assign up   = {1'b0, increment_0[i]} + {1'b0, increment_1[i]} + {1'b0, increment_2[i]};
-    assign down = {1'b0, decrement_0[i]} + {1'b0, decrement_1[i]} + {1'b0, decrement_2[i]};
+    assign up   = {1'b0, increment_0[i]} + {1'b0, increment_1[i]};
+    assign down = {1'b0, decrement_0[i]} + {1'b0, decrement_1[i]};
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         waiters_q <= '0;
       end else begin
         waiters_q <= waiters_q + WAIT_WIDTH'(up) - WAIT_WIDTH'(down);
+      end
+    end
+
+    // Requests queued ahead of the allocation
+    // A queued request does not hold the entry that it waits on, so the
+    // entry can be released and allocated again while the request waits
+    // behind a head that the memory controller holds. A request at the
+    // queue head therefore waits only on an entry allocated while no
+    // request queued before the allocation is still queued.
+    assign ahead_leave = req_leave & ~fresh_q;
+    assign ahead_next  = allocate ? AHEAD_WIDTH'(req_queue_count) - AHEAD_WIDTH'(req_leave)
+                                  : ahead_q - AHEAD_WIDTH'(ahead_leave);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        ahead_q <= '0;
+        fresh_q <= 1'b1;
+      end else begin
+        ahead_q <= ahead_next;
+        fresh_q <= (ahead_next == '0);
       end
     end
 
@@ -595,6 +615,7 @@ module dmx_conflict_table
     assign line[i]             = line_q;
     assign payload[i]          = payload_q;
     assign waiters[i]          = waiters_q;
+    assign fresh[i]            = fresh_q;
 
     // Checks
     always @(posedge clk) begin
@@ -611,6 +632,10 @@ module dmx_conflict_table
           else $error("dmx_conflict_table: entry %0d owed RwD headers without an answer", i);
         assert (open_q == (valid_q && !answered_q))
           else $error("dmx_conflict_table: entry %0d open flag disagrees with its state", i);
+        assert (fresh_q == (ahead_q == '0))
+          else $error("dmx_conflict_table: entry %0d fresh flag disagrees with its count", i);
+        assert (ahead_q <= AHEAD_WIDTH'(req_queue_count))
+          else $error("dmx_conflict_table: entry %0d counts more requests ahead than are queued", i);
       end
     end
   end
