@@ -15,6 +15,7 @@ const
   ORIGINAL_RESERVE          : false;
   ORIGINAL_BIRSP_BEHIND_RWD : false;
   ORIGINAL_BIRSP_FIFO       : false;
+  ORIGINAL_REQUEST_WAITERS  : false;
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -34,7 +35,7 @@ const
   MC_QUEUE         : 1;
   S2M_DEPTH        : 2;
 
-  HOST_READS       : 2;
+  HOST_READS       : 3;
   HOST_STORES      : 2;
   DEVICE_SNOOPS    : 2;
   DEVICE_WRITES    : 1;
@@ -57,12 +58,14 @@ type
   SlotKind  : enum {SLOT_REQ, SLOT_CONFLICT};
   S2mKind   : enum {S2M_DATA, S2M_ACK};
 
+  -- write is kept only for a released write entry that is still named
   Entry : record
     kind      : EntryKind;
     line      : Line;
     youngest  : boolean;
     lastwrite : Pointer;
     owed      : 0..RWD_INGRESS;
+    write     : boolean;
   end;
 
   ReqSlot : record
@@ -128,6 +131,7 @@ var
   birsp_q_count : 0..BIRSP_QUEUE;
 
   -- memory controller
+  mc_hold       : array [Line] of boolean;
   mc_req        : array [0..MC_QUEUE-1] of Line;
   mc_req_count  : 0..MC_QUEUE;
   mc_rwd        : array [0..MC_QUEUE-1] of Header;
@@ -161,8 +165,10 @@ end;
 -- An entry stays out of reuse while a queued header or a snoop pointer names it
 function referenced(e : Index) : boolean;
 begin
-  for i := 0 to REQ_QUEUE-1 do
-    if i < req_q_count & req_q[i].wait = e then return true; end;
+  if ORIGINAL_REQUEST_WAITERS then
+    for i := 0 to REQ_QUEUE-1 do
+      if i < req_q_count & req_q[i].wait = e then return true; end;
+    end;
   end;
   for i := 0 to RWD_QUEUE-1 do
     if i < rwd_q_count & rwd_q[i].wait = e then return true; end;
@@ -189,12 +195,13 @@ begin
   return n;
 end;
 
+-- Busy write entries: valid, or released and still named
 function write_entries() : 0..CT_ENTRIES;
 var n : 0..CT_ENTRIES;
 begin
   n := 0;
   for e : Index do
-    if table[e].kind = ENTRY_WRITE then n := n + 1; end;
+    if table[e].kind = ENTRY_WRITE | !isundefined(table[e].write) then n := n + 1; end;
   end;
   return n;
 end;
@@ -242,7 +249,8 @@ end;
 
 -- Lookups match only the youngest entry of a line, so it must go last
 procedure release(e : Index);
-var l : Line;
+var l    : Line;
+    held : boolean;
 begin
   l := table[e].line;
   for i : Index do
@@ -251,8 +259,28 @@ begin
     end;
     if valid(i) & table[i].lastwrite = e then table[i].lastwrite := CT_ENTRIES; end;
   end;
+
+  cover "entry released under a read held at the request port"
+    req_q_count > 0 & req_q[0].wait = e & mc_hold[req_q[0].line];
+
+  -- A request's wait ends at the release, so a reused entry never holds it
+  if !ORIGINAL_REQUEST_WAITERS then
+    for i := 0 to REQ_QUEUE-1 do
+      if i < req_q_count & req_q[i].wait = e then req_q[i].wait := CT_ENTRIES; end;
+    end;
+  end;
+
+  held := table[e].kind = ENTRY_WRITE & referenced(e);
   undefine table[e];
   table[e].kind := ENTRY_FREE;
+  if held then table[e].write := true; end;
+end;
+
+procedure settle();
+begin
+  for e : Index do
+    if table[e].kind = ENTRY_FREE & !referenced(e) then undefine table[e].write; end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -404,6 +432,7 @@ begin
     memory[l] := 0;
     latest[l] := 0;
     engine[l] := CE_IDLE;
+    mc_hold[l] := false;
   end;
   for e : Index do table[e].kind := ENTRY_FREE; end;
   host_reads := 0;
@@ -710,11 +739,13 @@ end;
 
 rule "request leaves slice"
   req_q_count > 0 & released(req_q[0].wait) & mc_req_count < MC_QUEUE
+  & !mc_hold[req_q[0].line]
 ==>
 begin
   mc_req[mc_req_count] := req_q[0].line;
   mc_req_count := mc_req_count + 1;
   pop_req_q();
+  settle();
 end;
 
 rule "RwD leaves slice"
@@ -725,6 +756,7 @@ begin
   mc_rwd[mc_rwd_count].wait := CT_ENTRIES;
   mc_rwd_count := mc_rwd_count + 1;
   pop_rwd_q();
+  settle();
 end;
 
 procedure send_birsp(l : Line);
@@ -732,6 +764,7 @@ begin
   if engine[l] != CE_SNOOPED then error "BIRsp without a snoop at the CE"; end;
   assert memory[l] = latest[l] "data: device reads stale line after BIRsp";
   engine[l] := CE_OWNED;
+  mc_hold[l] := false;
 end;
 
 rule "BIRsp leaves slice"
@@ -742,6 +775,7 @@ begin
   if ORIGINAL_RELEASE then release(birsp_q[0].snoop); end;
   send_birsp(birsp_q[0].line);
   pop_birsp_q();
+  settle();
 end;
 
 -- The held BIRsp leaves as its entry is freed, in any order with the queue
@@ -798,20 +832,25 @@ ruleset l : Line do
     snoops := snoops + 1;
   end;
 
-  rule "snoop accepted"
-    engine[l] = CE_ISSUE & !line_busy(l) & snoop_allowed()
-  ==>
-  var e : Pointer;
-  begin
-    e := CT_ENTRIES;
-    for i : Index do
-      if e = CT_ENTRIES & !valid(i) & !referenced(i) then e := i; end;
+  -- The memory controller may also hold a read of the line at its request
+  -- port, with ready low, until the BIRsp reaches the CE.
+  ruleset hold : boolean do
+    rule "snoop accepted"
+      engine[l] = CE_ISSUE & !line_busy(l) & snoop_allowed()
+    ==>
+    var e : Pointer;
+    begin
+      e := CT_ENTRIES;
+      for i : Index do
+        if e = CT_ENTRIES & !valid(i) & !referenced(i) then e := i; end;
+      end;
+      cover "snoop takes the last entry outside the credits"
+        free_entries() = rwd_credits + 1 & rwd_credits > 0;
+      allocate(e, ENTRY_SNOOP, l);
+      engine[l] := CE_SNOOPED;
+      mc_hold[l] := hold;
+      bisnp[l] := true;
     end;
-    cover "snoop takes the last entry outside the credits"
-      free_entries() = rwd_credits + 1 & rwd_credits > 0;
-    allocate(e, ENTRY_SNOOP, l);
-    engine[l] := CE_SNOOPED;
-    bisnp[l] := true;
   end;
 
   rule "device writes line"

@@ -8,17 +8,27 @@
 -- ----------------------------------------------------------------------------
 
 -- Set to true to check an earlier rule in place of its repair. Each one alone
--- fails, as the Counterexamples of the Protocol Models describe.
+-- fails, except ORIGINAL_SNOOP_PRIORITY, which fails only together with
+-- ORIGINAL_REQUEST_WAITERS at one line, as the Counterexamples of the
+-- Protocol Models describe.
 const
   ORIGINAL_RELEASE          : false;
   ORIGINAL_RESERVE          : false;
   ORIGINAL_BIRSP_BEHIND_RWD : false;
   ORIGINAL_SNOOP_PRIORITY   : false;
+  ORIGINAL_REQUEST_WAITERS  : false;
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 
+-- Set to true for two requests and one snoop in place of one request and
+-- three snoops, the size at which a held read meets released entries.
+const
+  TWO_REQUESTS  : false;
+
+-- Writes of one line reach the memory controller one at a time, since each
+-- waits on the write-done of the one before.
 const
   LINES         : 1;
   CT_ENTRIES    : 3;
@@ -26,11 +36,11 @@ const
   QUEUE         : 2;
   RWD_QUEUE     : 3;
   RWD_INGRESS   : 1;
-  MC_WRITES     : 2;
+  MC_WRITES     : LINES;
 
-  REQUESTS      : 1;
+  REQUESTS      : TWO_REQUESTS ? 2 : 1;
   WRITES        : 3;
-  SNOOPS        : 3;
+  SNOOPS        : TWO_REQUESTS ? 1 : 3;
 
   NONE          : CT_ENTRIES;
   NO_LINE       : LINES;
@@ -46,6 +56,7 @@ type
   Pointer : 0..CT_ENTRIES;
   Value   : 0..WRITES;
   Count   : 0..3*QUEUE;
+  Port    : enum {PORT_LOW, PORT_READY, PORT_HOLD};
 
   -- expect is a checker field, not hardware
   Entry : record
@@ -133,6 +144,7 @@ var
   late            : Response;
 
   -- memory controller
+  req_held        : boolean;
   mc_write        : array [0..MC_WRITES-1] of Write;
   mc_count        : 0..MC_WRITES;
   memory          : array [Line] of Value;
@@ -170,12 +182,14 @@ begin
   return n;
 end;
 
+-- Busy write entries: valid, or released and still waited on
 function write_count() : 0..CT_ENTRIES;
 var n : 0..CT_ENTRIES;
 begin
   n := 0;
   for e : Index do
-    if (table[e].valid & !table[e].snoop) | (w_rwd_valid & w_rwd.entry = e) then
+    if ((table[e].valid | table[e].waiters > 0) & !table[e].snoop)
+       | (w_rwd_valid & w_rwd.entry = e) then
       n := n + 1;
     end;
   end;
@@ -253,8 +267,19 @@ begin
       table[i].lastwrite := NONE;
     end;
   end;
+
+  cover "entry released under a request while the read at the head is held"
+    req_held & exists i : 0..QUEUE-1 do i < req_count & req_q[i].wait = e end;
+
+  -- A request's wait ends at the release, so a reused entry never holds it
+  if !ORIGINAL_REQUEST_WAITERS then
+    for i := 0 to QUEUE-1 do
+      if i < req_count & req_q[i].wait = e then req_q[i].wait := NONE; end;
+    end;
+  end;
+
   table[e].valid := false;
-  undefine table[e].snoop;
+  if table[e].waiters = 0 then undefine table[e].snoop; end;
   undefine table[e].answered;
   undefine table[e].line;
   undefine table[e].youngest;
@@ -272,8 +297,28 @@ procedure drop_waiter(p : Pointer);
 begin
   if p != NONE then
     table[p].waiters := table[p].waiters - 1;
-    if !table[p].valid & table[p].waiters = 0 then undefine table[p].line; end;
+    if !table[p].valid & table[p].waiters = 0 then
+      undefine table[p].line;
+      undefine table[p].snoop;
+    end;
   end;
+end;
+
+-- From a snoop's acceptance until its BIRsp reaches the CE
+function snooped(l : Line) : boolean;
+begin
+  if snoop_open[l] | (w_snoop_valid & w_snoop_line = l)
+     | (birsp_top_valid & birsp_top.line = l) | (birsp_ir_valid & birsp_ir.line = l)
+     | (w_birsp_valid & w_birsp.line = l) | (late_valid & late.line = l) then
+    return true;
+  end;
+  for i := 0 to QUEUE-1 do
+    if i < birsp_count & birsp_q[i].line = l then return true; end;
+  end;
+  for e : Index do
+    if table[e].valid & table[e].snoop & table[e].line = l then return true; end;
+  end;
+  return false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -320,6 +365,7 @@ begin
   req_count := 0;
   rwd_count := 0;
   birsp_count := 0;
+  req_held := false;
   mc_count := 0;
   requests := 0;
   written := 0;
@@ -339,7 +385,9 @@ end;
 
 -- Inputs of the cycle: headers, snoop and BIRsp from the link or the CE, the
 -- write that the memory controller completes, and the three ready signals.
--- RwD headers and BIRsps pass through the top's ingress.
+-- RwD headers and BIRsps pass through the top's ingress. The request port may
+-- also hold a read of a snooped line, which keeps its ready low until every
+-- BIRsp of the line has reached the CE.
 ruleset
   new_req   : 0..LINES;
   req_older : boolean;
@@ -347,7 +395,7 @@ ruleset
   new_snoop : 0..LINES;
   new_birsp : 0..LINES;
   done      : 0..MC_WRITES;
-  req_ready : boolean;
+  req_port  : Port;
   rwd_ready : boolean;
   ce_ready  : boolean
 do
@@ -361,7 +409,8 @@ do
     & (new_snoop != NO_LINE -> snoops < SNOOPS & !snoop_ir_valid & !w_snoop_valid)
     & (new_birsp != NO_LINE -> snoop_open[new_birsp] & !birsp_top_valid)
     & (done != NO_WRITE -> done < mc_count)
-    & (req_ready -> req_count > 0)
+    & (req_port = PORT_READY -> req_count > 0 & !req_held)
+    & (req_port = PORT_HOLD -> req_count > 0 & !req_held & snooped(req_q[0].line))
     & (rwd_ready -> rwd_count > 0)
     & (ce_ready -> birsp_count > 0 | late_valid)
   ==>
@@ -478,8 +527,9 @@ do
       snoop_accept := !busy & available > rwd_credits;
       credit_grant := credit_ok & available - (snoop_accept ? 1 : 0) > rwd_credits;
     end;
+    -- One snoop always finds the reserved entry
     cover "snoop held by the entries set aside for credits"
-      !busy & !snoop_accept & rwd_credits > 0;
+      SNOOPS = 1 | (!busy & !snoop_accept & rwd_credits > 0);
 
     snoop_entry := NONE;
     if snoop_accept then
@@ -567,7 +617,7 @@ do
     end;
 
     -- Queue heads
-    req_leave := req_ready & cleared(req_q[0].wait);
+    req_leave := req_port = PORT_READY & cleared(req_q[0].wait);
     rwd_leave := rwd_ready & cleared(rwd_q[0].wait) & mc_count < MC_WRITES;
 
     -- Request to the memory controller
@@ -575,7 +625,7 @@ do
       line := req_q[0].line;
       assert !(snoop_open[line] & req_q[0].behind = snoop_id[line]) "ownership: request passes an open snoop";
       assert memory[line] >= req_q[0].expect "order: request reads before an older write";
-      drop_waiter(req_q[0].wait);
+      if ORIGINAL_REQUEST_WAITERS then drop_waiter(req_q[0].wait); end;
       for i := 0 to QUEUE-1 do
         if i < QUEUE-1 then req_q[i] := req_q[i+1]; end;
       end;
@@ -653,7 +703,7 @@ do
       snoop_id[w_snoop_line] := snoops;
     end;
     if w_req_valid then
-      add_waiter(w_req.wait);
+      if ORIGINAL_REQUEST_WAITERS then add_waiter(w_req.wait); end;
       req_q[req_count] := w_req;
       req_count := req_count + 1;
     end;
@@ -822,6 +872,10 @@ do
     undefine wdone_ir;
     wdone_ir_valid := next_wdone != NONE;
     if next_wdone != NONE then wdone_ir := next_wdone; end;
+
+    -- Read of a snooped line held at the request port
+    if req_port = PORT_HOLD then req_held := true; end;
+    if req_held & !snooped(req_q[0].line) then req_held := false; end;
 
   end;
 end;
