@@ -11,14 +11,21 @@ Receive Channel Demultiplexer: Design Review
 =======
 
 The plan was reviewed against the requirements alone. Cases R1 to R13 come
-from the review made before design work, S1 to S6 from a second reading
-of the plan, checked here on the design as built, and D1 to D4 from
-directed cases on the laid-out design, which changed the ordering rules. Each case below is a sequence that fails in the design as first
-planned, and the fix is part of the Specification. A covering case named
-``r``, ``c`` or ``e`` is a testbench case in ``tests/cases``, run by the
-``+test=cases`` runs. ``dmx_messages.m`` and ``dmx_slice_pipeline.m`` are the
-protocol models that ``make model`` runs. The cases are given in the
-following table.
+from the review made before design work, S1 to S6 from a second reading of
+the plan, checked here on the design as built, and D1 to D4 from directed
+cases on the laid-out design, which changed the ordering rules. W3 comes
+from the review of that change, which was made against the requirements and
+the plan alone. That review also found seven faults in the documents of the
+change (answered entries missing from the lookup and snoop rules and from
+the entry fields, the count of a BIRsp sent with an RwD header of the same
+cycle, its slot order, O10's wording, the fill bound, the one-slice write
+rate against the write-done delay, and the BIRsp queue's word), and the
+Specification and the Interface Specification were corrected for each. Each
+case below is a sequence that fails in the design before its fix, and the
+fix is part of the Specification. A covering case named ``r``, ``c`` or
+``e`` is a testbench case in ``tests/cases``, run by the ``+test=cases``
+runs. ``dmx_messages.m`` and ``dmx_slice_pipeline.m`` are the protocol
+models that ``make model`` runs. The cases are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +219,7 @@ following table.
      - high
      - A freed entry goes to an RwD credit first while the slice has no
        credit granted and unused (Specification, section 6.3).
-     - ``d02_snoops_take_freed_entries``, ``g09_birsp_own_writeback``, ``dmx_slice_pipeline.m`` (C17)
+     - ``d02_snoops_take_freed_entries``, ``g09_birsp_own_writeback``, ``dmx_slice_pipeline.m`` (C17, with the earlier request rule of W3)
    * - D3
      - A BIRsp B1 waits in the slice's BIRsp queue for the write-done of W1,
        which queues behind W2, which waits on snoop S2. Thirty-three snoops
@@ -233,20 +240,29 @@ following table.
      - A six-entry RwD write stage and six-entry write-bus request queues
        (Specification, section 5.2).
      - ``+test=write_rate``
+   * - W3
+     - Snoop S of line X is accepted in slice 0, request R0 to X waits on
+       it, 20 writes to other lines and 20 requests that wait on them
+       follow, and the writes are done. Their entries stay in use while
+       the requests wait behind R0, so a 21st RwD header gets no credit.
+       S's BIRsp reaches the slice, releases R0 and waits for that RwD
+       header. A memory controller that holds R0 by keeping
+       ``mc0_req_ready`` low until the BIRsp reaches the CE then stops
+       the requests that hold the entries. Released snoop entries that
+       queued requests wait on fill the free entries in the same way.
+     - medium
+     - A request that waits is not counted as a waiter, so its entry is
+       freed at its release. Each entry counts the requests queued ahead
+       of its allocation, and a request at the queue head waits on it only
+       once that count is zero, so a reused entry never holds an older
+       request (Specification, section 6.2).
+     - ``d09_held_read_behind_writes``, ``d10_held_read_behind_snoops``, ``d11_read_waits_each_entry``, ``d12_reused_entry_holds_no_read``, ``d13_reused_entry_long_queue``, ``dmx_messages.m``, ``dmx_slice_pipeline.m`` (C18, C19)
 
 2 Open Cases
 ============
 
-W2 was found by reasoning during design. W3 comes from the review of the
-changed plan, which was made against the requirements and the plan alone
-after D1 to D4. That review also found seven faults in the documents of the
-change (answered entries missing from the lookup and snoop rules and from
-the entry fields, the count of a BIRsp sent with an RwD header of the same
-cycle, its slot order, O10's wording, the fill bound, the one-slice write
-rate against the write-done delay, and the BIRsp queue's word), and the
-Specification and the Interface Specification were corrected for each.
-Neither open case has a fix yet, and no bench case shows them. They are
-given in the following table.
+W2 was found by reasoning during design. It has no fix yet, and no bench
+case shows it. It is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -261,20 +277,6 @@ given in the following table.
        so a snoop to the line is held without bound (O5 taken literally).
      - low
      - Open. The CE's issue port stalls while the writes go on.
-   * - W3
-     - Snoop S of line X is accepted in slice 0, request R0 to X waits on
-       it, 20 writes to other lines and 20 requests that wait on them
-       follow, and the writes are done. Their entries stay in use while
-       the requests wait behind R0, so a 21st RwD header gets no credit.
-       S's BIRsp reaches the slice, releases R0 and waits for that RwD
-       header. A memory controller that holds R0 by keeping
-       ``mc0_req_ready`` low until the BIRsp reaches the CE then stops
-       the requests that hold the entries.
-     - medium
-     - Open. A memory controller that holds such a read inside itself,
-       and keeps taking requests, avoids it. The hang needs the entries
-       of released writes to stop holding the credit count, which the
-       table does not do.
 
 3 Clock Distribution and Power Grid
 ===================================

@@ -216,10 +216,7 @@ The block releases the requests that wait on a snoop when the snoop's BIRsp
 reaches the slice, which can be before the BIRsp reaches the CE. The CE and
 the memory controller must therefore hold a host read of a snooped line from
 the snoop's acceptance until the device's own access to that line has ended.
-Holding it only from the snoop's presentation deadlocks. Holding it by
-keeping ``mcN_req_ready`` low can deadlock too, because the requests behind
-it can keep table entries in use that an older RwD header of the BIRsp's
-slice needs (Design Review, section 2, case W3).
+Holding it only from the snoop's presentation deadlocks.
 
 Register requests are taken one at a time: after a request is taken,
 ``ce_cfg_req_ready`` stays low until its response has been taken. A register
@@ -261,13 +258,15 @@ snoop or BIRsp hits an answered entry. An RwD header to its line that
 reaches the slice while counted RwD headers are still due joins the writes
 that it waits for.
 
-An entry that is released while headers still wait on it stays in use, for
-reuse and for the credit count, until the last of them has left the slice's
-queue. When writes are waiting, a slice fills to exactly ``CT_ENTRIES``
-less four write entries while no more than four snoop entries are busy. A
-lookup treats an entry that is released in the
-same cycle as a miss. An RwD header and a BIRsp of one line that reach the
-slice in the same cycle are taken in the order RwD first.
+An entry that is released while RwD headers or BIRsps still wait on it stays
+in use, for reuse and for the credit count, until the last of them has left
+the slice's queue. A request that waits keeps no entry in use, so requests
+held in the request queue behind a read that the memory controller holds
+never withhold an entry or an RwD credit. When writes are waiting, a slice
+fills to exactly ``CT_ENTRIES`` less four write entries while no more than
+four snoop entries are busy. A lookup treats an entry that is released in
+the same cycle as a miss. An RwD header and a BIRsp of one line that reach
+the slice in the same cycle are taken in the order RwD first.
 
 5.2 Outcomes
 ------------

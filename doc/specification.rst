@@ -284,7 +284,9 @@ line        44   Line address less the two slice bits
 tag         12   BITag of a snoop
 pool        7    Pool line of a write
 youngest    1    The youngest valid entry of its line
-waiters     8    Headers and BIRsps that wait on the entry, at most 64 + 64 + 32
+waiters     7    RwD headers and BIRsps that wait on the entry, at most 64 + 32
+ahead       7    Requests that were queued when the entry was allocated and are still
+                 queued, with a flag for zero
 last write  7    For a snoop, the index and valid bit of the youngest write entry of its
                  line allocated after it
 answered    1    For a snoop, its BIRsp has arrived and waits on the entry (section 6.4)
@@ -293,6 +295,8 @@ due count   4    For an owed snoop, the slice's RwD count at which the last one 
 =========== ==== ===========================================================================
 
 An entry can be reused only when it is not valid and its waiter count is 0.
+Requests are not counted as waiters, so a request that waits holds no entry
+(section 6.2).
 A header that waits carries the index of its entry through its queue, with
 the value 63 meaning no wait. The queues keep this index and the write-entry
 index in the header's block and type fields, which are ignored or known at
@@ -307,17 +311,25 @@ cycle, and the three arrivals are also compared with each other. A table
 write lands at the end of the lookup cycle, so the next cycle's lookup sees
 it without a bypass. The rules are as follows.
 
-* A request that hits waits behind the youngest entry of its line and adds
-  one to its waiter count. A request allocates no entry.
+* A request that hits waits behind the youngest entry of its line. It
+  allocates no entry and is not counted as a waiter.
 * An RwD header always allocates a write entry, which becomes the youngest of
   its line. If the line had a valid entry, the header waits behind the
   previous youngest. If the line has a valid snoop entry, that entry's last
   write is set to the new write entry.
-* A queue head that carries a wait index is held until its entry is no
-  longer valid or is answered, and subtracts one from the waiter count when
-  it leaves. The BIRsp queue's head is held until its entry is no longer
-  valid.
-  Every later header of that queue waits behind it.
+* An RwD queue head that carries a wait index is held until its entry is
+  no longer valid or is answered, and subtracts one from the waiter count
+  when it leaves. The BIRsp queue's head is held until its entry is no
+  longer valid. Every later header of that queue waits behind it.
+* A request queue head that carries a wait index is held while its entry is
+  valid and not answered and the entry's ahead count is zero. The ahead
+  count is loaded on allocation with the requests then queued, less one
+  leaving in that cycle, and falls by one as each request leaves, so it
+  reaches zero when every request queued before the allocation has left. A
+  request therefore never waits on an entry that was released and
+  allocated again after its lookup, and requests held behind a read that
+  the memory controller holds keep no entry and no RwD credit from the RwD
+  headers that an answered BIRsp waits for (section 6.4).
 * A request and an RwD header to one line in the same cycle are ordered by
   ``hdr_req_older``. If the RwD header is older, the request waits on its
   new write entry. If the request is older, neither waits on the other,
@@ -328,8 +340,8 @@ it without a bypass. The rules are as follows.
   and the request waits on the new snoop entry.
 
 In one cycle the table can take two allocations, one release from a
-write-done, one from a BIRsp, and three waiter decrements from the queue
-heads.
+write-done, one from a BIRsp, and two waiter decrements from the RwD and
+BIRsp queue heads.
 
 6.3 Snoops and the Snoop Reserve
 --------------------------------
@@ -357,7 +369,7 @@ can never hold more than ``CT_ENTRIES`` less 4 entries, so the free entries
 less the granted credits are at least 4 less the busy snoop entries. A snoop
 that does not hit its line is therefore accepted whenever fewer than four
 snoop entries are busy, and a snoop entry becomes free once its BIRsp has
-released it and the headers that wait on it have left. ``CT_ENTRIES`` must
+released it and the RwD headers that wait on it have left. ``CT_ENTRIES`` must
 stay below the BIRsp queue's 32 entries, because every answered entry can
 hold a BIRsp in that queue.
 
@@ -959,11 +971,15 @@ Model                      Checks
                            entry reuse and deadlock.
 ========================== ==================================================================
 
-Both models pass (128,398 and 154,458 states, 2 s and 52 s on four
-threads), and each of the ordering rules that D1 to D3 of the design review
-replaced deadlocks in at least one of them. Their sizes, results, the rules they forced beyond the Interface
-Specification and what each leaves out are given in Protocol Models of the
-Conflict Table, sections 2 to 6. Each counterexample is a testbench case.
+Both models pass (875,012 states in 16 s for the message model, 188,665 and
+83,379 states in 66 s and 27 s for the pipeline model at its two sizes, on
+four threads), and each of the ordering rules that D1 to D3 and W3 of the
+design review replaced deadlocks in at least one of them. The pipeline's
+earlier snoop order (D2) deadlocks there only together with the earlier
+request rule of W3. Their sizes, results, the rules they forced beyond the
+Interface Specification and what each leaves out are given in Protocol
+Models of the Conflict Table, sections 2 to 6. Each counterexample is a
+testbench case.
 
 16 RTL Freeze
 =============
@@ -972,7 +988,8 @@ The RTL of both levels was frozen as of commit 11157e2, whose last change
 armed the assertions at the first reset for the gate-level runs (the
 netlists did not change). It changed after the first layout for the
 ordering deadlocks and the one-slice write rate, cases D1 to D4 of the
-design review. Coverage of lines and branches is checked in CI
+design review, and then for case W3, in the partition's conflict table
+alone. Coverage of lines and branches is checked in CI
 against 90%. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, named in its commit message. Two open items may
 give such a reason: the top's cell count against the sign-off size limit
