@@ -183,13 +183,16 @@ $(SLICE_OUT)/8_eco.spef: $(SLICE_OUT)/8_eco.odb $(FLOW_SCRIPTS)/extract.tcl
 
 # Its nets are routed again whole as in the ECO: routing only the swapped
 # cells' nets and their neighbours' stopped with DRT-1231 on the SE pin of
-# a write-stage register (slice_route_9).
+# a write-stage register (slice_route_9). In slice_route_10 its repair
+# resized a buffer to another footprint (BUFx5 to BUFx12f), which the stage
+# refuses, so the partition is finished from the ECO's database; the stage
+# stays for SLICE_FINISH_INPUT=8_eco_vt.
 $(SLICE_OUT)/8_eco_vt.odb: $(SLICE_OUT)/8_eco.odb $(SLICE_OUT)/8_eco.spef $(FLOW_SCRIPTS)/eco_vt.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco_vt.tcl,8_eco.odb,8_eco_vt,$(SLICE_ROUTE_ENV) ECO_ROUTE_ALL=1 TIMING_CORNERS="SS FF")
 
 .PHONY: slice-eco
 slice-eco: $(SLICE_OUT)/8_eco_vt.odb
-SLICE_FINISH_INPUT ?= 8_eco_vt
+SLICE_FINISH_INPUT ?= 8_eco
 
 $(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/$(SLICE_FINISH_INPUT).odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,$(SLICE_FINISH_INPUT).odb,8_route,$(SLICE_ROUTE_ENV))

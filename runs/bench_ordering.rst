@@ -1,6 +1,6 @@
 .. ============================================================================
 .. bench_ordering.rst
-.. Ordering deadlocks and one-slice write rate, bench runs
+.. Ordering deadlocks, one-slice write rate and held reads, bench runs
 .. ============================================================================
 
 =======================================================================
@@ -154,3 +154,68 @@ The protocol models were run on the new rules (``make model``, 4 min
 16 s, every model passes and each replaced rule deadlocks, model/README.rst).
 The top was not laid out with the repaired RTL in this record, and no
 gate-level run of the new netlists was made here.
+
+6 Held Read of a Snooped Line
+=============================
+
+Case W3 of the design review was shown by two directed cases on the RTL of
+commit ac6ce19, with a memory controller that holds a read of a snooped
+line by keeping ``mc0_req_ready`` low while the read is offered, until
+eight cycles after the snoop's BIRsp has been taken on ``ce_birsp`` (bench
+command ``holdread``). The input is legal, and both cases drain when the
+controller takes the read at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Case
+     - Sequence
+     - Stuck state, commit ac6ce19
+   * - ``d09_held_read_behind_writes``
+     - Snoop S of X, read R of X with three other reads, 20 writes to new
+       lines, reads of those lines, a 21st write, then S's BIRsp; the
+       write-dones of the 20 writes from cycle 201
+     - STATUS 0x80000100, TABLE 0x0101, QUEUES 0x000016, RWD_COUNT 20,
+       no progress for 3,000 cycles
+   * - ``d10_held_read_behind_snoops``
+     - Snoop S of X and the held read R, then 22 snoops of other lines,
+       each with a read that waits on it and its BIRsp, a write W0 with a
+       read behind it, and after W0's write-done a write W1 and S's BIRsp
+     - STATUS 0x80000100, TABLE 0x0101, QUEUES 0x000019, RWD_COUNT 21,
+       no progress for 3,000 cycles
+
+Cause, as read in the RTL of commit ac6ce19: a request that waited on an
+entry was one of the entry's waiters, and a released entry with waiters
+stayed busy for reuse and for the RwD credit count until they had left
+the slice's request queue. The reads queued behind the held read could
+not leave, so in ``d09`` the 20 done write entries filled the credit count
+(``reserve_ok``) and in ``d10`` the released snoop entries took every free
+entry (``free_ok``). S's BIRsp was answered while the last RwD header was
+still in the top, that header got no credit, and the controller kept the
+read until the BIRsp reached the CE.
+
+The repair (commit ce0dd0e, Specification, section 6.2) counts only RwD
+headers and BIRsps as waiters. Each entry counts the requests already
+queued when it was allocated and counts them off as requests leave, and a
+request at the head of the queue waits on its entry only while that count
+is zero, so an entry that was released and allocated again never holds an
+older request. The bench runs of the change are given in the following
+table (``signoff run signoff/dmx_top.toml``, commit of each row).
+
+================ ========= ===================================================================
+Run              Commit    Result
+================ ========= ===================================================================
+old RTL          ac6ce19   ``d09`` and ``d10`` hang (12 check failures each); every other run
+                           of the bench passes with the new command
+``bench_fix2``   ce0dd0e   14 of 14 runs; ``d09`` read held 183 cycles, ``d10`` 10 cycles,
+                           each taken 8 cycles after its BIRsp
+``cov_fix``      ce0dd0e   bench and coverage pass
+================ ========= ===================================================================
+
+The two cases need two reads that wait on nothing directly behind the held
+read, because the slice's two-entry output stage otherwise lets one read
+that waits on an entry leave the queue, and with it free the entry. The
+TABLE register counts valid entries only, so the entries that stay busy
+for waiters cannot be read on the register bus, and ``d10`` checks the
+table only before the snoops.
