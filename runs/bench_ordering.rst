@@ -211,7 +211,52 @@ old RTL          ac6ce19   ``d09`` and ``d10`` hang (12 check failures each); ev
 ``bench_fix2``   ce0dd0e   14 of 14 runs; ``d09`` read held 183 cycles, ``d10`` 10 cycles,
                            each taken 8 cycles after its BIRsp
 ``cov_fix``      ce0dd0e   bench and coverage pass
+``mut_fix``      ce0dd0e   mutants 29 of 30 and 17 of 20 (bars 85% and 70% met), the four
+                           survivors in the ahead counts (below)
+``bench_d13``    b0aaf6e   14 of 14 runs with ``d11`` to ``d13``; mutants 30 of 30, 19 of 20
+``bench_d14``    ed81ade   14 of 14 runs with ``d14``; the deadlock list ends at cycle 57,766
+                           of 60,000
 ================ ========= ===================================================================
+
+The first mutant run on the repaired RTL (``mut_fix``, ``signoff run
+signoff/dmx_top.toml --only mutants``) passed its bars with four survivors
+in the new ahead counts: bit 1 of the loaded count stuck at 0 (slice 0,
+entry 17), bit 0 stuck at 1 (slice 0, entry 8), the count held at zero by
+an inverted reset condition (slice 1, entry 8), and a reset value of 64
+(slice 2, entry 13). Three generated cases were added:
+``d11_read_waits_each_entry`` (a read waits on each entry of every slice,
+allocated while the request queue holds 0 to 3 requests and while it
+drains), ``d12_reused_entry_holds_no_read`` (entries released and
+allocated again behind a held read with 1 to 3 requests queued, every read
+delivered within 60 cycles plus the queue's length once the held read is
+taken) and ``d13_reused_entry_long_queue`` (the same with 63 and 64
+requests queued). Each fault of the first three kinds, injected in a
+scratch copy of the RTL at all 96 places, fails one of them, and the next
+mutant run caught 30 of 30 and 19 of 20. The survivor, the reset value of
+the count, changes nothing the ports can see: the count is loaded at every
+allocation, and no request can wait on an entry before it is allocated.
+The partition's own draw (``slice_signoff_9``) left two survivors in the
+BIRsp queue's waiter increment, which the earlier draws did not pick.
+``d14_answered_entry_reused_each_entry`` makes a BIRsp wait on its answered
+entry in entries 1 to 23 of every slice and then needs every entry again;
+a lost increment on entries 1, 3, 17, 19, 21 or 23, injected in a scratch
+copy, fails it, and the partition's next mutant run (``mut_slice_d14``)
+caught 29 of 30 and 20 of 20. Entry 0 is not reached, because a freed
+entry 0 goes to an RwD credit first and a snoop then takes the highest
+free entry; ``d06_answered_snoop_each_entry`` places its first snoop in
+entry 1 for the same reason. The survivor forces the valid bit of the last
+BIRsp wait to 1, whose index register holds the no-wait value 63 in every
+cycle without a wait, so nothing changes at the ports.
+
+The protocol models gained a memory controller that may hold a read of a
+snooped line at its request port until the snoop's BIRsp reaches the CE,
+and the repaired rule, with the earlier one behind ``ORIGINAL_REQUEST_WAITERS``
+(``make model``, 9 minutes 6 seconds on four threads). The earlier rule
+deadlocks in the message model (C18) and in the pipeline model at its new
+two-request size (C19); the repaired models pass. The pipeline's earlier
+snoop order of D2 now deadlocks only together with the earlier request
+rule, because its counterexample needed a request that held a released
+entry (Protocol Models of the Conflict Table, section 4).
 
 The two cases need two reads that wait on nothing directly behind the held
 read, because the slice's two-entry output stage otherwise lets one read

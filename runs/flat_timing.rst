@@ -267,3 +267,41 @@ round-robin pick into both output registers: 998 ps of data path, and
 its launch register is clocked at 433 ps (behind delay buffers of the
 leaf balance) against 372 ps at the capture register behind its clock
 gate, read from the finish stage's report (``8_route.rpt``).
+
+9 Flat Timing with the Partition of slice_route_10
+==================================================
+
+The hand-off rule was run again on the top of ``top_route_13`` with the
+partition of ``slice_route_10`` (the held-read repair), on the netlists
+and parasitics of the sign-off runs ``top_signoff_4`` and
+``slice_signoff_9``, in 34 minutes on four threads (``make views-only
+THREADS=4`` with the variables of section 8 naming those runs). From
+``dmx_flat_timing.txt`` and ``dmx_clock_latency.txt``:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS    Setup TNS  Failing   Hold WNS     Hold TNS  Failing
+   func   SS         -211.3    -149471.5     3469        8.8          0.0        0
+   func   FF           43.5          0.0        0      -10.2        -73.7       21
+   shift  SS          941.1          0.0        0        8.8          0.0        0
+   shift  FF         2053.4          0.0        0      -10.2        -73.7       21
+
+   Setup class (func SS)                 Paths    Worst      Total
+   u_ce -> u_ce                             95   -211.3   -14512.4
+   link_slot_data -> u_link                381   -166.1   -11730.1
+   u_req_ingress -> u_crossbar              131   -134.4    -6128.1
+   mc0_rwd_ready -> u_slice*/u_rwd_out      138   -104.4   -10165.7
+
+   Both levels                           SS       FF    Limit
+   insertion, latest sink             497.4    320.0    600.0
+   skew                               130.7     87.2    100.0
+   partition mean latency spread        5.2      2.8     25.0
+
+The top's classes and the hold misses are those of section 8. What the
+new partition changes is its own part: ``mc0_rwd_ready`` through the
+top's AND gate and ``wbus_taken`` into the write stages' head registers
+fails on 138 endpoints at -104.4 ps (section 8 lists only its first
+seven classes, which this one was not among, and its full table was not
+kept), and the latest flop of the partition sits
+at 277 ps inside it against 270 ps, which raises the skew of both levels
+from 119.8 to 130.7 ps at SS (record ``slice_route``, section 27).

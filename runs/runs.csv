@@ -121,3 +121,5 @@ top_guides_5,2026-12-24,850e74f (RTL of d9a767d; views of slice_route_9),dmx_top
 top_route_13,2026-12-24,850e74f (RTL of d9a767d; views of slice_route_9) on 7_hold of top_guides_5,dmx_top,route,-211.3,-126932.0,,151,11,,111311,67.7,"guides remade from the hold stage (overflow 151, 130 on M3); seven passes in 1 h 27 min on eleven threads: 66114 (23 min), 20683 (26 min), 18696 (22 min), 1070 (12 min), 75, 11, 11; peak 47.7 GB; 0 antenna violations; 2 shorts left; wire 1603095 um; finish 182 s; first top routed with the repaired RTL"
 top_signoff_3,2026-12-24,7c9a700 (layout of top_route_13),dmx_top,sign-off,-211.3,-120400,-10.2,,183,17228,,,"SIGNOFF OPEN in 65 min on 12 cores: 22 passed; open slack (2723 endpoints; output setup -95.8; hold -1.6 TT -10.2 FF on 2/25 endpoints), clocks (port skew 65.1 ps SS), electrical (191 slew pins SS), lvs (2 shorts), routing (11 markers), drc (183 markers in 3 rules), rtl (tool row, tried again); ir 1.11% VDD 1.17% VSS; 312.1 mW"
 top_eco_2,2026-12-25,722462b on 8_droute of top_route_13,dmx_top,ECO global routes,-75.4,-9155.7,9.7,,,,,,"8_eco_grt.odb in 774 s on eight threads, SS and FF loaded: 673 cells added, 1851 Vt swaps, 10 port leaves one Vt slower, 146 split buffers, setup -211.3 to -75.4 ps, 335 hold-chain buffers on 320 endpoints, 47 slew buffers; detailed route stopped in its third pass with DRT-1231 on u_birsp_ingress/pick[3][7] SI (72953, 11395 after passes 1 and 2); not used"
+slice_route_10,2026-12-25,ce0dd0e RTL (held-read repair) and ee5a73f flow,dmx_slice,route and views,-42.8,-2165.8,,,0,5207.1,36704,60.5,"placed +36.2 ps at 57.0%; tree -14.7 ps, global routes -25.3 ps, hold -22.6 ps; ECO from -58.1 ps extracted (61 leaves, 111 hold buffers, every net routed again); threshold ECO stopped on a footprint change, finished from 8_eco; worst wbus_taken into the write stage's head (select gates 35 um from the port); LEF equal to slice_route_9's"
+slice_signoff_9,2026-12-25,ee5a73f (layout of slice_route_10),dmx_slice,sign-off,-35.0,-1257.0,-1.4,,0,5149.6,,60.5,"SIGNOFF FAIL in 15 min on five cores: 26 passed; setup -35.0 ps SS on 116 endpoints (wbus_taken into the write stage's head), hold -1.4 ps SS on one input register, 75 slew pins at SS on one tie net of 155 loads in the table; TT and FF met; port skew 30.2 ps; ir 0.51/0.60%; mutants 28 of 30 and 20 of 20"
