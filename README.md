@@ -11,13 +11,13 @@ a top level (`dmx_top`) with four hardened partitions (`dmx_slice`).
 
 ![Routed top dmx_top](doc/images/dmx_top_route.png)
 
-The picture shows the routed top (run `top_route_13`, the RTL of commit
-d9a767d on the signed-off partition): the eight pool banks stand against
+The picture shows the routed top (run `top_route_13`, whose layout
+carries over unchanged to the RTL of commit ce0dd0e): the eight pool banks stand against
 the west edge, the four partitions in a column along the east edge, the
 top's logic in the column between them, and the write data leave through
 the corridors north of slice 0 and south of slice 3. The routed
-partition is in
-[doc/images/dmx_slice_route_9.png](doc/images/dmx_slice_route_9.png), and
+partition of the held-read repair (`slice_route_10`) is in
+[doc/images/dmx_slice_route_10.png](doc/images/dmx_slice_route_10.png), and
 the placed top in
 [doc/images/dmx_top_place.png](doc/images/dmx_top_place.png). The pictures
 in `doc/images` are made by `make images` from the placed and routed
