@@ -30,7 +30,8 @@ flow of commit ee5a73f (runs `slice_route_10`, `slice_signoff_9`,
 `top_route_13` and `top_signoff_4`), with the own checks of commit
 ee5a73f. Neither level is signed off: the partition, laid out again for
 the held-read repair below, fails its sign-off run on setup, one hold
-endpoint and slew, and the top stays SIGNOFF OPEN. Release 1.0 is not
+endpoint and slew, and the top's recorded run fails on the partition's
+level check beside the open items that it had before. Release 1.0 is not
 declared.
 
 A memory controller that holds a read of a snooped line by keeping
@@ -44,8 +45,8 @@ entry only once that count is zero (commit ce0dd0e; Specification,
 section 6.2; record [runs/bench_ordering.rst](runs/bench_ordering.rst),
 section 6). The bench's `holdread` command holds such a read, and cases
 `d09` and `d10` hang on the RTL before the repair and pass after it;
-`d11` to `d14` cover every entry of every slice against the mutants that
-the new counts drew. The protocol models hold the read as a free choice of
+`d11` to `d13` cover every entry of every slice against the mutants that
+the new counts drew, and `d14` the BIRsp waiter count in entries 1 to 23. The protocol models hold the read as a free choice of
 the memory controller, pass with the repair and deadlock with the earlier
 rule (`ORIGINAL_REQUEST_WAITERS`, counterexamples C18 and C19). The top's
 netlist does not change (the partition is a black box there, and the
