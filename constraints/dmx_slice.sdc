@@ -105,8 +105,20 @@ if {[info exists ::env(PORT_HOLD_MARGIN)]} {
   set input_min [expr {-$::env(PORT_HOLD_MARGIN)}]
 }
 
+# PORT_SETUP_MARGIN takes that many ps more off every port budget, for the
+# flow's placement alone, whose clocks are still ideal. Sign-off counts the
+# external delays from the mean clock arrival, and the built tree clocks a
+# port register up to 50 ps away from that mean with the derate (the capture
+# of wbus_taken at the write stage's head registers: 50 ps in
+# slice_signoff_8, 42 ps in slice_signoff_9), which a placement that sees
+# only its general margin does not leave: the path met +36.2 ps at placement
+# and missed by 35.0 ps at sign-off in slice_route_10.
 proc set_port_budget {patterns budget period scale outside input_min} {
-  set external [expr {$period - $budget * $scale}]
+  set margin 0
+  if {[info exists ::env(PORT_SETUP_MARGIN)]} {
+    set margin $::env(PORT_SETUP_MARGIN)
+  }
+  set external [expr {$period - $budget * $scale + $margin}]
   set inputs  [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
   if {[llength $inputs]} {

@@ -582,7 +582,10 @@ North, south                     none
 Within a partition, data flows from west to east. The input registers and the clock
 pin sit at its west edge, the conflict table in the middle, and the queue
 macros and output registers toward the east edge, where ``mc_req_*``,
-``mc_rwd_header`` and ``wbus_taken`` have their pins. In the west column the
+``mc_rwd_header`` and ``wbus_taken`` have their pins. The write stage's
+logic on ``wbus_taken``, the three gate levels after the pin and the
+registers they load, is placed halfway from the pin toward the 128 head
+registers that it selects, before their fanout is buffered. In the west column the
 decoder sits behind the link pins, the pool banks stand in two stacks of four
 with their pins facing the decoder, and the crossbar's output registers face
 each partition's west edge. Every macro has its pins on its west edge on M4,
@@ -640,6 +643,15 @@ driver, or on a branch of its own where the net also drives gates. Each
 gate whose registers are more than 15 ps from the level's mean is moved to
 another net of the ungated tree that makes up the difference, and a gate
 that stays more than 20 ps early gets delay buffers at its clock pin.
+
+In the partition, the tree builder balances the register tree against the
+gated branches with delay buffers at the register tree's root, about 30 ps
+each. The partition's flops must keep the latency that the top's tree was
+balanced for, since the latest of them ends the window of both levels, so
+these buffers are removed from the root's end, the first one behind the
+clock pin aside, while the mean flop latency stands more than half a
+buffer's delay above 322 ps on the tree stage's estimated wires. The gates
+are then balanced to 15 ps of the mean as above.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 because the tree builder would put them on a separate macro tree that

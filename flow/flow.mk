@@ -105,8 +105,20 @@ $(SLICE_OUT)/3_pdn.odb: $(SLICE_OUT)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_slice.t
 $(SLICE_OUT)/4_scan.odb: $(SLICE_OUT)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),scan.tcl,3_pdn.odb,4_scan)
 
-$(SLICE_OUT)/5_place.odb: $(SLICE_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/report_util.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),place.tcl,4_scan.odb,5_place,PLACE_DENSITY=0.62 REPAIR_TNS=100 SETUP_MARGIN=40)
+# The port budgets are 40 ps shorter at placement (PORT_SETUP_MARGIN, see
+# the partition's constraints): the built tree clocks the port registers up
+# to 50 ps from the mean arrival that the external delays count from.
+SLICE_PORT_SETUP_MARGIN ?= 40
+
+# The write stage's logic on wbus_taken is pulled halfway from the port
+# toward the head registers that it selects before the repair (three levels
+# and the registers they load, place_util.tcl): placed beside the stage's
+# control registers 35 um from the port, its select gates missed setup by
+# 35 ps at sign-off in slice_route_10.
+SLICE_PULL_ENV ?= PULL_PORTS=wbus_taken PULL_DEPTH=3 PULL_SHARE=0.5
+
+$(SLICE_OUT)/5_place.odb: $(SLICE_OUT)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/place_util.tcl $(FLOW_SCRIPTS)/report_util.tcl
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),place.tcl,4_scan.odb,5_place,PLACE_DENSITY=0.62 REPAIR_TNS=100 SETUP_MARGIN=40 PORT_SETUP_MARGIN=$(SLICE_PORT_SETUP_MARGIN) $(SLICE_PULL_ENV))
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and GDS of the partition
@@ -125,8 +137,14 @@ slice-gds: $(SLICE_OUT)/8_route.gds
 # global routing works on the worst path alone for a bounded number of passes.
 SLICE_ROUTE_ENV := TOP_LAYER=M6 REPAIR_TNS=0 REPAIR_PASSES=300
 
+# The register tree's root delay buffers are trimmed to a mean flop latency
+# of 322 ps at the tree stage (cts.tcl), the 321.6 ps of slice_route_10,
+# whose views are within 3 ps of those that the top was balanced for, and
+# the clock gates are then balanced to 15 ps of that mean.
+SLICE_CTS_ENV ?= CTS_LATENCY_TARGET=322 CTS_GATE_TOLERANCE=15
+
 $(SLICE_OUT)/6_cts_tree.odb: $(SLICE_OUT)/5_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_util.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts.tcl,5_place.odb,6_cts_tree,$(SLICE_ROUTE_ENV))
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),cts.tcl,5_place.odb,6_cts_tree,$(SLICE_ROUTE_ENV) $(SLICE_CTS_ENV))
 
 # The snoop input registers are clocked ahead of the mean, because the
 # snoop line crosses the conflict table twice in its cycle. A lead of 40 ps
@@ -166,7 +184,14 @@ $(SLICE_OUT)/8_droute.odb: $(SLICE_OUT)/7_hold.odb $(FLOW_SCRIPTS)/route.tcl
 # the scan-enable pins of two request gate copies read 370.5 ps of slew in
 # slice_signoff_4), and the clock leaves of the failing paths are swapped by
 # slack first (ECO_CLOCK_SKEW=1, eco.tcl).
-SLICE_ECO_ENV := REPAIR_PASSES=60 ECO_SPLIT=1 ECO_TRIM_HOLD=1 ECO_HOLD_CHAINS=1 ECO_DESIGN=1 ECO_ROUTE_ALL=1 ECO_CLOCK_SKEW=1
+# Hold at the input registers is repaired with the inputs 20 ps early, 30 ps
+# with the ECO's margin: its own routing moved one input register's hold
+# from the 10 ps margin to -1.4 ps at sign-off (hdr_req_header[107],
+# slice_signoff_9), and the partition had 17.9 ps of hold at SS before the
+# held-read repair (slice_signoff_8). The hold stage's repair leaves these
+# paths alone (-1.3 ps at FF on hdr_req_header[102] after it in
+# slice_route_11), so the ECO's hold chains mend them.
+SLICE_ECO_ENV := REPAIR_PASSES=60 ECO_SPLIT=1 ECO_TRIM_HOLD=1 ECO_HOLD_CHAINS=1 ECO_DESIGN=1 ECO_ROUTE_ALL=1 ECO_CLOCK_SKEW=1 PORT_HOLD_MARGIN=20
 
 $(SLICE_OUT)/8_droute.spef: $(SLICE_OUT)/8_droute.odb $(FLOW_SCRIPTS)/extract.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),extract.tcl,8_droute.odb,8_droute_spef,$(SLICE_ROUTE_ENV))
@@ -184,15 +209,20 @@ $(SLICE_OUT)/8_eco.spef: $(SLICE_OUT)/8_eco.odb $(FLOW_SCRIPTS)/extract.tcl
 # Its nets are routed again whole as in the ECO: routing only the swapped
 # cells' nets and their neighbours' stopped with DRT-1231 on the SE pin of
 # a write-stage register (slice_route_9). In slice_route_10 its repair
-# resized a buffer to another footprint (BUFx5 to BUFx12f), which the stage
-# refuses, so the partition is finished from the ECO's database; the stage
-# stays for SLICE_FINISH_INPUT=8_eco_vt.
+# resized a buffer to another footprint (BUFx5 to BUFx12f) and the stage
+# stopped; it now skips the repair's last-gasp phase and puts back any
+# change that is not a threshold swap (eco_vt.tcl). It first tries the clock
+# paths of the flops more than 11 ps after the mean flop latency (14 ps in
+# the views, whose clock port has no driving cell) one threshold faster: the
+# snoop registers lead the mean by about 30 ps, so the partition's flops
+# then spread over about 44 ps, as in slice_route_9.
+SLICE_ECO_VT_LATE ?= 11
 $(SLICE_OUT)/8_eco_vt.odb: $(SLICE_OUT)/8_eco.odb $(SLICE_OUT)/8_eco.spef $(FLOW_SCRIPTS)/eco_vt.tcl
-	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco_vt.tcl,8_eco.odb,8_eco_vt,$(SLICE_ROUTE_ENV) ECO_ROUTE_ALL=1 TIMING_CORNERS="SS FF")
+	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),eco_vt.tcl,8_eco.odb,8_eco_vt,$(SLICE_ROUTE_ENV) ECO_ROUTE_ALL=1 ECO_VT_LATE=$(SLICE_ECO_VT_LATE) TIMING_CORNERS="SS FF")
 
 .PHONY: slice-eco
 slice-eco: $(SLICE_OUT)/8_eco_vt.odb
-SLICE_FINISH_INPUT ?= 8_eco
+SLICE_FINISH_INPUT ?= 8_eco_vt
 
 $(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/$(SLICE_FINISH_INPUT).odb $(FLOW_SCRIPTS)/finish.tcl
 	$(call openroad_stage,dmx_slice,$(SLICE_OUT),$(SLICE_WORK),finish.tcl,$(SLICE_FINISH_INPUT).odb,8_route,$(SLICE_ROUTE_ENV))

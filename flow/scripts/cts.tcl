@@ -113,6 +113,61 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
 }
 
 set_propagated_clock [all_clocks]
+# The builder balances the register tree against its estimate of the gated
+# branches with delay buffers at the register tree's root, in steps of about
+# 30 ps. In slice_route_11 (the held-read repair, its final
+# placement) it put two there, and the flops came out at a mean of 337.5 ps
+# at this stage, against 321.6 ps with one in slice_route_10, whose views
+# (256.0 ps) are within 3 ps of those that the top's tree was balanced for
+# (253.5 ps, slice_route_9). The partition's latest flop sets the skew of
+# both levels. CTS_LATENCY_TARGET (ps at this stage) removes the delay
+# buffers of that chain, from the root's end, while the mean flop latency
+# stands more than half a buffer's delay above the target; the chain's
+# first buffer, which drives the wire from the clock port, stays. The clock
+# gates are balanced again below (CTS_GATE_TOLERANCE).
+proc register_root_delay_chain {block} {
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    break
+  }
+  return $chain
+}
+if {[info exists ::env(CTS_LATENCY_TARGET)]} {
+  set latency_target $::env(CTS_LATENCY_TARGET)
+  set chain [register_root_delay_chain $block]
+  while {[llength $chain] > 1} {
+    estimate_parasitics -placement
+    set buffer [lindex $chain 0]
+    set name   [$buffer getName]
+    set delay  [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set mean   [mean_arrival [flop_clock_pins]]
+    if {$mean - $latency_target <= 0.5 * $delay} {
+      break
+    }
+    puts [format "Latency target %.1f ps: mean %.1f ps, delay buffer %s (%.1f ps) removed" $latency_target $mean $name $delay]
+    $buffer setDoNotTouch 0
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+      error "delay buffer $name was not removed"
+    }
+    set chain [lrange $chain 1 end]
+  }
+  estimate_parasitics -placement
+  puts [format "Latency target %.1f ps: mean flop latency %.1f ps, %d delay buffers left at the register root" \
+    $latency_target [mean_arrival [flop_clock_pins]] [llength $chain]]
+}
 if {[llength $taps]} {
   equalize_taps $block $taps 3
   balance_free_leaves $block 20.0 2
@@ -121,7 +176,11 @@ if {[llength $taps]} {
   balance_free_leaves $block 20.0 1
   detailed_placement
 } else {
-  balance_clock_gates $block 25.0 3
+  set gate_tolerance 25.0
+  if {[info exists ::env(CTS_GATE_TOLERANCE)]} {
+    set gate_tolerance $::env(CTS_GATE_TOLERANCE)
+  }
+  balance_clock_gates $block $gate_tolerance 3
 }
 
 # ------------------------------------------------------------------------------

@@ -284,7 +284,22 @@ if {[eco_switch ECO_GATE_SWAP 0]} {
 # kept only where it lowers the total negative setup slack by more than
 # 0.5 ps, leaves the worst setup slack no worse and the worst hold slack
 # (all loaded corners) at ECO_SKEW_HOLD_FLOOR ps or better; the hold chains
-# below mend endpoints under their margin.
+# below mend endpoints under their margin. A swap is also kept only where no
+# flop that the leaf clocks ends later than the latest flop, or earlier than
+# the earliest, before the swaps: 61 slower leaves in slice_route_10 spread
+# the partition's flop arrivals at SS from 44.2 ps (slice_route_9) to
+# 57.3 ps, and that spread adds to the skew of both levels.
+proc leaf_flop_arrivals {cell} {
+  set values {}
+  set out [get_pins -quiet -of_objects $cell -filter "direction==output"]
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction==input"] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+  }
+  return $values
+}
+
 proc leaf_buffer_of {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
@@ -327,8 +342,15 @@ if {[eco_switch ECO_CLOCK_SKEW 0]} {
   set tns   [total_negative_slack -max]
   set wns   [worst_slack -max]
   set whold [worst_slack -min]
-  puts [format "Clock leaves: %d candidates, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    [dict size $candidates] $wns $tns $whold]
+  set arrivals {}
+  foreach pin [flop_clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest   [lindex $arrivals end]
+  puts [format "Clock leaves: %d candidates, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, flops %.1f to %.1f ps" \
+    [dict size $candidates] $wns $tns $whold $earliest $latest]
   dict for {name step} $candidates {
     set cell   [get_cells $name]
     set master [get_property $cell ref_name]
@@ -346,7 +368,13 @@ if {[eco_switch ECO_CLOCK_SKEW 0]} {
     set new_hold  [worst_slack -min]
     set line [format "%-40s %s -> %s: TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps, hold %.1f ps" \
       $name $master $other $tns $new_tns $wns $new_wns $new_hold]
-    if {$new_tns > $tns + 0.5 && $new_wns >= $wns - 0.05 && $new_hold >= min($whold, $hold_floor)} {
+    set leaf_arrivals [lsort -real [leaf_flop_arrivals $cell]]
+    set in_range 1
+    if {[llength $leaf_arrivals]
+        && ([lindex $leaf_arrivals end] > $latest || [lindex $leaf_arrivals 0] < $earliest)} {
+      set in_range 0
+    }
+    if {$in_range && $new_tns > $tns + 0.5 && $new_wns >= $wns - 0.05 && $new_hold >= min($whold, $hold_floor)} {
       puts "leaf swapped: $line"
       lappend skew_swaps $line
       set tns $new_tns

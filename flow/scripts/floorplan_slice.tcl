@@ -132,6 +132,35 @@ tapcell -distance 25 \
   -endcap_master  TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Synthesis maps the constants of each module to one tie cell and buffers
+# every constant output port from it. The conflict table's padded outputs
+# (bits 24 to 63 of its entry, held and request-block vectors) put 123
+# buffers on one tie-low net, and 75 of their inputs broke the slew limit at
+# SS in slice_signoff_9. Each load gets a tie cell of its own beside it, as
+# the platform's floorplan step does.
+foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set lib_cell [lindex [get_lib_cells */$tie_cell] 0]
+  if {$lib_cell eq ""} {
+    error "no Liberty cell $tie_cell"
+  }
+  set library [get_name [get_property $lib_cell library]]
+  repair_tie_fanout -separation 0.5 $library/$tie_cell/$tie_port
+}
+# The repair puts each new tie beside its load, which for a register file's
+# constant input lies inside the macro, off the rows, so the ties are left
+# to the global placer like every other cell.
+set ties 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+    incr ties
+  }
+}
+puts "floorplan: $ties tie cells"
+
 report_outline $block $reports/2_floorplan.txt
 
 write_db $results/2_floorplan.odb

@@ -13,6 +13,19 @@ source $::env(FLOW_SCRIPTS)/report_util.tcl
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $place_pad -pad_right $place_pad
 
+# Logic of late input ports pulled toward them (PULL_PORTS, with PULL_DEPTH
+# levels and PULL_SHARE of the way to the registers they select, see
+# place_util.tcl) before the repair buffers its fanout
+if {[info exists ::env(PULL_PORTS)] && $::env(PULL_PORTS) ne ""} {
+  source $::env(FLOW_SCRIPTS)/place_util.tcl
+  set pull_report $reports/5_place_pull.txt
+  close [open $pull_report w]
+  foreach port $::env(PULL_PORTS) {
+    pull_port_cone [ord::get_db_block] $port $::env(PULL_DEPTH) $::env(PULL_SHARE) $pull_report
+  }
+  detailed_placement
+}
+
 estimate_parasitics -placement
 report_stage_timing $reports/5_place_global.rpt
 
