@@ -18,14 +18,15 @@ partitions are part of the macro and need nothing from the chip. Ports,
 formats, registers and ordering are given in the Interface Specification,
 and the design and its budgets in the Specification.
 
-The block is not signed off. The partition is (SIGNOFF PASS, runs
-``slice_signoff_8`` and ``slice_release_4`` on the layout of
-``slice_route_9``); the top is not. The top has been routed with that
-partition (run ``top_route_13``, built as ``top_guides_5``) and taken
-through a sign-off run (``top_signoff_3``). The clock, IR and flat timing
-figures of sections 3, 7.2 and 10 come from that layout and run, the
-outline, pin map and supply straps (sections 2 and 7.1) are those of the
-routed top, and the hand-off views (section 9) were written from it.
+The block is not signed off. The partition is (SIGNOFF PASS, run
+``slice_signoff_10`` on the layout of ``slice_route_11``); the top is not.
+The top has been routed (run ``top_route_13``, built as ``top_guides_5``
+on partition views whose LEF the partition's layout keeps line for line)
+and taken through a sign-off run with that partition (``top_signoff_5``).
+The clock, IR and flat timing figures of sections 3, 7.2 and 10 come from
+these layouts and runs, the outline, pin map and supply straps (sections 2
+and 7.1) are those of the routed top, and the hand-off views (section 9)
+were written from them.
 Section 10 lists what fails and what was not checked.
 
 2 Outline and Pins
@@ -92,8 +93,9 @@ trunk stands beside it. The constraints and the sign-off configuration
 take every input, ``clk`` included, as driven by a ``BUFx2_ASAP7_75t_R``,
 and the block's timing figures hold for a chip driver at least that
 strong. The transition at the pin behind that driver is given in the
-following table (run ``top_route_13`` with the extraction of
-``top_signoff_3``, ``dmx_clock_latency.txt``).
+following table (run ``top_route_13`` with the partition of
+``slice_route_11``, extraction of ``top_signoff_4`` and
+``slice_signoff_10``, ``dmx_clock_latency.txt``).
 
 ====== ================= ================
 Corner Transition (ps)   ``clk`` net (fF)
@@ -111,17 +113,16 @@ following table (same run and file).
 Figure                                   SS (ps)      FF (ps)      Limit (ps)
 ======================================== ============ ============ ===========
 Earliest sink                            366.7        232.8
-Latest sink                              486.6        316.9        600
-Skew over both levels                    119.8        84.1         100
+Latest sink                              482.7        316.3        600
+Skew over both levels                    116.0        83.5         100
 Mean latency of the top's flops          437.5        273.1
-Partitions' mean flop latency spread     5.3          2.8          25
-Spread of the partition clock pins       4.7          2.5          25
+Partitions' mean flop latency spread     5.1          2.9          25
+Spread of the partition clock pins       4.6          2.5          25
 ======================================== ============ ============ ===========
 
 The skew at SS misses the limit of the Specification, section 11. The
-earliest sink is a top flop (366.7 ps at SS) and the latest a partition
-flop (486.6 ps at SS); the top's flops arrive at 366.7 to 482.7 ps and the
-partitions' flops at 436.8 to 486.6 ps.
+earliest and the latest sink are both top flops (366.7 and 482.7 ps at
+SS); the partitions' flops arrive at 435.5 to 480.6 ps.
 
 4 Reset and Enable
 ==================
@@ -263,9 +264,9 @@ the following table.
 Level                          Share   VDD, VSS         Run
 ============================== ======= ================ ===================================
 Chip grid to the pads          none    not measured
-``dmx_top``, routed             2.0%    1.11%, 1.17%     ``top_signoff_3``
-``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_8``
-Both levels                    3.0%    1.62%, 1.77%     ``make check-ir`` on both runs
+``dmx_top``, routed             2.0%    1.13%, 1.18%     ``top_signoff_5``
+``dmx_slice``                  1.0%    0.51%, 0.60%     ``slice_signoff_10``
+Both levels                    3.0%    1.64%, 1.78%     ``make check-ir`` on both runs
 ============================== ======= ================ ===================================
 
 8 Scan
@@ -274,16 +275,16 @@ Both levels                    3.0%    1.62%, 1.77%     ``make check-ir`` on bot
 ``scan_en`` high shifts every chain at up to 100 MHz, and it must be held
 low in functional mode. ``scan_in`` and ``scan_out`` are 40 bits wide, one
 bit per chain. The chains are given in the following table (scan stages
-of ``top_guides_5`` and ``slice_route_9``).
+of ``top_guides_5`` and ``slice_route_11``).
 
 =================== ============= ======== ================= ===========
 Bits                Level         Chains   Flops a chain     Flops
 =================== ============= ======== ================= ===========
 0 to 15             ``dmx_top``   16       961 or 962        15,377
-16 + 6k to 21 + 6k  slice k       6        763 or 764        4,580
+16 + 6k to 21 + 6k  slice k       6        789               4,734
 =================== ============= ======== ================= ===========
 
-The chains hold 33,697 flops, at most 1,000 a chain, and every chain begins
+The chains hold 34,313 flops, at most 1,000 a chain, and every chain begins
 and ends at the west edge. A chain passes some flops through their inverted
 output, so a bit is inverted at each of them on its way to ``scan_out``, and
 each chain ends on an inverter or a buffer, so ``scan_out`` repeats
@@ -332,17 +333,18 @@ says in its header which script made it, from which files and which runs.
 ======================
 
 The block is not signed off. The sign-off run of the top
-(``top_signoff_3``, layout of ``top_route_13``) leaves open setup and a
+(``top_signoff_5``, layout of ``top_route_13``) leaves open setup and a
 few hold endpoints, port skew, 191 slew misses, 2 shorts and 11 router
 markers, 183 DRC markers and the comparison of the netlist with its RTL;
-the partition's (``slice_signoff_8``) passes. Flat timing of both levels
-gives the following slack (run ``top_route_13``, ``dmx_flat_timing.txt``).
+the partition's (``slice_signoff_10``) passes. Flat timing of both levels
+gives the following slack (run ``top_route_13`` with the partition of
+``slice_route_11``, ``dmx_flat_timing.txt``).
 
 ====== ====== ============== ============== =============== ===============
 Mode   Corner Setup WNS (ps) Setup TNS (ns) Hold WNS (ps)   Hold TNS (ns)
 ====== ====== ============== ============== =============== ===============
-func   SS     -211.3         -135.6         8.8             0
-func   FF     44.2           0              -10.2           -0.07
+func   SS     -211.3         -133.6         8.8             0
+func   FF     43.3           0              -10.2           -0.07
 shift  SS     met            0              8.8             0
 shift  FF     met            0              -10.2           -0.07
 ====== ====== ============== ============== =============== ===============

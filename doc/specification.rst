@@ -728,7 +728,7 @@ SLVT cells, each level and in total                        28% at most
 
 The partition's latency from its clock pin is given in the following table,
 stated separately for flops and SRAM clock pins. It was measured on the
-routed partition of run ``slice_route_3`` (146.880 x 73.440 um) with its
+routed partition of run ``slice_route_11`` (146.880 x 73.440 um) with its
 extracted parasitics, one corner a session, and the same figures are in
 the partition's Liberty views and in ``dmx_slice_latency_CORNER.txt``
 beside them. The earliest flops are the 56 snoop registers with their
@@ -738,12 +738,12 @@ latency at SS.
 =================== ============ ============ ============ ==========
 Sinks               Minimum (ps) Mean (ps)    Maximum (ps) Corner
 =================== ============ ============ ============ ==========
-Flops               179.6        228.2        254.0        SS
-Flops               143.3        178.6        199.8        TT
-Flops               121.8        149.8        168.5        FF
-SRAM clock pins     210.0        216.7        225.0        SS
-SRAM clock pins     162.1        167.5        173.0        TT
-SRAM clock pins     134.2        138.9        142.9        FF
+Flops               225.4        249.4        265.4        SS
+Flops               177.8        194.7        209.0        TT
+Flops               150.0        163.2        178.3        FF
+SRAM clock pins     233.0        237.5        243.3        SS
+SRAM clock pins     180.1        183.1        186.3        TT
+SRAM clock pins     149.8        151.8        155.2        FF
 =================== ============ ============ ============ ==========
 
 12 Power and IR Drop

@@ -305,3 +305,61 @@ seven classes, which this one was not among, and its full table was not
 kept), and the latest flop of the partition sits
 at 277 ps inside it against 270 ps, which raises the skew of both levels
 from 119.8 to 130.7 ps at SS (record ``slice_route``, section 27).
+
+10 Flat Timing with the Partition of slice_route_11
+===================================================
+
+The hand-off rule was run again on the top of ``top_route_13`` with the
+partition of ``slice_route_11`` (record ``slice_route``, section 28), on
+the netlists and parasitics of the sign-off runs ``top_signoff_4`` (the
+top's layout and extraction are those of ``top_signoff_5``) and
+``slice_signoff_10``, in 32 minutes on four threads (``make views-only
+THREADS=4``, with the variables of section 8 naming those runs). From
+``dmx_flat_timing.txt`` and ``dmx_clock_latency.txt``:
+
+.. code-block:: text
+
+   Mode   Corner  Setup WNS    Setup TNS  Failing   Hold WNS     Hold TNS  Failing
+   func   SS         -211.3    -133582.7     3170        8.8          0.0        0
+   func   FF           43.3          0.0        0      -10.2        -73.7       21
+   shift  SS         1431.6          0.0        0        8.8          0.0        0
+   shift  FF         2385.0          0.0        0      -10.2        -73.7       21
+
+   Setup class (func SS)                 Paths    Worst      Total
+   u_ce -> u_ce                             95   -211.3   -14512.4
+   link_slot_data -> u_link                356   -162.2   -10286.7
+   u_req_ingress -> u_crossbar             131   -134.4    -6128.1
+   u_registers -> u_registers               32   -125.3    -1419.8
+   u_req_ingress -> u_req_ingress          627   -120.3   -26535.0
+   u_link -> u_rwd_ingress                 672   -116.8   -27798.1
+   scan_in -> u_slice*                       6   -116.7     -368.8
+   u_wbus -> u_wbus                        625   -115.0   -31020.6
+   (19th) mc0_rwd_ready -> u_slice*/u_rwd_out  142  -59.6   -5098.8
+
+   Both levels                           SS       FF    Limit
+   insertion, latest sink             482.7    316.3    600.0
+   insertion, earliest sink           366.7    232.8        -
+   skew                               116.0     83.5    100.0
+   partition mean latency spread        5.1      2.9     25.0
+   partition clock pin spread           4.6      2.5     25.0
+
+Against section 9 (``slice_route_10``) and section 8 (``slice_route_9``,
+before the held-read repair): setup TNS at SS -133.6 ns on 3,170
+endpoints (-149.5 ns on 3,469; -135.6 ns on 3,198); ``mc0_rwd_ready``
+into the write stages -59.6 ps on 142 endpoints, 19th of the classes
+(-104.4 ps on 138); the partitions' latest flop at 264.6 ps inside them
+(277 ps; 270 ps), so the latest sink of both levels is now the top's own
+(482.7 ps) and the skew 116.0 ps (130.7 ps; 119.8 ps). Hold is that of
+section 8.
+
+One class is new among the first twelve: ``scan_in`` into the partitions'
+first chain registers in func mode, 8 paths to -116.7 ps (6 into the
+partition's own registers, one each into its status block and BIRsp
+queue). In slice 0 the path reaches the partition's edge at 1,143 ps
+after 245 ps of the top's wire buffers from its ``scan_in[18]`` pin, where
+the top's budget gives them 60 ps, and inside the partition three hold
+buffers before the input buffer and one after it take about 130 ps of the
+partition's 385 ps: the ECO of ``slice_route_11`` repairs input hold with
+the inputs 20 ps early. With ``slice_route_10`` (section 9) the class was
+not among the first twelve, and the remaining classes' worst was
+-84.0 ps, so it stood at -84.0 ps or better.

@@ -123,3 +123,6 @@ top_signoff_3,2026-12-24,7c9a700 (layout of top_route_13),dmx_top,sign-off,-211.
 top_eco_2,2026-12-25,722462b on 8_droute of top_route_13,dmx_top,ECO global routes,-75.4,-9155.7,9.7,,,,,,"8_eco_grt.odb in 774 s on eight threads, SS and FF loaded: 673 cells added, 1851 Vt swaps, 10 port leaves one Vt slower, 146 split buffers, setup -211.3 to -75.4 ps, 335 hold-chain buffers on 320 endpoints, 47 slew buffers; detailed route stopped in its third pass with DRT-1231 on u_birsp_ingress/pick[3][7] SI (72953, 11395 after passes 1 and 2); not used"
 slice_route_10,2026-12-25,ce0dd0e RTL (held-read repair) and ee5a73f flow,dmx_slice,route and views,-42.8,-2165.8,,,0,5207.1,36704,60.5,"placed +36.2 ps at 57.0%; tree -14.7 ps, global routes -25.3 ps, hold -22.6 ps; ECO from -58.1 ps extracted (61 leaves, 111 hold buffers, every net routed again); threshold ECO stopped on a footprint change, finished from 8_eco; worst wbus_taken into the write stage's head (select gates 35 um from the port); LEF equal to slice_route_9's"
 slice_signoff_9,2026-12-25,ee5a73f (layout of slice_route_10),dmx_slice,sign-off,-35.0,-1257.0,-1.4,,0,5149.6,,60.5,"SIGNOFF FAIL in 15 min on five cores: 26 passed; setup -35.0 ps SS on 116 endpoints (wbus_taken into the write stage's head), hold -1.4 ps SS on one input register, 75 slew pins at SS on one tie net of 155 loads in the table; TT and FF met; port skew 30.2 ps; ir 0.51/0.60%; mutants 28 of 30 and 20 of 20"
+slice_route_11,2026-12-25,ce0dd0e RTL (held-read repair) and 5203342 flow,dmx_slice,route and views,3.3,0.0,,,0,5248.4,37520,60.9,"from the floorplan: a tie per load (535 ties), wbus_taken logic pulled halfway to the head registers and 40 ps port margin at placement (+25.0 ps with the margin), root delay trimmed to 322 ps at the tree (one of two removed); tree -23.0 ps, global routes -10.8 ps, hold -11.6 ps; ECO from -29.0 ps extracted; threshold ECO 55 clock-path cells faster and 41 setup swaps; flops 225.4 to 265.4 ps in the SS view; LEF equal to slice_route_10's"
+slice_signoff_10,2026-12-25,5203342 (layout of slice_route_11),dmx_slice,sign-off,3.3,0.0,2.9,,0,5190.8,,60.9,"SIGNOFF PASS in 15 min on six cores: 28 passed, nothing pending; setup +3.3 SS +81.1 TT +116.1 FF; hold +21.0 SS +11.6 TT +2.9 FF; 0 slew pins; port skew 24.1 ps; ir 0.51/0.60%; mutants 29 of 30 and 20 of 20; 48.9 mW"
+top_signoff_5,2026-12-25,5203342 (layout of top_route_13 with the partition of slice_route_11),dmx_top,sign-off,-211.3,-120600,-10.2,,183,17228,,,"SIGNOFF OPEN in 58 min on nine cores: 22 passed (levels passes on slice_signoff_10); open slack (2728 endpoints; output setup -95.8 on 159; hold -1.6 TT -10.2 FF on 2/25 endpoints), clocks (port skew 65.1 ps SS), electrical (191 slew pins SS), lvs (2 shorts), routing (11 markers), drc (183 markers in 3 rules), rtl (tool row, tried again); ir 1.13% VDD 1.18% VSS; 314.25 mW"
