@@ -112,8 +112,8 @@ section 8). `make sim-scan` (40 chains, 34,313 flops, longest 962) and
 the partition's utilization alone (60.94%; hold cells 3.20% of both
 levels' cell area, SLVT 5.26%), and the flat timing and clock tables fail
 on the setup and hold misses and on the skew at SS. Each own check has a
-bad input that it must fail on (`make check-bad-inputs`); none of those
-was run on this layout.
+bad input that it must fail on, and `make check-bad-inputs` on this
+layout and these runs saw all five fail as they must (13 minutes).
 
 ECO scripts that the layouts no longer use stay in the tree, outside the
 build and CI: the top's ECO (`make top-eco`, records `top_eco_1` at
